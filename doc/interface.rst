@@ -347,8 +347,11 @@ Setup credits
    The block keeps a count of free record slots in setup. It starts at
    ``SETUP_SLOTS`` when ``rst_n`` is released, grows by ``credit_count``
    every cycle, and falls by the number of records in every beat that leaves.
-   A beat of ``r`` records is offered only while the count is at least ``r``.
-   Setup sends no credits for slots that it had before the reset.
+   A beat of ``r`` records is offered only while the count is at least ``r``,
+   and a beat never waits for more credits than its own records need, so a
+   count of 1 or 2 still lets records leave. Setup sends no credits for
+   slots that it had before the reset, so ``SETUP_SLOTS`` must be at least
+   1: with 0, no record leaves.
 
 Index read requests and responses
 ---------------------------------

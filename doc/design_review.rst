@@ -1,0 +1,134 @@
+Ironwork-PA design review
+=========================
+
+The plan was reviewed before any design work by reviewers who had only the
+requirements and the plan. They looked for faults they could show, worked
+each failing case through the plan step by step and recomputed its budgets.
+Each finding below changed the plan, which *Ironwork-PA specification*
+now describes. The last column names the bench run (``+test=NAME``), flow run
+or model that covers the finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 34 22
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - 32-bit list without reuse at 32 lanes. A triangle straddles the cut,
+       two lanes are given twice, batches start mid-word and shared words are
+       read again. The block reaches 3.64 to 3.87 references a cycle against 4.
+     - fatal
+     - Lanes are given per complete triangle, batches start on a word
+       boundary, only full words are written and the last partial word goes
+       to the launcher from a close register. The bound is 4.29 at 30 to 32
+       lanes. Below 27 lanes the launcher gets a one-batch write-through
+       buffer.
+     - ``test=list`` at the chosen ``BATCH_LANES``
+       (``bench_list_refs_per_cycle`` at least 4.0)
+   * - DR-2
+     - 32-bit strip with a full batch. The group v32, v31, v32, v33 overflows
+       and references 90 to 95 must enter the new batch in the same cycle. A
+       one-cycle cut gives 7.68 references a cycle.
+     - serious
+     - A carry register holds the unfinished triangle (at most two
+       references), so the window is six references. The allocation into an
+       empty batch is computed beside the normal one and selected by the
+       overflow.
+     - ``test=strip`` (``bench_strip_refs_per_cycle`` at least 8.0),
+       ``test=cuts`` at every group position, trial placement of ``iw_pipe``
+   * - DR-3
+     - One 3-index list draw before a pause. Lanes 0 to 2 wait for lane 3,
+       which never comes, while the triangle has already left, so setup
+       hangs.
+     - serious
+     - The close register hands the partial word to the launcher when the
+       batch closes.
+     - ``test=cuts`` (a single-triangle draw followed by idle, its wave must
+       leave)
+   * - DR-4
+     - 16-bit list of 257 indices. Chunk 1 holds index 256 alone and yields
+       no group, and the merge waits for it forever or takes a later chunk
+       in its place.
+     - serious
+     - Each chunk ends with an end-of-chunk marker through the expander, the
+       pipe and the record buffer. Records carry the chunk parity and the
+       merge advances only on the marker.
+     - ``test=empty_chunks`` (257 indices, a 2-index draw, a chunk of restarts
+       only), the Murphi chunk-protocol model with an empty chunk
+   * - DR-5
+     - A 4-index strip drawn 10,000 times pays one request, one batch and one
+       descriptor write and read an instance, so it runs at about 6
+       references a cycle.
+     - serious
+     - None in hardware. The rate of 8 references a cycle is stated for strips
+       and fans of at least one chunk an instance, and the specification
+       gives the cost of an instance (6 references a cycle for this case).
+     - ``test=instanced``, measured rate reported beside the stated cost
+   * - DR-6
+     - ``rst_n`` in mid-traffic clears the open batch after its records have
+       left, so setup holds triangles whose vertices never come and never
+       returns their credits. Credits sent during reset are lost.
+     - serious
+     - ``rst_n`` is the cluster's core reset, shared with L2, shader dispatch
+       and setup, so nothing from before it is delivered after it. The credit
+       counter resets to ``SETUP_SLOTS`` and setup sends no initial credits.
+       The integration notes state the rule.
+     - ``test=resets`` (core reset in mid-traffic with the peer models reset
+       too, and an access in the first cycle after it)
+   * - DR-7
+     - Write a configuration register, then hold ``rst_n`` for 20 cycles. The
+       gated clock never ticks and the register keeps its value.
+     - serious
+     - The clock gate wrapper opens while its domain is in reset.
+     - ``test=resets`` (every configuration default after each reset alone),
+       the four-state reset simulation from random contents
+   * - DR-8
+     - 16-bit list with a restart at index 10. Chunk 1 starts at index 256 and
+       its first triangle is (254, 255, 256), but an expander that counts from
+       the draw start builds (255, 256, 257).
+     - serious
+     - The chunk context carries the count of indices since the last restart
+       modulo 6, which gives the list phase and the strip parity.
+     - ``test=restart`` (restart in a list, a strip and a fan at every
+       position across a chunk boundary, against the reference model)
+   * - DR-9
+     - A gate on each match entry puts 41 to 59 ps of enable setup and 60 to
+       75 ps of gated-clock lag, about 100 ps of 1,029 ps, into the loop,
+       where no ECO can recover it.
+     - serious
+     - The per-entry write select is a mux at D, the array is gated by one
+       coarse enable known a cycle early, and the loop is budgeted to the D
+       pins.
+     - trial placement of ``iw_pipe`` (the loop's path in the placed timing
+       report)
+   * - DR-10
+     - 32-bit strip. While bank 0 trickles, bank 1 frees 16 slots and 16
+       responses return back to back. The bank is written every cycle and
+       expander 1 runs dry after 12 cycles.
+     - serious
+     - The expander's read wins the bank, each bank has a two-word write
+       buffer, index fetch issues at most one request every two cycles to a
+       bank and ``rdrsp_ready`` falls only when a write buffer fills. The
+       specification gives the schedule of the burst.
+     - ``test=bursty`` (strip run with a bursty L2 model)
+   * - DR-11
+     - 26 mW of macros and 15 to 25 mW of logic on 0.042 mm2 is about
+       1 W/mm2. Single feed points 50 um apart would read 1.7 to 2.0% at the
+       top against its share of 1.5%.
+     - serious
+     - Feeds are modelled as 16 um pad footprints on the M9 straps, M7 straps
+       land on the pipes' M6 pins, and the M8 and M9 straps are about 1.6 um
+       wide. The split is checked again with measured power.
+     - signoff ir at both levels
+   * - DR-12
+     - About 2,500 fakeram inputs each need 25 to 30 ps of hold padding at
+       FF, some 5,000 cells crowded at the macro pin edges and missing from
+       the estimate.
+     - minor
+     - The SRAM clock pins hang on the register tree about 30 ps early, and the
+       remaining hold cells are counted in the cell estimate.
+     - first routed run (hold-buffer count in its record)

@@ -1,0 +1,163 @@
+Ironwork-PA integration notes
+=============================
+
+The chip carries eight Ironwork-PA blocks, one in each shader-array cluster.
+Each block takes draws from the command processor, reads index words from L2
+and feeds shader dispatch and setup. Its ports, formats and registers are
+defined in *Ironwork-PA interface*. The rules below concern its neighbours in
+the cluster, which must keep them for the block to work.
+
+Core reset
+----------
+
+``rst_n`` is the cluster's core reset. It must reset L2's request path for
+this block, shader dispatch and setup together with the block, so that nothing
+from before the reset is delivered after it (DR-6):
+
+* L2 drops all responses to requests made before the reset.
+* Setup drops the triangle records that it holds, because the batches that
+  carry their vertices are lost.
+* Shader dispatch drops any wave that it has not started.
+
+Records may leave the block before their wave, so a reset of the block alone
+in mid-traffic would leave setup waiting for vertices that never come. The
+block asserts the reset asynchronously and releases it two ``clk`` cycles after
+``rst_n`` rises. While it is asserted and during those two cycles no link of
+the block accepts or offers a transfer. ``reg_rst_n`` resets only the register
+port and may be used alone at any time.
+
+Setup credits
+-------------
+
+The block counts the free record slots in setup. The count starts at
+``SETUP_SLOTS`` when ``rst_n`` is released, and setup sends no initial credits.
+``SETUP_SLOTS`` resets to 64 and must equal the number of record slots in
+setup. If it differs, the register is written while the block is idle and the
+new value takes effect at the next ``rst_n``. Setup returns 0 to 3 slots a
+cycle on ``credit_count``.
+
+L2
+--
+
+L2 returns exactly one response for each request, in request order, and holds
+a response on ``rdrsp_`` until it is taken. ``rdrsp_ready`` can fall while
+responses are outstanding. The block keeps no more requests outstanding than
+it has free slots in its read-return buffer (64 in each bank), and the slot
+and bank fields of ``rdreq_data`` are for tracing only.
+
+Shader dispatch
+---------------
+
+``wave_ready`` must not depend on triangle records, neither on records that
+setup has taken nor on any state of setup. Setup can hold records until their
+vertices are shaded, and the block may stop sending records for lack of
+credits, so a dispatch that waited for setup would deadlock with it. The block
+itself does not hold a wave back for setup credits. Waves of the two pipes
+interleave in whole batches in any order.
+
+Register port
+-------------
+
+The register port runs on ``reg_clk`` at 200 MHz, asynchronous to ``clk``,
+with a four-phase request and acknowledge handshake. The requester raises
+``reg_req`` only while ``reg_ack`` is low and holds ``reg_write``,
+``reg_addr`` and ``reg_wdata`` stable until ``reg_ack`` rises. Both clocks
+must run for an access to complete, because the access is made in the ``clk``
+domain. A request made while ``rst_n`` is asserted is held and served after
+the release. Inputs and outputs of the port each have 40% of the 5 ns period
+outside the block.
+
+Pins and timing
+---------------
+
+All buses are on the long south edge, in the cluster crossbar's order from
+west to east:
+
+.. list-table::
+   :header-rows: 1
+
+   * - link
+     - pins
+   * - ``draw_valid``, ``draw_ready``, ``draw_data``
+     - 98
+   * - ``rdreq_valid``, ``rdreq_ready``, ``rdreq_data``
+     - 66
+   * - ``rdrsp_valid``, ``rdrsp_ready``, ``rdrsp_data``
+     - 258
+   * - ``wave_valid``, ``wave_ready``, ``wave_data``
+     - 290
+   * - ``tri_valid``, ``tri_ready``, ``tri_data``
+     - 106
+   * - ``credit_count``
+     - 2
+
+Each bus has its bits in ascending order from west to east, with its valid
+and ready beside bit 0. Clocks, resets, test and the register port are on the
+north edge. The exact pin positions and layers are in the LEF view.
+
+The outside delay of each link is given in *Ironwork-PA specification*,
+Clocks and timing. It applies to all signals of the link in both directions
+and is counted from the mean clock arrival at the block's port registers, so
+any skew between the cluster's flops and those registers comes out of the
+cluster's share. The same figures hold at 900 MHz and 940 MHz.
+
+In functional operation ``scan_en`` and ``test_mode`` are tied to 0. In shift
+both are 1, both clocks run at 100 MHz, the reset synchronizers are bypassed,
+and ``scan_in[15:0]`` and ``scan_out[15:0]`` carry 16 chains.
+
+Supply
+------
+
+The block uses all layers up to M9 within its outline, so the chip routes
+nothing over it. Its supply mesh on M8 and M9 is fed from the cluster's bumps,
+which are assumed on a 50 um grid and modelled as 16 um pads on the M9
+straps. The static IR drop limit of 2.5% is counted from the bumps and shared
+as 1.5% at the top and 1.0% inside a pipe. It holds only with a bump at every
+grid point over the block. The estimated power is 26 mW of SRAM and 15 to
+25 mW of logic.
+
+Revisions
+---------
+
+Two revisions are delivered:
+
+* 900 MHz (1.111 ns), the frozen design, which ships with the first stepping
+* 940 MHz (1.064 ns), reached by timing ECO on the frozen routed database for
+  the faster product bin, pending shader dispatch's own closure there
+
+Both have the same outline, pins, macro placement, power grid and clock tree,
+and the same function. They differ only in cell sizes, threshold voltages and
+buffering, so one LEF serves both.
+
+Hand-off views
+--------------
+
+The repository's Makefile builds all views from a clean checkout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - content
+     - revisions
+   * - GDS
+     - layout of the block with both pipes
+     - each
+   * - LEF
+     - outline, pins and obstructions
+     - one for both
+   * - Liberty
+     - timing model at the slow, typical and fast corners
+     - each
+   * - netlist
+     - gate-level Verilog
+     - each
+   * - SPEF
+     - parasitics at each corner
+     - each
+   * - SDC
+     - constraints for the ``func`` and ``shift`` modes
+     - each
+
+The timing reports of both revisions and the ECO scripts are handed over with
+the views.

@@ -1,0 +1,791 @@
+Ironwork-PA specification
+=========================
+
+Ironwork-PA is the vertex reuse and primitive assembly front end of one
+shader-array cluster. It reads draws from the command processor, fetches their
+index buffers from L2, expands the indices into triangle-order vertex
+references, removes repeated vertices in two identical reuse pipes, launches
+vertex waves to shader dispatch and sends triangle records to setup in API
+order. The block is built in ASAP7 and signed off at 900 MHz, then closed at
+940 MHz by timing ECO on the frozen, routed database. What is seen at the ports
+and registers is defined in *Ironwork-PA interface*, and the ports of the pipe
+partition in *Reuse pipe partition ports*.
+
+Units and data flow
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - level
+     - job
+   * - ``iw_draw_intake``
+     - top
+     - ``draw_`` link, packet checks, draw queue
+   * - ``iw_index_fetch``
+     - top
+     - draw and instance walk, ``rdreq_`` link, bank slot reservation,
+       in-order response steering, restart scanner
+   * - ``iw_expander`` (two)
+     - top
+     - unpacking, restart, base vertex, expansion into four-reference groups
+   * - ``iw_pipe`` (two)
+     - partition
+     - index queue, match and allocate, batch cut, assembler, slot map, batch
+       descriptors, record buffer
+   * - ``iw_wave_launch``
+     - top
+     - picks closed batches from both pipes and drives ``wave_``
+   * - ``iw_order_merge``
+     - top
+     - API-order merge by chunk, three records a beat, setup credits, ``tri_``
+   * - ``iw_regs``
+     - top
+     - register port on ``reg_clk``, handshake crossing, configuration and
+       counters on ``clk``
+   * - common
+     - both
+     - skid buffer, synchronizers, clock gate and one wrapper for each SRAM
+       master
+
+A draw enters as two packets and waits in the draw queue. Index fetch walks
+the index buffer in 32-byte words, once for each instance, and cuts it into
+chunks of 16 words. Chunk ``k`` is dealt to pipe ``k mod 2``. Each read
+request reserves a slot in that pipe's bank of the read-return buffer, and L2
+returns the responses in request order. The restart scanner watches the
+responses in index order and gives each chunk its entry context.
+
+Each pipe has its own expander lane at the top level. The lane reads its bank,
+expands the indices into groups of four references and sends them across the
+partition boundary. Inside the pipe a group waits in the index queue and is
+then matched against the open batch. Misses take lanes, closed batches wait in
+the slot map for the wave launcher, and the assembler writes triangle records
+into the record buffer. The order merge takes records chunk by chunk in chunk
+order, so records leave in API order while the waves of the two pipes leave in
+any order.
+
+Every chunk, including one with no triangle, ends with an end-of-chunk marker
+that passes through the expander, the pipe and the record buffer to the merge.
+The merge moves to the next chunk only on that marker (DR-4).
+
+The chunk protocol (dealing, bank slots, merge order, end-of-chunk markers,
+credits and batch close) is model-checked in Murphi at two pipes, three chunks
+(one of them empty) and buffers of one or two entries, for order, loss,
+duplication and deadlock.
+
+Sizes and margins
+-----------------
+
+Memories
+~~~~~~~~
+
+The macro sizes are the SIZE lines of the ASAP7 LEFs in the platform. Each
+pipe holds seven macros and the top four, 18 in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - master
+     - size (um)
+     - count
+     - area (um2)
+   * - index queue
+     - ``fakeregfile_128x64``
+     - 8.36 x 33.60
+     - 3 a pipe
+     - 6 x 280.9 = 1,685.4
+   * - slot map
+     - ``fakeram_256x128``
+     - 16.72 x 84.00
+     - 1 a pipe
+     - 2 x 1,404.5 = 2,809.0
+   * - batch descriptors
+     - ``fakeram7_64x28``
+     - 14.63 x 6.00
+     - 1 a pipe
+     - 2 x 87.8 = 175.6
+   * - record buffer
+     - ``fakeram7_64x256``
+     - 33.25 x 46.80
+     - 2 a pipe
+     - 4 x 1,556.1 = 6,224.4
+   * - read-return buffer
+     - ``fakeram7_64x256``
+     - 33.25 x 46.80
+     - 2
+     - 2 x 1,556.1 = 3,112.2
+   * - draw queue
+     - ``fakeram_32x46``
+     - 6.08 x 11.20
+     - 2
+     - 2 x 68.1 = 136.2
+
+A pipe carries 5,447 um2 of SRAM, the top 3,248 um2 and the block 14,143 um2.
+The index queue is the only two-port memory. The other macros are single-port
+and has an access schedule below. The platform ships no usable simulation
+model for these masters, so the project writes them, and all SRAM timing
+is typical-only. Figures that rest on SRAM timing are estimates.
+
+Cells and outline
+~~~~~~~~~~~~~~~~~
+
+We estimate 13,000 placed cells in each pipe and 22,000 at the top, 48,000 in
+all, hold buffers included. At an average of 0.125 um2 a cell, which suits a
+design with a large share of scan flops (``SDFHx1`` is 0.36 um2, a two-input
+gate 0.06 to 0.09 um2), that is 6,000 um2 of standard cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells
+     - cell area (um2)
+     - SRAM area (um2)
+     - outline (um)
+     - utilization
+   * - ``iw_pipe``, each
+     - 13,000
+     - 1,625
+     - 5,447
+     - 140 x 92
+     - 55%
+   * - top logic
+     - 22,000
+     - 2,750
+     - 3,248
+     - band and channel, 16,290 um2
+     - 37%
+   * - block
+     - 48,000
+     - 6,000
+     - 14,143
+     - 290 x 145
+     - 48%
+
+At the required starting utilization of 48% the block needs 20,143 / 0.48 =
+41,964 um2, which as a 2:1 rectangle is 289.7 by 144.9 um. We take a die of
+290 by 145 um as the first estimate, with the core inset only by the margin
+that the rows need. The final outline is fixed from the synthesized area at
+RTL freeze and does not change after it.
+
+The two pipe outlines of 140 by 92 um and a 10 um channel between them span
+the full 290 um width. Under them the top keeps a band of 48 um, and 5 um
+remain along the north edge. The read-return buffer macros are 46.8 um high
+and fit the band with 1.2 um to spare, and the slot map (84 um) fits the pipe
+height with 8 um. The pipes are the denser regions, with 55% of their area in
+macros and cells, so the top regions carry the spare area.
+
+Pins
+~~~~
+
+All buses are on the south edge. The links have these signal counts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - link (west to east)
+     - pins
+     - span at even spacing (um from the west corner)
+   * - ``draw_``
+     - 98
+     - 0 to 35
+   * - ``rdreq_``
+     - 66
+     - 35 to 58
+   * - ``rdrsp_``
+     - 258
+     - 58 to 149
+   * - ``wave_``
+     - 290
+     - 149 to 252
+   * - ``tri_``
+     - 106
+     - 252 to 289
+   * - ``credit_count``
+     - 2
+     - 289 to 290
+
+The 820 pins on 290 um give 0.354 um a pin. The pins of a horizontal edge go
+on a vertical layer. M5 has a 48 nm pitch, so the edge offers 6,041 M5 tracks,
+7.4 a pin. With pins on every second track the whole set would need only
+79 um, so the edge has room to keep each bus in front of the unit that serves
+it.
+
+The north edge carries 113 pins: four clock and reset pins, 75 of the register
+port and 34 of test. Each pipe has 463 interface pins on its south edge near
+the die centre. Next to them the record buffer and the index queue take
+91.6 um of the pipe's 140 um edge, which leaves 48.4 um for the pins. At two
+M5 tracks a pin they need 44.4 um, so that part of the pipe edge is tight and
+the floorplan must not grow the macro row along it.
+
+Chunks and restart
+------------------
+
+A chunk is 16 words of one instance, and no chunk spans two instances.
+The expander of a chunk needs to know what came before it in its instance,
+because a triangle belongs to the chunk that holds its last index and can use
+indices from the chunk before. The restart scanner, in index fetch, sees
+the responses in index order at one word a cycle. It keeps the running
+context and hands a copy to the expander lane with the first word of each
+chunk.
+
+.. list-table:: Chunk context
+   :header-rows: 1
+
+   * - field
+     - width
+     - meaning
+   * - last
+     - 32
+     - last index before the chunk
+   * - before last
+     - 32
+     - the index before that
+   * - hub
+     - 32
+     - first index since the last restart (fans)
+   * - seen
+     - 2
+     - indices since the last restart, saturated at 2
+   * - phase
+     - 3
+     - indices since the last restart, modulo 6
+
+The phase gives the list phase (modulo 3) and the strip parity (modulo 2)
+(DR-8). The saturated count is needed besides the phase, because a phase of 0
+does not tell a sequence that has just started from one of six indices. At
+the start of an instance, and after a restart, seen and phase are 0. Indices
+past ``index_count`` in the last word do not count. As an example, in a 16-bit
+list with a restart at index 10, chunk 1 starts at index 256 with phase
+245 mod 6 = 5, so its first triangle is (254, 255, 256).
+
+A bank holds four chunks, so up to four contexts wait for each expander lane.
+
+Expansion
+~~~~~~~~~
+
+The expander lane takes its chunk's words in order, one word when its output
+needs more indices, and produces one group a cycle. Its rules are:
+
+* An index equal to all ones at its size, with ``restart_enable`` set, is
+  dropped and the sequence starts again (seen and phase return to 0).
+* Any other index gets ``base_vertex`` added modulo 2^32.
+* Positions continue from the chunk's context.
+* A list index ends a triangle when its position modulo 3 is 2, and a strip or
+  fan index ends one when its position is at least 2.
+* A triangle emits three references in the order a, b, c of the triangle
+  table in *Ironwork-PA interface*, so strips and fans repeat vertices and the
+  pipe removes them.
+* Strip triangles carry the winding flip, which is the position minus 2,
+  modulo 2.
+* References are packed four to a group, and packing starts again with every
+  chunk. The last group of a chunk carries the end-of-chunk flag and holds
+  zero to four references.
+
+A group therefore completes at most two triangles. A 32-bit word gives two
+groups on a list and six on a strip, and a 16-bit word four and twelve.
+
+Batches
+~~~~~~~
+
+The match stage holds the open batch as ``BATCH_LANES`` entries (32), each a
+32-bit vertex and a valid bit. In each cycle one group is compared with all
+entries and with the earlier references of its window. A hit returns its lane.
+Lanes are given per complete triangle. The references of a triangle that the
+group leaves unfinished (at most two) are matched now, held in a carry
+register and allocated with the next group, so the window is at most six
+references. Misses take the next free lanes in reference order.
+
+A batch is closed in two cases:
+
+* when a triangle's misses do not fit in the free lanes
+* when the chunk ends and the batch holds any lane, which includes the end of
+  an instance and of a draw
+
+The allocation into an empty new batch (carry and group, no entry compare) is
+computed beside the normal one and selected by the overflow, so a cut costs no
+cycle (DR-2). A triangle never spans two batches and no lane is given twice.
+Because a batch closes with its chunk at the latest, a record waits at most
+one chunk for its batch to close.
+
+Closed batches start on a slot-map word boundary. Only full words are written.
+The last partial word of a closing batch goes to the launcher from a close
+register and is not written, so a batch launches as soon as it closes (DR-3)
+and no word is written twice, which matters because the macro has no write
+mask. The descriptor of a closed batch holds its first word, its lane count,
+its instance step and its flags.
+
+The assembler turns the lane slots of each complete triangle into a record,
+with the provoking vertex and winding flip of the interface. The triangles
+completed by one group form one 128-bit primitive record, which also carries
+the chunk parity and the end-of-chunk and end-of-draw marks.
+
+Access schedules
+----------------
+
+Slot map
+~~~~~~~~
+
+Each cycle the slot map serves one write or one read. The match stage writes
+each full word that it allocates, and the launcher reads each full word once,
+so a batch of ``n`` lanes costs 2 floor(n / 4) accesses.
+
+On a list without reuse each reference is a new lane and a batch takes
+floor(BATCH_LANES / 3) triangles. At 32 lanes a batch holds 10 triangles in
+30 lanes, which are seven full words and a partial word of two lanes. The
+pipe allocates 30 lanes in 14 accesses, 2.14 lanes a cycle, and the two pipes
+together 4.29 references a cycle.
+
+.. list-table:: Slot-map bound on lists without reuse
+   :header-rows: 1
+
+   * - ``BATCH_LANES``
+     - triangles
+     - lanes
+     - full words
+     - accesses
+     - block (references a cycle)
+   * - 24 to 26
+     - 8
+     - 24
+     - 6
+     - 12
+     - 4.00
+   * - 27 to 29
+     - 9
+     - 27
+     - 6
+     - 12
+     - 4.50
+   * - 30 to 32
+     - 10
+     - 30
+     - 7
+     - 14
+     - 4.29
+
+Below 27 lanes the bound is 4.0 with no margin (DR-1). If trial synthesis sets
+``BATCH_LANES`` below 27, the launcher gets a one-batch write-through buffer in
+each pipe, a closing batch goes straight to it when it is free, and the slot
+map only takes batches that meet back-pressure. Batches cut at chunk ends cost
+accesses at the same rate, so the bound holds over a whole draw (a 32-bit
+chunk of 43 triangles takes 60 accesses for 129 lanes).
+
+On strips and fans each triangle after the first of a batch brings about one
+new vertex. A 32-lane batch then covers 30 triangles, 90 references or 22.5
+cycles of matching, and costs 16 accesses, so the port is 71% busy.
+
+Record buffer
+~~~~~~~~~~~~~
+
+The two record banks of a pipe are interleaved by word, word ``w`` in bank
+``w mod 2``. A word holds two primitive records, so the assembler writes one
+word every two groups. A group completes one or two triangles, and on lists,
+strips and fans alike the words hold 2, 3 and 3 triangles in turn, 8/3 on
+average.
+
+While the merge takes a pipe's chunk, the pipe reads that chunk's words in
+order and sends up to three records a beat on ``rec_``. Three triangles a
+cycle need 9/8 words a cycle, which one bank cannot give. The pipe therefore
+reads both banks in a cycle without a write, and the bank that is not being
+written in a write cycle. Over two cycles with one write it reads at least two
+words, which matches the block's sustained 8/3 triangles a cycle, and three
+when the write falls on the bank that is not needed next. Once the chunk is
+complete it reads two words a cycle.
+
+The buffer holds 256 primitive records. A chunk needs at most 192 (a 16-bit
+strip or fan chunk of 256 triangles in 192 groups), so a pipe can always
+finish its chunk without setup credits, and records may leave before their
+batch's wave.
+
+Read-return buffer
+~~~~~~~~~~~~~~~~~~
+
+Bank 0 holds the words of even chunks and bank 1 those of odd chunks, 64 words
+each. A bank is written by responses and read by its expander lane. The rules
+are (DR-10):
+
+* The expander's read wins the bank.
+* Each bank has a two-word write buffer, and a response is written in the
+  first cycle without a read, oldest first.
+* Index fetch issues at most one request every two cycles to each bank, so on
+  average a bank is written at most every second cycle.
+* ``rdrsp_ready`` is registered, so it falls one word early. It is low for a
+  cycle when the words already accepted could fill the write buffer of the
+  bank that the next response goes to.
+
+An expander reads at most one word every two cycles in normal traffic (a
+32-bit list), so a bank keeps up with its writes on average and
+``rdrsp_ready`` falls only inside bursts. The failing case of DR-10 is a
+32-bit strip in which 16 responses for bank 1 arrive back to back while
+expander 1 reads a word every sixth cycle. A response accepted in cycle ``n``
+is in the input register and reaches the bank in cycle ``n + 1``.
+
+=====  ============  ========  ==============  ============
+cycle  rdrsp_ready   accepted  bank 1 port     write buffer
+=====  ============  ========  ==============  ============
+0      1             R0        idle            empty
+1      1             R1        write R0        empty
+2      1             R2        expander read   R1
+3      0                       write R1        R2
+4      1             R3        write R2        empty
+5      1             R4        write R3        empty
+6      1             R5        write R4        empty
+7      1             R6        write R5        empty
+8      1             R7        expander read   R6
+9      0                       write R6        R7
+10     1             R8        write R7        empty
+11     1             R9        write R8        empty
+12     1             R10       write R9        empty
+13     1             R11       write R10       empty
+14     1             R12       expander read   R11
+15     0                       write R11       R12
+16     1             R13       write R12       empty
+17     1             R14       write R13       empty
+18     1             R15       write R14       empty
+19     1                       write R15       empty
+=====  ============  ========  ==============  ============
+
+The burst is taken in 19 cycles with ``rdrsp_ready`` low for three, and the
+expander gets each read that it asks for. The second buffer word is used when
+the expander reads in two consecutive cycles, which happens only on words that
+are mostly restarts. With reads every second cycle the bank takes one response
+every two cycles until the burst ends.
+
+Draw queue and batch descriptors
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two draw-queue macros stand side by side as 32 entries of 92 bits, one
+packet payload each, so the queue holds 16 draws. A draw costs two writes and
+two reads. A long draw takes hundreds of cycles of fetch, so the port is far
+below one access a cycle. A stream of one-word draws is bound by the port at
+one draw every four cycles.
+
+A batch descriptor is written when its batch closes and read when the launcher
+starts it, two accesses a batch. That is one access in 11 cycles on strips and
+one in 7 on lists without reuse. Only short instanced draws load the port
+fully (see Throughput).
+
+Latency
+-------
+
+From a read response accepted to its first triangle record leaving takes at
+most 18 cycles without contention (setup ready with credits, the pipe idle,
+the merge waiting for this chunk). The budget is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - input register
+     - 1
+   * - bank write with bypass
+     - 1
+   * - expander
+     - 2
+   * - boundary registers into the pipe
+     - 2
+   * - index queue bypass
+     - 1
+   * - match
+     - 1
+   * - assembler
+     - 1
+   * - record write with bypass
+     - 1
+   * - boundary registers out of the pipe
+     - 2
+   * - merge
+     - 1
+   * - output register
+     - 1
+   * - total
+     - 14
+
+The 4 spare cycles are for stages that the 1.064 ns clock may need. A stage
+can be added anywhere except inside the match loop (see Clocks and timing).
+
+Throughput
+----------
+
+Strips and fans sustain 8 references (8/3 triangles) a cycle when setup and
+dispatch are always ready, because both pipes match a full group every cycle.
+This holds for strips and fans of at least one chunk an instance. A 32-bit
+strip needs 0.33 words a cycle from L2, and its slot map is 71% busy.
+
+Lists without reuse are bound by the slot map of each pipe at 4.29 references
+a cycle (table above). Index fetch sets a second bound. A chunk's 16 requests
+all go to one bank, so at one request every two cycles a bank the fetch
+delivers 0.5 words a cycle. That is 8 references a cycle with 16-bit indices
+but exactly 4.0 with 32-bit indices, which leaves no margin on a 32-bit list.
+
+Short instanced draws
+~~~~~~~~~~~~~~~~~~~~~
+
+An instance pays at least one request, one chunk, one batch and one
+descriptor write and read (DR-5). For a 4-index strip drawn many times, each
+instance is one chunk of one word, chunks alternate between the pipes, and
+each pipe takes one instance every second cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - resource
+     - work for one instance
+     - busy
+   * - ``rdreq_`` link
+     - one request, banks alternating
+     - 100%
+   * - read-return bank
+     - one write and one read
+     - 100%
+   * - expander lane and match
+     - two groups (4 and 2 references)
+     - 100%
+   * - slot map
+     - one full word written and read
+     - 100%
+   * - batch descriptors
+     - one write and one read
+     - 100%
+   * - record buffer
+     - one word written and read, two banks
+     - 50%
+   * - ``wave_`` link
+     - one beat of four lanes
+     - 100%
+   * - ``tri_`` link
+     - one beat of two records
+     - 100%
+
+The block completes one instance a cycle, 6 references or 2 triangles a
+cycle. The loss against 8 comes from the group packing, which starts again
+with each chunk. Seven resources are fully busy, so this rate holds only if
+none of them loses a cycle at a chunk or batch boundary. One lost cycle for
+each instance in a pipe brings the block to 4 references a cycle. The bench
+reports the measured rate beside this cost.
+
+Clocks and timing
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source
+     - use
+   * - ``clk``
+     - 1.111 ns (900 MHz), 1.064 ns (940 MHz) after ECO
+     - north pin
+     - all core logic and both pipes
+   * - ``reg_clk``
+     - 5.0 ns (200 MHz)
+     - north pin
+     - register port, asynchronous to ``clk``
+   * - both, in shift
+     - 10.0 ns (100 MHz)
+     - the same pins
+     - scan shift, ``scan_en`` and ``test_mode`` held at 1
+
+The modes are ``func`` and ``shift``, with these names at both levels. Setup
+uncertainty is 35 ps and hold uncertainty 8 ps on all clocks, with a 5%
+early and late derate on cells and nets and 10% on the SRAMs, which have only
+a typical view. Setup is signed off at SS (0.63 V, 100 C) and hold at SS, TT
+and FF.
+
+The RTL is pipelined for 1.064 ns from the first synthesis. The critical path
+is the match and allocate loop, which gets 1,064 - 35 = 1,029 ps from the
+entry flops through the compare, the prefix count, the lane decode and the
+entry write mux to the entries' D pins. No stage can be added inside it,
+because the next group must be compared with the entries as this group
+writes them.
+
+Each link's delay applies to all signals of the link in both directions,
+counted from the mean clock arrival at the port registers, and holds at both
+clocks. Every input lands in a flop and every output leaves one, so the inside
+share is wire and buffering only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - link
+     - outside
+     - inside at 1.111 ns
+     - inside at 1.064 ns
+   * - ``draw_``
+     - 550 ps
+     - 526 ps
+     - 479 ps
+   * - ``rdreq_``
+     - 450 ps
+     - 626 ps
+     - 579 ps
+   * - ``rdrsp_``
+     - 480 ps
+     - 596 ps
+     - 549 ps
+   * - ``wave_``
+     - 400 ps
+     - 676 ps
+     - 629 ps
+   * - ``tri_``
+     - 560 ps
+     - 516 ps
+     - 469 ps
+   * - ``credit_count``
+     - 420 ps
+     - 656 ps
+     - 609 ps
+   * - register port
+     - 2.0 ns (40% of 5 ns)
+     - 2.965 ns
+     - 2.965 ns
+   * - all ports, shift
+     - 4.0 ns (40% of 10 ns)
+     - 5.965 ns
+     - 5.965 ns
+
+The inside share is the period less the outside delay and the setup
+uncertainty. A ready input drives only the enables of its output register,
+which for ``wave_ready`` is about 290 flops, so its buffer tree is the
+longest input path.
+
+Resets
+~~~~~~
+
+Each domain has its own reset, asserted asynchronously and released through a
+two-flop reset synchronizer. In test mode the synchronizer is bypassed so that
+scan controls the reset directly. All other flops reset synchronously,
+because no ASAP7 scan flop has an asynchronous reset. The synchronized
+``rst_n`` reaches all ``clk`` flops of both levels, so it is timed like any
+other data net and is buffered as one. What a reset of one domain alone
+does is defined in *Ironwork-PA interface*, Resets, and the rule shared with
+L2, dispatch and setup in *Ironwork-PA integration notes*.
+
+Clock gating
+~~~~~~~~~~~~
+
+Every register bank with an enable is gated through the clock gate wrapper,
+whose test enable is ``scan_en``. The wrapper opens while its domain is in
+reset, so a synchronous reset reaches the gated flops too (DR-7). Gating is
+coarse. The match entries in particular are not gated one by one, because a
+gate per entry would put its enable setup and the gated clock's lag, about
+100 ps, inside the loop (DR-9). The per-entry write select is a mux at D, and
+the whole array is gated by one enable (a group is valid) that is known a
+cycle early.
+
+Register crossing
+~~~~~~~~~~~~~~~~~
+
+The register port's inputs land in ``reg_clk`` flops. The request level
+crosses into ``clk`` through a two-flop synchronizer, the access is made in
+``clk``, and the acknowledge returns through a two-flop synchronizer into
+``reg_clk``. Address, write data and read data are held stable by the
+handshake and cross as qualified data. These data paths are bounded with
+``set_max_delay -ignore_clock_latency`` of 1.0 ns and have no hold check. The
+bound is safe because the synchronized request or acknowledge that qualifies
+them arrives at least one full period of the capturing clock later.
+Configuration and counters live in the ``clk`` domain.
+
+Scan
+~~~~
+
+Scan is muxed-D with 16 chains: 6 in each pipe, 3 in the top's ``clk`` domain
+and 1 in ``reg_clk``. Chains 0 to 5 run through ``u_pipe0``, 6 to 11 through
+``u_pipe1``, 12 to 14 through the top's ``clk`` flops and 15 through the
+``reg_clk`` flops. No chain mixes clocks or ends on the first stage of a
+synchronizer.
+
+Levels and floorplan
+--------------------
+
+The design has two levels. The partition ``iw_pipe`` is hardened once and
+placed twice, and the top ``ironwork_pa`` holds the remaining logic and both
+pipes. The details and their reasons are in *Ironwork-PA floorplan*. Its main
+numbers are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - object
+     - place
+     - size
+   * - die
+     -
+     - 290 x 145 um, fixed at RTL freeze
+   * - ``u_pipe0``
+     - north-west, R0
+     - 140 x 92 um
+   * - ``u_pipe1``
+     - north-east, MY
+     - 140 x 92 um
+   * - centre channel
+     - between the pipes
+     - 10 um wide, clock trunk, resets, scan, register port
+   * - top band
+     - along the south edge
+     - 48 um high
+
+From west to east the band holds the draw intake and draw queue, the request
+generator, the read-return buffer (near ``rdrsp_``), the scanner and both
+expander lanes (centre), the wave launcher (near ``wave_``) and the order merge
+(near ``tri_``). The register port and the reset synchronizers sit at the north
+end of the channel. Inside each pipe the record buffer and the index queue sit
+along its south edge, the slot map and the batch descriptors beside them and
+the match array between. The SRAMs face their pins to the logic.
+
+.. list-table:: Layers
+   :header-rows: 1
+
+   * - level
+     - signals
+     - supply
+   * - ``iw_pipe``
+     - M1 to M5
+     - straps on M5 and M6, pins on M6
+   * - top
+     - M1 to M7, over the pipes on M6 and M7
+     - M7 straps onto the pipes' M6 pins, M8 and M9 mesh with straps about
+       1.6 um wide
+
+Each level builds its own clock tree. The top brings ``clk`` down the centre
+channel and balances its flops and SRAMs against the pipes' insertion delay.
+Each fakeram input needs 50 ps of hold, so the SRAM clock pins hang on the
+register tree about 30 ps ahead of their write registers (DR-12). Some 2,500
+SRAM inputs remain to be padded, and those hold buffers are part of the cell
+estimate.
+
+Power
+~~~~~
+
+The static IR drop of 2.5% for each rail is shared out as 1.0% inside a pipe
+and 1.5% at the top, because the drops of the two levels add (DR-11). The top
+is fed through 16 um pads on a 50 um grid, which stand for the cluster's bumps
+and are modelled as their footprint on the M9 straps. The macros are assumed
+at 2 mW for each 256x128 and 64x256 and 1 mW for the others, 10 mW in a pipe
+and 6 mW at the top. With 15 to 25 mW of logic the block draws about 1 W/mm2.
+The split is checked again once the workload's power is measured.
+
+The 940 MHz revision
+--------------------
+
+From RTL freeze the RTL, function, outline, pins, macro placement, power grid
+and clock tree stay fixed. 940 MHz is reached only on the routed database, by
+resizing, Vt swaps, buffering and cell moves. The rounds obey these rules:
+
+* No flop is added.
+* At most 5% of the instances are touched over all rounds together, counted
+  at each level.
+* SLVT stays at or below 28% of cells, and LVT is free.
+* Each round is proved equivalent to the frozen netlist, signed off again and
+  recorded with the instances that it changed.
+
+The raise is 47 ps, 4.2% of the period. The 900 MHz database is closed with
+room for it, with SLVT at about 15% of cells or less and a placement density
+that leaves space to upsize on the worst paths. The ECO has a separate sign-off
+configuration with the same limits, a frozen table and separate targets, and
+both databases are delivered.
