@@ -1,0 +1,225 @@
+// Reuse pipe partition: matches reference groups into batches and builds their triangle records.
+module iw_pipe #(
+  parameter int BATCH_LANES = 32
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         test_mode,
+  input  logic [5:0]   scan_in,
+  output logic [5:0]   scan_out,
+
+  input  logic         in_valid,
+  output logic         in_ready,
+  input  logic [191:0] in_data,
+
+  output logic         lane_valid,
+  input  logic         lane_ready,
+  output logic [157:0] lane_data,
+
+  output logic         rec_valid,
+  input  logic         rec_ready,
+  output logic [101:0] rec_data,
+
+  output logic [2:0]   evt_lanes,
+  output logic         evt_batch,
+
+  input  logic         cfg_provoking_last
+);
+
+  // Chains are stitched in the layout.
+  assign scan_out = '0;
+
+  logic provoking_last;
+
+  always_ff @(posedge clk) begin
+    provoking_last <= cfg_provoking_last;
+  end
+
+  // INDEX QUEUE
+  logic         fire;
+  logic         group_valid;
+  logic [151:0] group;
+
+  iw_pipe_queue u_queue (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .in_valid    (in_valid),
+    .in_ready    (in_ready),
+    .in_data     (in_data),
+    .fire        (fire),
+    .group_valid (group_valid),
+    .group       (group)
+  );
+
+  // MATCH AND ALLOCATE
+  logic [1:0]   carry_count;
+  logic         may_cut;
+  logic         result_valid;
+  logic [191:0] result_refs;
+  logic [5:0]   result_alloc;
+  logic [17:0]  result_order;
+  logic [5:0]   result_lanes_before;
+  logic [2:0]   result_old_count;
+  logic [2:0]   result_new_count;
+  logic         result_cut_first;
+  logic         result_cut_second;
+  logic [1:0]   result_triangles;
+  logic [29:0]  result_triangle_lanes;
+  logic         result_end;
+  logic [1:0]   result_topology;
+  logic [1:0]   result_flip;
+  logic [15:0]  result_instance;
+
+  iw_pipe_match #(
+    .BATCH_LANES (BATCH_LANES)
+  ) u_match (
+    .clk                   (clk),
+    .rst_n                 (rst_n),
+    .scan_en               (scan_en),
+    .group_valid           (group_valid),
+    .fire                  (fire),
+    .group                 (group),
+    .carry_count           (carry_count),
+    .may_cut               (may_cut),
+    .result_valid          (result_valid),
+    .result_refs           (result_refs),
+    .result_alloc          (result_alloc),
+    .result_order          (result_order),
+    .result_lanes_before   (result_lanes_before),
+    .result_old_count      (result_old_count),
+    .result_new_count      (result_new_count),
+    .result_cut_first      (result_cut_first),
+    .result_cut_second     (result_cut_second),
+    .result_triangles      (result_triangles),
+    .result_triangle_lanes (result_triangle_lanes),
+    .result_end            (result_end),
+    .result_topology       (result_topology),
+    .result_flip           (result_flip),
+    .result_instance       (result_instance)
+  );
+
+  // ASSEMBLER
+  logic         record_valid;
+  logic [1:0]   record_count;
+  logic         record_end;
+  logic [65:0]  record_data;
+  logic [1:0]   word_push;
+  logic [15:0]  word_address;
+  logic [255:0] word_data;
+  logic [1:0]   close_push;
+  logic [41:0]  close_descriptor;
+  logic [1:0]   tail_push;
+  logic [191:0] tail_data;
+  logic [7:0]   open_word;
+
+  iw_pipe_assemble u_assemble (
+    .clk                   (clk),
+    .rst_n                 (rst_n),
+    .scan_en               (scan_en),
+    .provoking_last        (provoking_last),
+    .result_valid          (result_valid),
+    .result_refs           (result_refs),
+    .result_alloc          (result_alloc),
+    .result_order          (result_order),
+    .result_lanes_before   (result_lanes_before),
+    .result_old_count      (result_old_count),
+    .result_new_count      (result_new_count),
+    .result_cut_first      (result_cut_first),
+    .result_cut_second     (result_cut_second),
+    .result_triangles      (result_triangles),
+    .result_triangle_lanes (result_triangle_lanes),
+    .result_end            (result_end),
+    .result_topology       (result_topology),
+    .result_flip           (result_flip),
+    .result_instance       (result_instance),
+    .record_valid          (record_valid),
+    .record_count          (record_count),
+    .record_end            (record_end),
+    .record_data           (record_data),
+    .word_push             (word_push),
+    .word_address          (word_address),
+    .word_data             (word_data),
+    .close_push            (close_push),
+    .close_descriptor      (close_descriptor),
+    .tail_push             (tail_push),
+    .tail_data             (tail_data),
+    .open_word             (open_word),
+    .evt_lanes             (evt_lanes),
+    .evt_batch             (evt_batch)
+  );
+
+  // SLOT MAP AND LAUNCHER
+  logic [2:0] word_count;
+  logic [1:0] tail_count;
+  logic [1:0] stage_count;
+  logic [6:0] descriptor_count;
+  logic [7:0] launch_word;
+
+  iw_pipe_slots u_slots (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .word_push        (word_push),
+    .word_address     (word_address),
+    .word_data        (word_data),
+    .close_push       (close_push),
+    .close_descriptor (close_descriptor),
+    .tail_push        (tail_push),
+    .tail_data        (tail_data),
+    .lane_valid       (lane_valid),
+    .lane_ready       (lane_ready),
+    .lane_data        (lane_data),
+    .word_count       (word_count),
+    .tail_count       (tail_count),
+    .stage_count      (stage_count),
+    .descriptor_count (descriptor_count),
+    .launch_word      (launch_word)
+  );
+
+  // RECORD BUFFER
+  logic [7:0] stored_words;
+
+  iw_pipe_records u_records (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .record_valid (record_valid),
+    .record_count (record_count),
+    .record_end   (record_end),
+    .record_data  (record_data),
+    .rec_valid    (rec_valid),
+    .rec_ready    (rec_ready),
+    .rec_data     (rec_data),
+    .stored_words (stored_words)
+  );
+
+  // MATCH STALL
+  // The group in the match register is held unless every buffer behind it has room for the most it can
+  // produce, counting what the group one stage ahead produces this cycle.
+  logic [2:0] group_total;
+  logic [1:0] group_triangles;
+  logic [1:0] group_closes;
+  logic       words_room;
+  logic       tails_room;
+  logic       stage_room;
+  logic       descriptors_room;
+  logic       slots_room;
+  logic       records_room;
+
+  assign group_total     = 3'(carry_count) + group[130:128];
+  assign group_triangles = 2'(group_total >= 3'd3) + 2'(group_total >= 3'd6);
+  assign group_closes    = 2'(group[131]) + 2'(may_cut);
+
+  assign words_room       = 4'(word_count) + 4'(word_push) + 4'(group_triangles) <= 4'd4;
+  assign tails_room       = 3'(tail_count) + 3'(tail_push) + 3'(group_closes) <= 3'd2;
+  assign stage_room       = 3'(stage_count) + 3'(close_push) + 3'(group_closes) <= 3'd2;
+  assign descriptors_room = descriptor_count <= 7'd58;
+  assign slots_room       = 8'(open_word - launch_word) <= 8'd240;
+  assign records_room     = stored_words <= 8'd122;
+
+  assign fire = group_valid && words_room && tails_room && stage_room && descriptors_room
+                && slots_room && records_room;
+
+endmodule
