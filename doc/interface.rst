@@ -468,8 +468,9 @@ RO registers ignore writes. RC registers are 32-bit event counters that
 wrap, count only while ``count_enable`` is set, and are cleared by any write
 (a write and an event in the same cycle leave 0). Reading an address not
 listed returns 0, and writing it has no effect. ``CONTROL`` and
-``SETUP_SLOTS`` may be written only while ``STATUS.idle`` is set;
-``SETUP_SLOTS`` takes effect at the next ``rst_n``.
+``SETUP_SLOTS`` may be written only while ``STATUS.idle`` is set, and
+``SETUP_SLOTS`` only while setup also holds no record: a write to it sets the
+credit count to the written value.
 
 Resets
 ------

@@ -1,0 +1,38 @@
+include = "signoff/iw_pipe.limits.toml"
+design = "designs/iw_pipe.json"
+patience = 4
+
+[files]
+synth = "build/iw_pipe/synth.v"
+odb = "build/iw_pipe/final.odb"
+gds = "build/iw_pipe/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["sdc/iw_pipe_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/iw_pipe_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["macros/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["macros/models/fakeram7_64x28.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["macros/models/fakeram7_64x256.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement"

@@ -1,0 +1,1330 @@
+// Self-checking testbench of ironwork_pa against the reference model's cases.
+
+module ironwork_pa_tb;
+
+  // SIZES
+  localparam int MAX_PACKETS = 1024;
+  localparam int MAX_WORDS = 2048;
+  localparam int MAX_REQUESTS = 8192;
+  localparam int MAX_BEATS = 8192;
+  localparam int MAX_RECORDS = 16384;
+  localparam int MAX_PHASES = 8;
+  localparam int HEADER_WORDS = 7;
+  localparam int PHASE_WORDS = 14;
+  localparam int META_WORDS = HEADER_WORDS + PHASE_WORDS * MAX_PHASES;
+  localparam int COUNTERS = 9;
+  localparam int SETUP_CAPACITY = 64;
+  localparam int CREDIT_LAG = 6;
+  localparam int STALL_LIMIT = 4000;
+  localparam int REGISTER_TIMEOUT = 400;
+  localparam int MAX_ERRORS = 10;
+
+  // REGISTER MAP
+  localparam logic [7:0] ADDR_ID = 8'h00;
+  localparam logic [7:0] ADDR_CONTROL = 8'h01;
+  localparam logic [7:0] ADDR_SETUP_SLOTS = 8'h02;
+  localparam logic [7:0] ADDR_STATUS = 8'h03;
+  localparam logic [7:0] ADDR_TRIANGLES = 8'h0A;
+  localparam logic [7:0] ADDR_CREDIT_STALLS = 8'h10;
+  localparam logic [31:0] ID_VALUE = 32'h4957_5041;
+  localparam logic [31:0] CONTROL_RESET = 32'h0000_0003;
+  localparam logic [31:0] SETUP_SLOTS_RESET = 32'h0000_0040;
+
+  // Counters in the order of the case files
+  localparam logic [7:0] COUNTER_ADDRESS [COUNTERS] = '{
+    8'h04, 8'h08, 8'h09, 8'h0A, 8'h0B, 8'h0C, 8'h0D, 8'h0E, 8'h0F
+  };
+  localparam string COUNTER_NAME [COUNTERS] = '{
+    "PACKET_ERRORS", "DRAWS", "REQUESTS", "TRIANGLES", "WAVE_BEATS",
+    "LANES0", "LANES1", "BATCHES0", "BATCHES1"
+  };
+  localparam int TRIANGLES_INDEX = 3;
+
+  // DUT PORTS
+  logic         clk;
+  logic         rst_n;
+  logic         reg_clk;
+  logic         reg_rst_n;
+  logic         draw_valid;
+  logic         draw_ready;
+  logic [95:0]  draw_data;
+  logic         rdreq_valid;
+  logic         rdreq_ready;
+  logic [63:0]  rdreq_data;
+  logic         rdrsp_valid;
+  logic         rdrsp_ready;
+  logic [255:0] rdrsp_data;
+  logic         wave_valid;
+  logic         wave_ready;
+  logic [287:0] wave_data;
+  logic         tri_valid;
+  logic         tri_ready;
+  logic [103:0] tri_data;
+  logic [1:0]   credit_count;
+  logic         reg_req;
+  logic         reg_write;
+  logic [7:0]   reg_addr;
+  logic [31:0]  reg_wdata;
+  logic         reg_ack;
+  logic [31:0]  reg_rdata;
+  logic         scan_en;
+  logic         test_mode;
+  logic [15:0]  scan_in;
+  logic [15:0]  scan_out;
+
+  ironwork_pa dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .reg_clk      (reg_clk),
+    .reg_rst_n    (reg_rst_n),
+    .draw_valid   (draw_valid),
+    .draw_ready   (draw_ready),
+    .draw_data    (draw_data),
+    .rdreq_valid  (rdreq_valid),
+    .rdreq_ready  (rdreq_ready),
+    .rdreq_data   (rdreq_data),
+    .rdrsp_valid  (rdrsp_valid),
+    .rdrsp_ready  (rdrsp_ready),
+    .rdrsp_data   (rdrsp_data),
+    .wave_valid   (wave_valid),
+    .wave_ready   (wave_ready),
+    .wave_data    (wave_data),
+    .tri_valid    (tri_valid),
+    .tri_ready    (tri_ready),
+    .tri_data     (tri_data),
+    .credit_count (credit_count),
+    .reg_req      (reg_req),
+    .reg_write    (reg_write),
+    .reg_addr     (reg_addr),
+    .reg_wdata    (reg_wdata),
+    .reg_ack      (reg_ack),
+    .reg_rdata    (reg_rdata),
+    .scan_en      (scan_en),
+    .test_mode    (test_mode),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  assign scan_en = 1'b0;
+  assign test_mode = 1'b0;
+  assign scan_in = '0;
+
+  // CLOCKS
+  real period_ns;
+
+  initial begin
+    clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.111;
+    end
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // The offset keeps reg_clk edges away from clk edges at the default period.
+  initial begin
+    reg_clk = 1'b0;
+    #1.3;
+    forever #2.5 reg_clk = ~reg_clk;
+  end
+
+  longint cycle;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // ERRORS
+  int error_count;
+
+  function automatic void fail(input string message);
+    $display("BENCH FAIL at cycle %0d: %s", cycle, message);
+    error_count = error_count + 1;
+    if (error_count >= MAX_ERRORS) begin
+      $display("BENCH FAIL after %0d errors", error_count);
+      $finish;
+    end
+  endfunction
+
+  function automatic logic [31:0] next_random(input logic [31:0] state);
+    logic [31:0] value;
+    value = state;
+    value = value ^ (value << 13);
+    value = value ^ (value >> 17);
+    value = value ^ (value << 5);
+    return value;
+  endfunction
+
+  // RUN SETTINGS
+  string test_name;
+  logic [31:0] seed;
+  longint max_cycles;
+  int cp_gap_max;
+  int l2_latency;
+  int l2_jitter;
+  int l2_burst_closed;
+  int l2_burst_open;
+  int l2_request_ready_pct;
+  int dispatch_ready_pct;
+  longint dispatch_stop_start;
+  longint dispatch_stop_length;
+  int setup_ready_pct;
+  logic setup_waits_for_wave;
+  int setup_keep;
+  int setup_delay;
+  int setup_credit_max;
+  logic setup_credit_random;
+  longint credit_stop_start;
+  longint credit_stop_length;
+  int phase_gap;
+
+  // CASE DATA
+  logic [95:0] packets [MAX_PACKETS];
+  logic [299:0] memory_words [MAX_WORDS];
+  logic [43:0] requests [MAX_REQUESTS];
+  logic [287:0] beats [2 * MAX_BEATS];
+  logic [33:0] records [MAX_RECORDS];
+  logic [31:0] meta [META_WORDS];
+  logic [255:0] image [logic [42:0]];
+  int record_wave [MAX_RECORDS];
+  int packet_count;
+  int request_count;
+  int beat_count [2];
+  int beat_base [2];
+  int record_count;
+  int phase_count;
+
+  // Cases hold the streams of every phase, and a phase's ends are prefix counts.
+  task automatic load_case(input string name);
+    string path;
+    path = {"tests/cases/", name};
+    foreach (meta[i]) meta[i] = '0;
+    $readmemh({path, ".meta"}, meta);
+    $readmemh({path, ".draw"}, packets);
+    $readmemh({path, ".mem"}, memory_words);
+    $readmemh({path, ".req"}, requests);
+    $readmemh({path, ".wave"}, beats);
+    $readmemh({path, ".rec"}, records);
+    packet_count = int'(meta[0]);
+    request_count = int'(meta[2]);
+    beat_count[0] = int'(meta[3]);
+    beat_count[1] = int'(meta[4]);
+    beat_base[0] = 0;
+    beat_base[1] = beat_count[0];
+    record_count = int'(meta[5]);
+    phase_count = int'(meta[6]);
+    if (phase_count == 0 || phase_count > MAX_PHASES || packet_count > MAX_PACKETS
+        || int'(meta[1]) > MAX_WORDS || request_count > MAX_REQUESTS
+        || beat_count[0] + beat_count[1] > 2 * MAX_BEATS || record_count > MAX_RECORDS) begin
+      fail($sformatf("case %s is missing or exceeds the bench's sizes", name));
+      $finish;
+    end
+    image.delete();
+    for (int i = 0; i < int'(meta[1]); i++) begin
+      image[memory_words[i][298:256]] = memory_words[i][255:0];
+    end
+    find_record_waves();
+    $display("case %s: %0d packets, %0d requests, %0d+%0d wave beats, %0d records, %0d phases",
+             name, packet_count, request_count, beat_count[0], beat_count[1], record_count,
+             phase_count);
+  endtask
+
+  function automatic logic slot_within(input logic [9:0] slot, input logic [9:0] first,
+                                       input int lanes);
+    return int'(10'(slot - first)) < lanes;
+  endfunction
+
+  // A pipe's records visit its batches in order, so each record's batch is the first one
+  // from the last match that holds all three of its slots.
+  task automatic find_record_waves();
+    int first_beat [2];
+    int last_beat;
+    int lanes;
+    int pipe;
+    logic [287:0] beat;
+    logic [33:0] record;
+    first_beat[0] = 0;
+    first_beat[1] = 0;
+    for (int i = 0; i < record_count; i++) begin
+      record = records[i];
+      pipe = int'(record[30]);
+      record_wave[i] = -1;
+      while (record_wave[i] < 0 && first_beat[pipe] < beat_count[pipe]) begin
+        lanes = 0;
+        last_beat = first_beat[pipe];
+        beat = beats[beat_base[pipe] + last_beat];
+        lanes = lanes + int'(beat[268:266]) + 1;
+        while (!beat[271] && last_beat + 1 < beat_count[pipe]) begin
+          last_beat = last_beat + 1;
+          beat = beats[beat_base[pipe] + last_beat];
+          lanes = lanes + int'(beat[268:266]) + 1;
+        end
+        beat = beats[beat_base[pipe] + first_beat[pipe]];
+        if (slot_within(record[9:0], beat[265:256], lanes)
+            && slot_within(record[19:10], beat[265:256], lanes)
+            && slot_within(record[29:20], beat[265:256], lanes)) begin
+          record_wave[i] = last_beat;
+        end else begin
+          first_beat[pipe] = last_beat + 1;
+        end
+      end
+      if (record_wave[i] < 0) begin
+        fail($sformatf("record %0d lies in no batch of pipe %0d", i, pipe));
+      end
+    end
+  endtask
+
+  function automatic int phase_word(input int phase, input int index);
+    return int'(meta[HEADER_WORDS + PHASE_WORDS * phase + index]);
+  endfunction
+
+  function automatic logic [31:0] phase_counter(input int phase, input int index);
+    return meta[HEADER_WORDS + PHASE_WORDS * phase + 5 + index];
+  endfunction
+
+  // Targets of the phase being played
+  int packet_limit;
+  int target_requests;
+  int target_beats [2];
+  int target_records;
+
+  // COMMAND PROCESSOR
+  int packet_next;
+  int packet_gap;
+  logic [31:0] cp_random;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      draw_valid <= 1'b0;
+      packet_next = 0;
+      packet_gap = 0;
+    end else begin
+      if (draw_valid && draw_ready) begin
+        packet_next = packet_next + 1;
+        cp_random = next_random(cp_random);
+        packet_gap = int'(cp_random % (cp_gap_max + 1));
+      end
+
+      if (draw_valid && !draw_ready) begin
+        draw_valid <= 1'b1;
+      end else if (packet_gap > 0) begin
+        packet_gap = packet_gap - 1;
+        draw_valid <= 1'b0;
+      end else if (packet_next < packet_limit) begin
+        draw_valid <= 1'b1;
+        draw_data <= packets[packet_next];
+      end else begin
+        draw_valid <= 1'b0;
+      end
+    end
+  end
+
+  // L2
+  typedef struct {
+    logic [255:0] data;
+    longint due;
+  } response_t;
+
+  response_t responses [$];
+  int request_index;
+  longint last_due;
+  logic [31:0] l2_random;
+  longint first_response_cycle;
+
+  task automatic take_request(input logic [63:0] request);
+    logic [42:0] word_address;
+    logic [43:0] expected;
+    response_t response;
+    word_address = request[42:0];
+    if (request[63:50] != '0) begin
+      fail($sformatf("request %0d has bits [63:50] set: %h", request_index, request));
+    end
+    if (request_index >= request_count) begin
+      fail($sformatf("request %0d (word %h) beyond the %0d expected", request_index,
+                     word_address, request_count));
+    end else begin
+      expected = requests[request_index];
+      if (request[49] != expected[43] || word_address != expected[42:0]) begin
+        fail($sformatf("request %0d: word %h bank %0d, expected word %h bank %0d",
+                       request_index, word_address, request[49], expected[42:0], expected[43]));
+      end
+    end
+    if (image.exists(word_address)) begin
+      response.data = image[word_address];
+    end else begin
+      fail($sformatf("request %0d reads word %h outside the memory image", request_index,
+                     word_address));
+      response.data = '0;
+    end
+    l2_random = next_random(l2_random);
+    response.due = cycle + longint'(l2_latency + int'(l2_random % 32'(l2_jitter + 1)));
+    if (response.due < last_due) begin
+      response.due = last_due;
+    end
+    last_due = response.due;
+    responses.push_back(response);
+    request_index = request_index + 1;
+  endtask
+
+  // Bursts hold every response back while closed, then release them back to back.
+  function automatic logic burst_open();
+    longint period;
+    if (l2_burst_closed == 0) begin
+      return 1'b1;
+    end
+    period = longint'(l2_burst_closed) + longint'(l2_burst_open);
+    return cycle % period >= longint'(l2_burst_closed);
+  endfunction
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      rdreq_ready <= 1'b0;
+      rdrsp_valid <= 1'b0;
+      responses.delete();
+      request_index = 0;
+      last_due = 0;
+    end else begin
+      if (rdreq_valid && rdreq_ready) begin
+        take_request(rdreq_data);
+      end
+
+      if (rdrsp_valid && rdrsp_ready && first_response_cycle < 0) begin
+        first_response_cycle = cycle;
+      end
+
+      if (rdrsp_valid && !rdrsp_ready) begin
+        rdrsp_valid <= 1'b1;
+      end else if (responses.size() > 0 && responses[0].due <= cycle && burst_open()) begin
+        rdrsp_valid <= 1'b1;
+        rdrsp_data <= responses[0].data;
+        void'(responses.pop_front());
+      end else begin
+        rdrsp_valid <= 1'b0;
+      end
+
+      l2_random = next_random(l2_random);
+      rdreq_ready <= (l2_random % 100) < l2_request_ready_pct;
+    end
+  end
+
+  // SHADER DISPATCH
+  int beat_index [2];
+  int open_pipe;
+  int lane_total;
+  logic [31:0] dispatch_random;
+
+  task automatic check_wave(input logic [287:0] beat);
+    logic [287:0] expected;
+    int pipe;
+    int lanes;
+    pipe = int'(beat[269]);
+    lanes = int'(beat[268:266]) + 1;
+    if (open_pipe >= 0 && open_pipe != pipe) begin
+      fail($sformatf("wave beat of pipe %0d inside a batch of pipe %0d", pipe, open_pipe));
+    end
+    if (beat_index[pipe] >= beat_count[pipe]) begin
+      fail($sformatf("pipe %0d wave beat %0d beyond the %0d expected: %h", pipe,
+                     beat_index[pipe], beat_count[pipe], beat));
+      return;
+    end
+    expected = beats[beat_base[pipe] + beat_index[pipe]];
+    if (beat[287:256] != expected[287:256]) begin
+      fail($sformatf("pipe %0d wave beat %0d: instance %h last %b first %b pipe %b count %0d slot %0d, expected instance %h last %b first %b pipe %b count %0d slot %0d",
+                     pipe, beat_index[pipe], beat[287:272], beat[271], beat[270], beat[269],
+                     beat[268:266], beat[265:256], expected[287:272], expected[271],
+                     expected[270], expected[269], expected[268:266], expected[265:256]));
+    end
+    for (int m = 0; m < lanes; m++) begin
+      if (beat[32 * m +: 32] != expected[32 * m +: 32]) begin
+        fail($sformatf("pipe %0d wave beat %0d lane %0d: vertex %h, expected %h", pipe,
+                       beat_index[pipe], m, beat[32 * m +: 32], expected[32 * m +: 32]));
+      end
+    end
+    open_pipe = beat[271] ? -1 : pipe;
+    beat_index[pipe] = beat_index[pipe] + 1;
+    lane_total = lane_total + lanes;
+  endtask
+
+  function automatic logic dispatch_stopped();
+    return cycle >= dispatch_stop_start && cycle < dispatch_stop_start + dispatch_stop_length;
+  endfunction
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      wave_ready <= 1'b0;
+      beat_index[0] = 0;
+      beat_index[1] = 0;
+      open_pipe = -1;
+    end else begin
+      if (wave_valid && wave_ready) begin
+        check_wave(wave_data);
+      end
+
+      dispatch_random = next_random(dispatch_random);
+      wave_ready <= !dispatch_stopped() && (dispatch_random % 100) < dispatch_ready_pct;
+    end
+  end
+
+  // SETUP
+  typedef struct {
+    int pipe;
+    int wave;
+    longint due;
+  } held_record_t;
+
+  int record_index;
+  int record_total;
+  int setup_held;
+  int withheld;
+  held_record_t setup_queue [$];
+  int credit_history [CREDIT_LAG];
+  int possible_stalls;
+  longint full_cycles;
+  logic [31:0] setup_random;
+  longint first_record_cycle;
+
+  // Figure window
+  int measure_low;
+  int measure_high;
+  longint measure_low_cycle;
+  longint measure_high_cycle;
+  realtime measure_low_time;
+  realtime measure_high_time;
+
+  task automatic check_records(input logic [103:0] beat);
+    int count;
+    logic [33:0] record;
+    logic [33:0] expected;
+    held_record_t held;
+    count = int'(beat[103:102]);
+    if (count == 0) begin
+      fail("record beat with a count of 0");
+    end
+    if (setup_held + count > SETUP_CAPACITY) begin
+      fail($sformatf("%0d records sent while setup holds %0d of %0d slots", count, setup_held,
+                     SETUP_CAPACITY));
+    end
+    for (int k = 0; k < count; k++) begin
+      record = beat[34 * k +: 34];
+      if (record_index >= record_count) begin
+        fail($sformatf("record %0d beyond the %0d expected: %h", record_index, record_count,
+                       record));
+      end else begin
+        expected = records[record_index];
+        if (record != expected) begin
+          fail($sformatf("record %0d: slots %0d %0d %0d pipe %b provoking %0d flip %b, expected slots %0d %0d %0d pipe %b provoking %0d flip %b",
+                         record_index, record[9:0], record[19:10], record[29:20], record[30],
+                         record[32:31], record[33], expected[9:0], expected[19:10],
+                         expected[29:20], expected[30], expected[32:31], expected[33]));
+        end
+      end
+      record_index = record_index + 1;
+      record_total = record_total + 1;
+      if (record_index == measure_low) begin
+        measure_low_cycle = cycle;
+        measure_low_time = $realtime;
+      end
+      if (record_index == measure_high) begin
+        measure_high_cycle = cycle;
+        measure_high_time = $realtime;
+      end
+      held.pipe = int'(record[30]);
+      held.wave = record_index <= record_count ? record_wave[record_index - 1] : -1;
+      held.due = cycle + longint'(setup_delay);
+      setup_queue.push_back(held);
+    end
+    setup_held = setup_held + count;
+  endtask
+
+  function automatic logic credits_stopped();
+    return cycle >= credit_stop_start && cycle < credit_stop_start + credit_stop_length;
+  endfunction
+
+  always @(posedge clk) begin
+    int returned;
+    int limit;
+    int recent;
+    if (!rst_n) begin
+      tri_ready <= 1'b0;
+      credit_count <= 2'd0;
+      record_index = 0;
+      setup_held = 0;
+      withheld = 0;
+      setup_queue.delete();
+      foreach (credit_history[i]) credit_history[i] = 0;
+    end else begin
+      if (tri_valid && tri_ready) begin
+        if (first_record_cycle < 0) begin
+          first_record_cycle = cycle;
+        end
+        check_records(tri_data);
+      end
+
+      setup_random = next_random(setup_random);
+      limit = setup_credit_random ? int'(setup_random % (setup_credit_max + 1)) : setup_credit_max;
+      // Setup retires records in order, each once its vertices have arrived if it waits for
+      // waves. A withheld credit stands for a slot that setup does not have.
+      returned = 0;
+      while (!credits_stopped() && returned < limit && setup_queue.size() > 0
+             && setup_queue[0].due <= cycle
+             && (!setup_waits_for_wave || beat_index[setup_queue[0].pipe] > setup_queue[0].wave)) begin
+        void'(setup_queue.pop_front());
+        if (withheld < setup_keep) begin
+          withheld = withheld + 1;
+        end else begin
+          returned = returned + 1;
+        end
+      end
+      credit_count <= 2'(returned);
+      setup_held = setup_held - returned;
+
+      // The block adds returned credits some cycles late, so a stall is only possible where
+      // the slots free in setup, less the credits still travelling, are fewer than three.
+      recent = returned;
+      for (int i = CREDIT_LAG - 1; i > 0; i--) begin
+        credit_history[i] = credit_history[i - 1];
+        recent = recent + credit_history[i];
+      end
+      credit_history[0] = returned;
+      if (SETUP_CAPACITY - setup_held - recent < 3) begin
+        possible_stalls = possible_stalls + 1;
+      end
+      if (setup_held == SETUP_CAPACITY && record_index < record_count) begin
+        full_cycles = full_cycles + 1;
+      end
+
+      setup_random = next_random(setup_random);
+      tri_ready <= (setup_random % 100) < setup_ready_pct;
+    end
+  end
+
+  // PROTOCOL CHECKS
+  int reset_edges;
+  int release_edges;
+  logic previous_rdreq_valid;
+  logic previous_rdreq_ready;
+  logic [63:0] previous_rdreq_data;
+  logic previous_wave_valid;
+  logic previous_wave_ready;
+  logic [287:0] previous_wave_data;
+  logic previous_tri_valid;
+  logic previous_tri_ready;
+  logic [103:0] previous_tri_data;
+  longint last_progress;
+
+  function automatic logic outputs_pending();
+    return request_index < target_requests || beat_index[0] < target_beats[0]
+           || beat_index[1] < target_beats[1] || record_index < target_records;
+  endfunction
+
+  function automatic logic work_pending();
+    return packet_next < packet_limit || outputs_pending();
+  endfunction
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      // The first edge in reset may still see the outputs of the cycle before it.
+      if (reset_edges >= 1) begin
+        if (draw_ready !== 1'b0 || rdrsp_ready !== 1'b0) begin
+          fail($sformatf("draw_ready %b rdrsp_ready %b while rst_n is asserted", draw_ready,
+                         rdrsp_ready));
+        end
+        if (rdreq_valid !== 1'b0 || wave_valid !== 1'b0 || tri_valid !== 1'b0) begin
+          fail($sformatf("rdreq_valid %b wave_valid %b tri_valid %b while rst_n is asserted",
+                         rdreq_valid, wave_valid, tri_valid));
+        end
+      end
+      reset_edges <= reset_edges + 1;
+      release_edges <= 0;
+      last_progress <= cycle;
+    end else begin
+      if ($isunknown({draw_ready, rdreq_valid, rdrsp_ready, wave_valid, tri_valid})) begin
+        fail("control output unknown after reset");
+      end
+      if (release_edges < 2) begin
+        if (draw_ready || rdrsp_ready || rdreq_valid || wave_valid || tri_valid) begin
+          fail("a port is active in the two cycles after rst_n is released");
+        end
+      end else begin
+        if (previous_rdreq_valid && !previous_rdreq_ready
+            && (!rdreq_valid || rdreq_data != previous_rdreq_data)) begin
+          fail("rdreq_valid or rdreq_data changed before rdreq_ready");
+        end
+        if (previous_wave_valid && !previous_wave_ready
+            && (!wave_valid || wave_data != previous_wave_data)) begin
+          fail("wave_valid or wave_data changed before wave_ready");
+        end
+        if (previous_tri_valid && !previous_tri_ready
+            && (!tri_valid || tri_data != previous_tri_data)) begin
+          fail("tri_valid or tri_data changed before tri_ready");
+        end
+      end
+      if (rdreq_valid && $isunknown(rdreq_data)) begin
+        fail("rdreq_data unknown while rdreq_valid");
+      end
+      if (tri_valid && $isunknown(tri_data[103:102])) begin
+        fail("record count unknown while tri_valid");
+      end
+
+      if ((draw_valid && draw_ready) || (rdreq_valid && rdreq_ready)
+          || (rdrsp_valid && rdrsp_ready) || (wave_valid && wave_ready)
+          || (tri_valid && tri_ready)) begin
+        last_progress <= cycle;
+      end else if (!work_pending()) begin
+        last_progress <= cycle;
+      end else if (cycle - last_progress > longint'(STALL_LIMIT)) begin
+        fail($sformatf("no transfer for %0d cycles: packets %0d/%0d requests %0d/%0d beats %0d/%0d %0d/%0d records %0d/%0d, setup holds %0d with %0d credits withheld and %0d to retire",
+                       STALL_LIMIT, packet_next, packet_limit, request_index, target_requests,
+                       beat_index[0], target_beats[0], beat_index[1], target_beats[1],
+                       record_index, target_records, setup_held, withheld,
+                       setup_queue.size()));
+        $display("BENCH FAIL");
+        $finish;
+      end
+      reset_edges <= 0;
+      if (release_edges < 2) begin
+        release_edges <= release_edges + 1;
+      end
+    end
+
+    previous_rdreq_valid <= rdreq_valid;
+    previous_rdreq_ready <= rdreq_ready;
+    previous_rdreq_data <= rdreq_data;
+    previous_wave_valid <= wave_valid;
+    previous_wave_ready <= wave_ready;
+    previous_wave_data <= wave_data;
+    previous_tri_valid <= tri_valid;
+    previous_tri_ready <= tri_ready;
+    previous_tri_data <= tri_data;
+
+    if (cycle > max_cycles) begin
+      fail($sformatf("watchdog: run %s passed %0d cycles", test_name, max_cycles));
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+  // REGISTER PORT
+  int register_reset_edges;
+  logic previous_ack;
+  logic previous_request;
+  logic [31:0] previous_read_data;
+  logic request_in_core_reset;
+  int records_at_request;
+  int records_at_ack;
+  logic pending_at_ack;
+
+  always @(posedge reg_clk) begin
+    if (!reg_rst_n) begin
+      if (register_reset_edges >= 1 && reg_ack !== 1'b0) begin
+        fail("reg_ack high while reg_rst_n is asserted");
+      end
+      register_reset_edges <= register_reset_edges + 1;
+    end else begin
+      if ($isunknown(reg_ack)) begin
+        fail("reg_ack unknown after reset");
+      end
+      // The block decided this edge's reg_ack on the request it saw at the edge before.
+      if (reg_ack && !previous_ack && !previous_request) begin
+        fail("reg_ack rose without a request");
+      end
+      if (!reg_ack && previous_ack && previous_request) begin
+        fail("reg_ack fell while reg_req is high");
+      end
+      if (reg_ack && previous_ack && !reg_write && reg_rdata != previous_read_data) begin
+        fail("reg_rdata changed while reg_ack is high");
+      end
+      if (reg_ack && !previous_ack && request_in_core_reset && !rst_n) begin
+        fail("a request was acknowledged while rst_n is asserted");
+      end
+      register_reset_edges <= 0;
+    end
+    previous_ack <= reg_ack;
+    previous_request <= reg_req;
+    previous_read_data <= reg_rdata;
+  end
+
+  // The master drives and samples just after each reg_clk edge, clear of the block's updates.
+  task automatic register_edge();
+    @(posedge reg_clk);
+    #0.1;
+  endtask
+
+  task automatic register_access(input logic write, input logic [7:0] address,
+                                 input logic [31:0] data, output logic [31:0] read_data);
+    int waited;
+    register_edge();
+    reg_req = 1'b1;
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = data;
+    records_at_request = record_total;
+    waited = 0;
+    do begin
+      register_edge();
+      waited = waited + 1;
+    end while (reg_ack !== 1'b1 && waited < REGISTER_TIMEOUT);
+    if (waited >= REGISTER_TIMEOUT) begin
+      fail($sformatf("register access to %h not acknowledged", address));
+    end
+    records_at_ack = record_total;
+    pending_at_ack = outputs_pending();
+    read_data = reg_rdata;
+    reg_req = 1'b0;
+    waited = 0;
+    do begin
+      register_edge();
+      waited = waited + 1;
+    end while (reg_ack !== 1'b0 && waited < REGISTER_TIMEOUT);
+    if (waited >= REGISTER_TIMEOUT) begin
+      fail($sformatf("reg_ack of the access to %h never fell", address));
+    end
+  endtask
+
+  task automatic register_write(input logic [7:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    register_access(1'b1, address, data, unused);
+  endtask
+
+  task automatic register_expect(input logic [7:0] address, input logic [31:0] mask,
+                                 input logic [31:0] expected, input string what);
+    logic [31:0] value;
+    register_access(1'b0, address, '0, value);
+    if ((value & mask) != (expected & mask)) begin
+      fail($sformatf("%s: register %h reads %h, expected %h under mask %h", what, address, value,
+                     expected, mask));
+    end
+  endtask
+
+  // Every register has its reset value, and an unlisted address reads 0.
+  function automatic logic [31:0] reset_value(input logic [7:0] address);
+    case (address)
+      ADDR_ID: return ID_VALUE;
+      ADDR_CONTROL: return CONTROL_RESET;
+      ADDR_SETUP_SLOTS: return SETUP_SLOTS_RESET;
+      ADDR_STATUS: return 32'h0000_0003;
+      default: return '0;
+    endcase
+  endfunction
+
+  function automatic logic listed(input logic [7:0] address);
+    return address <= 8'h04 || (address >= 8'h08 && address <= 8'h10);
+  endfunction
+
+  // Unlisted addresses one bit away from a listed one show a decode that ignores a bit.
+  function automatic logic aliases_listed(input logic [7:0] address);
+    for (int b = 0; b < 8; b++) begin
+      if (listed(address ^ 8'(1 << b))) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic logic [31:0] reset_mask(input logic [7:0] address);
+    return address == ADDR_STATUS ? 32'h0000_0003 : 32'hFFFF_FFFF;
+  endfunction
+
+  // SEQUENCES
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic set_targets(input int phase);
+    packet_limit = phase_word(phase, 0);
+    target_requests = phase_word(phase, 1);
+    target_beats[0] = phase_word(phase, 2);
+    target_beats[1] = phase_word(phase, 3);
+    target_records = phase_word(phase, 4);
+  endtask
+
+  task automatic wait_outputs();
+    do begin
+      @(posedge clk);
+    end while (work_pending());
+  endtask
+
+  // A phase ends when every expected output has left, and a quiet spell then shows extras.
+  task automatic play_phase(input int phase);
+    set_targets(phase);
+    wait_outputs();
+    wait_cycles(phase_gap);
+  endtask
+
+  task automatic check_counters(input int from_phase, input int to_phase, input string what);
+    logic [31:0] expected;
+    for (int i = 0; i < COUNTERS; i++) begin
+      expected = phase_counter(to_phase, i);
+      if (from_phase >= 0) begin
+        expected = expected - phase_counter(from_phase, i);
+      end
+      register_expect(COUNTER_ADDRESS[i], 32'hFFFF_FFFF, expected,
+                      {what, " ", COUNTER_NAME[i]});
+    end
+  endtask
+
+  task automatic check_credit_stalls(input int low);
+    logic [31:0] value;
+    register_access(1'b0, ADDR_CREDIT_STALLS, '0, value);
+    if (int'(value) > possible_stalls || int'(value) < low) begin
+      fail($sformatf("CREDIT_STALLS %0d, expected %0d to %0d", value, low, possible_stalls));
+    end
+    $display("CREDIT_STALLS %0d (at most %0d possible)", value, possible_stalls);
+  endtask
+
+  task automatic check_idle();
+    register_expect(ADDR_STATUS, 32'h0000_0003, 32'h0000_0003, "STATUS at rest");
+  endtask
+
+  function automatic real window_rate();
+    if (measure_high_cycle <= measure_low_cycle) begin
+      return 0.0;
+    end
+    return 3.0 * real'(measure_high - measure_low) / real'(measure_high_cycle - measure_low_cycle);
+  endfunction
+
+  task automatic set_window(input int low_pct, input int high_pct);
+    measure_low = record_count * low_pct / 100;
+    measure_high = record_count * high_pct / 100;
+    measure_low_cycle = -1;
+    measure_high_cycle = -1;
+  endtask
+
+  task automatic play_case(input string name);
+    load_case(name);
+    for (int p = 0; p < phase_count; p++) begin
+      play_phase(p);
+    end
+    check_counters(-1, phase_count - 1, name);
+    check_idle();
+  endtask
+
+  task automatic run_throughput(input string name, input string figure);
+    load_case(name);
+    set_window(15, 85);
+    play_phase(0);
+    $display("FIGURE %s %0.3f", figure, window_rate());
+    check_counters(-1, 0, name);
+    check_credit_stalls(0);
+    check_idle();
+  endtask
+
+  // The window of steady traffic is printed in ns, for power to use as its window.
+  task automatic run_workload();
+    load_case("workload");
+    set_window(10, 90);
+    play_phase(0);
+    $display("FIGURE workload_refs_per_cycle %0.3f", window_rate());
+    $display("FIGURE workload_begin_ns %0d", longint'(measure_low_time));
+    $display("FIGURE workload_end_ns %0d", longint'(measure_high_time));
+    check_counters(-1, 0, "workload");
+    check_credit_stalls(0);
+    check_idle();
+  endtask
+
+  // Every phase is one draw started from idle, so the first response meets no contention.
+  task automatic run_latency();
+    longint worst;
+    worst = 0;
+    load_case("latency");
+    for (int p = 0; p < phase_count; p++) begin
+      first_response_cycle = -1;
+      first_record_cycle = -1;
+      play_phase(p);
+      if (first_response_cycle < 0 || first_record_cycle < first_response_cycle) begin
+        fail($sformatf("draw %0d: no response before its first record", p));
+      end else begin
+        $display("draw %0d: first record %0d cycles after the first response", p,
+                 first_record_cycle - first_response_cycle);
+        if (first_record_cycle - first_response_cycle > worst) begin
+          worst = first_record_cycle - first_response_cycle;
+        end
+      end
+      check_idle();
+    end
+    $display("FIGURE first_triangle_latency_cycles %0d", worst);
+    check_counters(-1, phase_count - 1, "latency");
+    check_credit_stalls(0);
+  endtask
+
+  task automatic run_instanced();
+    int instances;
+    real cycles_per_instance;
+    load_case("instanced");
+    set_window(10, 90);
+    play_phase(0);
+    instances = (measure_high - measure_low) / 2;
+    cycles_per_instance = real'(measure_high_cycle - measure_low_cycle) / real'(instances);
+    $display("FIGURE instanced_strip_refs_per_cycle %0.3f", window_rate());
+    $display("FIGURE instanced_strip_cycles_per_instance %0.3f", cycles_per_instance);
+    check_counters(-1, 0, "instanced");
+    check_credit_stalls(0);
+    check_idle();
+  endtask
+
+  // Dispatch and credits stop once traffic is under way, wherever the run's timing puts it.
+  // Setup then withholds 62 and later 63 credits, which stands for SETUP_SLOTS of 2 and 1.
+  task automatic run_stall();
+    longint full_in_traffic;
+    load_case("stall");
+    fork
+      begin
+        wait (record_total >= phase_word(0, 4) / 4);
+        credit_stop_start = cycle;
+        wait (record_total >= phase_word(0, 4) / 2);
+        dispatch_stop_start = cycle;
+      end
+    join_none
+    play_phase(0);
+    full_in_traffic = full_cycles;
+
+    // FEW SLOTS
+    setup_delay = 0;
+    setup_credit_random = 1'b0;
+    setup_keep = SETUP_CAPACITY - 2;
+    play_phase(1);
+    setup_keep = SETUP_CAPACITY - 1;
+    play_phase(2);
+
+    check_counters(-1, 2, "stall");
+    if (full_in_traffic < 100) begin
+      fail($sformatf("setup was full for only %0d cycles while credits were held back",
+                     full_in_traffic));
+    end
+    check_credit_stalls(1);
+    check_idle();
+  endtask
+
+  task automatic run_registers();
+    logic [31:0] value;
+
+    // RESET VALUES
+    for (int a = 0; a < 256; a++) begin
+      if (listed(8'(a)) || aliases_listed(8'(a))) begin
+        register_expect(8'(a), reset_mask(8'(a)), reset_value(8'(a)), "reset value");
+      end
+    end
+
+    // READ AND WRITE
+    register_write(ADDR_CONTROL, 32'hFFFF_FFFC);
+    register_expect(ADDR_CONTROL, 32'hFFFF_FFFF, 32'h0000_0000, "CONTROL written FFFFFFFC");
+    register_write(ADDR_CONTROL, 32'hFFFF_FFFF);
+    register_expect(ADDR_CONTROL, 32'hFFFF_FFFF, 32'h0000_0003, "CONTROL written FFFFFFFF");
+    register_write(ADDR_SETUP_SLOTS, 32'hFFFF_FFFF);
+    register_expect(ADDR_SETUP_SLOTS, 32'hFFFF_FFFF, 32'h0000_01FF, "SETUP_SLOTS written ones");
+    register_write(ADDR_SETUP_SLOTS, 32'hFFFF_FE00);
+    register_expect(ADDR_SETUP_SLOTS, 32'hFFFF_FFFF, 32'h0000_0000, "SETUP_SLOTS written 0");
+    register_write(ADDR_SETUP_SLOTS, SETUP_SLOTS_RESET);
+    register_write(ADDR_ID, 32'h0000_0000);
+    register_write(ADDR_STATUS, 32'h0000_0000);
+    register_write(8'h05, 32'hFFFF_FFFF);
+    register_write(8'h07, 32'hFFFF_FFFF);
+    register_write(8'h11, 32'hFFFF_FFFF);
+    register_write(8'h80, 32'hFFFF_FFFF);
+    register_write(8'hFF, 32'hFFFF_FFFF);
+    for (int a = 0; a < 256; a++) begin
+      if (listed(8'(a)) || a == 'h05 || a == 'h07 || a == 'h11 || a == 'h80 || a == 'hFF) begin
+        register_expect(8'(a), reset_mask(8'(a)), reset_value(8'(a)), "after writes");
+      end
+    end
+
+    // COUNTING WITH PROVOKING FIRST
+    load_case("registers");
+    register_write(ADDR_CONTROL, 32'h0000_0002);
+    set_targets(0);
+    wait (record_total >= target_records / 4 && packet_next == packet_limit);
+    register_access(1'b0, ADDR_STATUS, '0, value);
+    if (pending_at_ack && value[0]) begin
+      fail("STATUS.idle reads 1 with outputs of accepted draws still to come");
+    end
+    wait (record_total >= target_records / 2);
+    register_write(ADDR_TRIANGLES, 32'h0000_0000);
+    begin
+      int high;
+      int low;
+      // The write lands somewhere between the request and the acknowledge. An event may be
+      // counted up to four cycles after its record leaves, hence twelve records of slack.
+      high = int'(phase_counter(0, TRIANGLES_INDEX)) - records_at_request + 12;
+      low = int'(phase_counter(0, TRIANGLES_INDEX)) - records_at_ack;
+      wait_outputs();
+      wait_cycles(phase_gap);
+      register_access(1'b0, ADDR_TRIANGLES, '0, value);
+      if (int'(value) > high || int'(value) < low) begin
+        fail($sformatf("TRIANGLES cleared in traffic reads %0d, expected %0d to %0d", value, low,
+                       high));
+      end
+    end
+    for (int i = 0; i < COUNTERS; i++) begin
+      if (i != TRIANGLES_INDEX) begin
+        register_expect(COUNTER_ADDRESS[i], 32'hFFFF_FFFF, phase_counter(0, i),
+                        {"provoking first ", COUNTER_NAME[i]});
+      end
+    end
+    check_idle();
+
+    // CLEAR ON WRITE
+    for (int i = 0; i < COUNTERS; i++) begin
+      register_write(COUNTER_ADDRESS[i], 32'h0000_0001);
+      register_expect(COUNTER_ADDRESS[i], 32'hFFFF_FFFF, '0, {"cleared ", COUNTER_NAME[i]});
+    end
+    register_write(ADDR_CREDIT_STALLS, 32'hFFFF_FFFF);
+    register_expect(ADDR_CREDIT_STALLS, 32'hFFFF_FFFF, '0, "cleared CREDIT_STALLS");
+
+    // COUNTING DISABLED
+    register_write(ADDR_CONTROL, 32'h0000_0000);
+    play_phase(1);
+    for (int i = 0; i < COUNTERS; i++) begin
+      register_expect(COUNTER_ADDRESS[i], 32'hFFFF_FFFF, '0,
+                      {"count disabled ", COUNTER_NAME[i]});
+    end
+
+    // BACK TO THE DEFAULTS
+    register_write(ADDR_CONTROL, CONTROL_RESET);
+    play_phase(2);
+    check_counters(1, 2, "provoking last");
+    check_idle();
+  endtask
+
+  // The peers share rst_n, so their own state goes with the block's.
+  task automatic run_core_reset();
+    logic [31:0] held_value;
+    logic held_done;
+    register_write(ADDR_CONTROL, 32'h0000_0002);
+    register_write(ADDR_SETUP_SLOTS, 32'h0000_0020);
+    load_case("core_reset_a");
+    set_targets(0);
+    wait (record_total >= target_records / 6);
+    if (beat_index[0] + beat_index[1] >= target_beats[0] + target_beats[1]) begin
+      fail("core reset did not land in mid-traffic");
+    end
+    $display("rst_n asserted after %0d of %0d records, %0d of %0d requests", record_index,
+             target_records, request_index, target_requests);
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    load_case("core_reset_b");
+    possible_stalls = 0;
+    request_in_core_reset = 1'b1;
+    held_done = 1'b0;
+    fork
+      begin
+        register_access(1'b0, ADDR_CONTROL, '0, held_value);
+        held_done = 1'b1;
+      end
+    join_none
+    wait_cycles(40);
+    if (held_done) begin
+      fail("register request served while rst_n is asserted");
+    end
+    set_targets(0);
+    #(period_ns * 0.45);
+    rst_n = 1'b1;
+    wait (held_done);
+    request_in_core_reset = 1'b0;
+    if (held_value != CONTROL_RESET) begin
+      fail($sformatf("CONTROL read across rst_n is %h, expected %h", held_value, CONTROL_RESET));
+    end
+    register_expect(ADDR_SETUP_SLOTS, 32'hFFFF_FFFF, SETUP_SLOTS_RESET, "SETUP_SLOTS after rst_n");
+    wait_outputs();
+    wait_cycles(phase_gap);
+    check_counters(-1, 0, "after rst_n");
+    check_credit_stalls(0);
+    check_idle();
+  endtask
+
+  task automatic run_register_reset();
+    logic [31:0] value;
+    register_write(ADDR_CONTROL, 32'h0000_0002);
+    load_case("reg_reset");
+    set_targets(0);
+    wait (record_total >= target_records / 3);
+
+    // Abandoned read of ID
+    register_edge();
+    reg_req = 1'b1;
+    reg_write = 1'b0;
+    reg_addr = ADDR_ID;
+    register_edge();
+    #1.0;
+    reg_rst_n = 1'b0;
+    reg_req = 1'b0;
+    repeat (4) @(posedge reg_clk);
+    #1.7;
+    reg_rst_n = 1'b1;
+
+    // First cycle after the release
+    register_access(1'b0, ADDR_CONTROL, '0, value);
+    if (value != 32'h0000_0002) begin
+      fail($sformatf("CONTROL after reg_rst_n reads %h, expected 00000002", value));
+    end
+    if (!pending_at_ack) begin
+      fail("reg_rst_n did not land in mid-traffic");
+    end
+    register_expect(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after reg_rst_n");
+    wait_outputs();
+    wait_cycles(phase_gap);
+    check_counters(-1, 0, "after reg_rst_n");
+    register_expect(ADDR_SETUP_SLOTS, 32'hFFFF_FFFF, SETUP_SLOTS_RESET, "SETUP_SLOTS kept");
+    check_credit_stalls(0);
+    check_idle();
+  endtask
+
+  // SETTINGS PER RUN
+  task automatic configure();
+    max_cycles = 60000;
+    cp_gap_max = 0;
+    l2_latency = 20;
+    l2_jitter = 0;
+    l2_burst_closed = 0;
+    l2_burst_open = 0;
+    l2_request_ready_pct = 100;
+    dispatch_ready_pct = 100;
+    dispatch_stop_start = 64'h7FFF_FFFF_0000_0000;
+    dispatch_stop_length = 0;
+    setup_ready_pct = 100;
+    setup_waits_for_wave = 1'b1;
+    setup_keep = 0;
+    setup_delay = 4;
+    setup_credit_max = 3;
+    setup_credit_random = 1'b0;
+    credit_stop_start = 64'h7FFF_FFFF_0000_0000;
+    credit_stop_length = 0;
+    phase_gap = 64;
+    case (test_name)
+      "workload": begin
+        cp_gap_max = 2;
+        l2_latency = 24;
+        l2_jitter = 8;
+        setup_delay = 6;
+      end
+      "strip": begin
+        setup_waits_for_wave = 1'b0;
+        l2_latency = 30;
+        l2_burst_closed = 24;
+        l2_burst_open = 24;
+      end
+      "fan", "list": begin
+        setup_waits_for_wave = 1'b0;
+        l2_latency = 20;
+      end
+      "latency": begin
+        setup_waits_for_wave = 1'b0;
+        l2_latency = 6;
+        phase_gap = 200;
+      end
+      "chunks", "errors": begin
+        cp_gap_max = 3;
+        l2_latency = 16;
+        l2_jitter = 16;
+        dispatch_ready_pct = 90;
+        setup_ready_pct = 90;
+      end
+      "instanced": begin
+        setup_waits_for_wave = 1'b0;
+        l2_latency = 20;
+      end
+      "stall": begin
+        cp_gap_max = 5;
+        l2_latency = 40;
+        l2_jitter = 20;
+        l2_burst_closed = 40;
+        l2_burst_open = 20;
+        l2_request_ready_pct = 70;
+        dispatch_ready_pct = 60;
+        dispatch_stop_length = 400;
+        setup_ready_pct = 70;
+        setup_delay = 10;
+        setup_credit_random = 1'b1;
+        credit_stop_length = 600;
+      end
+      "registers", "core_reset", "reg_reset": begin
+        cp_gap_max = 2;
+        l2_latency = 16;
+        l2_jitter = 8;
+        dispatch_ready_pct = 80;
+      end
+      default: begin
+        fail($sformatf("unknown run +test=%s", test_name));
+        $finish;
+      end
+    endcase
+  endtask
+
+  // MAIN SEQUENCE
+  initial begin
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    reg_req = 1'b0;
+    reg_write = 1'b0;
+    reg_addr = '0;
+    reg_wdata = '0;
+    draw_data = '0;
+    rdrsp_data = '0;
+    cycle = 0;
+    error_count = 0;
+    packet_limit = 0;
+    target_requests = 0;
+    target_beats[0] = 0;
+    target_beats[1] = 0;
+    target_records = 0;
+    record_total = 0;
+    lane_total = 0;
+    possible_stalls = 0;
+    full_cycles = 0;
+    first_response_cycle = -1;
+    first_record_cycle = -1;
+    measure_low = -1;
+    measure_high = -1;
+    request_in_core_reset = 1'b0;
+    reset_edges = 0;
+    release_edges = 0;
+    register_reset_edges = 0;
+
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 32'd1;
+    end
+    cp_random = seed ^ 32'h1234_5678;
+    l2_random = seed ^ 32'h2345_6789;
+    dispatch_random = seed ^ 32'h3456_789A;
+    setup_random = seed ^ 32'h4567_89AB;
+    configure();
+    $display("run %s seed %0d clk %0.3f ns", test_name, seed, period_ns);
+
+    #(period_ns * 8.4);
+    reg_rst_n = 1'b1;
+    #(period_ns * 2.3);
+    rst_n = 1'b1;
+    wait_cycles(4);
+
+    case (test_name)
+      "workload": run_workload();
+      "strip": run_throughput("strip", "strip_refs_per_cycle");
+      "fan": run_throughput("fan", "fan_refs_per_cycle");
+      "list": run_throughput("list", "list_refs_per_cycle");
+      "latency": run_latency();
+      "instanced": run_instanced();
+      "stall": run_stall();
+      "chunks", "errors": begin
+        play_case(test_name);
+        check_credit_stalls(0);
+      end
+      "registers": run_registers();
+      "core_reset": run_core_reset();
+      "reg_reset": run_register_reset();
+      default: fail("no sequence for this run");
+    endcase
+
+    $display("FIGURE cycles %0d", cycle);
+    if (error_count == 0) begin
+      $display("run %s: %0d requests, %0d records, %0d lanes in %0d cycles", test_name,
+               request_index, record_total, lane_total, cycle);
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL with %0d errors", error_count);
+    end
+    $finish;
+  end
+
+endmodule

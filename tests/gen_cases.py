@@ -1,0 +1,464 @@
+"""Generates tests/cases/, the stimulus and expected streams of the top-level testbench.
+
+Run from the repository root as `python3 tests/gen_cases.py`. Each case is built here as draw
+packets and an index memory image, and model/iw_model.py gives the requests, wave beats,
+records and counters that the bench expects. Every case is a set of $readmemh files named
+after it (.meta, .draw, .mem, .req, .wave, .rec).
+"""
+
+import random
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT))
+
+from model import iw_model as model  # noqa: E402
+
+CASES = ROOT / "tests" / "cases"
+SUFFIXES = (".meta", ".draw", ".mem", ".req", ".wave", ".rec")
+LIST, STRIP, FAN = model.LIST, model.STRIP, model.FAN
+WORD_MASK = (1 << 43) - 1
+CHUNK_WORDS = 16
+BATCH_LANES = 32
+COUNTER_NAMES = ("PACKET_ERRORS", "DRAWS", "REQUESTS", "TRIANGLES", "WAVE_BEATS",
+                 "LANES0", "LANES1", "BATCHES0", "BATCHES1")
+
+
+# PACKETS
+
+def packet_a(address, count, topology, size, restart, ignored=0):
+    payload = address | count << 48 | topology << 80 | (size == 4) << 82 | restart << 83
+    return 1 << 92 | payload | (ignored & 0xFF) << 84
+
+
+def packet_b(base, instances, start, ignored=0):
+    payload = base | instances << 32 | start << 48
+    return 2 << 92 | payload | (ignored & 0xFFFFFFF) << 64
+
+
+# CASE
+
+class Case:
+    def __init__(self, name, seed):
+        self.name = name
+        self.random = random.Random(seed)
+        self.memory = {}
+        self.phases = []
+        self.next_word = 0x1000
+
+    def phase(self, provoking_last=True):
+        self.phases.append({"packets": [], "provoking_last": provoking_last})
+
+    def packets(self, packets):
+        self.phases[-1]["packets"].extend(packets)
+
+    def place(self, indices, size, word=None):
+        """Writes an index buffer and returns its byte address."""
+        per_word = 32 // size
+        words = (len(indices) + per_word - 1) // per_word
+        if word is None:
+            word = self.next_word
+            self.next_word += words + self.random.randrange(1, 4)
+
+        # Junk past the last index must be ignored
+        padded = list(indices)
+        while len(padded) % per_word:
+            padded.append(self.random.choice([(1 << (8 * size)) - 1, self.random.getrandbits(8 * size)]))
+
+        for w in range(words):
+            value = 0
+            for j, index in enumerate(padded[w * per_word:(w + 1) * per_word]):
+                value |= index << (8 * size * j)
+            self.memory[(word + w) & WORD_MASK] = value
+        return (word << 5) & ((1 << 48) - 1)
+
+    def draw(self, indices, topology, size=2, restart=0, base=0, instances=1, start=0,
+             word=None, address=None):
+        if address is None:
+            address = self.place(indices, size, word)
+        junk = self.random.getrandbits(28)
+        self.packets([packet_a(address, len(indices), topology, size, restart, junk),
+                      packet_b(base, instances, start, junk)])
+
+    def random_draw(self, length=None, topology=None):
+        rng = self.random
+        topology = rng.choice([LIST, STRIP, FAN]) if topology is None else topology
+        size = rng.choice([2, 4])
+        restart = int(rng.random() < 0.4)
+        if length is None:
+            length = rng.choice([rng.randrange(3, 40), rng.randrange(40, 300),
+                                 rng.randrange(300, 700)])
+        indices = vertex_pattern(rng, topology, length, size, restart)
+        base = rng.choice([0, rng.getrandbits(32), 0xFFFF_FFF0 - rng.randrange(64)])
+        instances = rng.choice([1, 1, 1, 2, 3])
+        start = rng.choice([0, rng.getrandbits(16), 0xFFFF])
+        self.draw(indices, topology, size, restart, base, instances, start)
+
+
+def vertex_pattern(rng, topology, length, size, restart):
+    """Index streams with the reuse of real meshes, and restarts when enabled."""
+    limit = (1 << (8 * size)) - 2
+    origin = rng.randrange(0, max(1, min(limit, 60000) - 4 * length))
+    style = rng.choice(["sequential", "grid", "window"]) if topology == LIST else "sequential"
+    indices = []
+
+    if style == "grid":
+        columns = rng.randrange(4, 24)
+        cell = 0
+        while len(indices) < length:
+            row, column = divmod(cell, columns - 1)
+            corner = origin + row * columns + column
+            indices += [corner, corner + 1, corner + columns, corner + 1, corner + columns + 1,
+                        corner + columns]
+            cell += 1
+        indices = indices[:length]
+    elif style == "window":
+        for k in range(length):
+            indices.append(origin + k // 2 + rng.randrange(16))
+    else:
+        for k in range(length):
+            indices.append(origin + k if rng.random() > 0.05 else origin + rng.randrange(length))
+
+    indices = [min(index, limit) for index in indices]
+    all_ones = (1 << (8 * size)) - 1
+    for k in range(length):
+        if restart and rng.random() < 0.03:
+            indices[k] = all_ones
+        elif not restart and rng.random() < 0.01:
+            indices[k] = all_ones
+    return indices
+
+
+# EXPECTED STREAMS
+
+def expected(case):
+    """Runs the model on every phase's prefix, since a phase's streams extend the last one's."""
+    memory = case.memory
+
+    def read(address):
+        if address not in memory:
+            raise KeyError(f"{case.name}: word {address:x} read outside the image")
+        return memory[address]
+
+    packets = []
+    records = []
+    ends = []
+    result = None
+    for phase in case.phases:
+        packets += phase["packets"]
+        draws, errors = model.packets_to_draws(packets)
+        result = model.run(draws, read, phase["provoking_last"], BATCH_LANES, errors)
+        records += result.records[len(records):]
+        ends.append([len(packets), len(result.requests), len(result.wave_beats(0)),
+                     len(result.wave_beats(1)), len(result.records)]
+                    + [result.counters[name] for name in COUNTER_NAMES])
+    return packets, result, records, ends
+
+
+def write_lines(path, values, digits):
+    lines = [f"{value:0{digits}x}" for value in values] or ["0" * digits]
+    path.write_text("\n".join(lines) + "\n")
+
+
+def write(case):
+    """The .meta file holds seven header words (packets, memory words, requests, beats of pipe 0
+    and of pipe 1, records, phases) and then, for each phase, its five ends and nine counters."""
+    packets, result, records, ends = expected(case)
+    beats = result.wave_beats(0) + result.wave_beats(1)
+    header = [len(packets), len(case.memory), len(result.requests), len(result.wave_beats(0)),
+              len(result.wave_beats(1)), len(records), len(case.phases)]
+    meta = header + [value for end in ends for value in end]
+
+    stem = CASES / case.name
+    write_lines(stem.with_suffix(".meta"), meta, 8)
+    write_lines(stem.with_suffix(".draw"), packets, 24)
+    write_lines(stem.with_suffix(".mem"),
+                [address << 256 | data for address, data in sorted(case.memory.items())], 75)
+    write_lines(stem.with_suffix(".req"), [bank << 43 | address for address, bank in result.requests],
+                11)
+    write_lines(stem.with_suffix(".wave"), beats, 72)
+    write_lines(stem.with_suffix(".rec"), records, 9)
+    print(f"{case.name}: {len(packets)} packets, {len(case.memory)} words, "
+          f"{len(result.requests)} requests, {len(beats)} beats, {len(records)} records, "
+          f"{len(case.phases)} phases")
+    return result
+
+
+# CUT COVERAGE
+
+def cut_positions(result):
+    """Each cut for lack of lanes as (group position, misses, free lanes) of its triangle.
+
+    A cut on the last triangle of a chunk, where the batch closes twice in one group, is also
+    noted as ("end", group position)."""
+    chunks = {}
+    for chunk, vertices in result.triangles:
+        chunks.setdefault(chunk, []).append(vertices)
+
+    found = set()
+    for triangles in chunks.values():
+        lanes = set()
+        for t, vertices in enumerate(triangles):
+            distinct = set(vertices)
+            misses = len(distinct - lanes)
+            if len(lanes) + misses > BATCH_LANES:
+                found.add((3 * t % 4, misses, BATCH_LANES - len(lanes)))
+                if t == len(triangles) - 1:
+                    found.add(("end", 3 * t % 4))
+                lanes = set()
+            lanes |= distinct
+    return found
+
+
+def cut_draws(case):
+    """Single-chunk draws, kept while they add a cut position not seen before."""
+    wanted = {(p, m, f) for p in range(4) for m in (1, 2, 3) for f in range(m)}
+    wanted |= {("end", p) for p in range(4)}
+    seen = set()
+    rng = case.random
+    for attempt in range(2000):
+        if seen == wanted:
+            break
+        topology = rng.choice([LIST, LIST, STRIP, FAN])
+        reuse = rng.random() * 0.6
+        vertex = rng.randrange(1000)
+        indices = []
+        length = rng.randrange(120, 256)
+        while len(indices) < length:
+            if indices and rng.random() < reuse:
+                indices.append(rng.choice(indices[-12:]))
+            else:
+                vertex += 1
+                indices.append(vertex)
+        trial = Case("trial", attempt)
+        trial.memory = dict(case.memory)
+        trial.phase()
+        trial.draw(indices, topology, 2, word=case.next_word)
+        _, result, _, _ = expected(trial)
+        new = cut_positions(result) - seen
+        if new:
+            seen |= new
+            case.draw(indices, topology, 2)
+    missing = wanted - seen
+    if missing:
+        raise SystemExit(f"cut positions not reached: {sorted(missing)}")
+
+
+# RESTART ACROSS CHUNK BOUNDARIES
+
+def boundary_draws(case, size, befores, afters):
+    """A list, a strip and a fan on one buffer whose chunk boundaries see restarts nearby.
+
+    Boundary k has a run of befores[k] vertices just before it (after a restart) and a
+    restart afters[k] indices after it. The rest of every chunk is restarts, which keeps the
+    triangle count low."""
+    per_chunk = CHUNK_WORDS * 32 // size
+    all_ones = (1 << (8 * size)) - 1
+    chunks = len(befores) + 1
+    indices = [all_ones] * (chunks * per_chunk)
+    vertex = case.random.randrange(5000)
+    for k, (before, after) in enumerate(zip(befores, afters)):
+        boundary = (k + 1) * per_chunk
+        for position in range(boundary - before, boundary + after):
+            indices[position] = vertex
+            vertex += 1
+    indices += [vertex + k for k in range(5)]
+    address = case.place(indices, size)
+    for topology in (LIST, STRIP, FAN):
+        case.draw(indices, topology, size, restart=1, base=case.random.getrandbits(32),
+                  address=address)
+
+
+# CASES
+
+def build_workload():
+    case = Case("workload", 11)
+    case.phase()
+    for _ in range(14):
+        case.random_draw()
+    return case
+
+
+def build_strip():
+    case = Case("strip", 12)
+    case.phase()
+    indices = [200 + k for k in range(802)]
+    case.draw(indices, STRIP, 4, base=0x100, instances=2, start=7)
+    return case
+
+
+def build_fan():
+    case = Case("fan", 13)
+    case.phase()
+    indices = [40 + k for k in range(802)]
+    case.draw(indices, FAN, 2, base=0x20000, instances=2, start=3)
+    return case
+
+
+def build_list():
+    case = Case("list", 14)
+    case.phase()
+    indices = [3000 + k for k in range(768)]
+    case.draw(indices, LIST, 4, instances=4, start=1)
+    return case
+
+
+def build_latency():
+    case = Case("latency", 15)
+    for indices, topology, size in (([5, 6, 7], LIST, 2), ([9, 10, 11, 12], LIST, 4),
+                                    (list(range(100, 140)), STRIP, 4),
+                                    (list(range(60, 80)), FAN, 2)):
+        case.phase()
+        case.draw(indices, topology, size, base=0x1000)
+    return case
+
+
+def build_chunks():
+    case = Case("chunks", 16)
+    case.phase(provoking_last=True)
+
+    # Empty chunks
+    case.draw([10 + k for k in range(257)], LIST, 2)
+    case.draw([1, 2], LIST, 2)
+    case.draw([3, 4], STRIP, 4, instances=2)
+    strip = [500 + k for k in range(256)] + [0xFFFF] * 256 + [900 + k for k in range(40)]
+    case.draw(strip, STRIP, 2, restart=1)
+    case.draw([20 + k for k in range(129)], LIST, 4)
+
+    # Restart near the chunk boundaries, every distance in 32-bit draws, a few in 16-bit ones
+    befores = [0, 1, 2, 3, 4, 5, 6, 7, 8]
+    afters = [3, 0, 1, 2, 3, 0, 1, 2, 3]
+    boundary_draws(case, 4, befores, afters)
+    boundary_draws(case, 2, [1, 5], [2, 0])
+
+    # Restart early in a long 16-bit list, so the later chunks start mid-sequence
+    indices = [2000 + k for k in range(300)]
+    indices[10] = 0xFFFF
+    case.draw(indices, LIST, 2, restart=1)
+
+    # Cuts at every position of a group
+    cut_draws(case)
+
+    # Addresses, vertices and instances that wrap
+    case.draw([k for k in range(40)], STRIP, 4, base=0xFFFF_FFF0, instances=3, start=0xFFFE,
+              word=WORD_MASK - 1)
+    return case
+
+
+def build_instanced():
+    case = Case("instanced", 17)
+    case.phase()
+    case.draw([30, 31, 32, 33], STRIP, 2, base=0x5000, instances=200, start=0xFFA0)
+    return case
+
+
+def build_stall():
+    case = Case("stall", 18)
+    case.phase()
+    case.draw([100 + k for k in range(300)], STRIP, 4)
+    for _ in range(4):
+        case.random_draw(length=200)
+    case.draw([6000 + k for k in range(400)], FAN, 2)
+    for _ in range(3):
+        case.random_draw(length=150)
+
+    # Two setup slots, then one, for the chunk protocol's counterexamples
+    case.phase()
+    case.draw([20 + k for k in range(100)], STRIP, 2)
+    case.draw([40 + k for k in range(12)], LIST, 2)
+    case.phase()
+    case.draw([70 + k for k in range(300)], STRIP, 2)
+    restarts = [0xFFFF] * 256 + [900 + k for k in range(344)]
+    case.draw(restarts, LIST, 2, restart=1)
+    case.draw([1900 + k for k in range(600)], LIST, 2, restart=1)
+    case.draw([5, 6, 7] * 85 + [5], STRIP, 2)
+    return case
+
+
+def build_errors():
+    case = Case("errors", 19)
+    case.phase()
+    rng = case.random
+    good = [400 + k for k in range(60)]
+
+    case.packets([packet_b(0, 1, 0)])
+    case.packets([0xF << 92, 0])
+    case.draw(good, STRIP, 2)
+    address = case.place(good, 2)
+    case.packets([packet_a(address, 30, LIST, 2, 0), packet_a(address, 60, FAN, 2, 0),
+                  packet_b(7, 1, 0)])
+    case.packets([packet_a(address, 60, STRIP, 2, 0), 3 << 92, 0x5 << 92, packet_b(0, 2, 9)])
+    case.packets([packet_a(address + 4, 60, STRIP, 2, 0), packet_b(0, 1, 0)])
+    case.packets([packet_a(address + 16, 0, LIST, 2, 0), packet_b(0, 1, 0)])
+    case.packets([packet_a(address, 60, 3, 2, 0), packet_b(0, 1, 0)])
+    case.packets([packet_a(address, 0, LIST, 2, 0), packet_b(0, 1, 0)])
+    case.packets([packet_a(address, 60, LIST, 2, 0), packet_b(0, 0, 0)])
+    case.random_draw(length=120)
+    case.packets([packet_b(0, 1, 0), packet_b(0, 1, 0)])
+    case.random_draw(length=200)
+    case.packets([packet_a(address, 45, FAN, 2, 1)])
+    for _ in range(3):
+        case.packets([rng.getrandbits(92) | rng.choice([0, 4, 7, 0xE]) << 92])
+    case.packets([packet_b(0x10, 1, 4)])
+    case.draw(good, LIST, 2)
+    return case
+
+
+def build_registers():
+    case = Case("registers", 20)
+    case.phase(provoking_last=False)
+    case.draw([700 + k for k in range(300)], STRIP, 2)
+    case.draw([800 + k for k in range(200)], FAN, 4)
+    for _ in range(2):
+        case.random_draw(length=150)
+    case.phase(provoking_last=False)
+    case.random_draw(length=200)
+    case.packets([0x7 << 92])
+    case.phase(provoking_last=True)
+    case.draw([50 + k for k in range(100)], FAN, 2)
+    case.random_draw(length=200)
+    return case
+
+
+def build_core_reset():
+    first = Case("core_reset_a", 21)
+    first.phase(provoking_last=False)
+    first.draw([100 + k for k in range(600)], STRIP, 4)
+    first.draw([3000 + k for k in range(450)], LIST, 2)
+    first.draw([500 + k for k in range(400)], FAN, 2)
+
+    second = Case("core_reset_b", 22)
+    second.phase()
+    second.draw([7 + k for k in range(300)], STRIP, 2)
+    for _ in range(3):
+        second.random_draw(length=150)
+    return [first, second]
+
+
+def build_register_reset():
+    case = Case("reg_reset", 23)
+    case.phase(provoking_last=False)
+    case.draw([100 + k for k in range(600)], STRIP, 4)
+    for _ in range(5):
+        case.random_draw(length=150)
+    return case
+
+
+def main():
+    CASES.mkdir(parents=True, exist_ok=True)
+    for old in CASES.iterdir():
+        if old.suffix in SUFFIXES:
+            old.unlink()
+
+    cases = [build_workload(), build_strip(), build_fan(), build_list(), build_latency(),
+             build_chunks(), build_instanced(), build_stall(), build_errors(), build_registers(),
+             *build_core_reset(), build_register_reset()]
+    for case in cases:
+        write(case)
+    total = sum(path.stat().st_size for path in CASES.iterdir())
+    print(f"{len(cases)} cases, {total // 1024} KB")
+
+
+if __name__ == "__main__":
+    main()
