@@ -38,6 +38,8 @@ module iw_pipe #(
 
   // INDEX QUEUE
   logic         fire;
+  logic         group_load;
+  logic [151:0] next_group;
   logic         group_valid;
   logic [151:0] group;
 
@@ -49,6 +51,8 @@ module iw_pipe #(
     .in_ready    (in_ready),
     .in_data     (in_data),
     .fire        (fire),
+    .group_load  (group_load),
+    .next_group  (next_group),
     .group_valid (group_valid),
     .group       (group)
   );
@@ -78,6 +82,8 @@ module iw_pipe #(
     .clk                   (clk),
     .rst_n                 (rst_n),
     .scan_en               (scan_en),
+    .group_load            (group_load),
+    .next_group            (next_group),
     .group_valid           (group_valid),
     .fire                  (fire),
     .group                 (group),

@@ -6,6 +6,10 @@ module iw_pipe_match #(
   input  logic         rst_n,
   input  logic         scan_en,
 
+  // group entering the match register
+  input  logic         group_load,
+  input  logic [151:0] next_group,
+
   // group in the match register
   input  logic         group_valid,
   input  logic         fire,
@@ -36,9 +40,11 @@ module iw_pipe_match #(
   // GROUP FIELDS
   logic [2:0]  group_count;
   logic        group_end;
+  logic [2:0]  next_count;
 
   assign group_count = group[130:128];
   assign group_end   = group[131];
+  assign next_count  = next_group[130:128];
 
   // LOOP STATE
   logic [31:0]  entry [B];
@@ -61,13 +67,6 @@ module iw_pipe_match #(
 
   // WINDOW
   logic [31:0] window [6];
-  logic [5:0]  active;
-  logic [2:0]  total;
-  logic        first_done;
-  logic        second_done;
-  logic [5:0]  in_first;
-  logic [5:0]  in_second;
-  logic [5:0]  in_triangle;
 
   always_comb begin
     window[0] = carry_ref[0];
@@ -75,176 +74,341 @@ module iw_pipe_match #(
     for (int i = 0; i < 4; i++) begin
       window[2 + i] = group[32 * i +: 32];
     end
+  end
 
-    active[0] = (carry_count == 2'd2);
-    active[1] = (carry_count != 2'd0);
+  // LOOKAHEAD COMPARE
+  // The group entering the match register is compared a cycle early, with the entries as they stand
+  // before the group in the match register writes, and with that group's window. The result is exact.
+  // A group either validates only entries that were invalid, or it clears the batch (a cut or the end
+  // of its chunk) and validates only its own allocations, and every entry it validates holds one of
+  // its window references. So a hit on the entries still stands unless the batch was cleared, and the
+  // only new hits are on the references that the group allocated into the open batch. Data written
+  // past the lane count lands on invalid entries, which the compare ignores.
+  logic [31:0]  next_ref [4];
+  logic [B-1:0] entry_equal [4];
+  logic [3:0]   next_entry_hit;
+  logic [4:0]   next_entry_lane [4];
+  logic [5:0]   window_equal [4];      // next reference against this window
+
+  always_comb begin
     for (int i = 0; i < 4; i++) begin
-      active[2 + i] = (group_count > 3'(i));
+      next_ref[i] = next_group[32 * i +: 32];
     end
 
-    total       = 3'(carry_count) + group_count;
-    first_done  = (total >= 3'd3);
-    second_done = (total >= 3'd6);
-
-    for (int r = 0; r < 6; r++) begin
-      in_first[r]  = first_done && (r >= 2 - int'(carry_count)) && (r <= 4 - int'(carry_count));
-      in_second[r] = second_done && (r >= 3);
+    for (int i = 0; i < 4; i++) begin
+      for (int n = 0; n < B; n++) begin
+        entry_equal[i][n] = entry_valid[n] && (entry[n] == next_ref[i]);
+      end
+      next_entry_hit[i]  = |entry_equal[i];
+      next_entry_lane[i] = '0;
+      for (int n = 0; n < B; n++) begin
+        next_entry_lane[i] = next_entry_lane[i] | (entry_equal[i][n] ? 5'(n) : 5'd0);
+      end
+      for (int q = 0; q < 6; q++) begin
+        window_equal[i][q] = (next_ref[i] == window[q]);
+      end
     end
-    in_triangle = in_first | in_second;
   end
 
-  // ENTRY COMPARE
-  logic [B-1:0] entry_match [6];
-  logic [5:0]   hit;
-  logic [4:0]   hit_lane [6];
+  // LOOKAHEAD WINDOW
+  // The next group's carry is this group's last two references once this group is taken, and the
+  // present carry while the match register is empty.
+  logic [1:0] carry_count_next;
+  logic [1:0] next_carry_count;
+  logic [2:0] next_total;
+  logic       next_first_done;
+  logic       next_second_done;
+  logic [1:0] next_carry_after;
+  logic [5:0] next_in_first;
+  logic [5:0] next_in_second;
+  logic [5:0] next_in_triangle;
+  logic [5:0] next_equal [6];
+  logic [5:0] next_duplicate;
+  logic [5:0] next_duplicate_second;
+  logic [2:0] next_source [6];
+  logic [2:0] next_source_second [6];
 
   always_comb begin
-    for (int r = 0; r < 2; r++) begin
-      entry_match[r] = '0;
-      hit[r]         = carry_hit[r];
-      hit_lane[r]    = carry_lane[r];
+    next_carry_count = group_valid ? carry_count_next : carry_count;
+    next_total       = 3'(next_carry_count) + next_count;
+    next_first_done  = (next_total >= 3'd3);
+    next_second_done = (next_total >= 3'd6);
+    next_carry_after = 2'(next_total - (next_first_done ? 3'd3 : 3'd0) - (next_second_done ? 3'd3 : 3'd0));
+
+    for (int r = 0; r < 6; r++) begin
+      next_in_first[r]  = next_first_done && (r >= 2 - int'(next_carry_count)) && (r <= 4 - int'(next_carry_count));
+      next_in_second[r] = next_second_done && (r >= 3);
     end
+    next_in_triangle = next_in_first | next_in_second;
+
+    for (int r = 0; r < 6; r++) begin
+      next_equal[r] = '0;
+    end
+    next_equal[1][0] = group_valid ? (window[4] == window[5]) : (window[0] == window[1]);
     for (int r = 2; r < 6; r++) begin
-      for (int n = 0; n < B; n++) begin
-        entry_match[r][n] = entry_valid[n] && (entry[n] == window[r]);
+      for (int q = 0; q < 2; q++) begin
+        next_equal[r][q] = group_valid ? window_equal[r - 2][4 + q] : window_equal[r - 2][q];
       end
-      hit[r]      = |entry_match[r];
-      hit_lane[r] = '0;
-      for (int n = 0; n < B; n++) begin
-        hit_lane[r] = hit_lane[r] | (entry_match[r][n] ? 5'(n) : 5'd0);
-      end
-    end
-  end
-
-  // WINDOW COMPARE
-  logic [5:0] equal [6];
-  logic [5:0] duplicate;
-  logic [5:0] duplicate_second;
-  logic [2:0] source [6];
-  logic [2:0] source_second [6];
-
-  always_comb begin
-    for (int r = 0; r < 6; r++) begin
-      equal[r] = '0;
-      for (int q = 0; q < r; q++) begin
-        equal[r][q] = (window[r] == window[q]);
+      for (int q = 2; q < r; q++) begin
+        next_equal[r][q] = (next_ref[r - 2] == next_ref[q - 2]);
       end
     end
 
     // Each duplicate takes its lane from the first equal earlier reference, which is never a duplicate itself.
     for (int r = 0; r < 6; r++) begin
-      duplicate[r]        = 1'b0;
-      duplicate_second[r] = 1'b0;
-      source[r]           = 3'(r);
-      source_second[r]    = 3'(r);
+      next_duplicate[r]        = 1'b0;
+      next_duplicate_second[r] = 1'b0;
+      next_source[r]           = 3'(r);
+      next_source_second[r]    = 3'(r);
       for (int q = r - 1; q >= 0; q--) begin
-        if (equal[r][q] && in_triangle[q]) begin
-          duplicate[r] = 1'b1;
-          source[r]    = 3'(q);
+        if (next_equal[r][q] && next_in_triangle[q]) begin
+          next_duplicate[r] = 1'b1;
+          next_source[r]    = 3'(q);
         end
-        if (equal[r][q] && in_second[q]) begin
-          duplicate_second[r] = 1'b1;
-          source_second[r]    = 3'(q);
+        if (next_equal[r][q] && next_in_second[q]) begin
+          next_duplicate_second[r] = 1'b1;
+          next_source_second[r]    = 3'(q);
         end
       end
     end
   end
 
-  // MISSES AND CUT
-  logic [5:0] miss_normal;
-  logic [5:0] miss_cut_first;
-  logic [5:0] miss_cut_second;
-  logic [1:0] count_first;
-  logic [1:0] count_second;
-  logic [2:0] count_cut_first;
-  logic [1:0] count_cut_second;
-  logic [5:0] free_lanes;
+  // NEXT GROUP HITS
+  // Both corrections are applied as the hits are registered, so the loop starts from plain hit bits.
+  logic [5:0] open_alloc;
+  logic       batch_cleared;
+  logic [3:0] kept_hit;
+  logic [3:0] written_hit;
+  logic [3:0] next_hit;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      kept_hit[i]    = next_entry_hit[i] && !batch_cleared;
+      written_hit[i] = fire && |(window_equal[i] & open_alloc);
+      next_hit[i]    = kept_hit[i] || written_hit[i];
+    end
+  end
+
+  // HIT REGISTER
+  logic       look_clk;
+  logic [3:0] group_hit;
+  logic [4:0] entry_lane [4];
+  logic [5:0] previous_equal [4];
+  logic [5:0] previous_alloc;          // positions of the previous group holding a lane of the open batch
+  logic [4:0] previous_lane [6];
+  logic [1:0] carry_after;             // unfinished references, ignoring the end of chunk
+  logic       first_done;
+  logic       second_done;
+  logic [5:0] in_second;
+  logic [5:0] duplicate;
+  logic [2:0] source [6];
+  logic [2:0] source_second [6];
+  logic [5:0] candidate;               // triangle references other than duplicates
+  logic [5:0] candidate_second;
+  logic [4:0] lane_final [6];
+
+  iw_clock_gate u_look_gate (
+    .clk       (clk),
+    .enable    (group_load),
+    .in_reset  (!rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (look_clk)
+  );
+
+  always_ff @(posedge look_clk) begin
+    if (group_load) begin
+      group_hit <= next_hit;
+      for (int i = 0; i < 4; i++) begin
+        entry_lane[i]     <= next_entry_lane[i];
+        previous_equal[i] <= window_equal[i];
+      end
+      for (int q = 0; q < 6; q++) begin
+        previous_lane[q] <= lane_final[q];
+      end
+      previous_alloc <= fire ? open_alloc : '0;
+
+      carry_after      <= next_carry_after;
+      first_done       <= next_first_done;
+      second_done      <= next_second_done;
+      in_second        <= next_in_second;
+      duplicate        <= next_duplicate;
+      candidate        <= next_in_triangle & ~next_duplicate;
+      candidate_second <= next_in_second & ~next_duplicate_second;
+      for (int r = 0; r < 6; r++) begin
+        source[r]        <= next_source[r];
+        source_second[r] <= next_source_second[r];
+      end
+    end
+  end
+
+  // HITS AND MISSES
+  logic [5:0] hit;
+  logic [4:0] hit_lane [6];
+  logic [3:0] from_previous;
+  logic [5:0] miss;
+  logic [2:0] miss_first;
+  logic [2:0] miss_second;
+
+  always_comb begin
+    hit[0]      = carry_hit[0];
+    hit[1]      = carry_hit[1];
+    hit_lane[0] = carry_lane[0];
+    hit_lane[1] = carry_lane[1];
+    for (int i = 0; i < 4; i++) begin
+      hit[2 + i]       = group_hit[i];
+      from_previous[i] = |(previous_equal[i] & previous_alloc);
+      hit_lane[2 + i]  = from_previous[i] ? 5'd0 : entry_lane[i];
+      for (int q = 0; q < 6; q++) begin
+        hit_lane[2 + i] = hit_lane[2 + i] | ((previous_equal[i][q] && previous_alloc[q]) ? previous_lane[q] : 5'd0);
+      end
+    end
+
+    miss = candidate & ~hit;
+
+    // The first triangle starts at window position 2 minus the carry, the second at position 3.
+    for (int j = 0; j < 3; j++) begin
+      miss_first[j]  = miss[2 - int'(carry_count) + j];
+      miss_second[j] = miss[3 + j] && second_done;
+    end
+  end
+
+  // MISS COUNTS AND CUT
+  // Counts are thermometer codes and the free lanes are flags decoded from the lane count, so the cut
+  // needs no adder after the hits.
+  logic [3:0] first_at_least;
+  logic [3:0] second_at_least;
+  logic [7:0] total_at_least;
+  logic [6:1] room;                    // room[k]: k more lanes fit in the open batch
+  logic       overflow_first;
+  logic       overflow_total;
   logic       cut_first;
   logic       cut_second;
   logic       normal;
 
   always_comb begin
-    miss_normal     = in_triangle & ~hit & ~duplicate;
-    miss_cut_first  = in_triangle & ~duplicate;
-    miss_cut_second = in_second & ~duplicate_second;
+    first_at_least[0]  = 1'b1;
+    first_at_least[1]  = |miss_first;
+    first_at_least[2]  = (miss_first[0] && miss_first[1]) || (miss_first[0] && miss_first[2]) || (miss_first[1] && miss_first[2]);
+    first_at_least[3]  = &miss_first;
+    second_at_least[0] = 1'b1;
+    second_at_least[1] = |miss_second;
+    second_at_least[2] = (miss_second[0] && miss_second[1]) || (miss_second[0] && miss_second[2]) || (miss_second[1] && miss_second[2]);
+    second_at_least[3] = &miss_second;
 
-    count_first      = '0;
-    count_second     = '0;
-    count_cut_first  = '0;
-    count_cut_second = '0;
-    for (int r = 0; r < 6; r++) begin
-      count_first      = count_first + 2'(miss_normal[r] & in_first[r]);
-      count_second     = count_second + 2'(miss_normal[r] & in_second[r]);
-      count_cut_first  = count_cut_first + 3'(miss_cut_first[r]);
-      count_cut_second = count_cut_second + 2'(miss_cut_second[r]);
+    total_at_least = '0;
+    for (int a = 0; a < 4; a++) begin
+      for (int b = 0; b < 4; b++) begin
+        total_at_least[a + b] = total_at_least[a + b] || (first_at_least[a] && second_at_least[b]);
+      end
+    end
+    total_at_least[7] = 1'b0;
+
+    for (int k = 1; k < 7; k++) begin
+      room[k] = (7'(lane_count) + 7'(k) <= 7'(B));
     end
 
-    free_lanes = 6'(B) - lane_count;
-    cut_first  = (6'(count_first) > free_lanes);
-    cut_second = !cut_first && (6'(count_first) + 6'(count_second) > free_lanes);
-    normal     = !cut_first && !cut_second;
+    overflow_first = 1'b0;
+    overflow_total = 1'b0;
+    for (int k = 1; k < 7; k++) begin
+      overflow_first = overflow_first || (k < 4 && first_at_least[k % 4] && !room[k]);
+      overflow_total = overflow_total || (total_at_least[k] && !room[k]);
+    end
+    cut_first  = overflow_first;
+    cut_second = overflow_total && !overflow_first;
+    normal     = !overflow_total;
   end
 
   // A cut is possible only when the new triangles could outgrow the free lanes.
-  assign may_cut = first_done && (7'(lane_count) + (second_done ? 7'd6 : 7'd3) > 7'(B));
+  assign may_cut = first_done && !(second_done ? room[6] : room[3]);
 
   // PREFIX COUNTS
+  // prefix_onehot[r][k] is set when exactly k references before window position r miss.
+  logic [5:0] prefix_onehot [6];
   logic [2:0] prefix_normal [6];
   logic [2:0] prefix_cut_first [6];
   logic [2:0] prefix_cut_second [6];
+  logic [2:0] count_cut_first;
+  logic [1:0] count_cut_second;
 
   always_comb begin
-    prefix_normal[0]     = '0;
+    prefix_onehot[0]     = 6'd1;
     prefix_cut_first[0]  = '0;
     prefix_cut_second[0] = '0;
     for (int r = 1; r < 6; r++) begin
-      prefix_normal[r]     = prefix_normal[r - 1] + 3'(miss_normal[r - 1]);
-      prefix_cut_first[r]  = prefix_cut_first[r - 1] + 3'(miss_cut_first[r - 1]);
-      prefix_cut_second[r] = prefix_cut_second[r - 1] + 3'(miss_cut_second[r - 1]);
+      prefix_onehot[r]     = miss[r - 1] ? (prefix_onehot[r - 1] << 1) : prefix_onehot[r - 1];
+      prefix_cut_first[r]  = prefix_cut_first[r - 1] + 3'(candidate[r - 1]);
+      prefix_cut_second[r] = prefix_cut_second[r - 1] + 3'(candidate_second[r - 1]);
+    end
+    count_cut_first  = prefix_cut_first[5] + 3'(candidate[5]);
+    count_cut_second = 2'(prefix_cut_second[5] + 3'(candidate_second[5]));
+
+    for (int r = 0; r < 6; r++) begin
+      prefix_normal[r] = '0;
+      for (int k = 0; k < 6; k++) begin
+        prefix_normal[r] = prefix_normal[r] | (prefix_onehot[r][k] ? 3'(k) : 3'd0);
+      end
     end
   end
 
-  // LANE DECODE
-  logic [B+5:0] lane_onehot;
-  logic [B+5:0] lane_position [6];
-  logic [B-1:0] select [6];
-  logic [B-1:0] select_data [6];
-  logic [B-1:0] write;
-  logic [B-1:0] write_data;
+  // ALLOCATION WORDS
+  // Word k holds the reference that takes the k-th new lane, so every entry selects its data with the
+  // lane count alone, which is known at the start of the cycle.
+  logic [31:0] normal_word [6];
+  logic [31:0] cut_first_word [6];
+  logic [31:0] cut_second_word [3];
 
-  // From lane 6 up, data is written at the normal allocation without waiting for the cut or the stall.
-  // Such a write lands at or past the lane count, on an entry that stays invalid unless the group is
-  // allocated normally, so only the valid bits need the late decision.
   always_comb begin
-    lane_onehot = '0;
-    for (int n = 0; n <= B; n++) begin
-      lane_onehot[n] = (lane_count == 6'(n));
-    end
-
-    write      = '0;
-    write_data = '0;
-    for (int r = 0; r < 6; r++) begin
-      lane_position[r] = lane_onehot << prefix_normal[r];
-      for (int n = 0; n < B; n++) begin
-        select[r][n] = fire && ((normal && miss_normal[r] && lane_position[r][n])
-                             || (cut_first && miss_cut_first[r] && n < 6 && prefix_cut_first[r] == 3'(n))
-                             || (cut_second && miss_cut_second[r] && n < 3 && prefix_cut_second[r] == 3'(n)));
-        select_data[r][n] = (n < 6) ? select[r][n] : (miss_normal[r] && lane_position[r][n]);
+    for (int k = 0; k < 6; k++) begin
+      normal_word[k]    = '0;
+      cut_first_word[k] = '0;
+      for (int r = k; r < 6; r++) begin
+        normal_word[k]    = normal_word[k] | ((miss[r] && prefix_onehot[r][k]) ? window[r] : 32'd0);
+        cut_first_word[k] = cut_first_word[k] | ((candidate[r] && prefix_cut_first[r] == 3'(k)) ? window[r] : 32'd0);
       end
-      write      = write | select[r];
-      write_data = write_data | select_data[r];
+    end
+    for (int k = 0; k < 3; k++) begin
+      cut_second_word[k] = '0;
+      for (int r = 3; r < 6; r++) begin
+        cut_second_word[k] = cut_second_word[k] | ((candidate_second[r] && prefix_cut_second[r] == 3'(k)) ? window[r] : 32'd0);
+      end
     end
   end
 
   // ENTRY WRITE
+  // The six entries from the lane count up take the allocation words whether or not the group is taken.
+  // They stay invalid unless the group is taken without a cut, so only the valid bits and the first six
+  // entries, which a cut rewrites, wait for the late decision.
+  logic [B-1:0] lane_onehot;
+  logic [B-1:0] open_lane;             // entry within six lanes past the lane count
+  logic [B-1:0] normal_valid;
   logic [31:0]  entry_next [B];
   logic [B-1:0] entry_valid_next;
 
   always_comb begin
+    lane_onehot = '0;
     for (int n = 0; n < B; n++) begin
-      entry_next[n] = write_data[n] ? 32'd0 : entry[n];
-      for (int r = 0; r < 6; r++) begin
-        entry_next[n] = entry_next[n] | (select_data[r][n] ? window[r] : 32'd0);
+      lane_onehot[n] = (lane_count == 6'(n));
+    end
+
+    for (int n = 0; n < B; n++) begin
+      open_lane[n]    = 1'b0;
+      normal_valid[n] = 1'b0;
+      entry_next[n]   = '0;
+      for (int k = 0; k < 6; k++) begin
+        if (n >= k) begin
+          open_lane[n]    = open_lane[n] || lane_onehot[n - k];
+          normal_valid[n] = normal_valid[n] || (lane_onehot[n - k] && total_at_least[k + 1]);
+          entry_next[n]   = entry_next[n] | (lane_onehot[n - k] ? normal_word[k] : 32'd0);
+        end
+      end
+      if (!open_lane[n]) begin
+        entry_next[n] = entry[n];
+      end
+      if (n < 6 && fire && cut_first) begin
+        entry_next[n] = cut_first_word[n % 6];
+      end
+      if (n < 3 && fire && cut_second) begin
+        entry_next[n] = cut_second_word[n % 3];
       end
     end
 
@@ -252,10 +416,16 @@ module iw_pipe_match #(
       entry_valid_next = entry_valid;
     end else if (group_end) begin
       entry_valid_next = '0;
-    end else if (normal) begin
-      entry_valid_next = entry_valid | write;
     end else begin
-      entry_valid_next = write;
+      for (int n = 0; n < B; n++) begin
+        if (cut_first) begin
+          entry_valid_next[n] = (n < 6) && (3'(n) < count_cut_first);
+        end else if (cut_second) begin
+          entry_valid_next[n] = (n < 3) && (2'(n) < count_cut_second);
+        end else begin
+          entry_valid_next[n] = entry_valid[n] || normal_valid[n];
+        end
+      end
     end
   end
 
@@ -267,14 +437,19 @@ module iw_pipe_match #(
 
   // LANE COUNT AND CARRY
   logic [5:0] lane_count_next;
-  logic [1:0] carry_count_next;
+  logic [5:0] lane_plus [7];
+  logic [5:0] lane_added;
   logic [1:0] carry_hit_next;
-  logic [4:0] lane_final [6];
-  logic [4:0] lane_normal [6];
-  logic [4:0] lane_cut_first [6];
-  logic [4:0] lane_cut_second [6];
 
   always_comb begin
+    for (int k = 0; k < 7; k++) begin
+      lane_plus[k] = lane_count + 6'(k);
+    end
+    lane_added = '0;
+    for (int k = 0; k < 7; k++) begin
+      lane_added = lane_added | ((total_at_least[k] && !total_at_least[k + 1]) ? lane_plus[k] : 6'd0);
+    end
+
     if (group_end) begin
       lane_count_next = '0;
     end else if (cut_first) begin
@@ -282,14 +457,10 @@ module iw_pipe_match #(
     end else if (cut_second) begin
       lane_count_next = 6'(count_cut_second);
     end else begin
-      lane_count_next = lane_count + 6'(count_first) + 6'(count_second);
+      lane_count_next = lane_added;
     end
 
-    if (group_end) begin
-      carry_count_next = '0;
-    end else begin
-      carry_count_next = 2'(total - (first_done ? 3'd3 : 3'd0) - (second_done ? 3'd3 : 3'd0));
-    end
+    carry_count_next = group_end ? 2'd0 : carry_after;
 
     // Carried references count as held when they hit the entries or an earlier triangle reference.
     for (int i = 0; i < 2; i++) begin
@@ -321,9 +492,20 @@ module iw_pipe_match #(
   end
 
   // FINAL LANES
+  logic [5:0] lane_new [6];
+  logic [4:0] lane_normal [6];
+  logic [4:0] lane_cut_first [6];
+  logic [4:0] lane_cut_second [6];
+
   always_comb begin
     for (int r = 0; r < 6; r++) begin
-      lane_normal[r]     = hit[r] ? hit_lane[r] : 5'(lane_count + 6'(prefix_normal[source[r]]));
+      lane_new[r] = '0;
+      for (int k = 0; k < 6; k++) begin
+        lane_new[r] = lane_new[r] | (prefix_onehot[r][k] ? lane_plus[k] : 6'd0);
+      end
+    end
+    for (int r = 0; r < 6; r++) begin
+      lane_normal[r]     = hit[r] ? hit_lane[r] : 5'(lane_new[source[r]]);
       lane_cut_first[r]  = 5'(prefix_cut_first[source[r]]);
       lane_cut_second[r] = 5'(prefix_cut_second[source_second[r]]);
       if (cut_first) begin
@@ -339,22 +521,39 @@ module iw_pipe_match #(
   // ALLOCATION ORDER
   logic [5:0]  alloc;
   logic [17:0] order;
+  logic [1:0]  count_first;
+  logic [1:0]  count_second;
   logic [2:0]  old_count;
   logic [2:0]  new_count;
 
   always_comb begin
+    count_first  = 2'(first_at_least[1]) + 2'(first_at_least[2]) + 2'(first_at_least[3]);
+    count_second = 2'(second_at_least[1]) + 2'(second_at_least[2]) + 2'(second_at_least[3]);
+
     for (int r = 0; r < 6; r++) begin
       if (cut_first) begin
-        alloc[r]         = miss_cut_first[r];
+        alloc[r]          = candidate[r];
         order[3 * r +: 3] = prefix_cut_first[r];
       end else if (cut_second && in_second[r]) begin
-        alloc[r]         = miss_cut_second[r];
+        alloc[r]          = candidate_second[r];
         order[3 * r +: 3] = 3'(count_first) + prefix_cut_second[r];
       end else begin
-        alloc[r]         = miss_normal[r];
+        alloc[r]          = miss[r];
         order[3 * r +: 3] = prefix_normal[r];
       end
     end
+
+    // A cut before the second triangle leaves the first triangle's lanes in the closed batch.
+    if (group_end) begin
+      open_alloc = '0;
+    end else if (cut_first) begin
+      open_alloc = candidate;
+    end else if (cut_second) begin
+      open_alloc = candidate_second;
+    end else begin
+      open_alloc = miss;
+    end
+    batch_cleared = fire && (cut_first || cut_second || group_end);
 
     if (cut_first) begin
       old_count = '0;
@@ -413,8 +612,16 @@ module iw_pipe_match #(
   always_ff @(posedge clk) begin
     if (rst_n && fire) begin
       assert (group_end || group_count == 3'd4);
-      assert (!group_end || total == 3'd0 || total == 3'd3 || total == 3'd6);
-      assert (!(normal && |(write & entry_valid)));
+      assert (!group_end || carry_after == 2'd0);
+      assert (!(normal && |(normal_valid & entry_valid)));
+    end
+    if (rst_n && group_load) begin
+      assert (!(kept_hit & written_hit));
+    end
+    if (rst_n) begin
+      for (int i = 0; i < 4; i++) begin
+        assert (!(entry_equal[i] & (entry_equal[i] - 1'b1)));
+      end
     end
   end
 

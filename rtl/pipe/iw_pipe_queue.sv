@@ -8,8 +8,10 @@ module iw_pipe_queue (
   output logic         in_ready,
   input  logic [191:0] in_data,
 
-  // match register
+  // match register and the group entering it
   input  logic         fire,
+  output logic         group_load,
+  output logic [151:0] next_group,
   output logic         group_valid,
   output logic [151:0] group
 );
@@ -104,21 +106,23 @@ module iw_pipe_queue (
   end
 
   // MATCH REGISTER
+  // The group entering the match register is also an output, because match compares it a cycle early.
   logic group_clk;
+
+  assign group_load = from_queue || bypass;
+  assign next_group = read_valid ? read_data[151:0] : input_group;
 
   iw_clock_gate u_group_gate (
     .clk       (clk),
-    .enable    (from_queue || bypass),
+    .enable    (group_load),
     .in_reset  (!rst_n),
     .scan_en   (scan_en),
     .gated_clk (group_clk)
   );
 
   always_ff @(posedge group_clk) begin
-    if (from_queue) begin
-      group <= read_data[151:0];
-    end else if (bypass) begin
-      group <= input_group;
+    if (group_load) begin
+      group <= next_group;
     end
   end
 
