@@ -4,6 +4,7 @@ module iw_skid #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             in_valid,
   output logic             in_ready,
   input  logic [WIDTH-1:0] in_data,
@@ -19,6 +20,10 @@ module iw_skid #(
   logic             take_in;
   logic             give_out;
   logic             spare_valid_next;
+  logic             main_load;
+  logic             spare_load;
+  logic             main_clk;
+  logic             spare_clk;
 
   assign take_in  = in_valid & in_ready;
   assign give_out = main_valid & out_ready;
@@ -41,13 +46,31 @@ module iw_skid #(
   end
 
   // DATA
-  always_ff @(posedge clk) begin
-    if (give_out || !main_valid) begin
-      main_data <= spare_valid ? spare_data : in_data;
-    end
-    if (take_in && main_valid && !give_out) begin
-      spare_data <= in_data;
-    end
+  assign main_load  = out_ready | !main_valid;
+  assign spare_load = take_in & main_valid & !out_ready;
+
+  iw_clock_gate u_main_gate (
+    .clk       (clk),
+    .enable    (main_load),
+    .in_reset  (!rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (main_clk)
+  );
+
+  iw_clock_gate u_spare_gate (
+    .clk       (clk),
+    .enable    (spare_load),
+    .in_reset  (!rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (spare_clk)
+  );
+
+  always_ff @(posedge main_clk) begin
+    main_data <= spare_valid ? spare_data : in_data;
+  end
+
+  always_ff @(posedge spare_clk) begin
+    spare_data <= in_data;
   end
 
   assign out_valid = main_valid;

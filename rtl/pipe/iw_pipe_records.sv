@@ -240,6 +240,7 @@ module iw_pipe_records (
   ) u_record_output (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .in_valid  (beat_send),
     .in_ready  (beat_ready),
     .in_data   (beat),

@@ -279,6 +279,7 @@ module iw_pipe_slots (
   ) u_lane_output (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .in_valid  (beat_valid),
     .in_ready  (lane_spare_free),
     .in_data   ({beat_info, beat_tail ? {32'd0, beat_tail_data} : slot_data}),

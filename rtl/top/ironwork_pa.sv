@@ -151,6 +151,7 @@ module ironwork_pa (
     ) u_boundary (
       .clk       (clk),
       .rst_n     (core_rst_n),
+      .scan_en   (scan_en),
       .in_valid  (group_valid[p]),
       .in_ready  (group_ready[p]),
       .in_data   (group_data[p]),

@@ -221,6 +221,7 @@ module iw_fetch_walk (
   ) u_request (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .in_valid  (issue),
     .in_ready  (request_ready),
     .in_data   ({bank, next_slot[bank], address}),
