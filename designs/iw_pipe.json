@@ -29,7 +29,7 @@
   "reset": {
     "port": "rst_n",
     "active": "low",
-    "sync": false
+    "sync": true
   },
   "bench": {
     "top": "ironwork_pa_tb",

@@ -36,3 +36,11 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
+
+# Both sides of every pipe port are registered, so each side gets half the period.
+[[timing.port]]
+name = ["*"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
