@@ -283,7 +283,7 @@ def build_workload():
 def build_strip():
     case = Case("strip", 12)
     case.phase()
-    indices = [200 + k for k in range(802)]
+    indices = [200 + k for k in range(8000)]
     case.draw(indices, STRIP, 4, base=0x100, instances=2, start=7)
     return case
 
@@ -291,7 +291,7 @@ def build_strip():
 def build_fan():
     case = Case("fan", 13)
     case.phase()
-    indices = [40 + k for k in range(802)]
+    indices = [40 + k for k in range(8000)]
     case.draw(indices, FAN, 2, base=0x20000, instances=2, start=3)
     return case
 
@@ -299,7 +299,7 @@ def build_fan():
 def build_list():
     case = Case("list", 14)
     case.phase()
-    indices = [3000 + k for k in range(768)]
+    indices = [3000 + k for k in range(3072)]
     case.draw(indices, LIST, 4, instances=4, start=1)
     return case
 
