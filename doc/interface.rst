@@ -236,7 +236,7 @@ Batches
 -------
 
 Each pipe turns the triangles of its chunks, in order, into batches of at
-most ``BATCH_LANES`` lanes (32 in this design). A lane holds one vertex. For
+most ``BATCH_LANES`` lanes (27 in this design). A lane holds one vertex. For
 each triangle ``(a, b, c)`` in order:
 
 1. The misses are the distinct vertices among ``a, b, c`` that the open

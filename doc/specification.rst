@@ -290,7 +290,7 @@ groups on a list and six on a strip, and a 16-bit word four and twelve.
 Batches
 ~~~~~~~
 
-The match stage holds the open batch as ``BATCH_LANES`` entries (32), each a
+The match stage holds the open batch as ``BATCH_LANES`` entries (27), each a
 32-bit vertex and a valid bit. In each cycle one group is compared with all
 entries and with the earlier references of its window. A hit returns its lane.
 Lanes are given per complete triangle. The references of a triangle that the

@@ -20,7 +20,7 @@ SUFFIXES = (".meta", ".draw", ".mem", ".req", ".wave", ".rec")
 LIST, STRIP, FAN = model.LIST, model.STRIP, model.FAN
 WORD_MASK = (1 << 43) - 1
 CHUNK_WORDS = 16
-BATCH_LANES = 32
+BATCH_LANES = 27
 COUNTER_NAMES = ("PACKET_ERRORS", "DRAWS", "REQUESTS", "TRIANGLES", "WAVE_BEATS",
                  "LANES0", "LANES1", "BATCHES0", "BATCHES1")
 

@@ -1,6 +1,6 @@
 // Reuse pipe partition: matches reference groups into batches and builds their triangle records.
 module iw_pipe #(
-  parameter int BATCH_LANES = 32
+  parameter int BATCH_LANES = 27
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -58,8 +58,12 @@ module iw_pipe #(
   );
 
   // MATCH AND ALLOCATE
-  logic [1:0]   carry_count;
-  logic         may_cut;
+  logic [1:0]   firing_words;
+  logic         firing_end;
+  logic         firing_cut;
+  logic [1:0]   coming_words;
+  logic         coming_end;
+  logic         coming_cut;
   logic         result_valid;
   logic [191:0] result_refs;
   logic [5:0]   result_alloc;
@@ -87,8 +91,12 @@ module iw_pipe #(
     .group_valid           (group_valid),
     .fire                  (fire),
     .group                 (group),
-    .carry_count           (carry_count),
-    .may_cut               (may_cut),
+    .firing_words          (firing_words),
+    .firing_end            (firing_end),
+    .firing_cut            (firing_cut),
+    .coming_words          (coming_words),
+    .coming_end            (coming_end),
+    .coming_cut            (coming_cut),
     .result_valid          (result_valid),
     .result_refs           (result_refs),
     .result_alloc          (result_alloc),
@@ -157,9 +165,9 @@ module iw_pipe #(
   );
 
   // SLOT MAP AND LAUNCHER
-  logic [2:0] word_count;
-  logic [1:0] tail_count;
-  logic [1:0] stage_count;
+  logic [2:0] word_count_next;
+  logic [1:0] tail_count_next;
+  logic [1:0] stage_count_next;
   logic [6:0] descriptor_count;
   logic [7:0] launch_word;
 
@@ -177,9 +185,9 @@ module iw_pipe #(
     .lane_valid       (lane_valid),
     .lane_ready       (lane_ready),
     .lane_data        (lane_data),
-    .word_count       (word_count),
-    .tail_count       (tail_count),
-    .stage_count      (stage_count),
+    .word_count_next  (word_count_next),
+    .tail_count_next  (tail_count_next),
+    .stage_count_next (stage_count_next),
     .descriptor_count (descriptor_count),
     .launch_word      (launch_word)
   );
@@ -202,11 +210,15 @@ module iw_pipe #(
   );
 
   // MATCH STALL
-  // The group in the match register is held unless every buffer behind it has room for the most it can
-  // produce, counting what the group one stage ahead produces this cycle.
-  logic [2:0] group_total;
-  logic [1:0] group_triangles;
-  logic [1:0] group_closes;
+  // The stall is decided a cycle ahead, so no match result reaches the match and queue enables in the
+  // same cycle. The small queues count the most that the group firing now and the group in the match
+  // register next cycle can push. The large buffers compare this cycle's level with a limit lowered by
+  // one cycle's growth.
+  logic       room;
+  logic [2:0] words_fit;            // words_fit[c]: room for c words of the coming group
+  logic [2:0] tails_fit;            // tails_fit[c]: room for c more closes
+  logic [2:0] stage_fit;
+  logic [1:0] coming_closes;
   logic       words_room;
   logic       tails_room;
   logic       stage_room;
@@ -214,18 +226,33 @@ module iw_pipe #(
   logic       slots_room;
   logic       records_room;
 
-  assign group_total     = 3'(carry_count) + group[130:128];
-  assign group_triangles = 2'(group_total >= 3'd3) + 2'(group_total >= 3'd6);
-  assign group_closes    = 2'(group[131]) + 2'(may_cut);
+  // The coming group's bounds arrive late from the register file, so they only select among fits worked
+  // out ahead. Only one of the two groups can cut, because a cut leaves at most six lanes.
+  always_comb begin
+    for (int c = 0; c < 3; c++) begin
+      words_fit[c] = 4'(word_count_next) + 4'(firing_words) + 4'(c) <= 4'd4;
+      tails_fit[c] = 3'(tail_count_next) + 3'(firing_end) + 3'(c) <= 3'd2;
+      stage_fit[c] = 3'(stage_count_next) + 3'(firing_end) + 3'(c) <= 3'd2;
+    end
+  end
 
-  assign words_room       = 4'(word_count) + 4'(word_push) + 4'(group_triangles) <= 4'd4;
-  assign tails_room       = 3'(tail_count) + 3'(tail_push) + 3'(group_closes) <= 3'd2;
-  assign stage_room       = 3'(stage_count) + 3'(close_push) + 3'(group_closes) <= 3'd2;
-  assign descriptors_room = descriptor_count <= 7'd58;
-  assign slots_room       = 8'(open_word - launch_word) <= 8'd240;
-  assign records_room     = stored_words <= 8'd122;
+  assign coming_closes = 2'(coming_end) + (coming_cut ? 2'd1 : 2'(firing_cut));
 
-  assign fire = group_valid && words_room && tails_room && stage_room && descriptors_room
-                && slots_room && records_room;
+  assign words_room       = coming_words == 2'd0 ? words_fit[0] : (coming_words == 2'd1 ? words_fit[1] : words_fit[2]);
+  assign tails_room       = coming_closes == 2'd0 ? tails_fit[0] : (coming_closes == 2'd1 ? tails_fit[1] : tails_fit[2]);
+  assign stage_room       = coming_closes == 2'd0 ? stage_fit[0] : (coming_closes == 2'd1 ? stage_fit[1] : stage_fit[2]);
+  assign descriptors_room = descriptor_count <= 7'd57;
+  assign slots_room       = 8'(open_word - launch_word) <= 8'd230;
+  assign records_room     = stored_words <= 8'd120;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      room <= 1'b0;
+    end else begin
+      room <= words_room && tails_room && stage_room && descriptors_room && slots_room && records_room;
+    end
+  end
+
+  assign fire = group_valid && room;
 
 endmodule

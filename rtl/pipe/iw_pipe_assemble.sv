@@ -119,27 +119,21 @@ module iw_pipe_assemble (
       end
       new_tail[i] = full_new ? new_stream[(4 + i) % 6] : new_stream[i];
     end
+  end
 
-    word_push    = '0;
-    word_address = '0;
-    word_data    = '0;
-    if (result_valid) begin
-      if (full_old != 2'd0) begin
-        word_address[7:0] = start_word + 8'(result_lanes_before[5:2]);
-        word_data[127:0]  = {old_stream[3], old_stream[2], old_stream[1], old_stream[0]};
-        if (full_old == 2'd2) begin
-          word_address[15:8] = word_address[7:0] + 8'd1;
-          word_data[255:128] = {old_stream[7], old_stream[6], old_stream[5], old_stream[4]};
-        end else begin
-          word_address[15:8] = new_start_word;
-          word_data[255:128] = {new_stream[3], new_stream[2], new_stream[1], new_stream[0]};
-        end
-      end else begin
-        word_address[7:0] = new_start_word;
-        word_data[127:0]  = {new_stream[3], new_stream[2], new_stream[1], new_stream[0]};
-      end
-      word_push = 2'(full_old) + 2'(cut && full_new);
-    end
+  // A word that is not pushed may carry anything, so the data has no valid term.
+  logic [7:0] open_full_word;
+
+  assign open_full_word = start_word + 8'(result_lanes_before[5:2]);
+
+  always_comb begin
+    word_push          = result_valid ? 2'(full_old) + 2'(cut && full_new) : 2'd0;
+    word_address[7:0]  = (full_old != 2'd0) ? open_full_word : new_start_word;
+    word_address[15:8] = (full_old == 2'd2) ? open_full_word + 8'd1 : new_start_word;
+    word_data[127:0]   = (full_old != 2'd0) ? {old_stream[3], old_stream[2], old_stream[1], old_stream[0]}
+                                            : {new_stream[3], new_stream[2], new_stream[1], new_stream[0]};
+    word_data[255:128] = (full_old == 2'd2) ? {old_stream[7], old_stream[6], old_stream[5], old_stream[4]}
+                                            : {new_stream[3], new_stream[2], new_stream[1], new_stream[0]};
   end
 
   // CLOSES
@@ -196,16 +190,14 @@ module iw_pipe_assemble (
   always_ff @(posedge packer_clk) begin
     if (!rst_n) begin
       start_word <= '0;
-    end else if (result_valid) begin
+    end else begin
       start_word <= start_word_next;
     end
   end
 
   always_ff @(posedge packer_clk) begin
-    if (result_valid) begin
-      for (int i = 0; i < 3; i++) begin
-        partial[i] <= cut ? new_tail[i] : old_tail[i];
-      end
+    for (int i = 0; i < 3; i++) begin
+      partial[i] <= cut ? new_tail[i] : old_tail[i];
     end
   end
 
@@ -250,11 +242,9 @@ module iw_pipe_assemble (
   end
 
   always_ff @(posedge record_clk) begin
-    if (result_valid) begin
-      record_count <= result_triangles;
-      record_end   <= result_end;
-      record_data  <= {triangle[1], triangle[0]};
-    end
+    record_count <= result_triangles;
+    record_end   <= result_end;
+    record_data  <= {triangle[1], triangle[0]};
   end
 
   // EVENTS

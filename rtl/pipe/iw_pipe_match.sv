@@ -1,6 +1,6 @@
 // Match and allocate: compares each reference group with the open batch and gives lanes.
 module iw_pipe_match #(
-  parameter int BATCH_LANES = 32
+  parameter int BATCH_LANES = 27
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -14,8 +14,14 @@ module iw_pipe_match #(
   input  logic         group_valid,
   input  logic         fire,
   input  logic [151:0] group,
-  output logic [1:0]   carry_count,
-  output logic         may_cut,
+  // most slot-map words and batch closes of the group firing now and of the group in the match register
+  // next cycle
+  output logic [1:0]   firing_words,
+  output logic         firing_end,
+  output logic         firing_cut,
+  output logic [1:0]   coming_words,
+  output logic         coming_end,
+  output logic         coming_cut,
 
   // match results, one register stage
   output logic         result_valid,
@@ -50,6 +56,7 @@ module iw_pipe_match #(
   logic [31:0]  entry [B];
   logic [B-1:0] entry_valid;
   logic [5:0]   lane_count;
+  logic [1:0]   carry_count;
   logic [31:0]  carry_ref [2];
   logic [1:0]   carry_hit;
   logic [4:0]   carry_lane [2];
@@ -216,28 +223,26 @@ module iw_pipe_match #(
   );
 
   always_ff @(posedge look_clk) begin
-    if (group_load) begin
-      group_hit <= next_hit;
-      for (int i = 0; i < 4; i++) begin
-        entry_lane[i]     <= next_entry_lane[i];
-        previous_equal[i] <= window_equal[i];
-      end
-      for (int q = 0; q < 6; q++) begin
-        previous_lane[q] <= lane_final[q];
-      end
-      previous_alloc <= fire ? open_alloc : '0;
+    group_hit <= next_hit;
+    for (int i = 0; i < 4; i++) begin
+      entry_lane[i]     <= next_entry_lane[i];
+      previous_equal[i] <= window_equal[i];
+    end
+    for (int q = 0; q < 6; q++) begin
+      previous_lane[q] <= lane_final[q];
+    end
+    previous_alloc <= fire ? open_alloc : '0;
 
-      carry_after      <= next_carry_after;
-      first_done       <= next_first_done;
-      second_done      <= next_second_done;
-      in_second        <= next_in_second;
-      duplicate        <= next_duplicate;
-      candidate        <= next_in_triangle & ~next_duplicate;
-      candidate_second <= next_in_second & ~next_duplicate_second;
-      for (int r = 0; r < 6; r++) begin
-        source[r]        <= next_source[r];
-        source_second[r] <= next_source_second[r];
-      end
+    carry_after      <= next_carry_after;
+    first_done       <= next_first_done;
+    second_done      <= next_second_done;
+    in_second        <= next_in_second;
+    duplicate        <= next_duplicate;
+    candidate        <= next_in_triangle & ~next_duplicate;
+    candidate_second <= next_in_second & ~next_duplicate_second;
+    for (int r = 0; r < 6; r++) begin
+      source[r]        <= next_source[r];
+      source_second[r] <= next_source_second[r];
     end
   end
 
@@ -278,7 +283,7 @@ module iw_pipe_match #(
   logic [3:0] first_at_least;
   logic [3:0] second_at_least;
   logic [7:0] total_at_least;
-  logic [6:1] room;                    // room[k]: k more lanes fit in the open batch
+  logic [12:1] room;                   // room[k]: k more lanes fit in the open batch
   logic       overflow_first;
   logic       overflow_total;
   logic       cut_first;
@@ -303,7 +308,7 @@ module iw_pipe_match #(
     end
     total_at_least[7] = 1'b0;
 
-    for (int k = 1; k < 7; k++) begin
+    for (int k = 1; k < 13; k++) begin
       room[k] = (7'(lane_count) + 7'(k) <= 7'(B));
     end
 
@@ -318,8 +323,41 @@ module iw_pipe_match #(
     normal     = !overflow_total;
   end
 
-  // A cut is possible only when the new triangles could outgrow the free lanes.
-  assign may_cut = first_done && !(second_done ? room[6] : room[3]);
+  // STALL BOUNDS
+  // Two triangles fill a second word only when two or more lanes of the open word are taken. The group in
+  // the match register next cycle is bounded from registered state and from the miss count of the group
+  // firing now, which does not wait for the lane decode.
+  logic [1:0] group_triangles;
+  logic [1:0] group_words;
+  logic [1:0] next_triangles;
+  logic       cut;
+  logic       next_cut;
+
+  assign group_triangles = 2'(first_done) + 2'(second_done);
+  assign group_words     = (second_done && !lane_count[1]) ? 2'd1 : group_triangles;
+  assign next_triangles  = 2'(next_first_done) + 2'(next_second_done);
+  assign cut             = cut_first || cut_second;
+
+  // The next group cuts when the misses of this group and its own triangles outgrow the free lanes.
+  always_comb begin
+    next_cut = 1'b0;
+    if (!fire) begin
+      next_cut = next_first_done && !(next_second_done ? room[6] : room[3]);
+    end else if (!group_end) begin
+      for (int m = 0; m < 7; m++) begin
+        if (total_at_least[m] && !total_at_least[m + 1]) begin
+          next_cut = next_first_done && !(next_second_done ? room[m + 6] : room[m + 3]);
+        end
+      end
+    end
+  end
+
+  assign firing_words = fire ? group_words : 2'd0;
+  assign firing_end   = fire && group_end;
+  assign firing_cut   = fire && cut;
+  assign coming_words = group_load ? next_triangles : group_words;
+  assign coming_end   = group_load ? next_group[131] : group_end;
+  assign coming_cut   = group_load ? next_cut : cut;
 
   // PREFIX COUNTS
   // prefix_onehot[r][k] is set when exactly k references before window position r miss.
@@ -351,18 +389,40 @@ module iw_pipe_match #(
   end
 
   // ALLOCATION WORDS
-  // Word k holds the reference that takes the k-th new lane, so every entry selects its data with the
-  // lane count alone, which is known at the start of the cycle.
-  logic [31:0] normal_word [6];
+  // A reference that takes lane n without a cut goes to slot n mod 8, so each entry picks its data from one
+  // slot and the wide select happens once per slot rather than once per entry. The rotation by the lane
+  // count is known at the start of the cycle.
+  logic [7:0]  lane_rotate [6];        // lane_rotate[k][j]: the k-th new lane falls in slot j
+  logic [7:0]  slot_select [6];
+  logic [31:0] slot_word [8];
   logic [31:0] cut_first_word [6];
   logic [31:0] cut_second_word [3];
 
   always_comb begin
     for (int k = 0; k < 6; k++) begin
-      normal_word[k]    = '0;
+      for (int j = 0; j < 8; j++) begin
+        lane_rotate[k][j] = (3'(lane_count) + 3'(k) == 3'(j));
+      end
+    end
+
+    for (int r = 0; r < 6; r++) begin
+      slot_select[r] = '0;
+      for (int k = 0; k <= r; k++) begin
+        slot_select[r] = slot_select[r] | (prefix_onehot[r][k] ? lane_rotate[k] : 8'd0);
+      end
+      slot_select[r] = miss[r] ? slot_select[r] : 8'd0;
+    end
+
+    for (int j = 0; j < 8; j++) begin
+      slot_word[j] = '0;
+      for (int r = 0; r < 6; r++) begin
+        slot_word[j] = slot_word[j] | (slot_select[r][j] ? window[r] : 32'd0);
+      end
+    end
+
+    for (int k = 0; k < 6; k++) begin
       cut_first_word[k] = '0;
       for (int r = k; r < 6; r++) begin
-        normal_word[k]    = normal_word[k] | ((miss[r] && prefix_onehot[r][k]) ? window[r] : 32'd0);
         cut_first_word[k] = cut_first_word[k] | ((candidate[r] && prefix_cut_first[r] == 3'(k)) ? window[r] : 32'd0);
       end
     end
@@ -375,7 +435,7 @@ module iw_pipe_match #(
   end
 
   // ENTRY WRITE
-  // The six entries from the lane count up take the allocation words whether or not the group is taken.
+  // The six entries from the lane count up take their slot words whether or not the group is taken.
   // They stay invalid unless the group is taken without a cut, so only the valid bits and the first six
   // entries, which a cut rewrites, wait for the late decision.
   logic [B-1:0] lane_onehot;
@@ -393,17 +453,13 @@ module iw_pipe_match #(
     for (int n = 0; n < B; n++) begin
       open_lane[n]    = 1'b0;
       normal_valid[n] = 1'b0;
-      entry_next[n]   = '0;
       for (int k = 0; k < 6; k++) begin
         if (n >= k) begin
           open_lane[n]    = open_lane[n] || lane_onehot[n - k];
           normal_valid[n] = normal_valid[n] || (lane_onehot[n - k] && total_at_least[k + 1]);
-          entry_next[n]   = entry_next[n] | (lane_onehot[n - k] ? normal_word[k] : 32'd0);
         end
       end
-      if (!open_lane[n]) begin
-        entry_next[n] = entry[n];
-      end
+      entry_next[n] = open_lane[n] ? slot_word[n % 8] : entry[n];
       if (n < 6 && fire && cut_first) begin
         entry_next[n] = cut_first_word[n % 6];
       end
@@ -412,9 +468,7 @@ module iw_pipe_match #(
       end
     end
 
-    if (!fire) begin
-      entry_valid_next = entry_valid;
-    end else if (group_end) begin
+    if (group_end) begin
       entry_valid_next = '0;
     end else begin
       for (int n = 0; n < B; n++) begin
@@ -468,13 +522,24 @@ module iw_pipe_match #(
     end
   end
 
-  always_ff @(posedge loop_clk) begin
+  // The loop state and the carry change only when the group is taken, under a gate of their own.
+  logic fire_clk;
+
+  iw_clock_gate u_fire_gate (
+    .clk       (clk),
+    .enable    (fire),
+    .in_reset  (!rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (fire_clk)
+  );
+
+  always_ff @(posedge fire_clk) begin
     if (!rst_n) begin
       entry_valid <= '0;
       lane_count  <= '0;
       carry_count <= '0;
       carry_hit   <= '0;
-    end else if (fire) begin
+    end else begin
       entry_valid <= entry_valid_next;
       lane_count  <= lane_count_next;
       carry_count <= carry_count_next;
@@ -482,13 +547,11 @@ module iw_pipe_match #(
     end
   end
 
-  always_ff @(posedge loop_clk) begin
-    if (fire) begin
-      carry_ref[0]  <= window[4];
-      carry_ref[1]  <= window[5];
-      carry_lane[0] <= lane_final[4];
-      carry_lane[1] <= lane_final[5];
-    end
+  always_ff @(posedge fire_clk) begin
+    carry_ref[0]  <= window[4];
+    carry_ref[1]  <= window[5];
+    carry_lane[0] <= lane_final[4];
+    carry_lane[1] <= lane_final[5];
   end
 
   // FINAL LANES
@@ -597,7 +660,7 @@ module iw_pipe_match #(
     result_new_count    <= new_count;
     result_cut_first    <= cut_first;
     result_cut_second   <= cut_second;
-    result_triangles    <= 2'(first_done) + 2'(second_done);
+    result_triangles    <= group_triangles;
     for (int j = 0; j < 3; j++) begin
       result_triangle_lanes[5 * j +: 5]       <= lane_final[2 - int'(carry_count) + j];
       result_triangle_lanes[15 + 5 * j +: 5]  <= lane_final[3 + j];

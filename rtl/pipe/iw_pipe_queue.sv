@@ -35,9 +35,7 @@ module iw_pipe_queue (
   );
 
   always_ff @(posedge input_clk) begin
-    if (take_input) begin
-      input_group <= in_data[151:0];
-    end
+    input_group <= in_data[151:0];
   end
 
   // QUEUE CONTROL
@@ -121,9 +119,7 @@ module iw_pipe_queue (
   );
 
   always_ff @(posedge group_clk) begin
-    if (group_load) begin
-      group <= next_group;
-    end
+    group <= next_group;
   end
 
   // CHECKS

@@ -113,13 +113,11 @@ module iw_pipe_records (
     end
   end
 
+  // After a full word only the seventh record stays, so the other places may take anything.
   always_ff @(posedge gather_clk) begin
-    if (writes != 2'd0 && !joined_end) begin
-      gather[0] <= joined[6];
-    end else begin
-      for (int i = 0; i < 6; i++) begin
-        gather[i] <= joined[i];
-      end
+    gather[0] <= (writes != 2'd0 && !joined_end) ? joined[6] : joined[0];
+    for (int i = 1; i < 6; i++) begin
+      gather[i] <= joined[i];
     end
   end
 
@@ -168,23 +166,27 @@ module iw_pipe_records (
   logic            half;          // the first three records of the head word have left
   logic            push;
   logic [WORD-1:0] push_word;
-  logic            buffer_clk;
 
   assign push      = read_pending || direct;
   assign push_word = read_pending ? bank_read[read_bank][WORD-1:0] : first_word;
 
-  iw_clock_gate u_buffer_gate (
-    .clk       (clk),
-    .enable    (push),
-    .in_reset  (!rst_n),
-    .scan_en   (scan_en),
-    .gated_clk (buffer_clk)
-  );
+  for (genvar b = 0; b < 2; b++) begin : g_buffer
+    logic            buffer_clk;
+    logic [WORD-1:0] word;
 
-  always_ff @(posedge buffer_clk) begin
-    if (push) begin
-      buffer[head ^ held[0]] <= push_word;
+    iw_clock_gate u_buffer_gate (
+      .clk       (clk),
+      .enable    (push && (head ^ held[0]) == 1'(b)),
+      .in_reset  (!rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (buffer_clk)
+    );
+
+    always_ff @(posedge buffer_clk) begin
+      word <= push_word;
     end
+
+    assign buffer[b] = word;
   end
 
   // BEATS

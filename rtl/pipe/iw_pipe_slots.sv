@@ -19,9 +19,9 @@ module iw_pipe_slots (
   output logic [157:0] lane_data,
 
   // occupancy for the match stall
-  output logic [2:0]   word_count,
-  output logic [1:0]   tail_count,
-  output logic [1:0]   stage_count,
+  output logic [2:0]   word_count_next,
+  output logic [1:0]   tail_count_next,
+  output logic [1:0]   stage_count_next,
   output logic [6:0]   descriptor_count,
   output logic [7:0]   launch_word
 );
@@ -43,7 +43,7 @@ module iw_pipe_slots (
     .pop        (word_pop),
     .head_valid (word_valid),
     .head_data  (word_head),
-    .count      (word_count)
+    .count_next (word_count_next)
   );
 
   // CLOSE REGISTERS
@@ -63,7 +63,7 @@ module iw_pipe_slots (
     .pop        (tail_pop),
     .head_valid (tail_valid),
     .head_data  (tail_head),
-    .count      (tail_count)
+    .count_next (tail_count_next)
   );
 
   // DESCRIPTOR STAGING
@@ -83,7 +83,7 @@ module iw_pipe_slots (
     .pop        (stage_pop),
     .head_valid (stage_valid),
     .head_data  (stage_head),
-    .count      (stage_count)
+    .count_next (stage_count_next)
   );
 
   // DESCRIPTOR MEMORY
@@ -122,9 +122,7 @@ module iw_pipe_slots (
   );
 
   always_ff @(posedge next_clk) begin
-    if (fetch_pending) begin
-      next_descriptor <= descriptor_data[20:0];
-    end
+    next_descriptor <= descriptor_data[20:0];
   end
 
   always_ff @(posedge clk) begin
@@ -234,9 +232,7 @@ module iw_pipe_slots (
   );
 
   always_ff @(posedge current_clk) begin
-    if (next_taken) begin
-      current_instance <= next_descriptor[20:5];
-    end
+    current_instance <= next_descriptor[20:5];
   end
 
   assign launch_word = current_valid ? current_word : next_word;
@@ -256,13 +252,11 @@ module iw_pipe_slots (
   );
 
   always_ff @(posedge beat_clk) begin
-    if (issue) begin
-      beat_tail      <= tail_beat;
-      beat_tail_data <= tail_head;
-      beat_info      <= {current_instance, last_beat, current_first,
-                         2'(current_left - 6'd1 > 6'd3 ? 6'd3 : current_left - 6'd1),
-                         current_word, 2'b00};
-    end
+    beat_tail      <= tail_beat;
+    beat_tail_data <= tail_head;
+    beat_info      <= {current_instance, last_beat, current_first,
+                       2'(current_left - 6'd1 > 6'd3 ? 6'd3 : current_left - 6'd1),
+                       current_word, 2'b00};
   end
 
   always_ff @(posedge clk) begin
