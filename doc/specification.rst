@@ -561,12 +561,20 @@ each pipe takes one instance every second cycle:
      - one beat of two records
      - 100%
 
-The block completes one instance a cycle, 6 references or 2 triangles a
-cycle. The loss against 8 comes from the group packing, which starts again
-with each chunk. Seven resources are fully busy, so this rate holds only if
-none of them loses a cycle at a chunk or batch boundary. One lost cycle for
-each instance in a pipe brings the block to 4 references a cycle. The bench
-reports the measured rate beside this cost.
+With every resource above at its limit the block would complete one
+instance a cycle, 6 references or 2 triangles a cycle. The loss against 8
+comes from the group packing, which starts again with each chunk.
+
+The chunk entries bind first, though. Index fetch keeps four chunk entries a
+pipe, and an entry is held from its chunk's first request until the expander
+has read the chunk's last word, which is the L2 latency ``L`` plus about five
+cycles. At most eight one-word instances are therefore in flight, and a short
+instanced draw runs at one instance every ``(L + 5) / 8`` cycles. With the
+bench's L2 latency of 20 cycles that is 3.1 cycles an instance, or 1.9
+references a cycle for the 4-index strip; the instanced run measures 3.125
+cycles an instance and 1.92 references a cycle. The rate reaches the
+resource limit above only for ``L`` of 3 or less, so a short instanced draw
+costs about ``(L + 5) / 8`` cycles an instance in practice.
 
 Clocks and timing
 -----------------
