@@ -39,7 +39,7 @@ or model that covers the finding.
        empty batch is computed beside the normal one and selected by the
        overflow.
      - ``test=strip`` (``bench_strip_refs_per_cycle`` at least 8.0),
-       ``test=cuts`` at every group position, trial placement of ``iw_pipe``
+       ``test=chunks`` at every group position, trial placement of ``iw_pipe``
    * - DR-3
      - One 3-index list draw before a pause. Lanes 0 to 2 wait for lane 3,
        which never comes, while the triangle has already left, so setup
@@ -47,7 +47,7 @@ or model that covers the finding.
      - serious
      - The close register hands the partial word to the launcher when the
        batch closes.
-     - ``test=cuts`` (a single-triangle draw followed by idle, its wave must
+     - ``test=latency`` (a single-triangle draw followed by idle, its wave must
        leave)
    * - DR-4
      - 16-bit list of 257 indices. Chunk 1 holds index 256 alone and yields
@@ -57,7 +57,7 @@ or model that covers the finding.
      - Each chunk ends with an end-of-chunk marker through the expander, the
        pipe and the record buffer. Records carry the chunk parity and the
        merge advances only on the marker.
-     - ``test=empty_chunks`` (257 indices, a 2-index draw, a chunk of restarts
+     - ``test=chunks`` (257 indices, a 2-index draw, a chunk of restarts
        only), the Murphi chunk-protocol model with an empty chunk
    * - DR-5
      - A 4-index strip drawn 10,000 times pays one request, one batch and one
@@ -77,14 +77,14 @@ or model that covers the finding.
        and setup, so nothing from before it is delivered after it. The credit
        counter resets to ``SETUP_SLOTS`` and setup sends no initial credits.
        The integration notes state the rule.
-     - ``test=resets`` (core reset in mid-traffic with the peer models reset
+     - ``test=core_reset`` (core reset in mid-traffic with the peer models reset
        too, and an access in the first cycle after it)
    * - DR-7
      - Write a configuration register, then hold ``rst_n`` for 20 cycles. The
        gated clock never ticks and the register keeps its value.
      - serious
      - The clock gate wrapper opens while its domain is in reset.
-     - ``test=resets`` (every configuration default after each reset alone),
+     - ``test=core_reset`` and ``test=reg_reset`` (every configuration default after each reset alone),
        the four-state reset simulation from random contents
    * - DR-8
      - 16-bit list with a restart at index 10. Chunk 1 starts at index 256 and
@@ -93,7 +93,7 @@ or model that covers the finding.
      - serious
      - The chunk context carries the count of indices since the last restart
        modulo 6, which gives the list phase and the strip parity.
-     - ``test=restart`` (restart in a list, a strip and a fan at every
+     - ``test=chunks`` (restart in a list, a strip and a fan at every
        position across a chunk boundary, against the reference model)
    * - DR-9
      - A gate on each match entry puts 41 to 59 ps of enable setup and 60 to
@@ -114,7 +114,7 @@ or model that covers the finding.
        buffer, index fetch issues at most one request every two cycles to a
        bank and ``rdrsp_ready`` falls only when a write buffer fills. The
        specification gives the schedule of the burst.
-     - ``test=bursty`` (strip run with a bursty L2 model)
+     - ``test=strip`` and ``test=stall`` (a bursty L2 model)
    * - DR-11
      - 26 mW of macros and 15 to 25 mW of logic on 0.042 mm2 is about
        1 W/mm2. Single feed points 50 um apart would read 1.7 to 2.0% at the
