@@ -132,3 +132,52 @@ or model that covers the finding.
      - The SRAM clock pins hang on the register tree about 30 ps early, and the
        remaining hold cells are counted in the cell estimate.
      - first routed run (hold-buffer count in its record)
+
+Findings from the design work
+-----------------------------
+
+These came out of the RTL, the bench and the first synthesis, after the
+review. They are listed the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - DR-13
+     - 16-bit fan of 8,000 indices, two instances. Each instance has 32
+       chunks and a short last one, so dealing chunk ``k`` to pipe
+       ``k mod 2`` gives pipe 0 sixteen full chunks and pipe 1 fifteen and
+       the short one every instance. The merge is paced by pipe 0 and the
+       block reads 7.87 references a cycle; over many instances it would
+       settle near 7.81.
+     - serious
+     - Open. A dealing rule that balances the pipes' work changes the
+       interface, index fetch and the model-checked chunk protocol, and needs
+       its own review. An instance with an odd number of chunks, or with no
+       short chunk, is not affected (8.05 and 8.01 measured in scratch runs).
+     - ``test=fan`` (listed as a miss)
+   * - DR-14
+     - 32-bit list without reuse. A chunk's 16 requests all go to one bank,
+       and one request every two cycles a bank supplies 0.5 words a cycle,
+       exactly 4.0 references a cycle with 32-bit indices.
+     - minor
+     - None needed at 27 lanes: the pipes' own bound is 4.5 and the run
+       measures 4.13, because index fetch runs slightly ahead across chunk
+       ends. The margin is small and the specification says so.
+     - ``test=list``
+   * - DR-15
+     - First synthesis: about 31,000 cells a pipe and 52,000 at the top,
+       against the plan's 13,000 and 22,000. The match array, its lookahead
+       compare and the wide port registers dominate. At 48% the core grows
+       well past 290 by 145 um.
+     - serious
+     - ``BATCH_LANES`` set to 27, the nearest the plan without DR-1's
+       write-through buffer (about 480 cells a lane). Every enabled register
+       bank is clock gated. The outline is derived from the synthesized area
+       (see the floorplan note).
+     - synthesis cell counts in the run records
