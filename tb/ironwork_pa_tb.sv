@@ -13,7 +13,7 @@ module ironwork_pa_tb;
   localparam int PHASE_WORDS = 14;
   localparam int META_WORDS = HEADER_WORDS + PHASE_WORDS * MAX_PHASES;
   localparam int COUNTERS = 9;
-  localparam int SETUP_CAPACITY = 64;
+  localparam int SETUP_CAPACITY = 64;     // SETUP_SLOTS at reset
   localparam int CREDIT_LAG = 6;
   localparam int STALL_LIMIT = 4000;
   localparam int REGISTER_TIMEOUT = 400;
@@ -473,6 +473,7 @@ module ironwork_pa_tb;
 
   int record_index;
   int record_total;
+  int setup_capacity;
   int setup_held;
   int withheld;
   held_record_t setup_queue [$];
@@ -499,9 +500,9 @@ module ironwork_pa_tb;
     if (count == 0) begin
       fail("record beat with a count of 0");
     end
-    if (setup_held + count > SETUP_CAPACITY) begin
+    if (setup_held + count > setup_capacity) begin
       fail($sformatf("%0d records sent while setup holds %0d of %0d slots", count, setup_held,
-                     SETUP_CAPACITY));
+                     setup_capacity));
     end
     for (int k = 0; k < count; k++) begin
       record = beat[34 * k +: 34];
@@ -547,6 +548,7 @@ module ironwork_pa_tb;
       tri_ready <= 1'b0;
       credit_count <= 2'd0;
       record_index = 0;
+      setup_capacity = SETUP_CAPACITY;
       setup_held = 0;
       withheld = 0;
       setup_queue.delete();
@@ -585,10 +587,10 @@ module ironwork_pa_tb;
         recent = recent + credit_history[i];
       end
       credit_history[0] = returned;
-      if (SETUP_CAPACITY - setup_held - recent < 3) begin
+      if (setup_capacity - setup_held - recent < 3) begin
         possible_stalls = possible_stalls + 1;
       end
-      if (setup_held == SETUP_CAPACITY && record_index < record_count) begin
+      if (setup_held == setup_capacity && record_index < record_count) begin
         full_cycles = full_cycles + 1;
       end
 
@@ -600,6 +602,7 @@ module ironwork_pa_tb;
   // PROTOCOL CHECKS
   int reset_edges;
   int release_edges;
+  logic released_once;
   logic previous_rdreq_valid;
   logic previous_rdreq_ready;
   logic [63:0] previous_rdreq_data;
@@ -622,8 +625,9 @@ module ironwork_pa_tb;
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      // The first edge in reset may still see the outputs of the cycle before it.
-      if (reset_edges >= 1) begin
+      // Only the first edge of the power-on reset may see outputs from before it, because
+      // rst_n may not have fallen at all. A later assertion must close every port at once.
+      if (reset_edges >= 1 || released_once) begin
         if (draw_ready !== 1'b0 || rdrsp_ready !== 1'b0) begin
           fail($sformatf("draw_ready %b rdrsp_ready %b while rst_n is asserted", draw_ready,
                          rdrsp_ready));
@@ -681,6 +685,7 @@ module ironwork_pa_tb;
         $finish;
       end
       reset_edges <= 0;
+      released_once <= 1'b1;
       if (release_edges < 2) begin
         release_edges <= release_edges + 1;
       end
@@ -711,6 +716,8 @@ module ironwork_pa_tb;
   logic request_in_core_reset;
   int records_at_request;
   int records_at_ack;
+  longint cycle_at_request;
+  longint cycle_at_ack;
   logic pending_at_ack;
 
   always @(posedge reg_clk) begin
@@ -758,6 +765,7 @@ module ironwork_pa_tb;
     reg_addr = address;
     reg_wdata = data;
     records_at_request = record_total;
+    cycle_at_request = cycle;
     waited = 0;
     do begin
       register_edge();
@@ -767,8 +775,14 @@ module ironwork_pa_tb;
       fail($sformatf("register access to %h not acknowledged", address));
     end
     records_at_ack = record_total;
+    cycle_at_ack = cycle;
     pending_at_ack = outputs_pending();
     read_data = reg_rdata;
+
+    // A write of SETUP_SLOTS, made only while setup holds no record, is setup's new size.
+    if (write && address == ADDR_SETUP_SLOTS) begin
+      setup_capacity = int'(data[8:0]);
+    end
     reg_req = 1'b0;
     waited = 0;
     do begin
@@ -869,6 +883,12 @@ module ironwork_pa_tb;
       fail($sformatf("CREDIT_STALLS %0d, expected %0d to %0d", value, low, possible_stalls));
     end
     $display("CREDIT_STALLS %0d (at most %0d possible)", value, possible_stalls);
+  endtask
+
+  task automatic check_setup_empty(input string what);
+    if (setup_held != 0 || setup_queue.size() != 0) begin
+      fail($sformatf("setup still holds %0d records %s", setup_held, what));
+    end
   endtask
 
   task automatic check_idle();
@@ -1082,24 +1102,96 @@ module ironwork_pa_tb;
     play_phase(2);
     check_counters(1, 2, "provoking last");
     check_idle();
+
+    // STATUS WITH DRAWS QUEUED
+    l2_request_ready_pct = 0;
+    set_targets(3);
+    wait (packet_next == packet_limit);
+    wait_cycles(40);
+    register_expect(ADDR_STATUS, 32'h0000_0003, 32'h0000_0000, "STATUS with draws queued");
+    l2_request_ready_pct = 100;
+    wait_outputs();
+    wait_cycles(phase_gap);
+    check_idle();
+
+    // THREE SETUP SLOTS
+    check_setup_empty("before SETUP_SLOTS is written");
+    register_write(ADDR_SETUP_SLOTS, 32'h0000_0003);
+    full_cycles = 0;
+    play_phase(4);
+    if (full_cycles == 0) begin
+      fail("setup never held three records after SETUP_SLOTS was written 3");
+    end
+    check_setup_empty("before SETUP_SLOTS is written back");
+    register_write(ADDR_SETUP_SLOTS, SETUP_SLOTS_RESET);
+    register_expect(ADDR_SETUP_SLOTS, 32'hFFFF_FFFF, SETUP_SLOTS_RESET, "SETUP_SLOTS written back");
+
+    // WRITE AGAINST AN EVENT
+    // Setup returns no credit, so a record beat waits and CREDIT_STALLS counts in every cycle,
+    // and the clearing write must meet an event. A lost write would leave the earlier count.
+    register_write(ADDR_CREDIT_STALLS, 32'h0000_0000);
+    credit_stop_start = cycle;
+    credit_stop_length = 64'h7FFF_FFFF;
+    set_targets(5);
+    wait (setup_held == setup_capacity);
+    wait_cycles(20);
+    register_expect(ADDR_STATUS, 32'h0000_0003, 32'h0000_0002, "STATUS with records waiting");
+    possible_stalls = 0;
+    register_write(ADDR_CREDIT_STALLS, 32'hFFFF_FFFF);
+    begin
+      longint cleared_cycle;
+      int certain;
+      cleared_cycle = cycle_at_ack;
+      wait_cycles(60);
+      credit_stop_length = cycle - credit_stop_start;
+      certain = int'(cycle - cleared_cycle);
+      play_phase(5);
+      check_credit_stalls(certain);
+    end
+
+    // STATUS WITH A WAVE WAITING
+    dispatch_ready_pct = 0;
+    setup_waits_for_wave = 1'b0;
+    set_targets(6);
+    wait (record_index == target_records && packet_next == packet_limit);
+    wait_cycles(40);
+    register_expect(ADDR_STATUS, 32'h0000_0003, 32'h0000_0002, "STATUS with a wave waiting");
+    dispatch_ready_pct = 80;
+    setup_waits_for_wave = 1'b1;
+    play_phase(6);
+    check_counters(1, 6, "after the status phases");
+    check_idle();
   endtask
 
   // The peers share rst_n, so their own state goes with the block's.
   task automatic run_core_reset();
     logic [31:0] held_value;
     logic held_done;
+    logic offered;
+    int waited;
     register_write(ADDR_CONTROL, 32'h0000_0002);
     register_write(ADDR_SETUP_SLOTS, 32'h0000_0020);
     load_case("core_reset_a");
     set_targets(0);
     wait (record_total >= target_records / 6);
+
+    // The reset lands where a draw packet and a response would both transfer at the next edge.
+    waited = 0;
+    do begin
+      @(posedge clk);
+      #(period_ns * 0.3);
+      offered = draw_valid && draw_ready && rdrsp_valid && rdrsp_ready;
+      waited = waited + 1;
+    end while (!offered && waited < STALL_LIMIT);
+    if (!offered) begin
+      fail("no cycle offered a draw packet and a response together before rst_n");
+    end
     if (beat_index[0] + beat_index[1] >= target_beats[0] + target_beats[1]) begin
       fail("core reset did not land in mid-traffic");
     end
-    $display("rst_n asserted after %0d of %0d records, %0d of %0d requests", record_index,
-             target_records, request_index, target_requests);
-    @(posedge clk);
-    #(period_ns * 0.3);
+    $display("rst_n asserted after %0d of %0d records, %0d of %0d requests, %0d of %0d packets",
+             record_index, target_records, request_index, target_requests, packet_next,
+             packet_limit);
     rst_n = 1'b0;
     load_case("core_reset_b");
     possible_stalls = 0;
@@ -1131,39 +1223,61 @@ module ironwork_pa_tb;
     check_idle();
   endtask
 
-  task automatic run_register_reset();
-    logic [31:0] value;
-    register_write(ADDR_CONTROL, 32'h0000_0002);
-    load_case("reg_reset");
-    set_targets(0);
-    wait (record_total >= target_records / 3);
-
-    // Abandoned read of ID
+  // The requester drops its request with the reset, and an access left unacknowledged may or
+  // may not have been made, so the abandoned ones touch nothing that a later check reads.
+  task automatic register_reset_in_access(input logic write, input logic [7:0] address,
+                                          input int edges, input logic after_ack);
     register_edge();
     reg_req = 1'b1;
-    reg_write = 1'b0;
-    reg_addr = ADDR_ID;
-    register_edge();
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = 32'hFFFF_FFFF;
+    if (after_ack) begin
+      wait (reg_ack === 1'b1);
+      register_edge();
+    end else begin
+      repeat (edges) register_edge();
+    end
     #1.0;
     reg_rst_n = 1'b0;
     reg_req = 1'b0;
     repeat (4) @(posedge reg_clk);
     #1.7;
     reg_rst_n = 1'b1;
+  endtask
 
-    // First cycle after the release
-    register_access(1'b0, ADDR_CONTROL, '0, value);
-    if (value != 32'h0000_0002) begin
-      fail($sformatf("CONTROL after reg_rst_n reads %h, expected 00000002", value));
+  task automatic check_after_register_reset(input logic [7:0] address,
+                                            input logic [31:0] expected, input string what);
+    logic [31:0] value;
+    register_access(1'b0, address, '0, value);
+    if (value != expected) begin
+      fail($sformatf("%s read in the first cycle after reg_rst_n: %h, expected %h", what, value,
+                     expected));
     end
     if (!pending_at_ack) begin
-      fail("reg_rst_n did not land in mid-traffic");
+      fail($sformatf("reg_rst_n before the read of %s did not land in mid-traffic", what));
     end
-    register_expect(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after reg_rst_n");
+  endtask
+
+  task automatic run_register_reset();
+    register_write(ADDR_CONTROL, 32'h0000_0002);
+    register_write(ADDR_SETUP_SLOTS, 32'h0000_0030);
+    load_case("reg_reset");
+    set_targets(0);
+    wait (record_total >= target_records / 4);
+
+    // ABANDONED ACCESSES
+    register_reset_in_access(1'b0, ADDR_ID, 1, 1'b0);
+    check_after_register_reset(ADDR_CONTROL, 32'h0000_0002, "CONTROL");
+    register_reset_in_access(1'b1, ADDR_ID, 3, 1'b0);
+    check_after_register_reset(ADDR_SETUP_SLOTS, 32'h0000_0030, "SETUP_SLOTS");
+    register_reset_in_access(1'b0, ADDR_CONTROL, 0, 1'b1);
+    check_after_register_reset(ADDR_ID, ID_VALUE, "ID");
+
     wait_outputs();
     wait_cycles(phase_gap);
     check_counters(-1, 0, "after reg_rst_n");
-    register_expect(ADDR_SETUP_SLOTS, 32'hFFFF_FFFF, SETUP_SLOTS_RESET, "SETUP_SLOTS kept");
+    register_expect(ADDR_SETUP_SLOTS, 32'hFFFF_FFFF, 32'h0000_0030, "SETUP_SLOTS kept");
     check_credit_stalls(0);
     check_idle();
   endtask
@@ -1277,6 +1391,8 @@ module ironwork_pa_tb;
     request_in_core_reset = 1'b0;
     reset_edges = 0;
     release_edges = 0;
+    released_once = 1'b0;
+    setup_capacity = SETUP_CAPACITY;
     register_reset_edges = 0;
 
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -1296,7 +1412,11 @@ module ironwork_pa_tb;
     reg_rst_n = 1'b1;
     #(period_ns * 2.3);
     rst_n = 1'b1;
-    wait_cycles(4);
+
+    // The register run makes its first access in the first reg_clk cycle after the release.
+    if (test_name != "registers") begin
+      wait_cycles(4);
+    end
 
     case (test_name)
       "workload": run_workload();

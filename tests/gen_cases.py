@@ -270,6 +270,44 @@ def boundary_draws(case, size, befores, afters):
                   address=address)
 
 
+def all_ones_draws(case, size):
+    """A list, a strip and a fan on one buffer whose all-ones indices are vertices, with restart off.
+
+    The all-ones index is the fan's hub, the last index before the first chunk boundary, the
+    one before last ahead of the second, and sits in the middle of the last word ahead of the
+    third, where a list's phase depends on it."""
+    per_chunk = CHUNK_WORDS * 32 // size
+    per_word = 32 // size
+    all_ones = (1 << (8 * size)) - 1
+    origin = case.random.randrange(1000, 20000)
+    indices = [origin + k for k in range(4 * per_chunk + 5)]
+    for position in (0, per_chunk - 1, 2 * per_chunk - 2, 3 * per_chunk - per_word // 2 - 1):
+        indices[position] = all_ones
+    address = case.place(indices, size)
+    for topology in (LIST, STRIP, FAN):
+        case.draw(indices, topology, size, restart=0, base=case.random.getrandbits(32),
+                  address=address)
+
+
+def reuse_lists(case, count, length):
+    """Lists whose indices repeat recent ones at random, in both sizes.
+
+    Batches then close every few groups, faster than the launcher sends them, and cut at every
+    lane count, so the match stall meets full close registers."""
+    rng = case.random
+    for _ in range(count):
+        reuse = rng.uniform(0.15, 0.45)
+        vertex = rng.randrange(1000)
+        indices = []
+        while len(indices) < length:
+            if indices and rng.random() < reuse:
+                indices.append(rng.choice(indices[-12:]))
+            else:
+                vertex += 1
+                indices.append(vertex)
+        case.draw(indices, LIST, rng.choice([2, 4]))
+
+
 # CASES
 
 def build_workload():
@@ -332,6 +370,10 @@ def build_chunks():
     boundary_draws(case, 4, befores, afters)
     boundary_draws(case, 2, [1, 5], [2, 0])
 
+    # All-ones vertices with restart off, where the chunk context carries them
+    all_ones_draws(case, 2)
+    all_ones_draws(case, 4)
+
     # Restart early in a long 16-bit list, so the later chunks start mid-sequence
     indices = [2000 + k for k in range(300)]
     indices[10] = 0xFFFF
@@ -339,6 +381,9 @@ def build_chunks():
 
     # Cuts at every position of a group
     cut_draws(case)
+
+    # Cuts while the close registers are full
+    reuse_lists(case, 16, 600)
 
     # Addresses, vertices and instances that wrap
     case.draw([k for k in range(40)], STRIP, 4, base=0xFFFF_FFF0, instances=3, start=0xFFFE,
@@ -418,6 +463,25 @@ def build_registers():
     case.phase(provoking_last=True)
     case.draw([50 + k for k in range(100)], FAN, 2)
     case.random_draw(length=200)
+
+    # Draws held in the queue while L2 takes no request
+    case.phase()
+    for k in range(6):
+        case.draw([1200 + 40 * k + j for j in range(12 + 3 * k)], LIST, 2)
+
+    # Three setup slots
+    case.phase()
+    case.draw([1500 + k for k in range(300)], STRIP, 2)
+    case.draw([1900 + k for k in range(60)], LIST, 4)
+    case.draw([2100 + k for k in range(100)], FAN, 2)
+
+    # Credits held back and CREDIT_STALLS cleared while it counts
+    case.phase()
+    case.draw([2400 + k for k in range(600)], STRIP, 2)
+
+    # Records gone and a wave still waiting
+    case.phase()
+    case.draw([3100 + k for k in range(30)], LIST, 4)
     return case
 
 
@@ -425,6 +489,10 @@ def build_core_reset():
     first = Case("core_reset_a", 21)
     first.phase(provoking_last=False)
     first.draw([100 + k for k in range(600)], STRIP, 4)
+
+    # Short draws keep the command processor offering when the reset lands
+    for _ in range(30):
+        first.random_draw(length=first.random.randrange(20, 60))
     first.draw([3000 + k for k in range(450)], LIST, 2)
     first.draw([500 + k for k in range(400)], FAN, 2)
 
