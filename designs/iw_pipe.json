@@ -76,7 +76,8 @@
     "fakeregfile_128x64",
     "fakeram_256x128",
     "fakeram7_64x28",
-    "fakeram7_64x256"
+    "fakeram7_64x256",
+    "fakeram_32x46"
   ],
   "platform": "asap7",
   "flow": {

@@ -46,3 +46,13 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register has a bit above 8, so the upper write data bits are ignored, as the interface states"
+
+[[allow]]
+what = "constant_output"
+names = ["rdreq_data[50]", "rdreq_data[51]", "rdreq_data[52]", "rdreq_data[53]", "rdreq_data[54]", "rdreq_data[55]", "rdreq_data[56]", "rdreq_data[57]", "rdreq_data[58]", "rdreq_data[59]", "rdreq_data[60]", "rdreq_data[61]", "rdreq_data[62]", "rdreq_data[63]"]
+reason = "bits 63 to 50 of a read request are always 0 in the request format"

@@ -31,6 +31,11 @@ model = ["macros/models/fakeram7_64x28.sv"]
 name = "fakeram7_64x256"
 model = ["macros/models/fakeram7_64x256.sv"]
 
+# The top's draw queue, needed only by the bench that tests the pipe where it stands
+[[macro]]
+name = "fakeram_32x46"
+model = ["macros/models/fakeram_32x46.sv"]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
