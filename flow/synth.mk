@@ -17,16 +17,22 @@ TOP_RTL  = $(PIPE_RTL) $(sort $(wildcard rtl/top/*.sv))
 synth-pipe: build/iw_pipe/synth.v
 synth-top: build/ironwork_pa/synth.v
 
-# A change of any input synthesizes again from the start, since the flow does
-# not track its own settings.
-build/iw_pipe/synth.v: $(PIPE_RTL) sdc/iw_pipe_func.sdc flow/synth/iw_pipe.mk flow/synth.mk
+# A change in the content of any input synthesizes again from the start, since
+# the flow does not track its own settings; a fresh checkout alone does not.
+build/iw_pipe/synth.stamp: FORCE
+	@scripts/stamp.sh $@ $(PIPE_RTL) sdc/iw_pipe_func.sdc flow/synth/iw_pipe.mk flow/synth.mk
+
+build/iw_pipe/synth.v: build/iw_pipe/synth.stamp
 	$(PIPE_SYNTH) clean_synth
 	$(PIPE_SYNTH) synth
 	cp build/iw_pipe/synth/results/asap7/iw_pipe/base/1_2_yosys.v $@
 	cp build/iw_pipe/synth/results/asap7/iw_pipe/base/1_synth.odb build/iw_pipe/synth.odb
 
 # The top stops at its netlist, since the pipe has no abstract to link against yet.
-build/ironwork_pa/synth.v: $(TOP_RTL) sdc/ironwork_pa_func.sdc flow/synth/ironwork_pa.mk flow/synth/drop_blackbox_parameters.tcl flow/synth.mk
+build/ironwork_pa/synth.stamp: FORCE
+	@scripts/stamp.sh $@ $(TOP_RTL) sdc/ironwork_pa_func.sdc flow/synth/ironwork_pa.mk flow/synth/drop_blackbox_parameters.tcl flow/synth.mk
+
+build/ironwork_pa/synth.v: build/ironwork_pa/synth.stamp
 	$(TOP_SYNTH) clean_synth
 	$(TOP_SYNTH) build/ironwork_pa/synth/results/asap7/ironwork_pa/base/1_2_yosys.v
 	cp build/ironwork_pa/synth/results/asap7/ironwork_pa/base/1_2_yosys.v $@

@@ -1,0 +1,311 @@
+Ironwork-PA floorplan
+=====================
+
+The block is two copies of the reuse pipe partition ``iw_pipe`` side by side
+along the north of the die, with a channel between them, over a band that
+holds the top's own logic and SRAMs. Every bus leaves on the long south edge,
+so both pipes turn their interface to the die centre, and the band carries the
+traffic between the pins, the pipes and the top's units. The clock, resets,
+scan and register port come in on the north edge and run down the channel.
+
+Sizes
+-----
+
+We size both levels from the synthesized netlists, at the specification's
+starting utilization of 48% (standard cells and SRAMs over the core). The
+floorplan stages compute the outline from the linked netlist, so a new netlist
+moves the outline with it, and the sizes below are those of the current
+netlists.
+
+The pipe core is the pipe's cell and SRAM area over 0.48, with the aspect of
+the planned 140 x 92 um (1.52), rounded up to whole rows (0.27 um) and sites
+(0.054 um). A margin of two rows all round gives the die. The top's width is
+two pipes, the channel and a margin of four rows on each side. Its height is
+one pipe and a band that holds the top's own cells and SRAMs at 48%.
+
+.. list-table:: Outline from the current netlists
+   :header-rows: 1
+
+   * - item
+     - pipe
+     - top
+   * - cells in the netlist
+     - 38,638
+     - 56,802 and 2 pipes
+   * - cell area (um2)
+     - 4,815
+     - 7,420
+   * - SRAM area (um2)
+     - 5,447
+     - 3,248
+   * - core (um)
+     - 179.98 x 118.80
+     - 373.68 x 179.55
+   * - die (um)
+     - 181.06 x 119.88
+     - 375.84 x 181.71
+   * - utilization at the floorplan
+     - 49.8%
+     - 48.7% flat
+
+Flat utilization counts each pipe with its own contents. Taps and end caps
+account for the points above 48%. The netlists are three times the planned
+cell count (13,000 a pipe, 22,000 at the top), so the die is larger than the
+first estimate of 290 x 145 um. It still has the planned 2:1 aspect and the
+planned arrangement.
+
+Reuse pipe
+----------
+
+The pipe is laid out in R0 with its interface at the east end of its south
+edge, which is the die centre for both copies. Every SRAM has its pins on its
+west edge (M4), so an SRAM against the west core edge is mirrored (MY) to turn
+its pins east, and one against the east edge stays in R0. Each SRAM stands
+flush with the core edge and faces its pins to the logic.
+
+.. list-table:: Pipe SRAMs
+   :header-rows: 1
+
+   * - memory
+     - master
+     - place
+     - orientation
+   * - batch descriptors
+     - fakeram7_64x28
+     - south-west corner
+     - MY
+   * - slot map
+     - fakeram_256x128
+     - west edge, flush north
+     - MY
+   * - index queue (3)
+     - fakeregfile_128x64
+     - south edge at the east end, 10 um apart
+     - R0
+   * - record buffer (2)
+     - fakeram7_64x256
+     - south edge, back to back, 10 um west of the index queue
+     - R0 (west bank), MY (east bank)
+
+The match array and the assembler fill the open area north of the record
+buffer and the index queue, between the slot map's pins and the interface.
+The slot map's pins and the west record bank share the wide column west of
+the record buffer, and the east bank shares a 10 um channel with the index
+queue.
+
+The interface pins sit on M5 on the south edge, four tracks (0.192 um) apart,
+and end 1 um short of the east core edge. West to east they are ``evt_``,
+``cfg_``, ``lane_``, ``rec_`` and ``in_``, each bus with valid and ready
+beside bit 0 and its bits ascending. ``in_`` is nearest the centre, where the
+expander lanes are. Clock, reset, scan and ``test_mode`` pins are on M4 on the
+east edge, in the 28 um below the north margin, facing the channel. Only M5
+is used on the south edge because the mirrored copy can keep only one
+layer's pins on the top's tracks.
+
+Top
+---
+
+``u_pipe0`` is in R0 at the north-west corner and ``u_pipe1`` in MY at the
+north-east corner, 11.6 um apart. The pipes' M4 and M5 pins must land on the
+top's tracks, which have a pitch of 48 nm and an offset of 12 nm on both
+levels, so ``u_pipe0`` has its corner on the 48 nm grid and ``u_pipe1`` its
+east edge 24 nm past it.
+
+The band below the pipes holds, west to east:
+
+* the draw intake and the draw queue (two fakeram_32x46, MY, stacked at the
+  south-west corner);
+* the request generator;
+* the read-return buffer (two fakeram7_64x256 flush with the south edge,
+  facing each other across a 16 um channel centred on the ``rdrsp_`` pins),
+  whose channel takes the response registers and write buffers;
+* the restart scanner and both expander lanes around the centre;
+* the wave launcher near ``wave_`` and the order merge near ``tri_``.
+
+Only the SRAMs are placed by the script. The placer puts the units in this
+order because the pins and SRAMs pull them there.
+
+The register port (``u_regs``) and the core reset synchronizer are fenced
+into the channel between the pipes (an exclusive region), so the register
+port sits with the north pins and the clock and resets come down the channel
+to the band.
+
+Every bus is on the south edge in the crossbar's order, west to east:
+``draw_``, ``rdreq_``, ``rdrsp_``, ``wave_``, ``tri_`` and ``credit_``, each
+with valid and ready beside bit 0 and its bits ascending. The pins alternate
+between M5 and M7 and are spread evenly over the core width. Every other port
+is on M7 on the north edge, within 20 um of the centre, over the channel and
+the pipes' inner corners.
+
+Pins are placed by query in both levels: the buses are found by prefix and
+sorted, and the north and east pins are whatever remains.
+
+Keep-outs
+---------
+
+Every SRAM and both pipes carry a 2 um halo, and the rows are cut 2 um around
+them, so no cell lands on an SRAM's pin edge or against a pipe. The halo also
+gives the SRAM grids room to reach the M4 supply pins.
+
+Power grid
+----------
+
+Both levels use the platform's rails on M1 and M2. The pipe's straps stop at
+M6, and the top adds M7 to M9 above them.
+
+.. list-table:: Supply straps
+   :header-rows: 1
+
+   * - layer
+     - level
+     - width (um)
+     - pitch (um)
+     - use
+   * - M1, M2
+     - both
+     - 0.018
+     - 0.54
+     - rails
+   * - M5
+     - both
+     - 0.12
+     - 5.4
+     - straps, and the SRAMs' connection to their M4 pins
+   * - M6
+     - both
+     - 0.288
+     - 5.4
+     - straps; in the pipe these are the supply pins
+   * - M7
+     - top
+     - 0.544
+     - 10.8
+     - straps over everything, landing on the pipes' M6 pins
+   * - M8, M9
+     - top
+     - 1.6
+     - 10.8
+     - mesh fed by the pads
+
+pdngen's default via arrays are too dense for the rule deck above M6, so the
+M6 to M7 connections use a cut pitch of 0.078 um and the M8 to M9 ones
+0.114 um.
+
+The cluster's bumps are modelled as 16 um pads on a 50 um grid for each rail,
+VSS offset from VDD by 25 um in both directions. A pad feeds the M9 straps of
+its net under it, at points 4 um apart along each strap. The power grid stage
+writes these points as sign-off's power sources for the top. A single point
+per bump would read a drop above the top's share, which is 1.5% of the 2.5%
+(the pipe gets 1.0%).
+
+Placement and scan
+------------------
+
+Synthesis maps every flop to DFFHQN. ASAP7's scan_replace does not work, so
+the floorplan stage replaces each DFFHQN with the SDFH of the same drive by a
+netlist edit, with SE on ``scan_en``. SDFH has only QN, like DFFHQN, so the
+logic is unchanged and the chains invert. The reset synchronizers keep their
+asynchronous flops, which have no scan version. The clock gates already have
+SE on ``scan_en`` in the RTL.
+
+Each chained ``scan_out`` port loses the RTL's tie-off at the floorplan and
+gets a buffer. After global placement the chains are cut from the placed scan
+flops of each clock into vertical strips of equal count and walked up each
+strip in 5 um bands of alternating direction.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - through
+   * - 0 to 5
+     - clk
+     - ``u_pipe0``
+   * - 6 to 11
+     - clk
+     - ``u_pipe1``
+   * - 12 to 14
+     - clk
+     - the top's band and channel
+   * - 15
+     - reg_clk
+     - the register port
+
+No chain mixes clocks, and a chain never ends on a synchronizer's first stage
+(a register whose data comes straight from a register of another clock).
+
+Global placement is timing-driven and routability-driven at a target density
+of 0.60 in the pipe and the top. It is timed in the functional mode, with
+``scan_en`` and ``test_mode`` held at 0. Left free, the scan enable's buffer
+tree is a 1.1 ns path at the 1.111 ns clock that only exists in shift mode at
+10 ns, and it took over the timing-driven weights. Hold repair and the shift
+mode come with the clock tree.
+
+Held at 0, the scan enable's net carries no slew, so ``repair_design`` would
+leave all 4,100 SE pins of a pipe on the one port. The hold on ``scan_en`` and
+``test_mode`` is therefore lifted for the repair, with the paths from those
+two ports left out, and the repair builds the scan enable's buffer tree. Repair
+buffers that land in the channel fence join its group before detailed
+placement, or the legalizer cannot place them there. Wire parasitics are
+estimated with the clock on M5, because the platform's clock wire estimate
+(51 ohm/um) is well above M5's.
+
+Routing layers
+--------------
+
+The pipe routes signals on M2 to M5 and the top on M2 to M7, and the clock
+from M4 up. The top crosses the pipes on M6 and M7, between its own M7 straps.
+M8 and M9 carry only the supply.
+
+First placement
+---------------
+
+The first netlists were placed with these scripts. Timing is at SS with 5%
+OCV and 35 ps of uncertainty, on estimated wire parasitics and ideal clocks,
+in the functional mode.
+
+.. list-table:: Placed pipe
+   :header-rows: 1
+
+   * - figure
+     - 1.111 ns
+     - 1.064 ns
+   * - worst setup slack (ps)
+     - -24.7
+     - -71.7
+   * - total negative slack (ns)
+     - -3.8
+     - -48.9
+   * - failing endpoints
+     - 370
+     - 1,282
+
+The pipe holds 37,776 cells after placement (4,094 scan flops, 14 clock
+gates, 3,476 buffers), and 25.8% of them are SLVT, almost all from synthesis.
+The worst slack is 2.2% of the period. Two classes miss at both periods, the
+index queue's output register into the match array's entries (the
+match-and-allocate loop), and paths inside the index queue. At 1.064 ns the
+inputs into the slot map miss as well, by 37 ps.
+
+The pipe's global placement ends with a weighted routing congestion of 1.64,
+and a trial global route on M2 to M5 still had overflow after 20 of its
+repair passes. Congestion, not area, is the pipe's limit.
+
+Stage checks
+------------
+
+Each stage exits with an error, so that make stops, on:
+
+* an SDC command that matches nothing;
+* an unconstrained endpoint, a register without a clock, or a loop;
+* a macro that is not fixed, lies outside the core or off the manufacturing
+  grid, or overlaps another;
+* a supply pin with no net, or a grid that check_power_grid rejects;
+* an illegal placement.
+
+A separate check holds the placed level to the targets above: utilization at
+the floorplan and after placement, halos and keep-outs, pin sides and bus
+order, pin layers, SRAM and pipe orientation, supply layers, the routing
+layers stored in the database, and every scan chain from ``scan_in`` to
+``scan_out``.

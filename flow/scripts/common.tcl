@@ -1,0 +1,200 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+set_thread_count $::env(THREADS)
+source $platform/liberty_suppressions.tcl
+suppress_message PPL 70
+
+# LIBRARIES
+set srams {fakeregfile_128x64 fakeram_256x128 fakeram7_64x28 fakeram7_64x256 fakeram_32x46}
+set vt_flavours {L R SL}
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt $vt_flavours {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach sram $srams {
+  read_lef $platform/lef/$sram.lef
+}
+if {[info exists ::env(BLOCK_LEFS)]} {
+  foreach lef $::env(BLOCK_LEFS) {
+    read_lef $lef
+  }
+}
+
+foreach group {AO INVBUF OA SEQ SIMPLE} {
+  foreach vt $vt_flavours {
+    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_SS_nldm_2*.lib*]
+  }
+}
+foreach sram $srams {
+  read_liberty $platform/lib/NLDM/$sram.lib
+}
+if {[info exists ::env(BLOCK_LIBS)]} {
+  foreach lib $::env(BLOCK_LIBS) {
+    read_liberty $lib
+  }
+}
+
+# The platform bars the x1p and xp sizes for routability.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
+
+# MACROS
+proc srams_of {master} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend found [$inst getName]
+    }
+  }
+  return [lsort -dictionary $found]
+}
+
+proc master_size {master side} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set cell [[ord::get_db] findMaster $master]
+  if {$side eq "width"} {
+    return [expr {[$cell getWidth] / double($dbu)}]
+  }
+  return [expr {[$cell getHeight] / double($dbu)}]
+}
+
+# The corner (um) is rounded down onto the site and row grid, and the macro fixed there.
+proc place_sram {name x y orientation} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set site [[lindex [$block getRows] 0] getSite]
+  set column [expr {int(floor(($x * $dbu - [$core xMin]) / [$site getWidth]))}]
+  set row [expr {int(floor(($y * $dbu - [$core yMin]) / [$site getHeight]))}]
+  set x [expr {([$core xMin] + $column * [$site getWidth]) / double($dbu)}]
+  set y [expr {([$core yMin] + $row * [$site getHeight]) / double($dbu)}]
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+  [$block findInst $name] setPlacementStatus FIRM
+}
+
+# CHECKS
+proc fail {message} {
+  puts "ERROR: $message"
+  exit 1
+}
+
+# An SDC command that matches nothing only warns, so the warnings are caught here.
+proc read_constraints {sdc} {
+  utl::teeStringBegin
+  read_sdc $sdc
+  set log [utl::teeStringEnd]
+  set unmatched [regexp -all -inline -line {^\[WARNING STA-[0-9]+\].*} $log]
+  if {[llength $unmatched] > 0} {
+    fail "constraints in $sdc that match nothing:\n[join $unmatched \n]"
+  }
+}
+
+proc require_constrained_endpoints {} {
+  utl::teeStringBegin
+  check_setup -unconstrained_endpoints -no_clock -multiple_clock -loops
+  set log [utl::teeStringEnd]
+  if {[string trim $log] ne ""} {
+    fail "timing setup is not clean"
+  }
+}
+
+proc require_legal_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+  foreach inst $macros {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {![$inst isFixed]} {
+      fail "macro $name is not fixed"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      fail "macro $name lies outside the core"
+    }
+    if {[$box xMin] % $grid != 0 || [$box yMin] % $grid != 0} {
+      fail "macro $name is off the manufacturing grid"
+    }
+    foreach other $macros {
+      set other_box [$other getBBox]
+      if {$other ne $inst
+          && [$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
+          && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        fail "macro $name overlaps [$other getName]"
+      }
+    }
+  }
+}
+
+# PINS
+# A bus in pin order: valid and ready, then every data bit ascending.
+proc bus_ports {prefix} {
+  set keyed {}
+  foreach port [get_ports ${prefix}*] {
+    set name [get_full_name $port]
+    if {[regexp {^(.*)\[([0-9]+)\]$} $name -> base bit]} {
+      lappend keyed [list 2 $base $bit $name]
+    } elseif {[string match *_valid $name]} {
+      lappend keyed [list 0 $name 0 $name]
+    } elseif {[string match *_ready $name]} {
+      lappend keyed [list 1 $name 0 $name]
+    } else {
+      lappend keyed [list 2 $name 0 $name]
+    }
+  }
+  set ordered {}
+  foreach key [lsort -index 0 -integer [lsort -index 1 [lsort -index 2 -integer $keyed]]] {
+    lappend ordered [lindex $key 3]
+  }
+  return $ordered
+}
+
+# Pins go on the layers in turn, evenly from start to end (um). place_pin puts
+# each on its nearest track.
+proc place_edge_pins {ports edge start end layers} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set count [llength $ports]
+  set step [expr {$count > 1 ? ($end - $start) / double($count - 1) : 0.0}]
+
+  set i 0
+  foreach port $ports {
+    set along [expr {$start + $i * $step}]
+    switch $edge {
+      south { set location [list $along [expr {[$die yMin] / double($dbu)}]] }
+      north { set location [list $along [expr {[$die yMax] / double($dbu)}]] }
+      west  { set location [list [expr {[$die xMin] / double($dbu)}] $along] }
+      east  { set location [list [expr {[$die xMax] / double($dbu)}] $along] }
+    }
+    set layer [lindex $layers [expr {$i % [llength $layers]}]]
+    place_pin -pin_name $port -layer $layer -location $location -force_to_die_boundary
+    incr i
+  }
+}
+
+proc require_connected_supplies {} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        fail "supply pin [$inst getName]/[[$iterm getMTerm] getName] is unconnected"
+      }
+    }
+  }
+  # The top has no supply pins: its pads are sign-off's power sources.
+  foreach net {VDD VSS} {
+    set options {}
+    if {[llength [[$block findNet $net] getBTerms]] == 0} {
+      set options -dont_require_terminals
+    }
+    if {[catch {check_power_grid -net $net {*}$options} message]} {
+      fail "$net grid: $message"
+    }
+  }
+}

@@ -1,0 +1,136 @@
+source $::env(FLOW_DIR)/scripts/common.tcl
+source $::env(FLOW_DIR)/scripts/scan.tcl
+
+read_verilog $::env(NETLIST)
+link_design ironwork_pa
+set_dont_use $dont_use
+read_constraints $::env(SDC)
+require_constrained_endpoints
+
+# OUTLINE
+# Two pipes side by side with the centre channel between them, over a band
+# for the top's own logic and SRAMs. The band holds the top's synthesized
+# cells and SRAMs at 48%, as the pipes hold theirs, in whole rows.
+set pipe_width [master_size iw_pipe width]
+set pipe_height [master_size iw_pipe height]
+set channel 11.556
+set margin 1.08
+set die_width [expr {2 * $pipe_width + $channel + 2 * $margin}]
+
+set area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] ne "iw_pipe"} {
+    set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+  }
+}
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set band [expr {ceil($area / $dbu / $dbu / 0.48 / ($die_width - 2 * $margin) / 0.27) * 0.27}]
+set die_height [expr {$pipe_height + $band + 2 * $margin}]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
+source $platform/openRoad/make_tracks.tcl
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_west [expr {[$core xMin] / double($dbu)}]
+set core_south [expr {[$core yMin] / double($dbu)}]
+set core_east [expr {[$core xMax] / double($dbu)}]
+set core_north [expr {[$core yMax] / double($dbu)}]
+
+# PINS
+# Every bus on the south edge in the crossbar's order, the rest on the north
+# edge around the channel, on M7 over the pipes.
+set south {}
+foreach prefix {draw_ rdreq_ rdrsp_ wave_ tri_ credit_} {
+  lappend south {*}[bus_ports $prefix]
+}
+place_edge_pins $south south [expr {$core_west + 1.0}] [expr {$core_east - 1.0}] {M5 M7}
+
+set north {}
+foreach port [get_ports *] {
+  if {[get_full_name $port] ni $south} {
+    lappend north [get_full_name $port]
+  }
+}
+set north [lsort -dictionary $north]
+set centre [expr {$die_width / 2}]
+place_edge_pins $north north [expr {$centre - 20.0}] [expr {$centre + 20.0}] {M7}
+
+# PIPES
+# u_pipe1 is mirrored, so both pipes have their interface at the die centre.
+# The pipes' M4 and M5 pins must land on the top's tracks (48 nm pitch, both
+# grids 12 nm from the origin). So a pipe in R0 has its corner on the 48 nm
+# grid, and the mirrored one has its east edge 24 nm past it.
+set pitch 0.048
+set pipe_south [expr {floor(($core_north - $pipe_height) / $pitch) * $pitch}]
+set west_x [expr {ceil($core_west / $pitch) * $pitch}]
+set east_edge [expr {floor(($core_east - 0.024) / $pitch) * $pitch + 0.024}]
+set east_x [expr {$east_edge - $pipe_width}]
+place_macro -macro_name u_pipe0 -location [list $west_x $pipe_south] -orientation R0
+place_macro -macro_name u_pipe1 -location [list $east_x $pipe_south] -orientation MY
+foreach pipe {u_pipe0 u_pipe1} {
+  [$block findInst $pipe] setPlacementStatus FIRM
+}
+
+# SRAMS
+# Draw queue at the west end of the band, pins east
+set queue_height [master_size fakeram_32x46 height]
+set queue_south $core_south
+foreach queue [srams_of fakeram_32x46] {
+  place_sram $queue $core_west $queue_south MY
+  set queue_south [expr {$queue_south + $queue_height + 4.0}]
+}
+
+# Read-return buffer banks face each other across a 16 um channel centred on
+# the rdrsp_ pins, where the response registers and write buffers go.
+set response_pins {}
+foreach port [bus_ports rdrsp_] {
+  lappend response_pins [lindex [[$block findBTerm $port] getFirstPinLocation] 1]
+}
+set bank_centre [expr {([tcl::mathfunc::min {*}$response_pins] + [tcl::mathfunc::max {*}$response_pins]) / 2.0 / $dbu}]
+set bank_width [master_size fakeram7_64x256 width]
+lassign [srams_of fakeram7_64x256] bank0 bank1
+place_sram $bank0 [expr {$bank_centre - 8.0 - $bank_width}] $core_south MY
+place_sram $bank1 [expr {$bank_centre + 8.0}] $core_south R0
+
+require_legal_macros
+
+# KEEP-OUTS
+set halo 2.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set margin_dbu [expr {round($halo * $dbu)}]
+    odb::dbBox_create $inst $margin_dbu $margin_dbu $margin_dbu $margin_dbu
+  }
+}
+tapcell -distance 25 \
+  -tapcell_master TAPCELL_ASAP7_75t_R \
+  -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x $halo \
+  -halo_width_y $halo
+
+# SCAN FLOPS
+puts "scan flops: [swap_scan_flops]"
+dict for {clock indices} $::env(SCAN_CHAINS) {
+  free_scan_outputs $indices
+}
+
+# CHANNEL
+# The register port and the reset synchronizers are fenced into the centre
+# channel between the pipes, where the clock, resets and scan come down.
+set west_pipe [[$block findInst u_pipe0] getBBox]
+set east_pipe [[$block findInst u_pipe1] getBBox]
+set region [odb::dbRegion_create $block channel]
+odb::dbBox_create $region [expr {[$west_pipe xMax] + round($halo * $dbu)}] [$west_pipe yMin] \
+  [expr {[$east_pipe xMin] - round($halo * $dbu)}] [$west_pipe yMax]
+$region setRegionType EXCLUSIVE
+set group [odb::dbGroup_create $region channel]
+foreach inst [$block getInsts] {
+  if {[regexp {^(u_regs|u_core_reset)[./]} [$inst getName]]} {
+    $group addInst $inst
+  }
+}
+
+write_db $::env(OUT_DB)

@@ -1,0 +1,30 @@
+source $::env(FLOW_DIR)/scripts/common.tcl
+read_db $::env(IN_DB)
+
+# SUPPLIES
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# CORE GRID
+# Rails on M1 and M2, straps on M5 and M6. The M6 straps are the pipe's
+# supply pins, where the top's M7 straps land.
+define_pdn_grid -name core -pins M6
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# SRAM GRID
+# The SRAMs' supply pins run on M4, under the M5 straps.
+define_pdn_grid -name srams -macro -cells $srams -halo {2 2 2 2}
+add_pdn_connect -grid srams -layers {M4 M5}
+
+pdngen
+require_connected_supplies
+
+write_db $::env(OUT_DB)
