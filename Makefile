@@ -14,7 +14,7 @@ FORCE:
 include flow/synth.mk
 include flow/pnr.mk
 
-.PHONY: help ci model cases selftest bench-top bench-pipe early-pipe early-top
+.PHONY: help ci model cases selftest bench-top bench-pipe early-pipe early-top picture
 
 help:
 	@echo "make ci          the checks that run on every landing"
@@ -57,3 +57,11 @@ ci:
 	$(MAKE) place-pipe
 	$(MAKE) -j 2 early-pipe early-top
 	$(MAKE) check-floorplan-pipe
+
+# LAYOUT PICTURE
+# doc/images/ironwork_pa_place.png is made by this target from the placed top.
+picture: build/ironwork_pa/place.odb build/iw_pipe/iw_pipe.lef
+	IN_DB=build/ironwork_pa/place.odb OUT_DEF=build/ironwork_pa/place.def \
+	  openroad -no_init -no_splash -exit scripts/write_def.tcl > build/ironwork_pa/logs/write_def.log
+	klayout -zz -r scripts/layout_picture.py -rd def=build/ironwork_pa/place.def \
+	  -rd lefs=build/iw_pipe/iw_pipe.lef -rd out=doc/images/ironwork_pa_place.png
