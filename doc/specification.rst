@@ -314,13 +314,16 @@ Closed batches start on a slot-map word boundary. Only full words are written.
 The last partial word of a closing batch goes to the launcher from a close
 register and is not written, so a batch launches as soon as it closes (DR-3)
 and no word is written twice, which matters because the macro has no write
-mask. The descriptor of a closed batch holds its first word, its lane count,
-its instance step and its flags.
+mask. The descriptor of a closed batch holds its lane count minus one and its
+instance, 21 of the macro's 28 bits. Batches are laid end to end in the slot
+map, so the launcher finds each batch's first word from the last one's and
+needs no address in the descriptor. Two close registers hold partial words;
+when both are full the match stalls.
 
-The assembler turns the lane slots of each complete triangle into a record,
-with the provoking vertex and winding flip of the interface. The triangles
-completed by one group form one 128-bit primitive record, which also carries
-the chunk parity and the end-of-chunk and end-of-draw marks.
+The assembler turns the lane slots of each complete triangle into a 33-bit
+record (the interface's record without the pipe bit), with the provoking
+vertex and winding flip. The record buffer packs the records six to a
+256-bit word, with the word's record count and the end-of-chunk mark.
 
 Access schedules
 ----------------
@@ -381,24 +384,19 @@ Record buffer
 ~~~~~~~~~~~~~
 
 The two record banks of a pipe are interleaved by word, word ``w`` in bank
-``w mod 2``. A word holds two primitive records, so the assembler writes one
-word every two groups. A group completes one or two triangles, and on lists,
-strips and fans alike the words hold 2, 3 and 3 triangles in turn, 8/3 on
-average.
+``w mod 2``. A word holds six records, so at 4/3 triangles a cycle the pipe
+writes one word every 4.5 cycles. A write wins its bank. Records skip the
+memory whenever nothing older waits there, so a chunk that the merge is
+following leaves straight from the assembler.
 
-While the merge takes a pipe's chunk, the pipe reads that chunk's words in
-order and sends up to three records a beat on ``rec_``. Three triangles a
-cycle need 9/8 words a cycle, which one bank cannot give. The pipe therefore
-reads both banks in a cycle without a write, and the bank that is not being
-written in a write cycle. Over two cycles with one write it reads at least two
-words, which matches the block's sustained 8/3 triangles a cycle, and three
-when the write falls on the bank that is not needed next. Once the chunk is
-complete it reads two words a cycle.
+While the merge takes a pipe's buffered chunk, the pipe reads that chunk's
+words in order into two read buffers and sends three records a beat on
+``rec_``. Half a word a cycle is enough, and the two banks give one word each
+a cycle outside the write cycles.
 
-The buffer holds 256 primitive records. A chunk needs at most 192 (a 16-bit
-strip or fan chunk of 256 triangles in 192 groups), so a pipe can always
-finish its chunk without setup credits, and records may leave before their
-batch's wave.
+The buffer holds 128 words, 768 records. A chunk needs at most 256 (a 16-bit
+strip or fan chunk), so a pipe can always finish its chunk without setup
+credits, and records may leave before their batch's wave.
 
 Read-return buffer
 ~~~~~~~~~~~~~~~~~~
