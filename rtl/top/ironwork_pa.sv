@@ -33,6 +33,7 @@ module ironwork_pa (
 );
 
   logic                core_rst_n;
+  logic                port_rst_n;
 
   logic                draw_queued;
   logic                draw_take;
@@ -88,10 +89,19 @@ module ironwork_pa (
     .rst_out_n (core_rst_n)
   );
 
+  // The port readies and valids get their own synchronizer, because core_rst_n reaches every flop and comes too late for the port budgets.
+  iw_reset_sync u_port_reset (
+    .clk       (clk),
+    .rst_in_n  (rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (port_rst_n)
+  );
+
   // DRAW INTAKE
   iw_draw_intake u_intake (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .port_rst_n       (port_rst_n),
     .scan_en          (scan_en),
     .draw_valid       (draw_valid),
     .draw_ready       (draw_ready),
@@ -108,6 +118,7 @@ module ironwork_pa (
   iw_index_fetch u_fetch (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .port_rst_n  (port_rst_n),
     .scan_en     (scan_en),
     .draw_valid  (draw_queued),
     .draw_take   (draw_take),

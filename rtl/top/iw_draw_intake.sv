@@ -2,6 +2,7 @@
 module iw_draw_intake (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         port_rst_n,
   input  logic         scan_en,
   input  logic         draw_valid,
   output logic         draw_ready,
@@ -63,8 +64,8 @@ module iw_draw_intake (
   logic [63:0] out_b;
 
   // PACKET REGISTER
-  // Ready is also masked by the reset itself, which asserts asynchronously, so no transfer completes before the synchronous reset acts.
-  assign draw_ready = ready_held & rst_n;
+  // Ready is also masked by the port copy of the reset, which asserts asynchronously, so no transfer completes before the synchronous reset acts.
+  assign draw_ready = ready_held & port_rst_n;
   assign accept     = draw_valid & draw_ready;
 
   iw_clock_gate u_packet_gate (

@@ -31,7 +31,6 @@ module iw_expander (
   logic [1:0]        topology;
   logic              index_size;
   logic              restart_enable;
-  logic [4:0]        last_valid;
   logic [4:0]        words_remaining;
   logic              list;
   logic              strip;
@@ -56,6 +55,14 @@ module iw_expander (
   logic              current_last;
   logic [255:0]      source;
   logic              source_last;
+  logic              held_last;
+  logic              start_last;
+  logic [4:0]        held_available;
+  logic [4:0]        start_available;
+  logic [7:0]        word_ones;
+  logic [7:0]        current_ones;
+  logic [7:0]        shifted_ones;
+  logic [7:0]        source_ones;
   logic [4:0]        available;
 
   logic [31:0]       index [4];
@@ -97,7 +104,6 @@ module iw_expander (
   assign topology        = active ? held_topology : chunk_data[49:48];
   assign index_size      = active ? held_size : chunk_data[50];
   assign restart_enable  = active ? held_restart : chunk_data[51];
-  assign last_valid      = active ? held_last_valid : chunk_data[61:57];
   assign words_remaining = active ? words_left : chunk_data[56:52];
   assign start_last2     = active ? held_last2 : chunk_data[93:62];
   assign start_last1     = active ? held_last1 : chunk_data[125:94];
@@ -110,18 +116,26 @@ module iw_expander (
   assign fan   = (topology == FAN);
 
   // SOURCE WORD
-  assign source      = current_valid ? current_word : word_data;
-  assign source_last = current_valid ? current_last : (words_remaining == 5'd1);
+  assign source = current_valid ? current_word : word_data;
 
-  always_comb begin
-    if (current_valid) begin
-      available = current_left;
-    end else if (source_last) begin
-      available = last_valid;
-    end else begin
-      available = index_size ? 5'd8 : 5'd16;
-    end
+  // RESTART FLAGS
+  // Each 16-bit half of the window is tested for all ones before the source select, and the held word keeps its flags, so the select is off the compare path.
+  for (genvar k = 0; k < 8; k++) begin : g_ones
+    assign word_ones[k]    = &word_data[16*k +: 16];
+    assign shifted_ones[k] = &shifted[16*k +: 16];
   end
+
+  assign source_ones = current_valid ? current_ones : word_ones;
+
+  // INDICES IN THE WORD
+  // The length of a first word is prepared for the held chunk and for a starting one, so active and current_valid only select.
+  assign held_last       = (words_left == 5'd1);
+  assign start_last      = (chunk_data[56:52] == 5'd1);
+  assign held_available  = held_last ? held_last_valid : (held_size ? 5'd8 : 5'd16);
+  assign start_available = start_last ? chunk_data[61:57] : (chunk_data[50] ? 5'd8 : 5'd16);
+
+  assign source_last = current_valid ? current_last : (active ? held_last : start_last);
+  assign available   = current_valid ? current_left : (active ? held_available : start_available);
 
   assign run       = (active | chunk_valid) & (current_valid | word_valid) & space & (active | chunk_space);
   assign word_take = run & !current_valid;
@@ -145,7 +159,7 @@ module iw_expander (
       in_window[j] = (5'(j) < available);
       restart_at[j] = restart_enable
                     & in_window[j]
-                    & (index_size ? (index[j] == 32'hFFFF_FFFF) : (index[j][15:0] == 16'hFFFF));
+                    & (index_size ? (source_ones[2*j] & source_ones[2*j+1]) : source_ones[j]);
       ends[j] = in_window[j]
               & !restart_at[j]
               & (list ? ((phase_now == 3'd2) | (phase_now == 3'd5)) : (count_now == 2'd2));
@@ -256,6 +270,7 @@ module iw_expander (
     held_count   <= count_after[last_used];
     held_phase   <= phase_after[last_used];
     current_word <= shifted;
+    current_ones <= shifted_ones;
     current_left <= available - {2'd0, consumed};
     current_last <= source_last;
   end

@@ -4,6 +4,7 @@ module iw_fetch_steer #(
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       port_rst_n,
   input  logic                       scan_en,
   input  logic                       rdrsp_valid,
   output logic                       rdrsp_ready,
@@ -45,8 +46,8 @@ module iw_fetch_steer #(
   logic        bank_next;
 
   // CHUNK OF THE NEXT RESPONSE
-  // Ready is also masked by the reset itself, which asserts asynchronously, so no transfer completes before the synchronous reset acts.
-  assign rdrsp_ready = ready_held & rst_n;
+  // Ready is also masked by the port copy of the reset, which asserts asynchronously, so no transfer completes before the synchronous reset acts.
+  assign rdrsp_ready = ready_held & port_rst_n;
   assign accept      = rdrsp_valid & rdrsp_ready;
   assign fixed  = steer_data[steer_bank];
   assign first  = (chunk_words_left == 5'd0);

@@ -2,6 +2,7 @@
 module iw_fetch_walk (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         port_rst_n,
   input  logic         scan_en,
   input  logic         draw_valid,
   output logic         draw_take,
@@ -232,8 +233,8 @@ module iw_fetch_walk (
 
   assign rdreq_data[63:50] = 14'd0;
 
-  // Valid is also masked by the reset itself, which asserts asynchronously, so no request leaves before the synchronous reset acts.
-  assign rdreq_valid = request_held & rst_n;
+  // Valid is also masked by the port copy of the reset, which asserts asynchronously, so no request leaves before the synchronous reset acts.
+  assign rdreq_valid = request_held & port_rst_n;
 
   assign request_idle = !request_held & (free_slots[0] == BANK_SLOTS) & (free_slots[1] == BANK_SLOTS);
   assign idle         = (state == WALK_IDLE) & request_idle;

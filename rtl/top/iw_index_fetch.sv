@@ -2,6 +2,7 @@
 module iw_index_fetch (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               port_rst_n,
   input  logic               scan_en,
   input  logic               draw_valid,
   output logic               draw_take,
@@ -58,6 +59,7 @@ module iw_index_fetch (
   iw_fetch_walk u_walk (
     .clk          (clk),
     .rst_n        (rst_n),
+    .port_rst_n   (port_rst_n),
     .scan_en      (scan_en),
     .draw_valid   (draw_valid),
     .draw_take    (draw_take),
@@ -79,6 +81,7 @@ module iw_index_fetch (
   ) u_steer (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .port_rst_n          (port_rst_n),
     .scan_en             (scan_en),
     .rdrsp_valid         (rdrsp_valid),
     .rdrsp_ready         (rdrsp_ready),
