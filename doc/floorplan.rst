@@ -23,35 +23,37 @@ the planned 140 x 92 um (1.52), rounded up to whole rows (0.27 um) and sites
 two pipes, the channel and a margin of four rows on each side. Its height is
 one pipe and a band that holds the top's own cells and SRAMs at 48%.
 
-.. list-table:: Outline from the current netlists
+.. list-table:: Outline from the current netlists (run r05)
    :header-rows: 1
 
    * - item
      - pipe
      - top
    * - cells in the netlist
-     - 38,638
-     - 56,802 and 2 pipes
+     - 30,868
+     - 51,993 and 2 pipes
    * - cell area (um2)
-     - 4,815
-     - 7,420
+     - 3,863
+     - 6,952
    * - SRAM area (um2)
      - 5,447
      - 3,248
    * - core (um)
-     - 179.98 x 118.80
-     - 373.68 x 179.55
+     - 172.80 x 113.94
+     - 359.32 x 174.96
    * - die (um)
-     - 181.06 x 119.88
-     - 375.84 x 181.71
+     - 173.88 x 115.02
+     - 361.48 x 177.12
    * - utilization at the floorplan
-     - 49.8%
-     - 48.7% flat
+     - 48.0%
+     - 80.0% with the pipes as solid blocks
 
-Flat utilization counts each pipe with its own contents. Taps and end caps
-account for the points above 48%. The netlists are three times the planned
-cell count (13,000 a pipe, 22,000 at the top), so the die is larger than the
-first estimate of 290 x 145 um. It still has the planned 2:1 aspect and the
+The top's floorplan counts each pipe as a solid block. Counted by their
+contents, the pipes, the top's cells and its SRAMs fill about 46% of the top's
+core, a little under 48%, because the pipes' own margins and the centre
+channel hold no cells. The netlists are 2.4 times the planned cell count
+(13,000 a pipe, 22,000 at the top), so the die is larger than the first
+estimate of 290 x 145 um. It keeps the planned 2:1 aspect (2.04) and the
 planned arrangement.
 
 Reuse pipe

@@ -668,7 +668,11 @@ two-flop reset synchronizer. In test mode the synchronizer is bypassed so that
 scan controls the reset directly. All other flops reset synchronously,
 because no ASAP7 scan flop has an asynchronous reset. The synchronized
 ``rst_n`` reaches all ``clk`` flops of both levels, so it is timed like any
-other data net and is buffered as one. What a reset of one domain alone
+other data net and is buffered as one. A second synchronizer on ``rst_n``,
+with a fanout of three, masks ``draw_ready``, ``rdrsp_ready`` and
+``rdreq_valid``, so that no transfer completes at the edge where the reset
+takes effect; it releases on the same edge as the first and is placed near
+the south pins. What a reset of one domain alone
 does is defined in *Ironwork-PA interface*, Resets, and the rule shared with
 L2, dispatch and setup in *Ironwork-PA integration notes*.
 

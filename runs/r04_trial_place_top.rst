@@ -1,8 +1,9 @@
 Trial placement of the top
 ==========================
 
-Own stages on the top netlist of r01 with the placed pipe of r03 as its block
-view. The die is 375.84 x 181.71 um, core 373.68 x 179.55 um, 48.9% flat
+Own stages on an early top netlist (synthesized from the first top RTL, before
+the group packer registered its output) with the placed pipe of r03 as its
+block view. The die is 375.84 x 181.71 um, core 373.68 x 179.55 um, 48.9% flat
 utilization, band 59.6 um, centre channel 11.5 um.
 
 The first timing read -426 ps at 1.111 ns. Every failing path ended inside a
@@ -37,6 +38,11 @@ with that view on the same placement:
        fetch to expanders (-71, -66)
 
 The expander path runs from the group packer's row select through about 30
-cells into the boundary register's data input. The reset path is the
-synchronized core reset masking the port readies. No setup repair had run
-in this placement.
+cells into the boundary register's data input; the committed RTL already
+registered that group, so the class does not exist in later netlists. The
+reset path is the synchronized core reset masking the port readies. No setup
+repair had run in this placement.
+
+What followed: setup repair in the placement stage, a port reset synchronizer
+of its own for the port masks, a registered head entry in the chunk queue and
+the restart flags kept beside the expander's word (r06).

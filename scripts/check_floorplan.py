@@ -371,9 +371,12 @@ def main():
     targets = TARGETS[args.level]
 
     inside = {}
+    inside_placed = {}
     for folder in args.block:
         _, block = load(os.path.join(folder, "floorplan.odb"))
         inside[block.getName()] = contents_area(block)
+        _, block = load(os.path.join(folder, "place.odb"))
+        inside_placed[block.getName()] = contents_area(block)
 
     _, floorplan = load(os.path.join(args.build, "floorplan.odb"))
     utilization = floorplan_utilization(floorplan, inside)
@@ -383,7 +386,7 @@ def main():
     database, block = load(os.path.join(args.build, "place.odb"))
     layer_order = {layer.getName(): layer.getRoutingLevel() for layer in database.getTech().getLayers()
                    if layer.getType() == "ROUTING"}
-    placed = contents_area(block) / box_area(block.getCoreArea())
+    placed = floorplan_utilization(block, inside_placed)
     check(placed <= targets["placed_utilization"], f"placed utilization {placed:.1%} leaves no room for the ECO")
 
     check_keepouts(block)

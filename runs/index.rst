@@ -1,0 +1,91 @@
+Runs
+====
+
+One row a run that decided something; each has its record beside this table.
+Timing is setup at SS with 5% OCV and 35 ps uncertainty, ideal clocks before
+the clock tree. Hold, overflow and DRC are blank until a level is routed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps) at 1.111 ns
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - area (um2, cells and SRAMs)
+   * - r01
+     - iw_pipe
+     - synthesis
+     - -10.6 (no wires)
+     -
+     -
+     -
+     -
+     - 10,551
+   * - r01
+     - ironwork_pa
+     - synthesis
+     - +153 (no wires, pipes black boxes)
+     -
+     -
+     -
+     -
+     - 10,685
+   * - r02
+     - iw_pipe
+     - synthesis
+     - +317 (no wires)
+     -
+     -
+     -
+     -
+     - 9,310
+   * - r02
+     - ironwork_pa
+     - synthesis
+     - not timed
+     -
+     -
+     -
+     -
+     - 10,200
+   * - r03
+     - iw_pipe
+     - placement
+     - -24.7
+     - -3,800
+     -
+     - congestion 1.64; trial global route overflowed
+     -
+     - 10,262
+   * - r04
+     - ironwork_pa
+     - placement
+     - -60.4 (pipe view with the clock alone)
+     - -1,379
+     -
+     - congestion 1.08
+     -
+     - 10,668 and two pipes
+   * - r05
+     - iw_pipe
+     - placement with setup repair
+     - +7.9 (-15.6 at 1.064 ns)
+     - 0 (-261 at 1.064 ns)
+     -
+     -
+     -
+     - 9,450 placed contents
+   * - r06
+     - ironwork_pa
+     - placement with setup repair
+     - +35.1 (-11.9 at 1.064 ns)
+     - 0 (-20 at 1.064 ns)
+     -
+     -
+     -
+     - 51,524 with the pipes as blocks

@@ -12,34 +12,46 @@ in API order. It is built in ASAP7 for 900 MHz, with the RTL pipelined for the
 
 ![Placed top level](doc/images/ironwork_pa_place.png)
 
-*The placed top (run r05): `u_pipe0` (R0) and `u_pipe1` (MY) along the north,
-the top's logic and its four SRAMs in the south band, every bus on the south
-edge. Made by `make picture`.*
+*The placed top (run r06), lower metal layers only: `u_pipe0` (R0) and
+`u_pipe1` (MY) as blocks along the north, the clock and register channel
+between them, the top's logic and the two read-return buffers in the south
+band, every bus on the south edge. Made by `make picture`.*
 
 Status
 ------
 
-This is the trial netlist taken through placement. It is **not signed off**:
-no level has been through clock tree synthesis, routing or a whole
-`signoff run` yet, and the RTL is not frozen. Figures below come from commit
-`HEAD` of this README's landing and the runs named in `runs/`.
+This is the trial netlist taken through placement at both levels. It is
+**not signed off**: no level has a clock tree, routing or GDS yet, no whole
+`signoff run` has been made, and the RTL is not frozen. The figures below come
+from commit 13fc714 (RTL, scripts and constraints of the placement runs) and
+the runs named in `runs/`.
 
 Closed:
 
-- Specification, interface, design review table and integration notes (`doc/`).
-- Reference model and its self-test, Murphi models of the chunk protocol.
-- Full RTL of both levels and a self-checking testbench; `signoff run --only
-  lock,design,bench,mutants` passes at both levels, and coverage passes.
-- Synthesis, own floorplan, power grid and placement stages at both levels.
+- Specification, interface, pipe ports, floorplan note, design review table,
+  chunk-protocol note and integration notes (`doc/`).
+- Reference model with its self-test; Murphi models of the chunk protocol
+  (`make model`: 14 configurations pass, and the 5 with a planted fault fail as they should).
+- Full RTL of both levels and a self-checking top-level testbench.
+  `signoff run --only lock,design,bench,mutants` passes at both levels (the
+  pipe tested where it stands); coverage passes (lines 100%, branches 99.8%).
+- Synthesis and our own floorplan, power grid, scan and placement stages at
+  both levels. Placed setup at 1.111 ns meets at both levels; `signoff run
+  --early` passes at both levels.
 
-Open (each in `tb/pending`, `signoff/pending` or the run records):
+Open (rows in `signoff/pending`, details in `runs/`):
 
-- `bench_fan_refs_per_cycle` is 7.87 against 8.0, caused by chunk dealing at
-  instance boundaries (design review DR-13).
-- The design is 2.4 times the planned cell count (DR-15), so the outline is
-  larger than the first estimate.
-- Clock trees, routing, GDS, hand-off views, IR drop, DRC, LVS and the whole
-  sign-off run; the four-state, scan-shift and flat-timing scripts.
+- `bench_fan_refs_per_cycle` is 7.874 against 8.0: dealing chunk `k` to pipe
+  `k mod 2` leaves the pipes unequal work when an instance has an even number
+  of chunks and a short last one (design review DR-13).
+- The block is 2.3 times the planned 48,000 cells (DR-15), so the outline is
+  larger than the first estimate of 290 x 145 um.
+- At 1.064 ns two small placed misses remain (pipe `rst_n` input -15.6 ps,
+  top fetch to expander -11.9 ps).
+- The pipe's trial global route overflowed on M2 to M5 (r03); routing is the
+  next step's first risk.
+- Not done: clock trees, routing, GDS, hand-off views, IR drop, DRC, LVS, the
+  whole sign-off run, and the scan-shift, four-state and flat-timing scripts.
 
 Targets and measured results
 ----------------------------
@@ -50,13 +62,13 @@ Targets and measured results
 | fan references a cycle | at least 8.0 | 7.874 (open, DR-13) | bench `test=fan` |
 | list references a cycle (no reuse) | at least 4.0 | 4.133 | bench `test=list` |
 | first triangle latency | at most 18 cycles | 14 | bench `test=latency` |
-| pipe placed setup WNS, SS, 1.111 ns | within 5% of the period | +7.9 ps | r05 |
-| pipe placed setup WNS, SS, 1.064 ns | for the ECO | -15.6 ps (rst_n port only) | r05 |
-| top placed setup WNS, SS, 1.111 ns | within 5% of the period | see r05 | r05 |
-| SLVT share of cells | at most 28% | 0% (pipe), see r05 (top) | r05 |
-| cells as placed | about 48,000 | pipe 29,723 (x2), top see r05 | r05 |
+| pipe placed setup WNS at 1.111 ns (SS, 5% OCV, 35 ps) | within 5% of the period | +7.9 ps | r05 |
+| top placed setup WNS at 1.111 ns | within 5% of the period | +35.1 ps | r06 |
+| placed setup WNS at 1.064 ns (ECO target) | met after the ECO | pipe -15.6 ps, top -11.9 ps | r05, r06 |
+| SLVT share of cells | at most 28% | 0% at both levels | r05, r06 |
+| cells as placed | about 48,000 | 110,940 (pipe 29,723 twice, top 51,494) | r05, r06 |
 | SRAMs | 18 | 18 | netlists |
-| outline | about 2:1 at 48% starting utilization | see r05 | r05 |
+| outline | about 2:1 at 48% starting utilization | 361.48 x 177.12 um (2.04:1), 49.2% | r06 |
 | static IR drop | 2.5% (1.0% pipe, 1.5% top) | not run | |
 | sign-off | SIGNOFF PASS at both levels | not run whole | |
 
