@@ -311,3 +311,8 @@ the floorplan and after placement, halos and keep-outs, pin sides and bus
 order, pin layers, SRAM and pipe orientation, supply layers, the routing
 layers stored in the database, and every scan chain from ``scan_in`` to
 ``scan_out``.
+It runs as ``make check-floorplan-pipe`` and ``make check-floorplan-top``
+(``scripts/check_floorplan.py``). It was seen to fail on bad input: the pipe
+with its slot map turned to R0 fails "faces its pins to the core edge", and
+the unstitched floorplan database fails the scan chain items. Both placed
+levels of runs r05 and r06 pass it.
