@@ -86,7 +86,7 @@ Repository
 | `flow/` | synthesis configuration and our own OpenROAD stages |
 | `signoff/` | sign-off configurations, locked limits and open items |
 | `runs/` | the run table and a record of each run that decided something |
-| `scripts/` | own checks and helpers |
+| `scripts/` | own checks, content stamps and the layout picture |
 
 Tools and commands
 ------------------
