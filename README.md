@@ -31,7 +31,7 @@ Closed:
 - Specification, interface, pipe ports, floorplan note, design review table,
   chunk-protocol note and integration notes (`doc/`).
 - Reference model with its self-test; Murphi models of the chunk protocol
-  (`make model`: 14 configurations pass, and the 5 with a planted fault fail as they should).
+  (`make model`: 9 configurations pass, and the 5 with a planted fault show their expected counterexample).
 - Full RTL of both levels and a self-checking top-level testbench.
   `signoff run --only lock,design,bench,mutants` passes at both levels (the
   pipe tested where it stands); coverage passes (lines 100%, branches 99.8%).
