@@ -1,60 +1,139 @@
-# FLOORPLAN, POWER GRID AND PLACEMENT
+# FLOORPLAN TO GDS
 # A stage runs again when its database input changes, or when the content of
-# its scripts and constraints does; a fresh checkout alone reruns nothing.
-# Each stage reads the database of the one before and writes its own under build/LEVEL/.
-PNR_THREADS   = 4
+# its scripts and constraints or its settings do; a fresh checkout alone
+# reruns nothing. Each stage reads the database of the one before and writes
+# its own under build/LEVEL/.
+PNR_THREADS   = 8
 PNR_SCRIPTS   = flow/scripts
 PNR_OPENROAD  = openroad -no_init -no_splash -exit
 PNR_ENV       = FLOW_DIR=flow THREADS=$(PNR_THREADS)
 PNR_PERIODS   = 1111 1064
 PNR_COMMON    = $(PNR_SCRIPTS)/common.tcl $(PNR_SCRIPTS)/scan.tcl
 
+PLATFORM      = $(FLOW_HOME)/platforms/asap7
+TECH_LEF      = $(PLATFORM)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS     = $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS      = $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+SRAM_LEFS     = $(foreach sram,fakeregfile_128x64 fakeram_256x128 fakeram7_64x28 fakeram7_64x256 fakeram_32x46,$(PLATFORM)/lef/$(sram).lef)
+
+# GDS: $(call stream,LEVEL,BUILD,EXTRA_LEFS,EXTRA_GDS)
+# The SRAMs have no layout, so their cells stay empty in the stream.
+define stream
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/KLayout/asap7.lyt \
+	  --output $(2)/klayout.lyt --lef-files $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(3) --reference-dir $(2)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(1) -rd in_def=$(2)/final.def \
+	  -rd in_files="$(CELL_GDS) $(4)" -rd seal_file="" -rd out_file=$(2)/final.gds \
+	  -rd tech_file=$(2)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py \
+	  > $(2)/logs/gds.log 2>&1
+endef
+
+# PIPE
 PIPE_BUILD    = build/iw_pipe
 PIPE_NETLIST ?= $(PIPE_BUILD)/synth.v
 PIPE_SDC      = sdc/iw_pipe_func.sdc
 PIPE_CHAINS   = clk {0 1 2 3 4 5}
 PIPE_ENV      = $(PNR_ENV) LEVEL=iw_pipe SDC=$(PIPE_SDC) SCAN_CHAINS="$(PIPE_CHAINS)"
+PIPE_VIEWS    = $(PIPE_BUILD)/views
 
-.PHONY: floorplan-pipe pdn-pipe place-pipe abstract-pipe timing-pipe check-floorplan-pipe
+# Stage settings. Hold is repaired with the scan controls free, so that shift
+# paths get it too.
+PIPE_PLACE    = TOP_LAYER=M5 PLACE_DENSITY=0.60
+PIPE_CTS      = TOP_LAYER=M5 SCAN_FREE=1 HOLD_MARGIN=10
+PIPE_GRT      = TOP_LAYER=M5 SCAN_FREE=1 HOLD_MARGIN=10 LAYER_ADJUSTMENT=0.25
+PIPE_ROUTE    = TOP_LAYER=M5 SCAN_FREE=1
+
+.PHONY: floorplan-pipe pdn-pipe place-pipe cts-pipe grt-pipe route-pipe views-pipe timing-pipe check-floorplan-pipe
 
 floorplan-pipe: $(PIPE_BUILD)/floorplan.odb
 pdn-pipe: $(PIPE_BUILD)/pdn.odb
 place-pipe: $(PIPE_BUILD)/place.odb
-abstract-pipe: $(PIPE_BUILD)/iw_pipe.lef
+cts-pipe: $(PIPE_BUILD)/cts.odb
+grt-pipe: $(PIPE_BUILD)/grt.odb
+route-pipe: $(PIPE_BUILD)/final.odb $(PIPE_BUILD)/final.spef $(PIPE_BUILD)/final.gds
 
 $(PIPE_BUILD)/floorplan.stamp: FORCE
-	@scripts/stamp.sh $@ $(PIPE_SDC) $(PNR_SCRIPTS)/floorplan_pipe.tcl $(PNR_COMMON) flow/pnr.mk
+	@scripts/stamp.sh $@ $(PIPE_SDC) $(PNR_SCRIPTS)/floorplan_pipe.tcl $(PNR_COMMON) -- $(PIPE_ENV)
 
 $(PIPE_BUILD)/floorplan.odb: $(PIPE_NETLIST) $(PIPE_BUILD)/floorplan.stamp
-	mkdir -p $(PIPE_BUILD)/logs
+	mkdir -p $(PIPE_BUILD)/logs $(PIPE_BUILD)/reports
 	$(PIPE_ENV) NETLIST=$(PIPE_NETLIST) OUT_DB=$@ \
 	  $(PNR_OPENROAD) -log $(PIPE_BUILD)/logs/floorplan.log $(PNR_SCRIPTS)/floorplan_pipe.tcl
 
 $(PIPE_BUILD)/pdn.stamp: FORCE
-	@scripts/stamp.sh $@ $(PNR_SCRIPTS)/pdn_pipe.tcl $(PNR_COMMON) flow/pnr.mk
+	@scripts/stamp.sh $@ $(PNR_SCRIPTS)/pdn_pipe.tcl $(PNR_COMMON) -- $(PIPE_ENV)
 
 $(PIPE_BUILD)/pdn.odb: $(PIPE_BUILD)/floorplan.odb $(PIPE_BUILD)/pdn.stamp
 	$(PIPE_ENV) IN_DB=$< OUT_DB=$@ \
 	  $(PNR_OPENROAD) -log $(PIPE_BUILD)/logs/pdn.log $(PNR_SCRIPTS)/pdn_pipe.tcl
 
 $(PIPE_BUILD)/place.stamp: FORCE
-	@scripts/stamp.sh $@ $(PNR_SCRIPTS)/place.tcl $(PNR_COMMON) flow/pnr.mk
+	@scripts/stamp.sh $@ $(PNR_SCRIPTS)/place.tcl $(PNR_COMMON) -- $(PIPE_ENV) $(PIPE_PLACE)
 
 $(PIPE_BUILD)/place.odb: $(PIPE_BUILD)/pdn.odb $(PIPE_BUILD)/place.stamp
-	$(PIPE_ENV) IN_DB=$< OUT_DB=$@ TOP_LAYER=M5 PLACE_DENSITY=0.60 \
+	$(PIPE_ENV) $(PIPE_PLACE) IN_DB=$< OUT_DB=$@ \
 	  $(PNR_OPENROAD) -log $(PIPE_BUILD)/logs/place.log $(PNR_SCRIPTS)/place.tcl
 
-# The placed pipe stands in for the routed one at the top until routing exists.
-$(PIPE_BUILD)/abstract.stamp: FORCE
-	@scripts/stamp.sh $@ $(PNR_SCRIPTS)/abstract.tcl flow/pnr.mk
+$(PIPE_BUILD)/cts.stamp: FORCE
+	@scripts/stamp.sh $@ $(PNR_SCRIPTS)/cts.tcl $(PNR_COMMON) -- $(PIPE_ENV) $(PIPE_CTS)
 
-$(PIPE_BUILD)/iw_pipe.lef: $(PIPE_BUILD)/place.odb $(PIPE_BUILD)/abstract.stamp
-	$(PIPE_ENV) IN_DB=$< OUT_LEF=$@ OUT_LIB=$(PIPE_BUILD)/iw_pipe.lib \
+$(PIPE_BUILD)/cts.odb: $(PIPE_BUILD)/place.odb $(PIPE_BUILD)/cts.stamp
+	$(PIPE_ENV) $(PIPE_CTS) IN_DB=$< OUT_DB=$@ \
+	  $(PNR_OPENROAD) -log $(PIPE_BUILD)/logs/cts.log $(PNR_SCRIPTS)/cts.tcl
+
+$(PIPE_BUILD)/grt.stamp: FORCE
+	@scripts/stamp.sh $@ $(PNR_SCRIPTS)/grt.tcl $(PNR_COMMON) -- $(PIPE_ENV) $(PIPE_GRT)
+
+$(PIPE_BUILD)/grt.odb: $(PIPE_BUILD)/cts.odb $(PIPE_BUILD)/grt.stamp
+	$(PIPE_ENV) $(PIPE_GRT) IN_DB=$< OUT_DB=$@ REPORT_DIR=$(PIPE_BUILD)/reports \
+	  $(PNR_OPENROAD) -log $(PIPE_BUILD)/logs/grt.log $(PNR_SCRIPTS)/grt.tcl
+
+$(PIPE_BUILD)/route.stamp: FORCE
+	@scripts/stamp.sh $@ $(PNR_SCRIPTS)/drt.tcl $(PNR_COMMON) -- $(PIPE_ENV) $(PIPE_ROUTE)
+
+$(PIPE_BUILD)/final.odb: $(PIPE_BUILD)/grt.odb $(PIPE_BUILD)/route.stamp
+	$(PIPE_ENV) $(PIPE_ROUTE) IN_DB=$< OUT_DB=$@ OUT_DEF=$(PIPE_BUILD)/final.def \
+	  OUT_VERILOG=$(PIPE_BUILD)/final.v REPORT_DIR=$(PIPE_BUILD)/reports \
+	  $(PNR_OPENROAD) -log $(PIPE_BUILD)/logs/route.log $(PNR_SCRIPTS)/drt.tcl
+
+$(PIPE_BUILD)/extract.stamp: FORCE
+	@scripts/stamp.sh $@ $(PNR_SCRIPTS)/extract.tcl $(PNR_COMMON) $(PIPE_SDC) -- $(PIPE_ENV)
+
+$(PIPE_BUILD)/final.spef: $(PIPE_BUILD)/final.odb $(PIPE_BUILD)/extract.stamp
+	$(PIPE_ENV) IN_DB=$< OUT_SPEF=$@ \
+	  $(PNR_OPENROAD) -log $(PIPE_BUILD)/reports/final.rpt $(PNR_SCRIPTS)/extract.tcl
+
+$(PIPE_BUILD)/final.gds: $(PIPE_BUILD)/final.odb
+	$(call stream,iw_pipe,$(PIPE_BUILD),,)
+
+# Each timing view comes from a session of its own corner.
+$(PIPE_BUILD)/views.stamp: FORCE
+	@scripts/stamp.sh $@ $(PNR_SCRIPTS)/views.tcl $(PNR_COMMON) -- $(PIPE_ENV)
+
+$(PIPE_VIEWS)/iw_pipe_%.lib: $(PIPE_BUILD)/final.spef $(PIPE_BUILD)/views.stamp
+	mkdir -p $(PIPE_VIEWS)
+	$(PIPE_ENV) CORNERS=$* IN_DB=$(PIPE_BUILD)/final.odb SPEF=$< OUT_LIB=$@ \
+	  $(if $(filter slow,$*),OUT_LEF=$(PIPE_VIEWS)/iw_pipe.lef) \
+	  $(PNR_OPENROAD) -log $(PIPE_BUILD)/logs/views_$*.log $(PNR_SCRIPTS)/views.tcl
+
+$(PIPE_VIEWS)/iw_pipe.lef: $(PIPE_VIEWS)/iw_pipe_slow.lib
+
+PIPE_VIEW_FILES = $(foreach corner,slow fast typical,$(PIPE_VIEWS)/iw_pipe_$(corner).lib) $(PIPE_VIEWS)/iw_pipe.lef
+views-pipe: $(PIPE_VIEW_FILES)
+
+# An abstract of the placed pipe lets the top start before the pipe is routed.
+# Its LEF blocks every layer that the pipe uses and its model has the clock
+# alone, so the top takes it through placement only. From the clock tree on,
+# the top reads the routed pipe's views.
+$(PIPE_BUILD)/abstract.stamp: FORCE
+	@scripts/stamp.sh $@ $(PNR_SCRIPTS)/abstract.tcl $(PNR_COMMON) -- $(PIPE_ENV)
+
+$(PIPE_BUILD)/abstract/iw_pipe.lef: $(PIPE_BUILD)/place.odb $(PIPE_BUILD)/abstract.stamp
+	mkdir -p $(PIPE_BUILD)/abstract
+	$(PIPE_ENV) CORNERS=slow IN_DB=$< OUT_LEF=$@ OUT_LIB=$(PIPE_BUILD)/abstract/iw_pipe.lib \
 	  $(PNR_OPENROAD) -log $(PIPE_BUILD)/logs/abstract.log $(PNR_SCRIPTS)/abstract.tcl
 
 # Placed timing at the 900 MHz and 940 MHz periods, with failing paths by class.
 timing-pipe: $(PIPE_BUILD)/place.odb
-	mkdir -p $(PIPE_BUILD)/reports
 	for period in $(PNR_PERIODS); do \
 	  $(PIPE_ENV) IN_DB=$< CLK_PERIOD=$$period \
 	    $(PNR_OPENROAD) -log $(PIPE_BUILD)/reports/place_$$period.rpt $(PNR_SCRIPTS)/report_timing.tcl || exit 1; \
@@ -68,42 +147,83 @@ TOP_BUILD    = build/ironwork_pa
 TOP_NETLIST ?= $(TOP_BUILD)/synth.v
 TOP_SDC      = sdc/ironwork_pa_func.sdc
 TOP_CHAINS   = clk {12 13 14} reg_clk {15}
+TOP_EARLY    = $(PNR_ENV) LEVEL=ironwork_pa SDC=$(TOP_SDC) SCAN_CHAINS="$(TOP_CHAINS)" \
+               BLOCK_LEFS=$(PIPE_BUILD)/abstract/iw_pipe.lef BLOCK_LIBS=$(PIPE_BUILD)/abstract/iw_pipe.lib
 TOP_ENV      = $(PNR_ENV) LEVEL=ironwork_pa SDC=$(TOP_SDC) SCAN_CHAINS="$(TOP_CHAINS)" \
-               BLOCK_LEFS=$(PIPE_BUILD)/iw_pipe.lef BLOCK_LIBS=$(PIPE_BUILD)/iw_pipe.lib
+               BLOCK_LIBS=$(PIPE_VIEWS)/iw_pipe_CORNER.lib
 
-.PHONY: floorplan-top pdn-top place-top timing-top check-floorplan-top
+TOP_PLACE    = TOP_LAYER=M7 PLACE_DENSITY=0.60
+TOP_CTS      = TOP_LAYER=M7 SCAN_FREE=1 HOLD_MARGIN=10
+TOP_GRT      = TOP_LAYER=M7 SCAN_FREE=1 HOLD_MARGIN=10 LAYER_ADJUSTMENT=0.25
+TOP_ROUTE    = TOP_LAYER=M7 SCAN_FREE=1
+
+.PHONY: floorplan-top pdn-top place-top cts-top grt-top route-top timing-top check-floorplan-top
 
 floorplan-top: $(TOP_BUILD)/floorplan.odb
 pdn-top: $(TOP_BUILD)/pdn.odb
 place-top: $(TOP_BUILD)/place.odb
+cts-top: $(TOP_BUILD)/cts.odb
+grt-top: $(TOP_BUILD)/grt.odb
+route-top: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef $(TOP_BUILD)/final.gds
 
 $(TOP_BUILD)/floorplan.stamp: FORCE
-	@scripts/stamp.sh $@ $(TOP_SDC) $(PNR_SCRIPTS)/floorplan_top.tcl $(PNR_COMMON) flow/pnr.mk
+	@scripts/stamp.sh $@ $(TOP_SDC) $(PNR_SCRIPTS)/floorplan_top.tcl $(PNR_COMMON) -- $(TOP_EARLY)
 
-$(TOP_BUILD)/floorplan.odb: $(TOP_NETLIST) $(PIPE_BUILD)/iw_pipe.lef $(TOP_BUILD)/floorplan.stamp
-	mkdir -p $(TOP_BUILD)/logs
-	$(TOP_ENV) NETLIST=$(TOP_NETLIST) OUT_DB=$@ \
+$(TOP_BUILD)/floorplan.odb: $(TOP_NETLIST) $(PIPE_BUILD)/abstract/iw_pipe.lef $(TOP_BUILD)/floorplan.stamp
+	mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
+	$(TOP_EARLY) NETLIST=$(TOP_NETLIST) OUT_DB=$@ \
 	  $(PNR_OPENROAD) -log $(TOP_BUILD)/logs/floorplan.log $(PNR_SCRIPTS)/floorplan_top.tcl
 
 # The pad positions go to sign-off as the top's power sources.
 $(TOP_BUILD)/pdn.stamp: FORCE
-	@scripts/stamp.sh $@ $(PNR_SCRIPTS)/pdn_top.tcl $(PNR_COMMON) flow/pnr.mk
+	@scripts/stamp.sh $@ $(PNR_SCRIPTS)/pdn_top.tcl $(PNR_COMMON) -- $(TOP_EARLY)
 
 $(TOP_BUILD)/pdn.odb: $(TOP_BUILD)/floorplan.odb $(TOP_BUILD)/pdn.stamp
-	$(TOP_ENV) IN_DB=$< OUT_DB=$@ POWER_SOURCES=$(TOP_BUILD)/power_sources.toml \
+	$(TOP_EARLY) IN_DB=$< OUT_DB=$@ POWER_SOURCES=$(TOP_BUILD)/power_sources.toml \
 	  $(PNR_OPENROAD) -log $(TOP_BUILD)/logs/pdn.log $(PNR_SCRIPTS)/pdn_top.tcl
 
 $(TOP_BUILD)/place.stamp: FORCE
-	@scripts/stamp.sh $@ $(PNR_SCRIPTS)/place.tcl $(PNR_COMMON) flow/pnr.mk
+	@scripts/stamp.sh $@ $(PNR_SCRIPTS)/place.tcl $(PNR_COMMON) -- $(TOP_EARLY) $(TOP_PLACE)
 
 $(TOP_BUILD)/place.odb: $(TOP_BUILD)/pdn.odb $(TOP_BUILD)/place.stamp
-	$(TOP_ENV) IN_DB=$< OUT_DB=$@ TOP_LAYER=M7 PLACE_DENSITY=0.60 \
+	$(TOP_EARLY) $(TOP_PLACE) IN_DB=$< OUT_DB=$@ \
 	  $(PNR_OPENROAD) -log $(TOP_BUILD)/logs/place.log $(PNR_SCRIPTS)/place.tcl
 
+$(TOP_BUILD)/cts.stamp: FORCE
+	@scripts/stamp.sh $@ $(PNR_SCRIPTS)/cts.tcl $(PNR_COMMON) -- $(TOP_ENV) $(TOP_CTS)
+
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/place.odb $(PIPE_VIEW_FILES) $(TOP_BUILD)/cts.stamp
+	$(TOP_ENV) $(TOP_CTS) IN_DB=$< OUT_DB=$@ \
+	  $(PNR_OPENROAD) -log $(TOP_BUILD)/logs/cts.log $(PNR_SCRIPTS)/cts.tcl
+
+$(TOP_BUILD)/grt.stamp: FORCE
+	@scripts/stamp.sh $@ $(PNR_SCRIPTS)/grt.tcl $(PNR_COMMON) -- $(TOP_ENV) $(TOP_GRT)
+
+$(TOP_BUILD)/grt.odb: $(TOP_BUILD)/cts.odb $(TOP_BUILD)/grt.stamp
+	$(TOP_ENV) $(TOP_GRT) IN_DB=$< OUT_DB=$@ REPORT_DIR=$(TOP_BUILD)/reports \
+	  $(PNR_OPENROAD) -log $(TOP_BUILD)/logs/grt.log $(PNR_SCRIPTS)/grt.tcl
+
+$(TOP_BUILD)/route.stamp: FORCE
+	@scripts/stamp.sh $@ $(PNR_SCRIPTS)/drt.tcl $(PNR_COMMON) -- $(TOP_ENV) $(TOP_ROUTE)
+
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/grt.odb $(TOP_BUILD)/route.stamp
+	$(TOP_ENV) $(TOP_ROUTE) IN_DB=$< OUT_DB=$@ OUT_DEF=$(TOP_BUILD)/final.def \
+	  OUT_VERILOG=$(TOP_BUILD)/final.v REPORT_DIR=$(TOP_BUILD)/reports \
+	  $(PNR_OPENROAD) -log $(TOP_BUILD)/logs/route.log $(PNR_SCRIPTS)/drt.tcl
+
+$(TOP_BUILD)/extract.stamp: FORCE
+	@scripts/stamp.sh $@ $(PNR_SCRIPTS)/extract.tcl $(PNR_COMMON) $(TOP_SDC) -- $(TOP_ENV)
+
+$(TOP_BUILD)/final.spef: $(TOP_BUILD)/final.odb $(TOP_BUILD)/extract.stamp
+	$(TOP_ENV) IN_DB=$< OUT_SPEF=$@ \
+	  $(PNR_OPENROAD) -log $(TOP_BUILD)/reports/final.rpt $(PNR_SCRIPTS)/extract.tcl
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(PIPE_BUILD)/final.gds
+	$(call stream,ironwork_pa,$(TOP_BUILD),$(abspath $(PIPE_BUILD)/abstract/iw_pipe.lef),$(abspath $(PIPE_BUILD)/final.gds))
+
 timing-top: $(TOP_BUILD)/place.odb
-	mkdir -p $(TOP_BUILD)/reports
 	for period in $(PNR_PERIODS); do \
-	  $(TOP_ENV) IN_DB=$< CLK_PERIOD=$$period \
+	  $(TOP_EARLY) IN_DB=$< CLK_PERIOD=$$period \
 	    $(PNR_OPENROAD) -log $(TOP_BUILD)/reports/place_$$period.rpt $(PNR_SCRIPTS)/report_timing.tcl || exit 1; \
 	done
 

@@ -20,17 +20,30 @@ if {[info exists ::env(BLOCK_LEFS)]} {
   }
 }
 
-foreach group {AO INVBUF OA SEQ SIMPLE} {
-  foreach vt $vt_flavours {
-    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_SS_nldm_2*.lib*]
+# A stage loads the slow and fast corners, a timing view's session only its own.
+# The SRAMs have one view, which serves every corner.
+set corner_names {slow fast}
+if {[info exists ::env(CORNERS)]} {
+  set corner_names $::env(CORNERS)
+}
+set corner_files {slow SS fast FF typical TT}
+define_corners {*}$corner_names
+foreach corner $corner_names {
+  set suffix [dict get $corner_files $corner]
+  foreach group {AO INVBUF OA SEQ SIMPLE} {
+    foreach vt $vt_flavours {
+      # SIMPLE_RVT_FF has a later second release; the flow's first is kept.
+      read_liberty -corner $corner [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${suffix}_nldm_2*.lib*]] 0]
+    }
   }
-}
-foreach sram $srams {
-  read_liberty $platform/lib/NLDM/$sram.lib
-}
-if {[info exists ::env(BLOCK_LIBS)]} {
-  foreach lib $::env(BLOCK_LIBS) {
-    read_liberty $lib
+  foreach sram $srams {
+    read_liberty -corner $corner $platform/lib/NLDM/$sram.lib
+  }
+  # BLOCK_LIBS names a view for each corner, with CORNER in its path.
+  if {[info exists ::env(BLOCK_LIBS)]} {
+    foreach lib $::env(BLOCK_LIBS) {
+      read_liberty -corner $corner [string map [list CORNER $corner] $lib]
+    }
   }
 }
 

@@ -1,0 +1,147 @@
+source $::env(FLOW_DIR)/scripts/common.tcl
+
+read_db $::env(IN_DB)
+set_dont_use $dont_use
+set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+read_constraints $::env(SDC)
+
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
+
+# SRAM CLOCK PINS
+# The tree builder puts SRAMs on a macro tree of their own, clocked well ahead
+# of the flops. Their clock pins are taken off the net for the build and hung
+# on the register tree afterwards.
+set block [ord::get_db_block]
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $srams} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in {clk rclk wclk}} {
+      dict set sram_clocks [list [$inst getName] [[$iterm getMTerm] getName]] [$iterm getNet]
+      $iterm disconnect
+    }
+  }
+}
+
+# TREE
+# Levels are balanced across the clock gates, which sit between the trunk
+# and most registers.
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
+  -sink_clustering_enable -balance_levels -repair_clock_nets
+
+# Each SRAM gets a buffer of its own beside its clock pins, driven from the
+# input net of the nearest leaf buffer of its clock net's tree (gated or not).
+# It is then clocked one leaf stage (about 30 ps) before those registers
+# (DR-12), and its 25 fF pins don't load the tree.
+proc is_register_clock {iterm} {
+  set master [[$iterm getInst] getMaster]
+  return [expr {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [$master getName]]}]
+}
+
+proc tree_leaves {net} {
+  set leaves {}
+  set drives_registers 0
+  if {$net eq "NULL"} {
+    return [list $leaves $drives_registers]
+  }
+  foreach sink [$net getITerms] {
+    if {![$sink isInputSignal]} {
+      continue
+    }
+    set inst [$sink getInst]
+    if {[string match BUF* [[$inst getMaster] getName]] && [[$sink getMTerm] getName] eq "A"} {
+      lassign [tree_leaves [[$inst findITerm Y] getNet]] below below_registers
+      if {$below_registers} {
+        lappend leaves $inst
+      }
+      lappend leaves {*}$below
+    } elseif {[is_register_clock $sink]} {
+      set drives_registers 1
+    }
+  }
+  return [list $leaves $drives_registers]
+}
+
+set sram_pins {}
+dict for {key net} $sram_clocks {
+  lassign $key name pin
+  dict lappend sram_pins $name [list $pin $net]
+}
+
+set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
+set dbu [$block getDbUnitsPerMicron]
+dict for {name pins} $sram_pins {
+  set sram [$block findInst $name]
+  lassign [lindex $pins 0] pin net
+  lassign [[$sram findITerm $pin] getAvgXY] found x y
+  set leaves [lindex [tree_leaves $net] 0]
+  if {[llength $leaves] == 0} {
+    fail "SRAM $name: the tree of [$net getName] has no leaf buffer"
+  }
+  set nearest {}
+  set best 1e30
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $leaf
+    }
+  }
+  set source [[$nearest findITerm A] getNet]
+
+  regsub -all {[^A-Za-z0-9_]} $name _ stem
+  set buffer [odb::dbInst_create $block $buffer_master sramclkbuf_$stem]
+  set output [odb::dbNet_create $block sramclknet_$stem]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $output
+  foreach entry $pins {
+    [$sram findITerm [lindex $entry 0]] connect $output
+  }
+  # Beside the pins, on the logic side: detailed placement legalizes it.
+  $buffer setLocation [expr {$x + int(2.0 * $dbu)}] $y
+  $buffer setPlacementStatus PLACED
+  puts "SRAM $name clocked by [$buffer getName] from [$source getName] ([$nearest getName], [format %.1f [expr {$best / double($dbu)}]] um)"
+}
+
+# PORT BUDGETS AFTER THE TREE
+# The SDC is read again, so that port delays count from the built tree.
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
+
+# The scan controls are free, so that shift paths get hold repair, but the
+# scan enable's own paths are timed at the shift period by sign-off.
+set_false_path -from [get_ports {scan_en test_mode}]
+
+# LEGALIZATION AND REPAIR
+detailed_placement
+estimate_parasitics -placement
+report_clock_skew
+report_clock_latency -include_internal_latency
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 20
+detailed_placement
+optimize_mirroring
+if {[catch {check_placement -verbose} message]} {
+  fail "placement is not legal: $message"
+}
+global_connect
+require_connected_supplies
+
+estimate_parasitics -placement
+report_clock_skew
+puts "worst over the corners"
+report_worst_slack -max
+report_worst_slack -min
+
+report_tns
+report_design_area
+report_cell_usage
+
+write_db $::env(OUT_DB)
