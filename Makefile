@@ -14,7 +14,8 @@ FORCE:
 include flow/synth.mk
 include flow/pnr.mk
 
-.PHONY: help ci model cases selftest bench-top bench-pipe early-pipe early-top picture
+.PHONY: help ci model cases selftest bench-top bench-pipe early-pipe early-top picture picture-route handoff \
+        signoff signoff-pipe signoff-top
 
 help:
 	@echo "make ci          the checks that run on every landing"
@@ -57,11 +58,108 @@ ci:
 	$(MAKE) place-pipe
 	$(MAKE) -j 2 early-pipe early-top
 	$(MAKE) check-floorplan-pipe
+	$(MAKE) scan-shift-pipe SCAN_PIPE_DB=build/iw_pipe/place.odb
+	$(MAKE) four-state
 
-# LAYOUT PICTURE
-# doc/images/ironwork_pa_place.png is made by this target from the placed top.
-picture: build/ironwork_pa/place.odb build/iw_pipe/iw_pipe.lef
+# LAYOUT PICTURES
+# doc/images/ironwork_pa_place.png and ironwork_pa_route.png are made by these
+# targets from the placed and the routed top.
+picture: build/ironwork_pa/place.odb
 	IN_DB=build/ironwork_pa/place.odb OUT_DEF=build/ironwork_pa/place.def \
 	  openroad -no_init -no_splash -exit scripts/write_def.tcl > build/ironwork_pa/logs/write_def.log
 	klayout -zz -r scripts/layout_picture.py -rd def=build/ironwork_pa/place.def \
-	  -rd lefs=build/iw_pipe/iw_pipe.lef -rd out=doc/images/ironwork_pa_place.png
+	  -rd lefs=build/iw_pipe/abstract/iw_pipe.lef -rd out=doc/images/ironwork_pa_place.png
+
+picture-route: build/ironwork_pa/final.odb
+	klayout -zz -r scripts/layout_picture.py -rd def=build/ironwork_pa/final.def \
+	  -rd lefs=build/iw_pipe/abstract/iw_pipe.lef -rd out=doc/images/ironwork_pa_route.png
+
+# TOP VIEWS
+# As for the pipe, each timing view comes from a session of its own corner.
+TOP_VIEWS = $(TOP_BUILD)/views
+
+$(TOP_BUILD)/views.stamp: FORCE
+	@scripts/stamp.sh $@ $(PNR_SCRIPTS)/views.tcl $(PNR_COMMON) -- $(TOP_ENV)
+
+$(TOP_VIEWS)/ironwork_pa_%.lib: $(TOP_BUILD)/final.spef $(TOP_BUILD)/views.stamp
+	mkdir -p $(TOP_VIEWS)
+	$(TOP_ENV) CORNERS=$* IN_DB=$(TOP_BUILD)/final.odb SPEF=$< OUT_LIB=$@ \
+	  $(if $(filter slow,$*),OUT_LEF=$(TOP_VIEWS)/ironwork_pa.lef) \
+	  $(PNR_OPENROAD) -log $(TOP_BUILD)/logs/views_$*.log $(PNR_SCRIPTS)/views.tcl
+
+$(TOP_VIEWS)/ironwork_pa.lef: $(TOP_VIEWS)/ironwork_pa_slow.lib
+
+# HAND-OFF
+# The block as the cluster takes it: layout, abstract, timing views, netlists
+# and parasitics of both levels, and the sign-off constraints.
+HANDOFF = build/handoff
+handoff: $(foreach corner,slow fast typical,$(TOP_VIEWS)/ironwork_pa_$(corner).lib) \
+         $(TOP_BUILD)/final.gds $(PIPE_VIEW_FILES)
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	cp $(TOP_BUILD)/final.gds $(HANDOFF)/ironwork_pa.gds
+	cp $(TOP_VIEWS)/ironwork_pa.lef $(TOP_VIEWS)/ironwork_pa_*.lib $(HANDOFF)/
+	cp $(TOP_BUILD)/final.v $(HANDOFF)/ironwork_pa.v
+	cp $(TOP_BUILD)/final.spef $(HANDOFF)/ironwork_pa.spef
+	cp $(PIPE_BUILD)/final.v $(HANDOFF)/iw_pipe.v
+	cp $(PIPE_BUILD)/final.spef $(HANDOFF)/iw_pipe.spef
+	cp sdc/ironwork_pa_func.sdc sdc/ironwork_pa_shift.sdc $(HANDOFF)/
+
+# OWN CHECKS
+# Flat timing across both levels, one run a mode and corner.
+FLAT_BUILD      = build/flat
+FLAT_RUNS       = func_slow func_fast shift_slow shift_fast
+
+.PHONY: flat-timing check-targets $(addprefix flat-,$(FLAT_RUNS))
+flat-timing: $(addprefix flat-,$(FLAT_RUNS))
+
+$(addprefix flat-,$(FLAT_RUNS)): flat-%:
+	mkdir -p $(FLAT_BUILD)
+	rm -f $(FLAT_BUILD)/$*.txt
+	MODE=$(firstword $(subst _, ,$*)) CORNER=$(lastword $(subst _, ,$*)) THREADS=2 \
+	  TOP_NETLIST=$(TOP_BUILD)/final.v TOP_SPEF=$(TOP_BUILD)/final.spef \
+	  PIPE_NETLIST=$(PIPE_BUILD)/final.v PIPE_SPEF=$(PIPE_BUILD)/final.spef SUMMARY=$(FLAT_BUILD)/$*.txt \
+	  sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(FLAT_BUILD)/$*.rpt 2>&1 \
+	  || { grep ^ERROR $(FLAT_BUILD)/$*.rpt; exit 1; }
+
+# Scan shift through every chain, and a four-state simulation of both resets.
+SCAN_PIPE_DB ?= $(PIPE_BUILD)/final.odb
+SCAN_TOP_DB  ?= $(TOP_BUILD)/final.odb
+
+.PHONY: scan-shift-pipe scan-shift-top four-state
+scan-shift-pipe: $(SCAN_PIPE_DB)
+	python3 scripts/scan_shift.py iw_pipe $(SCAN_PIPE_DB) --work build/scan_shift/iw_pipe
+
+scan-shift-top: $(SCAN_TOP_DB) $(SCAN_PIPE_DB)
+	python3 scripts/scan_shift.py ironwork_pa $(SCAN_TOP_DB) --pipe $(SCAN_PIPE_DB) --work build/scan_shift/ironwork_pa
+
+four-state: $(TOP_BUILD)/synth.v $(PIPE_BUILD)/synth.v
+	python3 scripts/four_state.py $(TOP_BUILD)/synth.v --pipe $(PIPE_BUILD)/synth.v --work build/four_state
+
+# Targets that the sign-off command does not measure.
+check-targets:
+	python3 scripts/check_targets.py --pipe $(PIPE_BUILD) --top $(TOP_BUILD) \
+	  $(addprefix --flat $(FLAT_BUILD)/,$(addsuffix .txt,$(FLAT_RUNS)))
+
+# SIGN-OFF
+# Every level from its committed sources to GDS, then the sign-off runs and
+# the own checks. Each keeps going past a failure, so that every figure is
+# made, and the target fails if any of them does.
+signoff-pipe: route-pipe views-pipe
+	signoff run signoff/iw_pipe.toml -j $(SIGNOFF_CORES) --out build/signoff/iw_pipe
+
+signoff-top: route-top
+	signoff run signoff/ironwork_pa.toml -j $(SIGNOFF_CORES) --out build/signoff/ironwork_pa
+
+signoff:
+	$(MAKE) route-pipe views-pipe
+	$(MAKE) route-top handoff
+	status=0; \
+	$(MAKE) signoff-pipe || status=1; \
+	$(MAKE) signoff-top || status=1; \
+	$(MAKE) -k -j 4 flat-timing || status=1; \
+	$(MAKE) check-targets || status=1; \
+	$(MAKE) scan-shift-pipe || status=1; \
+	$(MAKE) scan-shift-top || status=1; \
+	$(MAKE) four-state || status=1; \
+	exit $$status

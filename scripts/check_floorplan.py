@@ -69,14 +69,21 @@ def box_area(box):
 
 # UTILIZATION
 # Standard cells, taps and macros over the core; at the top a pipe counts with its own contents.
+# Fillers and decaps of a finished level take no room from the logic.
+def is_fill(inst):
+    return inst.getMaster().getType() == "CORE_SPACER"
+
+
 def contents_area(block):
-    return sum(box_area(inst.getBBox()) for inst in block.getInsts())
+    return sum(box_area(inst.getBBox()) for inst in block.getInsts() if not is_fill(inst))
 
 
 def floorplan_utilization(block, blocks_inside):
     area = 0
     for inst in block.getInsts():
         name = inst.getMaster().getName()
+        if is_fill(inst):
+            continue
         if is_macro(inst) and name in blocks_inside:
             area += blocks_inside[name]
         else:

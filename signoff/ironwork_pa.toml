@@ -17,7 +17,7 @@ sdc = ["sdc/ironwork_pa_shift.sdc"]
 
 [[macro]]
 name = "iw_pipe"
-lef = "build/iw_pipe/views/iw_pipe.lef"
+lef = "build/iw_pipe/abstract/iw_pipe.lef"
 gds = "build/iw_pipe/final.gds"
 lib = { slow = "build/iw_pipe/views/iw_pipe_slow.lib", fast = "build/iw_pipe/views/iw_pipe_fast.lib", typical = "build/iw_pipe/views/iw_pipe_typical.lib" }
 
