@@ -18,6 +18,10 @@ from before the reset is delivered after it (DR-6):
 * Setup drops the triangle records that it holds, because the batches that
   carry their vertices are lost.
 * Shader dispatch drops any wave that it has not started.
+* The command processor need not be reset. A draw whose packets were not
+  all taken before the reset is lost, and the command processor must send
+  it again from packet A. After the reset the block waits for an A and drops
+  a stray B, counting it in ``PACKET_ERRORS`` (DR-19).
 
 Records may leave the block before their wave, so a reset of the block alone
 in mid-traffic would leave setup waiting for vertices that never come. The
@@ -36,6 +40,13 @@ setup. If it differs, the register is written while the block is idle and the
 new value takes effect at the next ``rst_n``. Setup returns 0 to 3 slots a
 cycle on ``credit_count``.
 
+Setup must return the credits in the order in which it received the
+records, one credit for each record, and it must not hold back a credit once
+it has used the record. The block counts the returned credits to learn which
+of its batches setup no longer reads, and it reuses a batch's slots only
+after that. A setup with fewer than 64 slots is therefore described by
+writing ``SETUP_SLOTS``, not by keeping credits.
+
 L2
 --
 
@@ -48,12 +59,25 @@ and bank fields of ``rdreq_data`` are for tracing only.
 Shader dispatch
 ---------------
 
-``wave_ready`` must not depend on triangle records, neither on records that
-setup has taken nor on any state of setup. Setup can hold records until their
-vertices are shaded, and the block may stop sending records for lack of
-credits, so a dispatch that waited for setup would deadlock with it. The block
-itself does not hold a wave back for setup credits. Waves of the two pipes
-interleave in whole batches in any order.
+Shader dispatch keeps the shaded vertices until setup has used them, and
+setup uses them in API order. Each pipe of the block keeps at most
+``LIVE_BATCHES`` batches live, from the cycle in which it opens a batch until
+setup has returned the credit of the batch's last record (*Ironwork-PA
+interface*, Batches). So at most ``2 * LIVE_BATCHES`` batches of the block
+have vertices that setup may still need.
+
+Dispatch must be able to keep the vertices of ``2 * LIVE_BATCHES`` batches,
+both pipes together, without waiting for setup. ``wave_ready`` may depend on
+dispatch's own vertex storage, which setup frees, but only beyond that many
+batches. It must not depend on triangle records or on any other state of
+setup. A dispatch that keeps fewer batches is integrated with
+``LIVE_BATCHES`` set to half of what it keeps, for example 16 for a
+dispatch that keeps 32 batches.
+
+The reason is the order of setup. If dispatch could fill with one pipe's
+later batches, the batch that setup waits for might never be launched, and
+the block would hang. The block itself does not hold a wave back for setup
+credits. Waves of the two pipes interleave in whole batches in any order.
 
 Register port
 -------------

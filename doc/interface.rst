@@ -258,6 +258,26 @@ Slots
    slot ``(s + m) mod 1024``, and the next batch of that pipe starts at
    ``(s + 4 * ceil(n / 4)) mod 1024``.
 
+Live batches
+   A batch is live from the cycle in which its pipe opens it until setup has
+   returned the credit of the batch's last record. Setup returns credits in
+   the order in which it received the records, so the ``n``-th credit
+   returned after ``rst_n`` is that of the ``n``-th record sent. Each pipe
+   keeps at most ``LIVE_BATCHES`` live batches, and a pipe that would open
+   one more waits until one of its batches is retired. A batch spans at most
+   28 slots (``4 * ceil(27 / 4)``), so the 36 live batches of the largest
+   setting cover at most 1,008 slots, and a slot is never given to a new
+   batch while a record that names it is uncredited.
+
+   At the ports this means that, for each pipe, the batches that have sent a
+   wave beat or a record and whose last record is not yet credited never
+   number more than ``LIVE_BATCHES``. The block learns of a returned credit
+   some cycles late and may count a batch as live a little longer than the
+   rule above, so a waiting pipe resumes some cycles after the credit that
+   retires its batch. That delay is not specified. If setup and shader
+   dispatch follow *Ironwork-PA integration notes*, the limit delays the
+   block but never stops it.
+
 Vertex waves
 ------------
 
@@ -351,7 +371,11 @@ Setup credits
    and a beat never waits for more credits than its own records need, so a
    count of 1 or 2 still lets records leave. Setup sends no credits for
    slots that it had before the reset, so ``SETUP_SLOTS`` must be at least
-   1: with 0, no record leaves.
+   1: with 0, no record leaves. Setup returns exactly one credit for every
+   record, in the order of the records, and the block retires batches by
+   these credits (see Batches, Live batches). A setup that keeps fewer
+   slots than the reset value is described by writing ``SETUP_SLOTS``, never
+   by withholding credits.
 
 Index read requests and responses
 ---------------------------------
@@ -428,6 +452,11 @@ block lowers ``reg_ack``. ``reg_addr`` is a word address.
      - RC
      - 0
      - packets and draws dropped by the intake checks
+   * - 8'h05
+     - ``LIVE_BATCHES``
+     - RW
+     - 32'h0000_0024
+     - [5:0] most live batches per pipe, 2 to 36; other bits read 0
    * - 8'h08
      - ``DRAWS``
      - RC
@@ -467,10 +496,20 @@ block lowers ``reg_ack``. ``reg_addr`` is a word address.
 RO registers ignore writes. RC registers are 32-bit event counters that
 wrap, count only while ``count_enable`` is set, and are cleared by any write
 (a write and an event in the same cycle leave 0). Reading an address not
-listed returns 0, and writing it has no effect. ``CONTROL`` and
-``SETUP_SLOTS`` may be written only while ``STATUS.idle`` is set, and
-``SETUP_SLOTS`` only while setup also holds no record: a write to it sets the
-credit count to the written value.
+listed returns 0, and writing it has no effect. ``CONTROL``,
+``SETUP_SLOTS`` and ``LIVE_BATCHES`` may be written only while
+``STATUS.idle`` is set, and ``SETUP_SLOTS`` only while setup also holds no
+record: a write to it sets the credit count to the written value.
+
+A write to ``LIVE_BATCHES`` takes bits [5:0] of the data. A value from 2 to
+36 replaces the limit and takes effect at once. A value of 0, 1 or above 36
+is ignored and the register keeps its value. The limit has no setting of 1,
+because a pipe cuts a batch and opens the next one in the same cycle, so it
+always needs a second live batch while setup waits for the first one's
+vertices. ``STATUS.idle`` does not wait for retirements, so batches can still
+be live while it is set. A write that lowers the limit below the number of a
+pipe's live batches retires none of them, and the pipe opens no batch until
+its live batches are fewer than the new limit.
 
 Resets
 ------
@@ -480,10 +519,11 @@ synchronously to its clock.
 
 ``rst_n`` (core)
    Clears every draw, request, chunk, batch, wave and record in flight,
-   returns ``CONTROL`` and ``SETUP_SLOTS`` to their reset values, and clears
-   every counter. While it is asserted and for two ``clk`` cycles after its
-   release, ``draw_ready`` and ``rdrsp_ready`` are low and ``rdreq_valid``,
-   ``wave_valid`` and ``tri_valid`` are low. L2, shader dispatch and setup
+   returns ``CONTROL``, ``SETUP_SLOTS`` and ``LIVE_BATCHES`` to their reset
+   values, and clears every counter. No batch is live after it. While it is
+   asserted and for two ``clk`` cycles after its release, ``draw_ready`` and
+   ``rdrsp_ready`` are low and ``rdreq_valid``, ``wave_valid`` and
+   ``tri_valid`` are low. L2, shader dispatch and setup
    are reset with it: no response or credit from before the reset may
    arrive after it. A register request made while ``rst_n`` is asserted is
    held unacknowledged and is served after the release.
@@ -499,8 +539,8 @@ Ordering where requests meet
 
 * A register write and a counter event in the same cycle: the write wins.
 * A register access while draws are in flight: reads return the value at
-  the moment of the access; writes to ``CONTROL`` and ``SETUP_SLOTS`` are
-  allowed only while idle, as above.
+  the moment of the access; writes to ``CONTROL``, ``SETUP_SLOTS`` and
+  ``LIVE_BATCHES`` are allowed only while idle, as above.
 * Waves of the two pipes: order free, whole batches.
 * Records: fixed API order, as above.
 * A read-return bank written by L2 and read by its expander in one cycle:

@@ -35,8 +35,12 @@ ports are valid/ready on ``clk``.
      - closed-batch lanes to the wave launcher, four a beat
    * - ``rec_valid``, ``rec_ready``, ``rec_data``
      - out, in, out
-     - 102
+     - 105
      - triangle records to the order merge, up to three a beat
+   * - ``rec_retire``
+     - in
+     - 1
+     - one of the pipe's batches is retired (a pulse for each batch)
    * - ``evt_lanes``
      - out
      - 3
@@ -49,6 +53,10 @@ ports are valid/ready on ``clk``.
      - in
      - 1
      - ``CONTROL.provoking_last``, static while the block is busy
+   * - ``cfg_live_batches``
+     - in
+     - 6
+     - ``LIVE_BATCHES``, static while the block is busy
 
 Reference groups (``in_data``)
 ------------------------------
@@ -119,9 +127,18 @@ Triangle records (``rec_data``)
 
 Records leave in the pipe's triangle order. Each beat carries up to three
 33-bit records (the top's record format without the ``pipe`` bit, which the
-merge inserts as bit 30), the record count and the end-of-chunk flag. The
-last beat of every chunk has the flag, and for a chunk with no triangle it
-is a beat of zero records.
+merge inserts as bit 30), the record count, the end-of-chunk flag and a cut
+flag for each record. The last beat of every chunk has the end-of-chunk
+flag, and for a chunk with no triangle it is a beat of zero records. The
+last beat may also hold no record when the chunk's last record left in an
+earlier beat.
+
+A record's cut flag is set when the record is the first of a batch that a
+cut opened, so the record before it in the pipe's order is the last record
+of the batch that the cut closed. The first batch of a chunk has no flag,
+because it follows the end of the chunk before. Together with the
+end-of-chunk flag this tells the merge where every batch ends (see
+*Ironwork-PA specification*, Live batches).
 
 .. list-table::
    :header-rows: 1
@@ -139,3 +156,15 @@ is a beat of zero records.
      - number of records, 0 to 3
    * - [101]
      - end of chunk: the beat's last record is the chunk's last
+   * - [104:102]
+     - cut flag of record 0, 1 and 2
+
+Retirements (``rec_retire``)
+----------------------------
+
+The merge raises ``rec_retire`` for one cycle for each of the pipe's batches
+whose last record setup has credited, oldest batch first. The pipe counts a
+batch as live from the cycle in which a group opens it until the pulse
+arrives, and it opens no batch that would make more than
+``cfg_live_batches`` live. Both the pulse and the configuration are
+registered on each side of the boundary.

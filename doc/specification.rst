@@ -39,7 +39,8 @@ Units and data flow
      - picks closed batches from both pipes and drives ``wave_``
    * - ``iw_order_merge``
      - top
-     - API-order merge by chunk, three records a beat, setup credits, ``tri_``
+     - API-order merge by chunk, three records a beat, setup credits, ``tri_``,
+       batch retirements
    * - ``iw_regs``
      - top
      - register port on ``reg_clk``, handshake crossing, configuration and
@@ -214,10 +215,10 @@ on a vertical layer. M5 has a 48 nm pitch, so the edge offers 6,041 M5 tracks,
 it.
 
 The north edge carries 113 pins: four clock and reset pins, 75 of the register
-port and 34 of test. Each pipe has 463 interface pins on its south edge near
+port and 34 of test. Each pipe has 473 interface pins on its south edge near
 the die centre. Next to them the record buffer and the index queue take
 91.6 um of the pipe's 140 um edge, which leaves 48.4 um for the pins. At two
-M5 tracks a pin they need 44.4 um, so that part of the pipe edge is tight and
+M5 tracks a pin they need 45.4 um, so that part of the pipe edge is tight and
 the floorplan must not grow the macro row along it.
 
 Chunks and restart
@@ -324,6 +325,112 @@ The assembler turns the lane slots of each complete triangle into a 33-bit
 record (the interface's record without the pipe bit), with the provoking
 vertex and winding flip. The record buffer packs the records six to a
 256-bit word, with the word's record count and the end-of-chunk mark.
+
+Live batches
+~~~~~~~~~~~~
+
+Setup finds a triangle's vertices by pipe and slot, and a pipe numbers its
+lanes in a circle of 1,024 slots. Nothing in the design above stops a pipe
+from going round the circle while a record that names an old slot still
+waits in the record buffer, in the merge or in setup. One-triangle
+instances take 3 lanes and 4 slots a batch, and a whole buffer word each,
+because a word carries one chunk end. A full record buffer then holds 128
+batches (512 slots), and a setup with ``SETUP_SLOTS`` at its largest (511)
+holds up to 511 more, so the pipe goes round the circle while old slots are
+still named. Shader dispatch meets
+the same problem from the other side, because it keeps shaded vertices until
+setup uses them in API order. If dispatch filled with one pipe's later
+batches, the batch that setup waits for could not be launched.
+
+Both are solved by a limit on live batches, as *Ironwork-PA interface*
+defines it. A batch is live from the cycle in which its pipe opens it until
+setup has returned the credit of its last record, and each pipe keeps at
+most ``LIVE_BATCHES`` live batches. A batch spans at most 28 slots, so 36
+live batches cover at most 1,008 slots. Dispatch must keep the vertices of
+``2 * LIVE_BATCHES`` batches without waiting for setup (*Ironwork-PA
+integration notes*, Shader dispatch).
+
+We implement the limit with three parts:
+
+* Cut flags. The assembler flags the first record of every batch that a cut
+  opens, which is the group's first triangle on a cut before the first
+  triangle and its second on a cut before the second. The record before a
+  flagged one, in the pipe's order, ends a batch. The flag travels with its
+  record through the record buffer (six 34-bit records and the word's count
+  and end mark take 208 of the 256 bits) and onto ``rec_``.
+* Retire marks. The merge keeps two counts modulo 1,024, the records sent
+  and the credits returned. When a flagged record leaves, it pushes a mark
+  with the pipe and the count of the record before it. When it takes the
+  end-of-chunk beat of a chunk that sent any record, it pushes a mark with
+  the count of the chunk's last record. The mark queue holds 16 marks. When
+  the returned count reaches the head mark, the merge pops it and raises
+  that pipe's ``rec_retire`` for one cycle. While the queue is full the
+  merge sends nothing. Note that with one-triangle instances every record
+  ends a batch, so setup then holds at most 16 uncredited records whatever
+  ``SETUP_SLOTS`` says. The instanced bench run is not slowed by it, but a
+  setup that returns credits late would be.
+* Live count. The match stage adds one when a group that fires opens a
+  batch (a cut, or the first triangle into an empty batch) and takes one
+  away for each retirement. A group fires only under the registered room
+  flag, which now also asks that the live count, plus the batch that the
+  group firing now may open, plus the batch that the group in the match
+  register next cycle may open, stays within the limit.
+
+A batch closed by a cut holds at least 25 lanes and so at least nine
+records, so a beat has at most one flagged record. When a flag and a chunk
+end fall in the same send, one mark at the chunk's last record stands for
+both batches and gives two pulses on consecutive cycles. The first batch
+then retires a little late, which is safe. The two counts are compared by
+their difference modulo 1,024, which is below 512 once the returned count
+has reached the mark. That is exact, because fewer than 512 records are ever
+uncredited (``SETUP_SLOTS`` is at most 511) and a reached mark is popped
+within 32 cycles, in which at most 96 credits return.
+
+The match-and-allocate loop gets nothing new. Whether the firing group opens
+a batch depends on its cut, which is late in the cycle. So three compares of
+the registered live count with the limit (plus 0, 1 and 2) are made at the
+start of the cycle, and the cut only selects one of them on its way to the
+room register, as it already does for the close registers. The coming
+group's bound is its cut bound from the close-register stall, or an empty
+batch under it. Both bounds are upper bounds, so the pipe can wait when its
+group would not have opened a batch, but only until the next retirement.
+
+The limit has no setting of 1. A cut closes a batch and opens the next in
+the same cycle, and setup cannot credit the closed batch's last record
+before that batch's wave, which leaves only after the cut. A pipe with one
+live batch would wait for a retirement that needs its own cut.
+
+Nothing deadlocks, provided setup and dispatch keep the integration rules:
+
+* Every record that leaves before the last record of a closed batch belongs
+  to a closed batch. The earlier records of its own pipe belong to earlier
+  batches, and the other pipe's records before it come from chunks that the
+  merge has finished, whose batches closed with their chunk. Closed batches
+  are launched, dispatch keeps the vertices of every live batch, and setup
+  credits records in order. So the count reaches every mark, and a full mark
+  queue always drains.
+* A pipe that waits at the limit holds at least two live batches, and only
+  its newest can be open, so its oldest is closed. That batch's mark is
+  pushed at its chunk's end or when the pipe's next record, the flagged
+  first record of its next batch, leaves. Every record before that one is
+  of a closed batch, so credits keep returning until the merge has sent it,
+  and then the batch retires.
+* The merge waits only for the pipe whose chunk it follows. That pipe either
+  matches and sends records, or waits at the limit and is freed as above.
+  The record buffer still holds a whole chunk, so a pipe can finish its
+  chunk without setup credits.
+
+A credit that retires the head mark reaches the pipe's live count five
+cycles after it arrives on ``credit_count`` (credit input register, returned
+count, merge output register, pipe input register, live count), and a
+waiting group fires one cycle after that. The parts cost about 330 flops and
+no SRAM:
+
+* 192 in the 16 marks and 38 in the counts, pointers and pulses of the merge
+* 6 for ``LIVE_BATCHES``
+* 39 in each pipe, 13 for the live count, the limit and the retirement
+  input and 26 for the cut flags in the record path and the output register
+* 12 for the cut flags in the merge's input registers
 
 Access schedules
 ----------------
@@ -573,6 +680,13 @@ references a cycle for the 4-index strip; the instanced run measures 3.125
 cycles an instance and 1.92 references a cycle. The rate reaches the
 resource limit above only for ``L`` of 3 or less, so a short instanced draw
 costs about ``(L + 5) / 8`` cycles an instance in practice.
+
+Live batch limit
+~~~~~~~~~~~~~~~~
+
+A batch stays live while its records pass the record buffer, the merge and
+setup, so a small ``LIVE_BATCHES`` slows the block. At the reset value of 36
+the limit does not change any throughput figure of the bench's runs.
 
 Clocks and timing
 -----------------

@@ -58,6 +58,16 @@ def packets_to_draws(packets):
     return draws, errors
 
 
+# REGISTERS
+
+LIVE_BATCHES_RESET = 36
+
+
+def write_live_batches(held, data):
+    limit = bits(data, 0, 6)
+    return limit if 2 <= limit <= 36 else held
+
+
 # RESULT
 
 @dataclass

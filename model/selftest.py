@@ -4,7 +4,8 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
-from iw_model import FAN, LIST, SLOTS, STRIP, bits, packets_to_draws, run
+from iw_model import (FAN, LIST, LIVE_BATCHES_RESET, SLOTS, STRIP, bits, packets_to_draws, run,
+                      write_live_batches)
 
 checks = {"passed": 0, "failed": 0}
 
@@ -205,7 +206,17 @@ def case_packets():
     check("packet checks", errors == 5 and [d["index_address"] for d in draws] == [32])
 
 
+def case_live_batches():
+    held = LIVE_BATCHES_RESET
+    values = []
+    for data in (0, 1, 2, 36, 37, 63, 0xFFFF_FF10, 0x40):
+        held = write_live_batches(held, data)
+        values.append(held)
+    check("LIVE_BATCHES writes", values == [36, 36, 2, 36, 36, 36, 16, 16])
+
+
 def main():
+    case_live_batches()
     case_list_without_reuse()
     case_empty_chunk()
     case_restart_across_chunk()

@@ -60,14 +60,14 @@ set_input_delay -min 0 {*}$core [get_ports lane_ready]
 # Triangle records
 set_output_delay -max $boundary {*}$core [get_ports {rec_valid rec_data[*]}]
 set_output_delay -min 0 {*}$core [get_ports {rec_valid rec_data[*]}]
-set_input_delay -max $boundary {*}$core [get_ports rec_ready]
-set_input_delay -min 0 {*}$core [get_ports rec_ready]
+set_input_delay -max $boundary {*}$core [get_ports {rec_ready rec_retire}]
+set_input_delay -min 0 {*}$core [get_ports {rec_ready rec_retire}]
 
 # Events and configuration
 set_output_delay -max $boundary {*}$core [get_ports {evt_lanes[*] evt_batch}]
 set_output_delay -min 0 {*}$core [get_ports {evt_lanes[*] evt_batch}]
-set_input_delay -max $boundary {*}$core [get_ports cfg_provoking_last]
-set_input_delay -min 0 {*}$core [get_ports cfg_provoking_last]
+set_input_delay -max $boundary {*}$core [get_ports {cfg_provoking_last cfg_live_batches[*]}]
+set_input_delay -min 0 {*}$core [get_ports {cfg_provoking_last cfg_live_batches[*]}]
 
 # Reset, released by the top's synchronizer on clk
 set_input_delay -max $boundary {*}$core [get_ports rst_n]

@@ -19,21 +19,34 @@ module iw_pipe #(
 
   output logic         rec_valid,
   input  logic         rec_ready,
-  output logic [101:0] rec_data,
+  output logic [104:0] rec_data,
+  input  logic         rec_retire,
 
   output logic [2:0]   evt_lanes,
   output logic         evt_batch,
 
-  input  logic         cfg_provoking_last
+  input  logic         cfg_provoking_last,
+  input  logic [5:0]   cfg_live_batches
 );
 
   // Chains are stitched in the layout.
   assign scan_out = '0;
 
-  logic provoking_last;
+  logic       provoking_last;
+  logic [5:0] live_limit;
+  logic       retire;
 
   always_ff @(posedge clk) begin
     provoking_last <= cfg_provoking_last;
+    live_limit     <= cfg_live_batches;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      retire <= 1'b0;
+    end else begin
+      retire <= rec_retire;
+    end
   end
 
   // INDEX QUEUE
@@ -64,6 +77,8 @@ module iw_pipe #(
   logic [1:0]   coming_words;
   logic         coming_end;
   logic         coming_cut;
+  logic         firing_open;
+  logic         coming_open;
   logic         result_valid;
   logic [191:0] result_refs;
   logic [5:0]   result_alloc;
@@ -97,6 +112,8 @@ module iw_pipe #(
     .coming_words          (coming_words),
     .coming_end            (coming_end),
     .coming_cut            (coming_cut),
+    .firing_open           (firing_open),
+    .coming_open           (coming_open),
     .result_valid          (result_valid),
     .result_refs           (result_refs),
     .result_alloc          (result_alloc),
@@ -118,7 +135,7 @@ module iw_pipe #(
   logic         record_valid;
   logic [1:0]   record_count;
   logic         record_end;
-  logic [65:0]  record_data;
+  logic [67:0]  record_data;
   logic [1:0]   word_push;
   logic [15:0]  word_address;
   logic [255:0] word_data;
@@ -245,14 +262,52 @@ module iw_pipe #(
   assign slots_room       = 8'(open_word - launch_word) <= 8'd230;
   assign records_room     = stored_words <= 8'd120;
 
+  // LIVE BATCHES
+  // The firing group's opening is known late, so it only selects among compares made from the registered
+  // count, and the coming group's bound allows for the worst case.
+  logic [5:0] live_count;
+  logic [5:0] live_kept;
+  logic [5:0] live_opened;
+  logic [2:0] live_fit;            // live_fit[k]: room for k more live batches
+  logic [1:0] opens;
+  logic       live_room;
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      live_fit[k] = 7'(live_count) + 7'(k) <= 7'(live_limit);
+    end
+  end
+
+  assign opens       = 2'(firing_open) + 2'(coming_open);
+  assign live_room   = opens == 2'd0 ? live_fit[0] : (opens == 2'd1 ? live_fit[1] : live_fit[2]);
+  assign live_kept   = live_count - 6'(retire);
+  assign live_opened = live_count + 6'd1 - 6'(retire);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      live_count <= '0;
+    end else begin
+      live_count <= firing_open ? live_opened : live_kept;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       room <= 1'b0;
     end else begin
-      room <= words_room && tails_room && stage_room && descriptors_room && slots_room && records_room;
+      room <= words_room && tails_room && stage_room && descriptors_room && slots_room && records_room
+              && live_room;
     end
   end
 
   assign fire = group_valid && room;
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(retire && live_count == 6'd0));
+      assert (!(firing_open && live_count - 6'(retire) >= live_limit));
+    end
+  end
 
 endmodule

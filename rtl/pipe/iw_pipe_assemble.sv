@@ -26,7 +26,7 @@ module iw_pipe_assemble (
   output logic         record_valid,
   output logic [1:0]   record_count,
   output logic         record_end,
-  output logic [65:0]  record_data,
+  output logic [67:0]  record_data,
 
   // full words for the slot map, up to two a cycle
   output logic [1:0]   word_push,
@@ -206,13 +206,16 @@ module iw_pipe_assemble (
   // TRIANGLE RECORDS
   logic [1:0]  provoking;
   logic [7:0]  triangle_start [2];
-  logic [32:0] triangle [2];
+  logic [33:0] triangle [2];
 
   assign provoking         = provoking_last ? 2'd2 : (result_topology == 2'd2 ? 2'd1 : 2'd0);
   assign triangle_start[0] = result_cut_first ? new_start_word : start_word;
   assign triangle_start[1] = cut ? new_start_word : start_word;
 
+  // A record that a cut puts first in the new batch is flagged, so the merge can tell where the old batch ends.
   always_comb begin
+    triangle[0][33] = result_cut_first;
+    triangle[1][33] = result_cut_second;
     for (int t = 0; t < 2; t++) begin
       triangle[t][32]    = result_flip[t];
       triangle[t][31:30] = provoking;

@@ -22,6 +22,9 @@ module iw_pipe_match #(
   output logic [1:0]   coming_words,
   output logic         coming_end,
   output logic         coming_cut,
+  // the group firing now opens a batch, and the group in the match register next cycle may open one
+  output logic         firing_open,
+  output logic         coming_open,
 
   // match results, one register stage
   output logic         result_valid,
@@ -358,6 +361,11 @@ module iw_pipe_match #(
   assign coming_words = group_load ? next_triangles : group_words;
   assign coming_end   = group_load ? next_group[131] : group_end;
   assign coming_cut   = group_load ? next_cut : cut;
+
+  // A group opens a batch by a cut or with the first triangle into an empty batch. A group that is not
+  // the last of its chunk always completes a triangle, so the batch is empty after it only at a chunk end.
+  assign firing_open = fire && (cut || (lane_count == 6'd0 && first_done));
+  assign coming_open = coming_cut || (fire ? group_end : lane_count == 6'd0);
 
   // PREFIX COUNTS
   // prefix_onehot[r][k] is set when exactly k references before window position r miss.

@@ -8,23 +8,23 @@ module iw_pipe_records (
   input  logic         record_valid,
   input  logic [1:0]   record_count,
   input  logic         record_end,
-  input  logic [65:0]  record_data,
+  input  logic [67:0]  record_data,
 
   // to the order merge
   output logic         rec_valid,
   input  logic         rec_ready,
-  output logic [101:0] rec_data,
+  output logic [104:0] rec_data,
 
   output logic [7:0]   stored_words
 );
 
-  // A word holds six 33-bit records, the record count and the end-of-chunk mark.
-  localparam int WORD = 202;
+  // A word holds six 34-bit records (with their cut flags), the record count and the end-of-chunk mark.
+  localparam int WORD = 208;
 
   // ACCUMULATOR
-  logic [32:0] gather [6];
+  logic [33:0] gather [6];
   logic [2:0]  gather_count;
-  logic [32:0] joined [7];
+  logic [33:0] joined [7];
   logic [2:0]  joined_count;
   logic        joined_end;
 
@@ -36,9 +36,9 @@ module iw_pipe_records (
       if (3'(i) < gather_count) begin
         joined[i] = gather[i % 6];
       end else if (3'(i) == gather_count) begin
-        joined[i] = record_data[32:0];
+        joined[i] = record_data[33:0];
       end else if (3'(i) == gather_count + 3'd1) begin
-        joined[i] = record_data[65:33];
+        joined[i] = record_data[67:34];
       end
     end
   end
@@ -71,25 +71,25 @@ module iw_pipe_records (
     first_word  = '0;
     second_word = '0;
     for (int i = 0; i < 6; i++) begin
-      first_word[33 * i +: 33] = (3'(i) < joined_count) ? joined[i] : 33'd0;
+      first_word[34 * i +: 34] = (3'(i) < joined_count) ? joined[i] : 34'd0;
     end
-    second_word[32:0] = joined[6];
+    second_word[33:0] = joined[6];
 
     writes            = '0;
     gather_next_count = joined_count;
     if (direct) begin
-      first_word[200:198] = joined_count;
-      first_word[201]     = joined_end;
+      first_word[206:204] = joined_count;
+      first_word[207]     = joined_end;
       gather_next_count   = '0;
     end else if (joined_end) begin
-      first_word[200:198] = joined_count > 3'd6 ? 3'd6 : joined_count;
-      first_word[201]     = joined_count <= 3'd6;
-      second_word[200:198] = 3'd1;
-      second_word[201]     = 1'b1;
+      first_word[206:204]  = joined_count > 3'd6 ? 3'd6 : joined_count;
+      first_word[207]      = joined_count <= 3'd6;
+      second_word[206:204] = 3'd1;
+      second_word[207]     = 1'b1;
       writes            = joined_count > 3'd6 ? 2'd2 : 2'd1;
       gather_next_count = '0;
     end else if (joined_count >= 3'd6) begin
-      first_word[200:198] = 3'd6;
+      first_word[206:204] = 3'd6;
       writes            = 2'd1;
       gather_next_count = joined_count - 3'd6;
     end
@@ -133,8 +133,8 @@ module iw_pipe_records (
 
   always_comb begin
     bank_write            = '0;
-    bank_write_data[0]    = {54'd0, first_word};
-    bank_write_data[1]    = {54'd0, first_word};
+    bank_write_data[0]    = {48'd0, first_word};
+    bank_write_data[1]    = {48'd0, first_word};
     bank_write_address[0] = write_pointer[6:1];
     bank_write_address[1] = write_pointer[6:1];
     if (writes != 2'd0) begin
@@ -142,7 +142,7 @@ module iw_pipe_records (
     end
     if (writes == 2'd2) begin
       bank_write[second_pointer[0]]         = 1'b1;
-      bank_write_data[second_pointer[0]]    = {54'd0, second_word};
+      bank_write_data[second_pointer[0]]    = {48'd0, second_word};
       bank_write_address[second_pointer[0]] = second_pointer[6:1];
     end
   end
@@ -195,10 +195,10 @@ module iw_pipe_records (
   logic [2:0]      remaining;
   logic            beat_ready;
   logic            beat_send;
-  logic [101:0]    beat;
+  logic [104:0]    beat;
 
   assign head_word  = buffer[head];
-  assign head_count = head_word[200:198];
+  assign head_count = head_word[206:204];
   assign remaining  = head_count - (half ? 3'd3 : 3'd0);
   assign word_done  = beat_send && remaining <= 3'd3;
   assign beat_send  = beat_ready && held != 2'd0;
@@ -206,10 +206,11 @@ module iw_pipe_records (
   always_comb begin
     beat = '0;
     for (int j = 0; j < 3; j++) begin
-      beat[33 * j +: 33] = half ? head_word[33 * (3 + j) +: 33] : head_word[33 * j +: 33];
+      beat[33 * j +: 33] = half ? head_word[34 * (3 + j) +: 33] : head_word[34 * j +: 33];
+      beat[102 + j]      = half ? head_word[34 * (3 + j) + 33] : head_word[34 * j + 33];
     end
     beat[100:99] = remaining > 3'd3 ? 2'd3 : 2'(remaining);
-    beat[101]    = head_word[201] && remaining <= 3'd3;
+    beat[101]    = head_word[207] && remaining <= 3'd3;
   end
 
   always_ff @(posedge clk) begin
@@ -238,7 +239,7 @@ module iw_pipe_records (
 
   // OUTPUT REGISTER
   iw_skid #(
-    .WIDTH (102)
+    .WIDTH (105)
   ) u_record_output (
     .clk       (clk),
     .rst_n     (rst_n),

@@ -64,7 +64,8 @@ module ironwork_pa (
   logic [1:0][157:0]   lane_data;
   logic [1:0]          rec_valid;
   logic [1:0]          rec_ready;
-  logic [1:0][101:0]   rec_data;
+  logic [1:0][104:0]   rec_data;
+  logic [1:0]          rec_retire;
   logic [1:0][2:0]     pipe_lanes;
   logic [1:0]          pipe_batch;
   logic [1:0][2:0]     evt_lanes;
@@ -73,6 +74,7 @@ module ironwork_pa (
 
   logic                cfg_provoking_last;
   logic [8:0]          cfg_setup_slots;
+  logic [5:0]          cfg_live_batches;
   logic [1:0]          evt_triangles;
   logic                evt_wave_beat;
   logic                evt_credit_stall;
@@ -189,9 +191,11 @@ module ironwork_pa (
     .rec_valid          (rec_valid[0]),
     .rec_ready          (rec_ready[0]),
     .rec_data           (rec_data[0]),
+    .rec_retire         (rec_retire[0]),
     .evt_lanes          (pipe_lanes[0]),
     .evt_batch          (pipe_batch[0]),
-    .cfg_provoking_last (cfg_provoking_last)
+    .cfg_provoking_last (cfg_provoking_last),
+    .cfg_live_batches   (cfg_live_batches)
   );
 
   iw_pipe u_pipe1 (
@@ -210,9 +214,11 @@ module ironwork_pa (
     .rec_valid          (rec_valid[1]),
     .rec_ready          (rec_ready[1]),
     .rec_data           (rec_data[1]),
+    .rec_retire         (rec_retire[1]),
     .evt_lanes          (pipe_lanes[1]),
     .evt_batch          (pipe_batch[1]),
-    .cfg_provoking_last (cfg_provoking_last)
+    .cfg_provoking_last (cfg_provoking_last),
+    .cfg_live_batches   (cfg_live_batches)
   );
 
   // The top's own chains (12 to 15) are stitched in the layout.
@@ -277,6 +283,7 @@ module ironwork_pa (
     .rec1_valid       (rec_valid[1]),
     .rec1_ready       (rec_ready[1]),
     .rec1_data        (rec_data[1]),
+    .rec_retire       (rec_retire),
     .tri_valid        (tri_valid),
     .tri_ready        (tri_ready),
     .tri_data         (tri_data),
@@ -321,6 +328,7 @@ module ironwork_pa (
     .cfg_provoking_last (cfg_provoking_last),
     .cfg_count_enable   (),
     .cfg_setup_slots    (cfg_setup_slots),
+    .cfg_live_batches   (cfg_live_batches),
     .status_idle        (status_idle),
     .status_queue_empty (status_queue_empty),
     .evt_packet_error   (evt_packet_error),

@@ -5,10 +5,11 @@ module iw_order_merge (
   input  logic         scan_en,
   input  logic         rec0_valid,
   output logic         rec0_ready,
-  input  logic [101:0] rec0_data,
+  input  logic [104:0] rec0_data,
   input  logic         rec1_valid,
   output logic         rec1_ready,
-  input  logic [101:0] rec1_data,
+  input  logic [104:0] rec1_data,
+  output logic [1:0]   rec_retire,
   output logic         tri_valid,
   input  logic         tri_ready,
   output logic [103:0] tri_data,
@@ -22,7 +23,7 @@ module iw_order_merge (
   // SKID BUFFERS
   logic         beat_valid [2];
   logic         beat_ready [2];
-  logic [101:0] beat_data  [2];
+  logic [104:0] beat_data  [2];
   logic         skid_ready [2];
 
   // Readies and valids that leave the block are also masked by the reset itself, which asserts
@@ -30,7 +31,7 @@ module iw_order_merge (
   assign rec0_ready = skid_ready[0] & rst_n;
   assign rec1_ready = skid_ready[1] & rst_n;
 
-  iw_skid #(.WIDTH(102)) u_rec0_skid (
+  iw_skid #(.WIDTH(105)) u_rec0_skid (
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
@@ -42,7 +43,7 @@ module iw_order_merge (
     .out_data  (beat_data[0])
   );
 
-  iw_skid #(.WIDTH(102)) u_rec1_skid (
+  iw_skid #(.WIDTH(105)) u_rec1_skid (
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
@@ -64,6 +65,7 @@ module iw_order_merge (
   logic [8:0]   slots_in;                // cfg_setup_slots, registered
   logic [8:0]   slots_held;
   logic         stage_ready;
+  logic         mark_room;               // the retire queue can take a mark, registered
   logic         take;
   logic         send;
   logic         short_of_credits;
@@ -84,8 +86,8 @@ module iw_order_merge (
                                (beat_remaining[p] == 2'd2) ? enough_for[2] :
                                (beat_remaining[p] == 2'd1) ? enough_for[1] : 1'b1;
 
-    // A beat of no records ends an empty chunk and is dropped without waiting for credits.
-    assign beat_ready[p] = (turn == 1'(p)) & (beat_empty[p] | (beat_covered[p] & stage_ready));
+    // A beat of no records ends a chunk and is dropped without waiting for credits.
+    assign beat_ready[p] = (turn == 1'(p)) & mark_room & (beat_empty[p] | (beat_covered[p] & stage_ready));
   end
 
   assign remaining    = beat_remaining[turn];
@@ -99,7 +101,7 @@ module iw_order_merge (
                       enough_for[2]      ? 2'd2 :
                       enough_for[1]      ? 2'd1 : 2'd0;
 
-  assign send             = beat_valid[turn] & (send_count != 2'd0) & stage_ready;
+  assign send             = beat_valid[turn] & (send_count != 2'd0) & stage_ready & mark_room;
   assign short_of_credits = beat_valid[turn] & !beat_covered[turn];
 
   for (genvar r = 0; r < 3; r++) begin : g_record
@@ -150,6 +152,104 @@ module iw_order_merge (
     end
     credits    <= credits_next;
     enough_for <= {credits_next >= 9'd3, credits_next >= 9'd2, credits_next != 9'd0};
+  end
+
+  // RETIRE MARKS
+  // A mark holds a pipe and the running count of the record that ends one of its batches. A flagged record
+  // is the first of a batch opened by a cut, so the record before it ends a batch. A chunk's last record
+  // ends one too. A flag and a chunk end in one send make one mark for both batches.
+  localparam int MARKS = 16;
+
+  logic [9:0]  sent;                     // records sent, modulo 1,024
+  logic [9:0]  sent_next;
+  logic [9:0]  returned;                 // credits returned
+  logic        chunk_sent;               // the chunk being sent has sent a record
+  logic [2:0]  in_send;                  // head beat records in this send
+  logic [2:0]  flagged;
+  logic [9:0]  flag_count;
+  logic        end_mark;
+  logic        push;
+  logic [11:0] push_mark;                // pipe, two batches, count
+  logic [11:0] marks [MARKS];
+  logic [11:0] head_mark;
+  logic [3:0]  mark_write;
+  logic [3:0]  mark_read;
+  logic [4:0]  mark_count;
+  logic [4:0]  mark_count_next;
+  logic [9:0]  head_distance;
+  logic        head_reached;
+  logic        second_pulse;             // first pulse of a two-batch head mark given
+  logic        pop;
+
+  assign sent_next = send ? sent + 10'(send_count) : sent;
+
+  always_comb begin
+    flag_count = '0;
+    for (int r = 0; r < 3; r++) begin
+      in_send[r] = send && 2'(r) >= consumed && 3'(r) < 3'(consumed) + 3'(send_count);
+      flagged[r] = in_send[r] && beat_data[turn][102 + r];
+      flag_count = flag_count | (flagged[r] ? sent + 10'(r) - 10'(consumed) : 10'd0);
+    end
+  end
+
+  assign end_mark  = take && end_of_chunk && (chunk_sent || send);
+  assign push      = end_mark || |flagged;
+  assign push_mark = {turn, end_mark && |flagged, end_mark ? sent_next : flag_count};
+
+  for (genvar i = 0; i < MARKS; i++) begin : g_mark
+    logic        mark_clk;
+    logic [11:0] mark;
+
+    iw_clock_gate u_mark_gate (
+      .clk       (clk),
+      .enable    (push && mark_write == 4'(i)),
+      .in_reset  (!rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (mark_clk)
+    );
+
+    always_ff @(posedge mark_clk) begin
+      mark <= push_mark;
+    end
+
+    assign marks[i] = mark;
+  end
+
+  always_comb begin
+    head_mark = '0;
+    for (int i = 0; i < MARKS; i++) begin
+      head_mark = head_mark | (mark_read == 4'(i) ? marks[i] : 12'd0);
+    end
+  end
+
+  // Fewer than 512 records are ever uncredited, so a difference below 512 means the count has been reached.
+  assign head_distance   = returned - head_mark[9:0];
+  assign head_reached    = mark_count != 5'd0 && !head_distance[9];
+  assign pop             = head_reached && (!head_mark[10] || second_pulse);
+  assign mark_count_next = mark_count + 5'(push) - 5'(pop);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sent         <= '0;
+      returned     <= '0;
+      chunk_sent   <= 1'b0;
+      mark_write   <= '0;
+      mark_read    <= '0;
+      mark_count   <= '0;
+      mark_room    <= 1'b0;
+      second_pulse <= 1'b0;
+      rec_retire   <= '0;
+    end else begin
+      sent         <= sent_next;
+      returned     <= returned + 10'(credit_in);
+      chunk_sent   <= !(take && end_of_chunk) && (chunk_sent || send);
+      mark_write   <= mark_write + 4'(push);
+      mark_read    <= mark_read + 4'(pop);
+      mark_count   <= mark_count_next;
+      mark_room    <= mark_count_next != 5'(MARKS);
+      second_pulse <= head_reached && !pop;
+      rec_retire   <= {head_reached && head_mark[11], head_reached && !head_mark[11]};
+    end
   end
 
   // OUTPUT REGISTER
@@ -217,6 +317,7 @@ module iw_order_merge (
     if (rst_n) begin
       assert ({1'b0, credits} + 10'(credit_in) <= 10'd511);
       assert (enough_for == {credits >= 9'd3, credits >= 9'd2, credits != 9'd0});
+      assert (!(push && mark_count == 5'(MARKS)));
     end
   end
 

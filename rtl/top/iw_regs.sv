@@ -15,6 +15,7 @@ module iw_regs (
   output logic        cfg_provoking_last,
   output logic        cfg_count_enable,
   output logic [8:0]  cfg_setup_slots,
+  output logic [5:0]  cfg_live_batches,
   input  logic        status_idle,
   input  logic        status_queue_empty,
   input  logic        evt_packet_error,
@@ -186,15 +187,17 @@ module iw_regs (
   end
 
   // REGISTER MAP
-  localparam int REGISTERS     = 14;
+  localparam int REGISTERS     = 15;
   localparam int ID            = 0;
   localparam int CONTROL       = 1;
   localparam int SETUP_SLOTS   = 2;
   localparam int STATUS        = 3;
   localparam int FIRST_COUNTER = 4;
   localparam int COUNTERS      = 10;
+  localparam int LIVE_BATCHES  = 14;
 
   localparam logic [8*REGISTERS-1:0] ADDRESSES = {
+    8'h05,                               // LIVE_BATCHES
     8'h10,                               // CREDIT_STALLS
     8'h0F,                               // BATCHES1
     8'h0E,                               // BATCHES0
@@ -261,6 +264,8 @@ module iw_regs (
   // CONFIGURATION
   logic control_clk;
   logic slots_clk;
+  logic live_clk;
+  logic live_allowed;
 
   iw_clock_gate u_control_gate (
     .clk       (clk),
@@ -278,6 +283,18 @@ module iw_regs (
     .gated_clk (slots_clk)
   );
 
+  // A write outside 2 to 36 is ignored, because a limit of 1 hangs at the first cut and one above 36 lets
+  // a pipe reuse slots that records still name.
+  assign live_allowed = access_wdata[5:0] >= 6'd2 && access_wdata[5:0] <= 6'd36;
+
+  iw_clock_gate u_live_gate (
+    .clk       (clk),
+    .enable    (write_made & selected[LIVE_BATCHES] & live_allowed),
+    .in_reset  (!rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (live_clk)
+  );
+
   always_ff @(posedge control_clk) begin
     if (!rst_n) begin
       cfg_provoking_last <= 1'b1;
@@ -293,6 +310,14 @@ module iw_regs (
       cfg_setup_slots <= 9'h040;
     end else begin
       cfg_setup_slots <= access_wdata[8:0];
+    end
+  end
+
+  always_ff @(posedge live_clk) begin
+    if (!rst_n) begin
+      cfg_live_batches <= 6'd36;
+    end else begin
+      cfg_live_batches <= access_wdata[5:0];
     end
   end
 
@@ -344,6 +369,7 @@ module iw_regs (
   assign register_value[CONTROL]     = {30'd0, cfg_count_enable, cfg_provoking_last};
   assign register_value[SETUP_SLOTS] = {23'd0, cfg_setup_slots};
   assign register_value[STATUS]      = {30'd0, queue_empty_status, idle_status};
+  assign register_value[LIVE_BATCHES] = {26'd0, cfg_live_batches};
 
   // COUNTERS
   logic [2:0] increment [COUNTERS];
