@@ -72,10 +72,10 @@
       "+test=fan",
       "+test=list",
       "+test=latency",
-      "+test=chunks",
-      "+test=instanced",
-      "+test=stall",
-      "+test=errors",
+      "+test=chunks,chunk_context",
+      "+test=instanced,dispatch_capacity",
+      "+test=stall,slot_reuse",
+      "+test=errors,draw_reset",
       "+test=registers",
       "+test=core_reset",
       "+test=reg_reset"

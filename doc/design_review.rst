@@ -181,3 +181,66 @@ review. They are listed the same way.
        bank is clock gated. The outline is derived from the synthesized area
        (see the floorplan note).
      - synthesis cell counts in the run records
+
+Cases from a second review of the plan
+--------------------------------------
+
+A second review of the plan raised four cases. Each got a directed bench run,
+which was run on the design as it stood and, for the two that failed, on the
+fixed design too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - DR-16
+     - Chunk entry context. A chunk can start with the phase at 0 both in a
+       running strip (768 indices in, no restart) and right after a restart
+       on the last index of the chunk before. Phase alone would lose two
+       triangles in one case or draw two across the restart in the other.
+       Counts of 1 and 7 clash the same way.
+     - serious
+     - Already handled. The context carries the saturated ``seen`` count
+       beside the phase, so a new sequence is told from a running one. The
+       run passed on the design as it stood.
+     - ``test=chunk_context`` (strips and fans, 16 and 32 bits, 0, 1, 2, 6
+       and 7 indices since a restart at the chunk 2/3 boundary)
+   * - DR-17
+     - Dispatch capacity. Dispatch keeps shaded vertices until setup uses
+       them in API order. One pipe's later batches could fill a dispatch of
+       limited size before the batch that setup waits for is launched.
+     - fatal
+     - Fixed with DR-18. Each pipe keeps at most ``LIVE_BATCHES`` live
+       batches, and dispatch must keep ``2 * LIVE_BATCHES`` batches without
+       waiting for setup. A smaller dispatch sets the register to half its
+       size.
+     - ``test=dispatch_capacity`` (dispatch of 32 batches,
+       ``LIVE_BATCHES`` at 16); the same traffic hangs the earlier design at
+       a dispatch of 4 batches
+   * - DR-18
+     - Slot lifetime. Nothing stopped a pipe from going round its 1,024 slots
+       while a record that names an old slot still waited in the record
+       buffer, the merge or setup. With one-triangle instances and credits
+       held back, a slot is reused while still named.
+     - fatal
+     - Fixed. A batch is live until setup has credited its last record, and
+       setup credits in record order. The merge sends a retirement to the
+       pipe, and a pipe with ``LIVE_BATCHES`` live batches (at most 36, 1,008
+       slots) waits before it opens another.
+     - ``test=slot_reuse`` (560 one-triangle instances, a slot table in the
+       bench's setup); on the earlier design it fails when both pipes pass
+       36 live batches
+   * - DR-19
+     - A core reset between the two packets of a draw, with the command
+       processor not reset and still offering the second packet.
+     - serious
+     - Already handled. Packets carry their kind, and after a reset the
+       intake waits for an A and drops and counts anything else. The
+       integration notes state that the command processor must send again
+       the draws that the reset lost.
+     - ``test=draw_reset`` (stray B through the reset, then two draws)

@@ -24,11 +24,14 @@ module ironwork_pa_tb;
   localparam logic [7:0] ADDR_CONTROL = 8'h01;
   localparam logic [7:0] ADDR_SETUP_SLOTS = 8'h02;
   localparam logic [7:0] ADDR_STATUS = 8'h03;
+  localparam logic [7:0] ADDR_LIVE_BATCHES = 8'h05;
   localparam logic [7:0] ADDR_TRIANGLES = 8'h0A;
   localparam logic [7:0] ADDR_CREDIT_STALLS = 8'h10;
   localparam logic [31:0] ID_VALUE = 32'h4957_5041;
   localparam logic [31:0] CONTROL_RESET = 32'h0000_0003;
   localparam logic [31:0] SETUP_SLOTS_RESET = 32'h0000_0040;
+  localparam logic [31:0] LIVE_BATCHES_RESET = 32'h0000_0024;
+  localparam int SLOTS = 1024;
 
   // Counters in the order of the case files
   localparam logic [7:0] COUNTER_ADDRESS [COUNTERS] = '{
@@ -156,6 +159,8 @@ module ironwork_pa_tb;
 
   // RUN SETTINGS
   string test_name;
+  string names [$];
+  string current_test;
   logic [31:0] seed;
   longint max_cycles;
   int cp_gap_max;
@@ -167,15 +172,19 @@ module ironwork_pa_tb;
   int dispatch_ready_pct;
   longint dispatch_stop_start;
   longint dispatch_stop_length;
+  int dispatch_capacity;
   int setup_ready_pct;
   logic setup_waits_for_wave;
-  int setup_keep;
+  logic setup_checks_slots;
   int setup_delay;
+  int setup_retire_every;
   int setup_credit_max;
   logic setup_credit_random;
   longint credit_stop_start;
   longint credit_stop_length;
   int phase_gap;
+  int output_bound;
+  logic cp_offers_in_reset;
 
   // CASE DATA
   logic [95:0] packets [MAX_PACKETS];
@@ -183,9 +192,12 @@ module ironwork_pa_tb;
   logic [43:0] requests [MAX_REQUESTS];
   logic [287:0] beats [2 * MAX_BEATS];
   logic [33:0] records [MAX_RECORDS];
+  logic [111:0] triangles [MAX_RECORDS];  // instance, then vertices c, b, a
   logic [31:0] meta [META_WORDS];
   logic [255:0] image [logic [42:0]];
   int record_wave [MAX_RECORDS];
+  int record_batch [MAX_RECORDS];
+  logic record_ends_batch [MAX_RECORDS];
   int packet_count;
   int request_count;
   int beat_count [2];
@@ -204,6 +216,9 @@ module ironwork_pa_tb;
     $readmemh({path, ".req"}, requests);
     $readmemh({path, ".wave"}, beats);
     $readmemh({path, ".rec"}, records);
+    if (setup_checks_slots) begin
+      $readmemh({path, ".tri"}, triangles);
+    end
     packet_count = int'(meta[0]);
     request_count = int'(meta[2]);
     beat_count[0] = int'(meta[3]);
@@ -237,6 +252,8 @@ module ironwork_pa_tb;
   // from the last match that holds all three of its slots.
   task automatic find_record_waves();
     int first_beat [2];
+    int batch [2];
+    int later_batch [2];
     int last_beat;
     int lanes;
     int pipe;
@@ -244,6 +261,8 @@ module ironwork_pa_tb;
     logic [33:0] record;
     first_beat[0] = 0;
     first_beat[1] = 0;
+    batch[0] = 0;
+    batch[1] = 0;
     for (int i = 0; i < record_count; i++) begin
       record = records[i];
       pipe = int'(record[30]);
@@ -265,11 +284,22 @@ module ironwork_pa_tb;
           record_wave[i] = last_beat;
         end else begin
           first_beat[pipe] = last_beat + 1;
+          batch[pipe] = batch[pipe] + 1;
         end
       end
+      record_batch[i] = batch[pipe];
       if (record_wave[i] < 0) begin
         fail($sformatf("record %0d lies in no batch of pipe %0d", i, pipe));
       end
+    end
+
+    // The last record that names a batch retires it.
+    later_batch[0] = -1;
+    later_batch[1] = -1;
+    for (int i = record_count - 1; i >= 0; i--) begin
+      pipe = int'(records[i][30]);
+      record_ends_batch[i] = record_batch[i] != later_batch[pipe];
+      later_batch[pipe] = record_batch[i];
     end
   endtask
 
@@ -292,9 +322,15 @@ module ironwork_pa_tb;
   int packet_gap;
   logic [31:0] cp_random;
 
+  // A command processor outside the core reset keeps offering its next packet through it.
   always @(posedge clk) begin
     if (!rst_n) begin
-      draw_valid <= 1'b0;
+      if (cp_offers_in_reset && packet_limit > 0) begin
+        draw_valid <= 1'b1;
+        draw_data <= packets[0];
+      end else begin
+        draw_valid <= 1'b0;
+      end
       packet_next = 0;
       packet_gap = 0;
     end else begin
@@ -406,6 +442,40 @@ module ironwork_pa_tb;
     end
   end
 
+  // BATCHES SEEN AT THE PORTS
+  // Batches leave each pipe in order, both as waves and as records, and setup credits them in
+  // order, so counts describe them. The bench retires a batch with its last record's credit,
+  // a cycle before the block can see that credit, so its live count never exceeds the block's.
+  int waves_started [2];
+  int records_started [2];
+  int retired [2];
+  int live_limit;
+  logic live_reported [2];
+  int dispatch_held_most;
+  logic [48:0] slot_table [2][SLOTS];      // filled, instance, vertex
+
+  function automatic int dispatch_held();
+    int held;
+    held = 0;
+    for (int p = 0; p < 2; p++) begin
+      if (waves_started[p] > retired[p]) begin
+        held = held + waves_started[p] - retired[p];
+      end
+    end
+    return held;
+  endfunction
+
+  function automatic void check_live(input int pipe);
+    int started;
+    started = waves_started[pipe] > records_started[pipe] ? waves_started[pipe]
+                                                          : records_started[pipe];
+    if (started - retired[pipe] > live_limit && !live_reported[pipe]) begin
+      live_reported[pipe] = 1'b1;
+      fail($sformatf("pipe %0d has %0d batches with a wave beat or record out and a last record uncredited, LIVE_BATCHES is %0d",
+                     pipe, started - retired[pipe], live_limit));
+    end
+  endfunction
+
   // SHADER DISPATCH
   int beat_index [2];
   int open_pipe;
@@ -442,30 +512,50 @@ module ironwork_pa_tb;
     open_pipe = beat[271] ? -1 : pipe;
     beat_index[pipe] = beat_index[pipe] + 1;
     lane_total = lane_total + lanes;
+
+    // Dispatch keeps the vertices of a batch until setup has used its last record.
+    for (int m = 0; m < lanes; m++) begin
+      slot_table[pipe][(int'(beat[265:256]) + m) % SLOTS] = {1'b1, beat[287:272], beat[32 * m +: 32]};
+    end
+    if (beat[270]) begin
+      waves_started[pipe] = waves_started[pipe] + 1;
+      check_live(pipe);
+    end
   endtask
 
   function automatic logic dispatch_stopped();
     return cycle >= dispatch_stop_start && cycle < dispatch_stop_start + dispatch_stop_length;
   endfunction
 
+  // With a capacity, dispatch takes no new batch while it keeps that many.
   always @(posedge clk) begin
     if (!rst_n) begin
       wave_ready <= 1'b0;
       beat_index[0] = 0;
       beat_index[1] = 0;
       open_pipe = -1;
+      waves_started[0] = 0;
+      waves_started[1] = 0;
+      dispatch_held_most = 0;
+      foreach (slot_table[p, s]) slot_table[p][s] = '0;
     end else begin
       if (wave_valid && wave_ready) begin
         check_wave(wave_data);
       end
+      if (dispatch_held() > dispatch_held_most) begin
+        dispatch_held_most = dispatch_held();
+      end
 
       dispatch_random = next_random(dispatch_random);
-      wave_ready <= !dispatch_stopped() && (dispatch_random % 100) < dispatch_ready_pct;
+      wave_ready <= !dispatch_stopped() && (dispatch_random % 100) < dispatch_ready_pct
+                    && (dispatch_capacity == 0 || open_pipe >= 0
+                        || dispatch_held() < dispatch_capacity);
     end
   end
 
   // SETUP
   typedef struct {
+    int index;
     int pipe;
     int wave;
     longint due;
@@ -475,7 +565,6 @@ module ironwork_pa_tb;
   int record_total;
   int setup_capacity;
   int setup_held;
-  int withheld;
   held_record_t setup_queue [$];
   int credit_history [CREDIT_LAG];
   int possible_stalls;
@@ -528,16 +617,70 @@ module ironwork_pa_tb;
         measure_high_cycle = cycle;
         measure_high_time = $realtime;
       end
+      held.index = record_index - 1;
       held.pipe = int'(record[30]);
-      held.wave = record_index <= record_count ? record_wave[record_index - 1] : -1;
+      held.wave = held.index < record_count ? record_wave[held.index] : -1;
       held.due = cycle + longint'(setup_delay);
       setup_queue.push_back(held);
+      if (held.index < record_count && record_batch[held.index] >= records_started[held.pipe]) begin
+        records_started[held.pipe] = record_batch[held.index] + 1;
+        check_live(held.pipe);
+      end
     end
     setup_held = setup_held + count;
   endtask
 
+  // Each slot of a record must still hold the vertex that the model gives it.
+  task automatic check_slots(input held_record_t held);
+    logic [111:0] expected;
+    logic [9:0] slot;
+    logic [48:0] kept;
+    expected = triangles[held.index];
+    for (int r = 0; r < 3; r++) begin
+      slot = records[held.index][10 * r +: 10];
+      kept = slot_table[held.pipe][int'(slot)];
+      if (!kept[48]) begin
+        fail($sformatf("record %0d used by setup: pipe %0d slot %0d was never filled, expected instance %h vertex %h",
+                       held.index, held.pipe, slot, expected[111:96], expected[32 * r +: 32]));
+      end else if (kept[47:0] != {expected[111:96], expected[32 * r +: 32]}) begin
+        fail($sformatf("record %0d used by setup: pipe %0d slot %0d holds instance %h vertex %h, expected instance %h vertex %h",
+                       held.index, held.pipe, slot, kept[47:32], kept[31:0], expected[111:96],
+                       expected[32 * r +: 32]));
+      end
+    end
+  endtask
+
+  // Setup uses a record and returns its credit in the same cycle, in record order.
+  task automatic use_record(input held_record_t held);
+    if (held.index >= record_count) begin
+      return;
+    end
+    if (setup_checks_slots) begin
+      check_slots(held);
+    end
+    if (record_ends_batch[held.index]) begin
+      retired[held.pipe] = retired[held.pipe] + 1;
+    end
+  endtask
+
   function automatic logic credits_stopped();
     return cycle >= credit_stop_start && cycle < credit_stop_start + credit_stop_length;
+  endfunction
+
+  function automatic string setup_waits_on();
+    if (setup_queue.size() == 0) begin
+      return "setup has no record to use";
+    end
+    if (setup_queue[0].index >= record_count) begin
+      return "setup's oldest record is beyond the case";
+    end
+    if (setup_waits_for_wave && beat_index[setup_queue[0].pipe] <= setup_queue[0].wave) begin
+      return $sformatf("setup's oldest record %0d waits for the wave of pipe %0d batch %0d, which ends at beat %0d (%0d beats arrived)",
+                       setup_queue[0].index, setup_queue[0].pipe,
+                       record_batch[setup_queue[0].index], setup_queue[0].wave,
+                       beat_index[setup_queue[0].pipe]);
+    end
+    return $sformatf("setup's oldest record %0d waits for no wave", setup_queue[0].index);
   endfunction
 
   always @(posedge clk) begin
@@ -550,8 +693,14 @@ module ironwork_pa_tb;
       record_index = 0;
       setup_capacity = SETUP_CAPACITY;
       setup_held = 0;
-      withheld = 0;
       setup_queue.delete();
+      records_started[0] = 0;
+      records_started[1] = 0;
+      retired[0] = 0;
+      retired[1] = 0;
+      live_reported[0] = 1'b0;
+      live_reported[1] = 1'b0;
+      live_limit = int'(LIVE_BATCHES_RESET);
       foreach (credit_history[i]) credit_history[i] = 0;
     end else begin
       if (tri_valid && tri_ready) begin
@@ -564,17 +713,16 @@ module ironwork_pa_tb;
       setup_random = next_random(setup_random);
       limit = setup_credit_random ? int'(setup_random % (setup_credit_max + 1)) : setup_credit_max;
       // Setup retires records in order, each once its vertices have arrived if it waits for
-      // waves. A withheld credit stands for a slot that setup does not have.
+      // waves.
       returned = 0;
+      if (setup_retire_every > 1) begin
+        limit = cycle % longint'(setup_retire_every) == 0 ? 1 : 0;
+      end
       while (!credits_stopped() && returned < limit && setup_queue.size() > 0
              && setup_queue[0].due <= cycle
              && (!setup_waits_for_wave || beat_index[setup_queue[0].pipe] > setup_queue[0].wave)) begin
-        void'(setup_queue.pop_front());
-        if (withheld < setup_keep) begin
-          withheld = withheld + 1;
-        end else begin
-          returned = returned + 1;
-        end
+        use_record(setup_queue.pop_front());
+        returned = returned + 1;
       end
       credit_count <= 2'(returned);
       setup_held = setup_held - returned;
@@ -613,6 +761,8 @@ module ironwork_pa_tb;
   logic previous_tri_ready;
   logic [103:0] previous_tri_data;
   longint last_progress;
+  longint last_output;
+  longint test_start_cycle;
 
   function automatic logic outputs_pending();
     return request_index < target_requests || beat_index[0] < target_beats[0]
@@ -640,6 +790,7 @@ module ironwork_pa_tb;
       reset_edges <= reset_edges + 1;
       release_edges <= 0;
       last_progress <= cycle;
+      last_output <= cycle;
     end else begin
       if ($isunknown({draw_ready, rdreq_valid, rdrsp_ready, wave_valid, tri_valid})) begin
         fail("control output unknown after reset");
@@ -676,11 +827,22 @@ module ironwork_pa_tb;
       end else if (!work_pending()) begin
         last_progress <= cycle;
       end else if (cycle - last_progress > longint'(STALL_LIMIT)) begin
-        fail($sformatf("no transfer for %0d cycles: packets %0d/%0d requests %0d/%0d beats %0d/%0d %0d/%0d records %0d/%0d, setup holds %0d with %0d credits withheld and %0d to retire",
+        fail($sformatf("no transfer for %0d cycles: packets %0d/%0d requests %0d/%0d beats %0d/%0d %0d/%0d records %0d/%0d, setup holds %0d",
                        STALL_LIMIT, packet_next, packet_limit, request_index, target_requests,
                        beat_index[0], target_beats[0], beat_index[1], target_beats[1],
-                       record_index, target_records, setup_held, withheld,
-                       setup_queue.size()));
+                       record_index, target_records, setup_held));
+        $display("BENCH FAIL");
+        $finish;
+      end
+
+      // Bound on the wait for the next wave beat or record
+      if ((wave_valid && wave_ready) || (tri_valid && tri_ready) || !outputs_pending()) begin
+        last_output <= cycle;
+      end else if (output_bound > 0 && cycle - last_output > longint'(output_bound)) begin
+        fail($sformatf("hang: no wave beat or record for %0d cycles with beats %0d/%0d %0d/%0d and records %0d/%0d; dispatch keeps %0d of %0d batches, setup holds %0d records, %s",
+                       output_bound, beat_index[0], target_beats[0], beat_index[1],
+                       target_beats[1], record_index, target_records, dispatch_held(),
+                       dispatch_capacity, setup_held, setup_waits_on()));
         $display("BENCH FAIL");
         $finish;
       end
@@ -701,8 +863,8 @@ module ironwork_pa_tb;
     previous_tri_ready <= tri_ready;
     previous_tri_data <= tri_data;
 
-    if (cycle > max_cycles) begin
-      fail($sformatf("watchdog: run %s passed %0d cycles", test_name, max_cycles));
+    if (cycle - test_start_cycle > max_cycles) begin
+      fail($sformatf("watchdog: run %s passed %0d cycles", current_test, max_cycles));
       $display("BENCH FAIL");
       $finish;
     end
@@ -783,6 +945,9 @@ module ironwork_pa_tb;
     if (write && address == ADDR_SETUP_SLOTS) begin
       setup_capacity = int'(data[8:0]);
     end
+    if (write && address == ADDR_LIVE_BATCHES && data[5:0] >= 6'd2 && data[5:0] <= 6'd36) begin
+      live_limit = int'(data[5:0]);
+    end
     reg_req = 1'b0;
     waited = 0;
     do begin
@@ -816,12 +981,13 @@ module ironwork_pa_tb;
       ADDR_CONTROL: return CONTROL_RESET;
       ADDR_SETUP_SLOTS: return SETUP_SLOTS_RESET;
       ADDR_STATUS: return 32'h0000_0003;
+      ADDR_LIVE_BATCHES: return LIVE_BATCHES_RESET;
       default: return '0;
     endcase
   endfunction
 
   function automatic logic listed(input logic [7:0] address);
-    return address <= 8'h04 || (address >= 8'h08 && address <= 8'h10);
+    return address <= 8'h05 || (address >= 8'h08 && address <= 8'h10);
   endfunction
 
   // Unlisted addresses one bit away from a listed one show a decode that ignores a bit.
@@ -888,6 +1054,16 @@ module ironwork_pa_tb;
   task automatic check_setup_empty(input string what);
     if (setup_held != 0 || setup_queue.size() != 0) begin
       fail($sformatf("setup still holds %0d records %s", setup_held, what));
+    end
+  endtask
+
+  // Every record is checked as setup uses it, and dispatch is empty after the last one.
+  task automatic wait_setup_used();
+    wait (setup_held == 0);
+    wait_cycles(phase_gap);
+    if (dispatch_held() != 0) begin
+      fail($sformatf("dispatch still keeps %0d batches after setup used every record",
+                     dispatch_held()));
     end
   endtask
 
@@ -982,7 +1158,7 @@ module ironwork_pa_tb;
   endtask
 
   // Dispatch and credits stop once traffic is under way, wherever the run's timing puts it.
-  // Setup then withholds 62 and later 63 credits, which stands for SETUP_SLOTS of 2 and 1.
+  // Setup then has two slots and later one, written to SETUP_SLOTS while it holds no record.
   task automatic run_stall();
     longint full_in_traffic;
     load_case("stall");
@@ -1000,9 +1176,11 @@ module ironwork_pa_tb;
     // FEW SLOTS
     setup_delay = 0;
     setup_credit_random = 1'b0;
-    setup_keep = SETUP_CAPACITY - 2;
+    wait (setup_held == 0);
+    register_write(ADDR_SETUP_SLOTS, 32'h0000_0002);
     play_phase(1);
-    setup_keep = SETUP_CAPACITY - 1;
+    wait (setup_held == 0);
+    register_write(ADDR_SETUP_SLOTS, 32'h0000_0001);
     play_phase(2);
 
     check_counters(-1, 2, "stall");
@@ -1034,15 +1212,28 @@ module ironwork_pa_tb;
     register_write(ADDR_SETUP_SLOTS, 32'hFFFF_FE00);
     register_expect(ADDR_SETUP_SLOTS, 32'hFFFF_FFFF, 32'h0000_0000, "SETUP_SLOTS written 0");
     register_write(ADDR_SETUP_SLOTS, SETUP_SLOTS_RESET);
+
+    // LIVE_BATCHES ignores 0, 1 and values above 36
+    register_write(ADDR_LIVE_BATCHES, 32'hFFFF_FFC2);
+    register_expect(ADDR_LIVE_BATCHES, 32'hFFFF_FFFF, 32'h0000_0002, "LIVE_BATCHES written FFFFFFC2");
+    register_write(ADDR_LIVE_BATCHES, 32'h0000_0000);
+    register_write(ADDR_LIVE_BATCHES, 32'h0000_0001);
+    register_write(ADDR_LIVE_BATCHES, 32'h0000_0025);
+    register_write(ADDR_LIVE_BATCHES, 32'h0000_0040);
+    register_expect(ADDR_LIVE_BATCHES, 32'hFFFF_FFFF, 32'h0000_0002, "LIVE_BATCHES after ignored writes");
+    register_write(ADDR_LIVE_BATCHES, 32'h0000_0024);
+    register_write(ADDR_LIVE_BATCHES, 32'h0000_003F);
+    register_expect(ADDR_LIVE_BATCHES, 32'hFFFF_FFFF, 32'h0000_0024, "LIVE_BATCHES written 24 then 3F");
+
     register_write(ADDR_ID, 32'h0000_0000);
     register_write(ADDR_STATUS, 32'h0000_0000);
-    register_write(8'h05, 32'hFFFF_FFFF);
+    register_write(8'h06, 32'hFFFF_FFFF);
     register_write(8'h07, 32'hFFFF_FFFF);
     register_write(8'h11, 32'hFFFF_FFFF);
     register_write(8'h80, 32'hFFFF_FFFF);
     register_write(8'hFF, 32'hFFFF_FFFF);
     for (int a = 0; a < 256; a++) begin
-      if (listed(8'(a)) || a == 'h05 || a == 'h07 || a == 'h11 || a == 'h80 || a == 'hFF) begin
+      if (listed(8'(a)) || a == 'h06 || a == 'h07 || a == 'h11 || a == 'h80 || a == 'hFF) begin
         register_expect(8'(a), reset_mask(8'(a)), reset_value(8'(a)), "after writes");
       end
     end
@@ -1089,8 +1280,10 @@ module ironwork_pa_tb;
     register_write(ADDR_CREDIT_STALLS, 32'hFFFF_FFFF);
     register_expect(ADDR_CREDIT_STALLS, 32'hFFFF_FFFF, '0, "cleared CREDIT_STALLS");
 
-    // COUNTING DISABLED
+    // COUNTING DISABLED, TWO LIVE BATCHES
     register_write(ADDR_CONTROL, 32'h0000_0000);
+    check_setup_empty("before LIVE_BATCHES is written");
+    register_write(ADDR_LIVE_BATCHES, 32'h0000_0002);
     play_phase(1);
     for (int i = 0; i < COUNTERS; i++) begin
       register_expect(COUNTER_ADDRESS[i], 32'hFFFF_FFFF, '0,
@@ -1098,6 +1291,8 @@ module ironwork_pa_tb;
     end
 
     // BACK TO THE DEFAULTS
+    check_setup_empty("before LIVE_BATCHES is written back");
+    register_write(ADDR_LIVE_BATCHES, LIVE_BATCHES_RESET);
     register_write(ADDR_CONTROL, CONTROL_RESET);
     play_phase(2);
     check_counters(1, 2, "provoking last");
@@ -1171,6 +1366,7 @@ module ironwork_pa_tb;
     int waited;
     register_write(ADDR_CONTROL, 32'h0000_0002);
     register_write(ADDR_SETUP_SLOTS, 32'h0000_0020);
+    register_write(ADDR_LIVE_BATCHES, 32'h0000_0005);
     load_case("core_reset_a");
     set_targets(0);
     wait (record_total >= target_records / 6);
@@ -1216,6 +1412,7 @@ module ironwork_pa_tb;
       fail($sformatf("CONTROL read across rst_n is %h, expected %h", held_value, CONTROL_RESET));
     end
     register_expect(ADDR_SETUP_SLOTS, 32'hFFFF_FFFF, SETUP_SLOTS_RESET, "SETUP_SLOTS after rst_n");
+    register_expect(ADDR_LIVE_BATCHES, 32'hFFFF_FFFF, LIVE_BATCHES_RESET, "LIVE_BATCHES after rst_n");
     wait_outputs();
     wait_cycles(phase_gap);
     check_counters(-1, 0, "after rst_n");
@@ -1262,6 +1459,7 @@ module ironwork_pa_tb;
   task automatic run_register_reset();
     register_write(ADDR_CONTROL, 32'h0000_0002);
     register_write(ADDR_SETUP_SLOTS, 32'h0000_0030);
+    register_write(ADDR_LIVE_BATCHES, 32'h0000_0007);
     load_case("reg_reset");
     set_targets(0);
     wait (record_total >= target_records / 4);
@@ -1278,6 +1476,87 @@ module ironwork_pa_tb;
     wait_cycles(phase_gap);
     check_counters(-1, 0, "after reg_rst_n");
     register_expect(ADDR_SETUP_SLOTS, 32'hFFFF_FFFF, 32'h0000_0030, "SETUP_SLOTS kept");
+    register_expect(ADDR_LIVE_BATCHES, 32'hFFFF_FFFF, 32'h0000_0007, "LIVE_BATCHES kept");
+    check_credit_stalls(0);
+    check_idle();
+  endtask
+
+  // Dispatch keeps 32 batches, so LIVE_BATCHES is 16. The one-chunk strip on pipe 0 comes first
+  // in API order and setup takes a record every second cycle, so dispatch fills with batches of
+  // the one-triangle instances whose records wait behind the strip's. Every wave beat and record
+  // must still come within the output bound.
+  task automatic run_dispatch_capacity();
+    check_setup_empty("before LIVE_BATCHES is written");
+    register_write(ADDR_LIVE_BATCHES, 32'h0000_0010);
+    register_expect(ADDR_LIVE_BATCHES, 32'hFFFF_FFFF, 32'h0000_0010, "LIVE_BATCHES written 16");
+    load_case("dispatch_capacity");
+    set_targets(0);
+    wait_outputs();
+    wait_setup_used();
+    $display("dispatch kept at most %0d of %0d batches", dispatch_held_most, dispatch_capacity);
+    check_counters(-1, 0, "dispatch_capacity");
+    check_credit_stalls(0);
+    check_idle();
+  endtask
+
+  // Setup has 511 slots, more records than a pipe's 1,024 slots hold at four slots a batch. It
+  // returns no credit until the waves have stopped, then takes a record every fourth cycle. A
+  // pipe that gave a slot to a new batch while a held record still named it shows as a record
+  // whose slot holds another instance.
+  task automatic run_slot_reuse();
+    int beats_in;
+    int seen;
+    longint quiet_since;
+    register_write(ADDR_SETUP_SLOTS, 32'h0000_01FF);
+    load_case("slot_reuse");
+    credit_stop_start = 0;
+    credit_stop_length = 64'h7FFF_FFFF;
+    set_targets(0);
+    seen = -1;
+    quiet_since = cycle;
+    do begin
+      @(posedge clk);
+      beats_in = beat_index[0] + beat_index[1];
+      if (beats_in != seen) begin
+        seen = beats_in;
+        quiet_since = cycle;
+      end
+    end while (beats_in < target_beats[0] + target_beats[1] && cycle - quiet_since < 300);
+    $display("setup held %0d records until cycle %0d, with %0d of %0d wave beats in", setup_held,
+             cycle, beats_in, target_beats[0] + target_beats[1]);
+    credit_stop_length = cycle - credit_stop_start;
+    setup_retire_every = 4;
+    wait_outputs();
+    wait_setup_used();
+    check_counters(-1, 0, "slot_reuse");
+    check_credit_stalls(0);
+    check_idle();
+  endtask
+
+  // Packet A of a draw goes in, then rst_n. A command processor that was not reset offers the
+  // draw's packet B through the reset, which the intake must drop as a packet without an A.
+  task automatic run_draw_reset();
+    longint release_cycle;
+    load_case("draw_reset_a");
+    set_targets(0);
+    wait (packet_next == packet_limit);
+    wait_cycles(3);
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    load_case("draw_reset_b");
+    set_targets(0);
+    cp_offers_in_reset = 1'b1;
+    possible_stalls = 0;
+    wait_cycles(12);
+    #(period_ns * 0.45);
+    rst_n = 1'b1;
+    release_cycle = cycle;
+    wait (packet_next > 0);
+    cp_offers_in_reset = 1'b0;
+    $display("stray packet B taken %0d cycles after rst_n rose", cycle - release_cycle);
+    wait_outputs();
+    wait_cycles(phase_gap);
+    check_counters(-1, 0, "after the stray packet B");
     check_credit_stalls(0);
     check_idle();
   endtask
@@ -1296,14 +1575,18 @@ module ironwork_pa_tb;
     dispatch_stop_length = 0;
     setup_ready_pct = 100;
     setup_waits_for_wave = 1'b1;
-    setup_keep = 0;
+    setup_checks_slots = 1'b0;
     setup_delay = 4;
+    setup_retire_every = 1;
     setup_credit_max = 3;
     setup_credit_random = 1'b0;
     credit_stop_start = 64'h7FFF_FFFF_0000_0000;
     credit_stop_length = 0;
+    dispatch_capacity = 0;
     phase_gap = 64;
-    case (test_name)
+    output_bound = 0;
+    cp_offers_in_reset = 1'b0;
+    case (current_test)
       "workload": begin
         cp_gap_max = 2;
         l2_latency = 24;
@@ -1325,7 +1608,7 @@ module ironwork_pa_tb;
         l2_latency = 6;
         phase_gap = 200;
       end
-      "chunks", "errors": begin
+      "chunks", "errors", "chunk_context": begin
         cp_gap_max = 3;
         l2_latency = 16;
         l2_jitter = 16;
@@ -1350,16 +1633,90 @@ module ironwork_pa_tb;
         setup_credit_random = 1'b1;
         credit_stop_length = 600;
       end
-      "registers", "core_reset", "reg_reset": begin
+      "registers", "core_reset", "reg_reset", "draw_reset": begin
         cp_gap_max = 2;
         l2_latency = 16;
         l2_jitter = 8;
         dispatch_ready_pct = 80;
       end
+      "dispatch_capacity": begin
+        l2_latency = 20;
+        dispatch_capacity = 32;
+        setup_checks_slots = 1'b1;
+        setup_retire_every = 2;
+        output_bound = 1000;
+      end
+      "slot_reuse": begin
+        l2_latency = 20;
+        setup_checks_slots = 1'b1;
+      end
       default: begin
-        fail($sformatf("unknown run +test=%s", test_name));
+        fail($sformatf("unknown run +test=%s", current_test));
         $finish;
       end
+    endcase
+  endtask
+
+  task automatic clear_run_state();
+    packet_limit = 0;
+    target_requests = 0;
+    target_beats[0] = 0;
+    target_beats[1] = 0;
+    target_records = 0;
+    record_total = 0;
+    lane_total = 0;
+    possible_stalls = 0;
+    full_cycles = 0;
+    first_response_cycle = -1;
+    first_record_cycle = -1;
+    measure_low = -1;
+    measure_high = -1;
+    request_in_core_reset = 1'b0;
+    test_start_cycle = cycle;
+  endtask
+
+  // The register run makes its first access in the first reg_clk cycle after the release.
+  task automatic release_core();
+    #(period_ns * 0.45);
+    rst_n = 1'b1;
+    if (current_test != "registers") begin
+      wait_cycles(4);
+    end
+  endtask
+
+  // Runs listed together in one +test are separated by a core reset, which resets the bench's
+  // peers too.
+  task automatic restart_core(input string name);
+    wait_cycles(1);
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    wait_cycles(8);
+    current_test = name;
+    clear_run_state();
+    configure();
+    release_core();
+  endtask
+
+  task automatic run_test(input string name);
+    case (name)
+      "workload": run_workload();
+      "strip": run_throughput("strip", "strip_refs_per_cycle");
+      "fan": run_throughput("fan", "fan_refs_per_cycle");
+      "list": run_throughput("list", "list_refs_per_cycle");
+      "latency": run_latency();
+      "instanced": run_instanced();
+      "stall": run_stall();
+      "chunks", "errors", "chunk_context": begin
+        play_case(name);
+        check_credit_stalls(0);
+      end
+      "registers": run_registers();
+      "core_reset": run_core_reset();
+      "reg_reset": run_register_reset();
+      "dispatch_capacity": run_dispatch_capacity();
+      "slot_reuse": run_slot_reuse();
+      "draw_reset": run_draw_reset();
+      default: fail("no sequence for this run");
     endcase
   endtask
 
@@ -1375,20 +1732,7 @@ module ironwork_pa_tb;
     rdrsp_data = '0;
     cycle = 0;
     error_count = 0;
-    packet_limit = 0;
-    target_requests = 0;
-    target_beats[0] = 0;
-    target_beats[1] = 0;
-    target_records = 0;
-    record_total = 0;
-    lane_total = 0;
-    possible_stalls = 0;
-    full_cycles = 0;
-    first_response_cycle = -1;
-    first_record_cycle = -1;
-    measure_low = -1;
-    measure_high = -1;
-    request_in_core_reset = 1'b0;
+    clear_run_state();
     reset_edges = 0;
     release_edges = 0;
     released_once = 1'b0;
@@ -1398,6 +1742,18 @@ module ironwork_pa_tb;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
+    names.delete();
+    begin
+      int first;
+      first = 0;
+      for (int i = 0; i <= test_name.len(); i++) begin
+        if (i == test_name.len() || test_name[i] == ",") begin
+          names.push_back(test_name.substr(first, i - 1));
+          first = i + 1;
+        end
+      end
+    end
+    current_test = names[0];
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 32'd1;
     end
@@ -1410,31 +1766,15 @@ module ironwork_pa_tb;
 
     #(period_ns * 8.4);
     reg_rst_n = 1'b1;
-    #(period_ns * 2.3);
-    rst_n = 1'b1;
+    #(period_ns * 1.85);
+    release_core();
 
-    // The register run makes its first access in the first reg_clk cycle after the release.
-    if (test_name != "registers") begin
-      wait_cycles(4);
-    end
-
-    case (test_name)
-      "workload": run_workload();
-      "strip": run_throughput("strip", "strip_refs_per_cycle");
-      "fan": run_throughput("fan", "fan_refs_per_cycle");
-      "list": run_throughput("list", "list_refs_per_cycle");
-      "latency": run_latency();
-      "instanced": run_instanced();
-      "stall": run_stall();
-      "chunks", "errors": begin
-        play_case(test_name);
-        check_credit_stalls(0);
+    foreach (names[k]) begin
+      if (k > 0) begin
+        restart_core(names[k]);
       end
-      "registers": run_registers();
-      "core_reset": run_core_reset();
-      "reg_reset": run_register_reset();
-      default: fail("no sequence for this run");
-    endcase
+      run_test(names[k]);
+    end
 
     $display("FIGURE cycles %0d", cycle);
     if (error_count == 0) begin

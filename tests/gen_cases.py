@@ -3,7 +3,8 @@
 Run from the repository root as `python3 tests/gen_cases.py`. Each case is built here as draw
 packets and an index memory image, and model/iw_model.py gives the requests, wave beats,
 records and counters that the bench expects. Every case is a set of $readmemh files named
-after it (.meta, .draw, .mem, .req, .wave, .rec).
+after it (.meta, .draw, .mem, .req, .wave, .rec), and a case whose setup checks the vertices
+behind each record's slots also has a .tri file.
 """
 
 import random
@@ -16,7 +17,7 @@ sys.path.insert(0, str(ROOT))
 from model import iw_model as model  # noqa: E402
 
 CASES = ROOT / "tests" / "cases"
-SUFFIXES = (".meta", ".draw", ".mem", ".req", ".wave", ".rec")
+SUFFIXES = (".meta", ".draw", ".mem", ".req", ".wave", ".rec", ".tri")
 LIST, STRIP, FAN = model.LIST, model.STRIP, model.FAN
 WORD_MASK = (1 << 43) - 1
 CHUNK_WORDS = 16
@@ -46,6 +47,7 @@ class Case:
         self.memory = {}
         self.phases = []
         self.next_word = 0x1000
+        self.triangles = False
 
     def phase(self, provoking_last=True):
         self.phases.append({"packets": [], "provoking_last": provoking_last})
@@ -161,6 +163,19 @@ def write_lines(path, values, digits):
     path.write_text("\n".join(lines) + "\n")
 
 
+def record_triangles(packets, result):
+    """The instance and the three vertices of every record, in API order."""
+    draws, _ = model.packets_to_draws(packets)
+    instance_of = []
+    for draw in draws:
+        size = 4 if draw["index_size"] else 2
+        chunks = ((draw["index_count"] * size + 31) // 32 + CHUNK_WORDS - 1) // CHUNK_WORDS
+        for i in range(draw["instance_count"]):
+            instance_of += [(draw["start_instance"] + i) & 0xFFFF] * chunks
+    return [instance_of[chunk] << 96 | c << 64 | b << 32 | a
+            for chunk, (a, b, c) in result.triangles]
+
+
 def write(case):
     """The .meta file holds seven header words (packets, memory words, requests, beats of pipe 0
     and of pipe 1, records, phases) and then, for each phase, its five ends and nine counters."""
@@ -179,6 +194,8 @@ def write(case):
                 11)
     write_lines(stem.with_suffix(".wave"), beats, 72)
     write_lines(stem.with_suffix(".rec"), records, 9)
+    if case.triangles:
+        write_lines(stem.with_suffix(".tri"), record_triangles(packets, result), 28)
     print(f"{case.name}: {len(packets)} packets, {len(case.memory)} words, "
           f"{len(result.requests)} requests, {len(beats)} beats, {len(records)} records, "
           f"{len(case.phases)} phases")
@@ -513,6 +530,80 @@ def build_register_reset():
     return case
 
 
+def build_chunk_context():
+    """Sequences that enter chunk 3 with a count since the last restart whose phase alone is
+    ambiguous (0 against 6 or 768, 1 against 7), for strips and fans of both sizes.
+
+    The restart draws have restarts everywhere else, except a short run in chunk 1, so they
+    make few triangles."""
+    case = Case("chunk_context", 24)
+    case.phase()
+    rng = case.random
+    for size in (2, 4):
+        per_chunk = CHUNK_WORDS * 32 // size
+        boundary = 3 * per_chunk
+        all_ones = (1 << (8 * size)) - 1
+        length = boundary + 8
+
+        # No restart, so the phase at chunk 3 is 768 or 384 modulo 6, which is 0
+        origin = rng.randrange(100, 20000)
+        indices = [origin + k for k in range(length)]
+        address = case.place(indices, size)
+        for topology in (STRIP, FAN):
+            case.draw(indices, topology, size, restart=0, base=rng.getrandbits(32),
+                      address=address)
+
+        # A restart just before the boundary, so that 0, 1, 2, 6 or 7 indices follow it
+        for count in (0, 1, 2, 6, 7):
+            vertex = rng.randrange(100, 20000)
+            indices = [all_ones] * length
+            for position in list(range(per_chunk + 3, per_chunk + 12)) + list(
+                    range(boundary - count, length)):
+                indices[position] = vertex
+                vertex += 1
+            address = case.place(indices, size)
+            for topology in (STRIP, FAN):
+                case.draw(indices, topology, size, restart=1, base=rng.getrandbits(32),
+                          address=address)
+    return case
+
+
+def build_dispatch_capacity():
+    """A one-chunk strip on pipe 0, then one-triangle instances that each take a chunk."""
+    case = Case("dispatch_capacity", 25)
+    case.triangles = True
+    case.phase()
+    case.draw([300 + k for k in range(256)], STRIP, 2)
+    case.draw([40, 41, 42], LIST, 2, base=0x7000, instances=200, start=0x100)
+    return case
+
+
+def build_slot_reuse():
+    """One-triangle instances, 280 batches of four slots on each pipe, so a pipe that launched
+    them all would wrap its 1,024 slots past batches whose records setup still holds."""
+    case = Case("slot_reuse", 26)
+    case.triangles = True
+    case.phase()
+    case.draw([70, 71, 72], LIST, 2, base=0x3000, instances=560, start=0xFF00)
+    return case
+
+
+def build_draw_reset():
+    """Packet A of a draw before a core reset, its packet B after it, then two new draws."""
+    first = Case("draw_reset_a", 27)
+    first.phase()
+    first.draw([10 + k for k in range(40)], STRIP, 2)
+    lost = [600 + k for k in range(60)]
+    first.packets([packet_a(first.place(lost, 2), len(lost), FAN, 2, 0)])
+
+    second = Case("draw_reset_b", 28)
+    second.phase()
+    second.packets([packet_b(0x40, 1, 5)])
+    second.draw([900 + k for k in range(90)], STRIP, 4, base=0x200, instances=2, start=3)
+    second.draw([1200 + k for k in range(30)], LIST, 2)
+    return [first, second]
+
+
 def main():
     CASES.mkdir(parents=True, exist_ok=True)
     for old in CASES.iterdir():
@@ -521,7 +612,8 @@ def main():
 
     cases = [build_workload(), build_strip(), build_fan(), build_list(), build_latency(),
              build_chunks(), build_instanced(), build_stall(), build_errors(), build_registers(),
-             *build_core_reset(), build_register_reset()]
+             *build_core_reset(), build_register_reset(), build_chunk_context(),
+             build_dispatch_capacity(), build_slot_reuse(), *build_draw_reset()]
     for case in cases:
         write(case)
     total = sum(path.stat().st_size for path in CASES.iterdir())
