@@ -82,15 +82,19 @@ flush with the core edge and faces its pins to the logic.
      - MY
    * - index queue (3)
      - fakeregfile_128x64
-     - south edge at the east end, 10 um apart
+     - north edge at the east end, 10 um apart, the east bank 10 um in from
+       the east edge
      - R0
    * - record buffer (2)
      - fakeram7_64x256
-     - south edge, back to back, 10 um west of the index queue
+     - north edge, back to back, 10 um west of the index queue
      - R0 (west bank), MY (east bank)
 
-The match array and the assembler fill the open area north of the record
+The match array and the assembler fill the open area south of the record
 buffer and the index queue, between the slot map's pins and the interface.
+The index queue and the record buffer first stood on the south edge right
+behind the interface pins, where the pins' nets and the SRAMs' own pins met
+in the same channels and the global route overflowed (run r07).
 The slot map's pins and the west record bank share the wide column west of
 the record buffer, and the east bank shares a 10 um channel with the index
 queue.
@@ -256,9 +260,11 @@ estimated with the clock on M5, because the platform's clock wire estimate
 Routing layers
 --------------
 
-The pipe routes signals on M2 to M5 and the top on M2 to M7, and the clock
-from M4 up. The top crosses the pipes on M6 and M7, between its own M7 straps.
-M8 and M9 carry only the supply.
+The pipe routes signals on M2 to M6 and the top on M2 to M7, and the clock
+from M4 up. The top crosses the pipes on M7, between its own M7 straps. M8
+and M9 carry only the supply. The pipe was first held to M5 so that the top
+could cross it on M6 as well, but its global route did not converge there
+(run r07), and the specification's limit for the pipe is M7.
 
 First placement
 ---------------

@@ -37,10 +37,10 @@ PIPE_VIEWS    = $(PIPE_BUILD)/views
 
 # Stage settings. Hold is repaired with the scan controls free, so that shift
 # paths get it too.
-PIPE_PLACE    = TOP_LAYER=M5 PLACE_DENSITY=0.60
-PIPE_CTS      = TOP_LAYER=M5 SCAN_FREE=1 HOLD_MARGIN=10
-PIPE_GRT      = TOP_LAYER=M5 SCAN_FREE=1 HOLD_MARGIN=10 LAYER_ADJUSTMENT=0.25
-PIPE_ROUTE    = TOP_LAYER=M5 SCAN_FREE=1
+PIPE_PLACE    = TOP_LAYER=M6 PLACE_DENSITY=0.60
+PIPE_CTS      = TOP_LAYER=M6 SCAN_FREE=1 HOLD_MARGIN=10
+PIPE_GRT      = TOP_LAYER=M6 SCAN_FREE=1 HOLD_MARGIN=10 LAYER_ADJUSTMENT=0.25
+PIPE_ROUTE    = TOP_LAYER=M6 SCAN_FREE=1
 
 .PHONY: floorplan-pipe pdn-pipe place-pipe cts-pipe grt-pipe route-pipe views-pipe timing-pipe check-floorplan-pipe
 
@@ -74,14 +74,14 @@ $(PIPE_BUILD)/place.odb: $(PIPE_BUILD)/pdn.odb $(PIPE_BUILD)/place.stamp
 	  $(PNR_OPENROAD) -log $(PIPE_BUILD)/logs/place.log $(PNR_SCRIPTS)/place.tcl
 
 $(PIPE_BUILD)/cts.stamp: FORCE
-	@scripts/stamp.sh $@ $(PNR_SCRIPTS)/cts.tcl $(PNR_COMMON) -- $(PIPE_ENV) $(PIPE_CTS)
+	@scripts/stamp.sh $@ $(PNR_SCRIPTS)/cts.tcl $(PNR_SCRIPTS)/fence.tcl $(PNR_COMMON) -- $(PIPE_ENV) $(PIPE_CTS)
 
 $(PIPE_BUILD)/cts.odb: $(PIPE_BUILD)/place.odb $(PIPE_BUILD)/cts.stamp
 	$(PIPE_ENV) $(PIPE_CTS) IN_DB=$< OUT_DB=$@ \
 	  $(PNR_OPENROAD) -log $(PIPE_BUILD)/logs/cts.log $(PNR_SCRIPTS)/cts.tcl
 
 $(PIPE_BUILD)/grt.stamp: FORCE
-	@scripts/stamp.sh $@ $(PNR_SCRIPTS)/grt.tcl $(PNR_COMMON) -- $(PIPE_ENV) $(PIPE_GRT)
+	@scripts/stamp.sh $@ $(PNR_SCRIPTS)/grt.tcl $(PNR_SCRIPTS)/fence.tcl $(PNR_COMMON) -- $(PIPE_ENV) $(PIPE_GRT)
 
 $(PIPE_BUILD)/grt.odb: $(PIPE_BUILD)/cts.odb $(PIPE_BUILD)/grt.stamp
 	$(PIPE_ENV) $(PIPE_GRT) IN_DB=$< OUT_DB=$@ REPORT_DIR=$(PIPE_BUILD)/reports \
@@ -190,14 +190,14 @@ $(TOP_BUILD)/place.odb: $(TOP_BUILD)/pdn.odb $(TOP_BUILD)/place.stamp
 	  $(PNR_OPENROAD) -log $(TOP_BUILD)/logs/place.log $(PNR_SCRIPTS)/place.tcl
 
 $(TOP_BUILD)/cts.stamp: FORCE
-	@scripts/stamp.sh $@ $(PNR_SCRIPTS)/cts.tcl $(PNR_COMMON) -- $(TOP_ENV) $(TOP_CTS)
+	@scripts/stamp.sh $@ $(PNR_SCRIPTS)/cts.tcl $(PNR_SCRIPTS)/fence.tcl $(PNR_COMMON) -- $(TOP_ENV) $(TOP_CTS)
 
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/place.odb $(PIPE_VIEW_FILES) $(TOP_BUILD)/cts.stamp
 	$(TOP_ENV) $(TOP_CTS) IN_DB=$< OUT_DB=$@ \
 	  $(PNR_OPENROAD) -log $(TOP_BUILD)/logs/cts.log $(PNR_SCRIPTS)/cts.tcl
 
 $(TOP_BUILD)/grt.stamp: FORCE
-	@scripts/stamp.sh $@ $(PNR_SCRIPTS)/grt.tcl $(PNR_COMMON) -- $(TOP_ENV) $(TOP_GRT)
+	@scripts/stamp.sh $@ $(PNR_SCRIPTS)/grt.tcl $(PNR_SCRIPTS)/fence.tcl $(PNR_COMMON) -- $(TOP_ENV) $(TOP_GRT)
 
 $(TOP_BUILD)/grt.odb: $(TOP_BUILD)/cts.odb $(TOP_BUILD)/grt.stamp
 	$(TOP_ENV) $(TOP_GRT) IN_DB=$< OUT_DB=$@ REPORT_DIR=$(TOP_BUILD)/reports \

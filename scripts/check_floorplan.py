@@ -16,7 +16,8 @@ TARGETS = {
     "iw_pipe": {
         "utilization": (0.45, 0.55),
         "placed_utilization": 0.80,
-        "signal_layer": "M5",
+        # M6 since run r07, whose global route overflowed on M2 to M5
+        "signal_layer": "M6",
         "supply_pin_layers": {"M6"},
         "strap_layers": {"M1", "M2", "M5", "M6"},
         "south": ["evt_", "cfg_", "lane_", "rec_", "in_"],

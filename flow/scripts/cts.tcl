@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/scripts/common.tcl
+source $::env(FLOW_DIR)/scripts/fence.tcl
 
 read_db $::env(IN_DB)
 set_dont_use $dont_use
@@ -120,12 +121,14 @@ set_propagated_clock [all_clocks]
 set_false_path -from [get_ports {scan_en test_mode}]
 
 # LEGALIZATION AND REPAIR
+join_fence_groups
 detailed_placement
 estimate_parasitics -placement
 report_clock_skew
 report_clock_latency -include_internal_latency
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 20
+join_fence_groups
 detailed_placement
 optimize_mirroring
 if {[catch {check_placement -verbose} message]} {

@@ -41,22 +41,27 @@ place_sram $descriptors $core_west $core_south MY
 set slot_map [srams_of fakeram_256x128]
 place_sram $slot_map $core_west [expr {$core_north - [master_size fakeram_256x128 height]}] MY
 
-# Index queue at the interface end of the south edge. Each bank's pins need
-# a 10 um channel in front: 6 um of rows between the halos.
+# Index queue and record buffer along the north edge at the east end. On the
+# south edge they stood in front of the interface pins, whose 470 nets then
+# had only the layers above the SRAMs to cross them (run r07). Each queue bank's
+# pins need a 10 um channel in front: 6 um of rows between the halos. The east
+# bank stands 10 um in from the edge, clear of the clock and control pins.
 set queue_width [master_size fakeregfile_128x64 width]
-set queue_west $core_east
+set queue_south [expr {$core_north - [master_size fakeregfile_128x64 height]}]
+set queue_west [expr {$core_east - 10.0}]
 foreach queue [lreverse [srams_of fakeregfile_128x64]] {
   set queue_west [expr {$queue_west - $queue_width}]
-  place_sram $queue $queue_west $core_south R0
+  place_sram $queue $queue_west $queue_south R0
   set queue_west [expr {$queue_west - 10.0}]
 }
 
 # Record buffer back to back, west of the index queue's last channel
 set records [srams_of fakeram7_64x256]
 set record_width [master_size fakeram7_64x256 width]
+set record_south [expr {$core_north - [master_size fakeram7_64x256 height]}]
 set record_west [expr {$queue_west - 2 * $record_width}]
-place_sram [lindex $records 0] $record_west $core_south R0
-place_sram [lindex $records 1] [expr {$record_west + $record_width}] $core_south MY
+place_sram [lindex $records 0] $record_west $record_south R0
+place_sram [lindex $records 1] [expr {$record_west + $record_width}] $record_south MY
 
 require_legal_macros
 

@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/scripts/common.tcl
+source $::env(FLOW_DIR)/scripts/fence.tcl
 
 read_db $::env(IN_DB)
 set_dont_use $dont_use
@@ -40,6 +41,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 20
+join_fence_groups
 detailed_placement
 if {[catch {check_placement -verbose} message]} {
   fail "placement is not legal: $message"
