@@ -81,9 +81,9 @@ TOP_VIEWS = $(TOP_BUILD)/views
 $(TOP_BUILD)/views.stamp: FORCE
 	@scripts/stamp.sh $@ $(PNR_SCRIPTS)/views.tcl $(PNR_COMMON) -- $(TOP_ENV)
 
-$(TOP_VIEWS)/ironwork_pa_%.lib: $(TOP_BUILD)/final.spef $(TOP_BUILD)/views.stamp
+$(TOP_VIEWS)/ironwork_pa_%.lib: $(TOP_BUILD)/final.spef $(TOP_BUILD)/views.stamp $(PIPE_VIEW_FILES)
 	mkdir -p $(TOP_VIEWS)
-	$(TOP_ENV) CORNERS=$* IN_DB=$(TOP_BUILD)/final.odb SPEF=$< OUT_LIB=$@ \
+	$(TOP_ENV) BLOCK_LIBS=$(PIPE_VIEWS)/iw_pipe_CORNER.lib CORNERS=$* IN_DB=$(TOP_BUILD)/final.odb SPEF=$< OUT_LIB=$@ \
 	  $(if $(filter slow,$*),OUT_LEF=$(TOP_VIEWS)/ironwork_pa.lef) \
 	  $(PNR_OPENROAD) -log $(TOP_BUILD)/logs/views_$*.log $(PNR_SCRIPTS)/views.tcl
 
@@ -148,7 +148,7 @@ check-targets:
 signoff-pipe: route-pipe views-pipe
 	signoff run signoff/iw_pipe.toml -j $(SIGNOFF_CORES) --out build/signoff/iw_pipe
 
-signoff-top: route-top
+signoff-top: route-top views-pipe
 	signoff run signoff/ironwork_pa.toml -j $(SIGNOFF_CORES) --out build/signoff/ironwork_pa
 
 signoff:

@@ -120,6 +120,16 @@ $(PIPE_VIEWS)/iw_pipe.lef: $(PIPE_VIEWS)/iw_pipe_slow.lib
 PIPE_VIEW_FILES = $(foreach corner,slow fast typical,$(PIPE_VIEWS)/iw_pipe_$(corner).lib) $(PIPE_VIEWS)/iw_pipe.lef
 views-pipe: $(PIPE_VIEW_FILES)
 
+# Early views of the pipe after its clock tree, on estimated wires, let the
+# top build its tree and route while the pipe routes. Sign-off reads the
+# routed views.
+PIPE_EARLY = $(PIPE_BUILD)/early
+$(PIPE_EARLY)/iw_pipe_%.lib: $(PIPE_BUILD)/cts.odb $(PIPE_BUILD)/views.stamp
+	mkdir -p $(PIPE_EARLY)
+	$(PIPE_ENV) CORNERS=$* IN_DB=$(PIPE_BUILD)/cts.odb OUT_LIB=$@ \
+	  $(PNR_OPENROAD) -log $(PIPE_BUILD)/logs/early_$*.log $(PNR_SCRIPTS)/views.tcl
+PIPE_EARLY_FILES = $(foreach corner,slow fast,$(PIPE_EARLY)/iw_pipe_$(corner).lib)
+
 # An abstract of the placed pipe lets the top start before the pipe is routed.
 # Its LEF blocks every layer that the pipe uses and its model has the clock
 # alone, so the top takes it through placement only. From the clock tree on,
@@ -150,7 +160,7 @@ TOP_CHAINS   = clk {12 13 14} reg_clk {15}
 TOP_EARLY    = $(PNR_ENV) LEVEL=ironwork_pa SDC=$(TOP_SDC) SCAN_CHAINS="$(TOP_CHAINS)" \
                BLOCK_LEFS=$(PIPE_BUILD)/abstract/iw_pipe.lef BLOCK_LIBS=$(PIPE_BUILD)/abstract/iw_pipe.lib
 TOP_ENV      = $(PNR_ENV) LEVEL=ironwork_pa SDC=$(TOP_SDC) SCAN_CHAINS="$(TOP_CHAINS)" \
-               BLOCK_LIBS=$(PIPE_VIEWS)/iw_pipe_CORNER.lib
+               BLOCK_LIBS=$(PIPE_EARLY)/iw_pipe_CORNER.lib
 
 TOP_PLACE    = TOP_LAYER=M7 PLACE_DENSITY=0.60
 TOP_CTS      = TOP_LAYER=M7 SCAN_FREE=1 HOLD_MARGIN=10
@@ -192,7 +202,7 @@ $(TOP_BUILD)/place.odb: $(TOP_BUILD)/pdn.odb $(TOP_BUILD)/place.stamp
 $(TOP_BUILD)/cts.stamp: FORCE
 	@scripts/stamp.sh $@ $(PNR_SCRIPTS)/cts.tcl $(PNR_SCRIPTS)/fence.tcl $(PNR_COMMON) -- $(TOP_ENV) $(TOP_CTS)
 
-$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/place.odb $(PIPE_VIEW_FILES) $(TOP_BUILD)/cts.stamp
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/place.odb $(PIPE_EARLY_FILES) $(TOP_BUILD)/cts.stamp
 	$(TOP_ENV) $(TOP_CTS) IN_DB=$< OUT_DB=$@ \
 	  $(PNR_OPENROAD) -log $(TOP_BUILD)/logs/cts.log $(PNR_SCRIPTS)/cts.tcl
 
@@ -214,8 +224,9 @@ $(TOP_BUILD)/final.odb: $(TOP_BUILD)/grt.odb $(TOP_BUILD)/route.stamp
 $(TOP_BUILD)/extract.stamp: FORCE
 	@scripts/stamp.sh $@ $(PNR_SCRIPTS)/extract.tcl $(PNR_COMMON) $(TOP_SDC) -- $(TOP_ENV)
 
-$(TOP_BUILD)/final.spef: $(TOP_BUILD)/final.odb $(TOP_BUILD)/extract.stamp
-	$(TOP_ENV) IN_DB=$< OUT_SPEF=$@ \
+# The routed top is timed against the routed pipe's views.
+$(TOP_BUILD)/final.spef: $(TOP_BUILD)/final.odb $(TOP_BUILD)/extract.stamp $(PIPE_VIEW_FILES)
+	$(TOP_ENV) BLOCK_LIBS=$(PIPE_VIEWS)/iw_pipe_CORNER.lib IN_DB=$< OUT_SPEF=$@ \
 	  $(PNR_OPENROAD) -log $(TOP_BUILD)/reports/final.rpt $(PNR_SCRIPTS)/extract.tcl
 
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(PIPE_BUILD)/final.gds

@@ -4,7 +4,13 @@ source $::env(FLOW_DIR)/scripts/common.tcl
 # loaded, the fast view would get the slow clock-to-output and hide hold
 # misses at the level above.
 read_db $::env(IN_DB)
-read_spef $::env(SPEF)
+if {[info exists ::env(SPEF)]} {
+  read_spef $::env(SPEF)
+} else {
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
 
 # The model takes the clocks alone. A driving cell on a clock port would be
 # counted into every arc.
