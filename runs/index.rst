@@ -89,3 +89,12 @@ the clock tree. Hold, overflow and DRC are blank until a level is routed.
      -
      -
      - 51,524 with the pipes as blocks
+   * - r07
+     - iw_pipe
+     - global route (failed)
+     - -10.1 after the tree
+     - -29
+     - +3.0 after the tree
+     - 38,371 after 50 iterations on M2 to M5
+     -
+     - 10,329 with the tree

@@ -8,18 +8,20 @@ set_propagated_clock [all_clocks]
 # FILL
 # Fill and decap go in before detailed routing, which then routes around
 # their M1 obstructions.
+# Each flavour's implant needs its own fill beside it.
 set fill_cells {}
-foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-  lappend fill_cells ${cell}_ASAP7_75t_R
+foreach flavour {L R SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavour
+  }
 }
 filler_placement $fill_cells
 global_connect
 require_connected_supplies
 
 # DETAILED ROUTE
-set_thread_count $::env(THREADS)
-detailed_route -output_drc $::env(REPORT_DIR)/drt.rpt -bottom_routing_layer M2 \
-  -top_routing_layer $::env(TOP_LAYER) -verbose 1
+set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
+detailed_route -output_drc $::env(REPORT_DIR)/drt.rpt -verbose 1
 check_antennas
 
 # The DEF and database are written before extraction, which drops the

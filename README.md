@@ -12,7 +12,7 @@ in API order. It is built in ASAP7 for 900 MHz, with the RTL pipelined for the
 
 ![Placed top level](doc/images/ironwork_pa_place.png)
 
-*The placed top (run r06), lower metal layers only: `u_pipe0` (R0) and
+*The placed top of the earlier netlist (run r06), lower metal layers only: `u_pipe0` (R0) and
 `u_pipe1` (MY) as blocks along the north, the clock and register channel
 between them, the top's logic and the two read-return buffers in the south
 band, every bus on the south edge. Made by `make picture`.*
@@ -20,38 +20,50 @@ band, every bus on the south edge. Made by `make picture`.*
 Status
 ------
 
-This is the trial netlist taken through placement at both levels. It is
-**not signed off**: no level has a clock tree, routing or GDS yet, no whole
-`signoff run` has been made, and the RTL is not frozen. The figures below come
-from commit 13fc714 (RTL, scripts and constraints of the placement runs) and
-the runs named in `runs/`.
+**Not signed off.** The RTL is frozen (below), and the first full pass of the
+frozen RTL through clock trees, routing and GDS is under way: the pipe is
+routed globally without overflow and is in detailed routing, the top is
+placed and building its clock tree. No whole `signoff run` has been made
+yet. The figures below come from commit 85a9807 and the runs named in
+`runs/`.
+
+RTL freeze: the RTL of commit 9379378 is frozen. From here an RTL change
+needs a reason from a report, a review or a failing test. The outline that
+the 48% starting utilization gives for it:
+
+| level | die (um) | area (um2) | utilization at the floorplan |
+|---|---|---|---|
+| `iw_pipe` | 173.988 x 115.290 | 20,059 | 48.0% |
+| `ironwork_pa` | 361.692 x 179.820 (2.01:1) | 65,040 | 46% by contents, 79.6% with the pipes as solid blocks |
 
 Closed:
 
-- Specification, interface, pipe ports, floorplan note, design review table,
-  chunk-protocol note and integration notes (`doc/`).
+- Specification, interface, pipe ports, floorplan note, design review table
+  (DR-1 to DR-19), chunk-protocol note and integration notes (`doc/`).
 - Reference model with its self-test; Murphi models of the chunk protocol
-  (`make model`: 9 configurations pass, and the 5 with a planted fault show their expected counterexample).
-- Full RTL of both levels and a self-checking top-level testbench.
-  `signoff run --only lock,design,bench,mutants` passes at both levels (the
-  pipe tested where it stands); coverage passes (lines 100%, branches 99.8%).
-- Synthesis and our own floorplan, power grid, scan and placement stages at
-  both levels. Placed setup at 1.111 ns meets at both levels; `signoff run
-  --early` passes at both levels.
+  (`make model`: 9 configurations pass, and the 5 with a planted fault show
+  their expected counterexample). The live-batch limit is not in them.
+- Full RTL of both levels and a self-checking top-level testbench with 12
+  runs, four of which also carry the directed cases of the second review
+  (DR-16 to DR-19). `signoff run --only lock,design,bench` passes at the top
+  (16 of 16 items).
+- Synthesis and our own floorplan, power grid, scan, placement, clock tree,
+  routing, extraction, GDS and view stages at both levels (`flow/`).
+- Own checks, each seen to fail on a broken input: scan shift through every
+  chain, a four-state reset simulation, flat timing across the levels and
+  the targets that the sign-off command does not measure (`scripts/`).
 
 Open (rows in `signoff/pending`, details in `runs/`):
 
 - `bench_fan_refs_per_cycle` is 7.874 against 8.0: dealing chunk `k` to pipe
   `k mod 2` leaves the pipes unequal work when an instance has an even number
   of chunks and a short last one (design review DR-13).
-- The block is 2.3 times the planned 48,000 cells (DR-15), so the outline is
-  larger than the first estimate of 290 x 145 um.
-- At 1.064 ns two small placed misses remain (pipe `rst_n` input -15.6 ps,
-  top fetch to expander -11.9 ps).
-- The pipe's trial global route overflowed on M2 to M5 (r03); routing is the
-  next step's first risk.
-- Not done: clock trees, routing, GDS, hand-off views, IR drop, DRC, LVS, the
-  whole sign-off run, and the scan-shift, four-state and flat-timing scripts.
+- The block is 2.3 times the planned 48,000 cells (DR-15).
+- Clock trees: the clock gates sit about 250 ps ahead of their registers, and
+  the pipe needed 2,291 hold buffers (run r07).
+- Not done yet: detailed routing of the top, IR drop, DRC, LVS, the whole
+  sign-off run at both levels, coverage and mutants on the frozen RTL, and
+  the own checks on the routed databases.
 
 Targets and measured results
 ----------------------------
@@ -62,13 +74,13 @@ Targets and measured results
 | fan references a cycle | at least 8.0 | 7.874 (open, DR-13) | bench `test=fan` |
 | list references a cycle (no reuse) | at least 4.0 | 4.133 | bench `test=list` |
 | first triangle latency | at most 18 cycles | 14 | bench `test=latency` |
-| pipe placed setup WNS at 1.111 ns (SS, 5% OCV, 35 ps) | within 5% of the period | +7.9 ps | r05 |
-| top placed setup WNS at 1.111 ns | within 5% of the period | +35.1 ps | r06 |
-| placed setup WNS at 1.064 ns (ECO target) | met after the ECO | pipe -15.6 ps, top -11.9 ps | r05, r06 |
-| SLVT share of cells | at most 28% | 0% at both levels | r05, r06 |
-| cells as placed | about 48,000 | 110,940 (pipe 29,723 twice, top 51,494) | r05, r06 |
+| pipe setup WNS at 1.111 ns (SS, 5% OCV, 35 ps) | met | +56.6 ps placed, -3.9 ps after the tree, -3.1 ps at global route | r08 |
+| pipe hold WNS (SS and FF) | met | +8.6 ps after the tree, -0.9 ps at global route | r08 |
+| pipe global-route overflow | 0 | 0 (38,371 with the SRAMs on the south edge, r07) | r08 |
+| top placed setup WNS at 1.111 ns | met | +59.6 ps | r08 |
+| SLVT share of cells | at most 28% | 0% at both levels | r08 |
+| cells as placed | about 48,000 | 113,057 (pipe 30,255 twice, top 52,547) | r08 |
 | SRAMs | 18 | 18 | netlists |
-| outline | about 2:1 at 48% starting utilization | 361.48 x 177.12 um (2.04:1), 49.2% | r06 |
 | static IR drop | 2.5% (1.0% pipe, 1.5% top) | not run | |
 | sign-off | SIGNOFF PASS at both levels | not run whole | |
 
@@ -98,9 +110,18 @@ rumur (`apt-get install rumur`).
 
 - `make ci` is the test command: model self-test, `signoff run --only
   lock,design,bench,mutants` at both levels, synthesis of both levels, the pipe
-  through placement, `signoff run --early` on both levels, and the floorplan
-  check. `.ci/run` calls it.
+  through placement, `signoff run --early` on both levels, the floorplan
+  check, the pipe's scan shift on its placed netlist and the four-state reset
+  simulation. `.ci/run` calls it.
+- `make signoff` builds every level from a clean checkout to GDS and the
+  hand-off views (`make handoff`: GDS, LEF, Liberty per corner, netlists,
+  SPEF, SDC under `build/handoff/`), then runs `signoff run` at both levels,
+  flat timing (`make flat-timing`), the targets check (`make check-targets`),
+  scan shift through every chain at both levels and the four-state
+  simulation. It fails if any of them does.
 - `make model` runs the Murphi models (outside CI).
 - `make cases` regenerates `tests/cases/` from the reference model.
-- `make synth-pipe synth-top place-pipe place-top timing-pipe timing-top`
-  build the levels stage by stage under `build/`.
+- Stage by stage under `build/`: `make synth-pipe place-pipe cts-pipe
+  grt-pipe route-pipe views-pipe`, then `make place-top cts-top grt-top
+  route-top`. A stage runs again only when its input database, or the content
+  of its scripts, constraints or settings, changes.
