@@ -93,6 +93,17 @@ dict for {name pins} $sram_pins {
       set nearest $leaf
     }
   }
+  # SRAM_CLOCK=leaf hangs the pins on the leaf's own output net. At the top,
+  # where the trunk is long and the leaves far apart, a buffer fed from the
+  # leaf's input net clocked the draw queue 220 ps after its registers (r08).
+  if {[info exists ::env(SRAM_CLOCK)] && $::env(SRAM_CLOCK) eq "leaf"} {
+    set output [[$nearest findITerm Y] getNet]
+    foreach entry $pins {
+      [$sram findITerm [lindex $entry 0]] connect $output
+    }
+    puts "SRAM $name clocked from [$output getName] ([$nearest getName], [format %.1f [expr {$best / double($dbu)}]] um)"
+    continue
+  }
   set source [[$nearest findITerm A] getNet]
 
   regsub -all {[^A-Za-z0-9_]} $name _ stem
@@ -127,7 +138,7 @@ estimate_parasitics -placement
 report_clock_skew
 report_clock_latency -include_internal_latency
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 20
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 30
 join_fence_groups
 detailed_placement
 optimize_mirroring
