@@ -98,3 +98,21 @@ the clock tree. Hold, overflow and DRC are blank until a level is routed.
      - 38,371 after 50 iterations on M2 to M5
      -
      - 10,329 with the tree
+   * - r08
+     - iw_pipe
+     - routed, whole sign-off run
+     - -50.0 (extracted)
+     - -110 (sign-off)
+     - -7.7 at FF
+     - 0
+     - 0 router violations; DRC passes
+     - 10,430 with the tree, before fill
+   * - r08
+     - ironwork_pa
+     - clock tree, global route running
+     - -1,091 after the tree (reg_ack constraint); +59.6 placed
+     -
+     - -149 after the tree (draw queue SRAM inputs)
+     -
+     -
+     - 51,837 placed, pipes as blocks
