@@ -20,12 +20,13 @@ band, every bus on the south edge. Made by `make picture`.*
 Status
 ------
 
-**Not signed off.** The RTL is frozen (below), and the first full pass of the
-frozen RTL through clock trees, routing and GDS is under way: the pipe is
-routed globally without overflow and is in detailed routing, the top is
-placed and building its clock tree. No whole `signoff run` has been made
-yet. The figures below come from commit 85a9807 and the runs named in
-`runs/`.
+**Not signed off.** The RTL is frozen (below). In the first full pass of the
+frozen RTL the pipe is routed, extracted, streamed to GDS and through a whole
+`signoff run` in both modes (SIGNOFF FAIL, every failure listed in
+`signoff/pending`). The top is placed and has its clock tree; its global route
+was still running when these figures were taken, so the top has no routing,
+GDS or whole `signoff run` yet. The figures below come from commit aa1d2fa
+and the runs named in `runs/` (r07, r08).
 
 RTL freeze: the RTL of commit 9379378 is frozen. From here an RTL change
 needs a reason from a report, a review or a failing test. The outline that
@@ -45,25 +46,37 @@ Closed:
   their expected counterexample). The live-batch limit is not in them.
 - Full RTL of both levels and a self-checking top-level testbench with 12
   runs, four of which also carry the directed cases of the second review
-  (DR-16 to DR-19). `signoff run --only lock,design,bench` passes at the top
-  (16 of 16 items).
+  (DR-16 to DR-19). `signoff run --only lock,design,bench,mutants` passes at
+  the top on the frozen RTL.
 - Synthesis and our own floorplan, power grid, scan, placement, clock tree,
   routing, extraction, GDS and view stages at both levels (`flow/`).
+- The pipe: no global-route overflow, no router violation, DRC, LVS (traced;
+  ASAP7 has no deck), equivalence, crossings, placement, grid, routing,
+  coverage, bench and mutants pass in its sign-off run (r08).
 - Own checks, each seen to fail on a broken input: scan shift through every
-  chain, a four-state reset simulation, flat timing across the levels and
-  the targets that the sign-off command does not measure (`scripts/`).
+  chain (passes on the routed pipe), a four-state reset simulation (passes
+  on the frozen netlists), flat timing across the levels and the targets
+  check (`scripts/`).
 
 Open (rows in `signoff/pending`, details in `runs/`):
 
+- Pipe sign-off misses (r08): setup -50.0 ps in the match loop and hold
+  -7.7 ps at the index queue's inputs, IR drop 1.22% against its 1.0% share,
+  15 slew misses and 4 unbuffered ports, 4 clock pins at 61.3 ps against
+  60 ps, gate simulation failing at the first clock on the bench's reset at
+  time 0, no recorded figures yet.
+- Top: the tree leaves -149 ps of hold at the draw queue's SRAM inputs, which
+  sit on the free branch 210 ps after the gated registers that write them,
+  and the constraint on `reg_rst_n` to `reg_ack` is wrong (-1,091 ps).
+  Routing, GDS, the whole sign-off run, flat timing and the targets check of
+  the routed top are not done.
 - `bench_fan_refs_per_cycle` is 7.874 against 8.0: dealing chunk `k` to pipe
   `k mod 2` leaves the pipes unequal work when an instance has an even number
   of chunks and a short last one (design review DR-13).
-- The block is 2.3 times the planned 48,000 cells (DR-15).
-- Clock trees: the clock gates sit about 250 ps ahead of their registers, and
-  the pipe needed 2,291 hold buffers (run r07).
-- Not done yet: detailed routing of the top, IR drop, DRC, LVS, the whole
-  sign-off run at both levels, coverage and mutants on the frozen RTL, and
-  the own checks on the routed databases.
+- The block is 2.4 times the planned 48,000 cells as placed (DR-15), before
+  the clock trees' hold buffers.
+- Mutants: the runs at both levels pass their bar but name survivors, which
+  still need sharper tests.
 
 Targets and measured results
 ----------------------------
@@ -74,15 +87,18 @@ Targets and measured results
 | fan references a cycle | at least 8.0 | 7.874 (open, DR-13) | bench `test=fan` |
 | list references a cycle (no reuse) | at least 4.0 | 4.133 | bench `test=list` |
 | first triangle latency | at most 18 cycles | 14 | bench `test=latency` |
-| pipe setup WNS at 1.111 ns (SS, 5% OCV, 35 ps) | met | +56.6 ps placed, -3.9 ps after the tree, -3.1 ps at global route | r08 |
-| pipe hold WNS (SS and FF) | met | +8.6 ps after the tree, -0.9 ps at global route | r08 |
+| pipe setup WNS at 1.111 ns (SS, 5% OCV, 35 ps) | met | -50.0 ps routed (+56.6 placed) | r08 sign-off |
+| pipe hold WNS (FF) | met | -7.7 ps routed | r08 sign-off |
 | pipe global-route overflow | 0 | 0 (38,371 with the SRAMs on the south edge, r07) | r08 |
+| pipe router violations, DRC | 0 | 0; DRC passes | r08 sign-off |
+| pipe static IR drop | 1.0% | 1.22% VDD, 1.25% VSS | r08 sign-off |
 | top placed setup WNS at 1.111 ns | met | +59.6 ps | r08 |
+| top hold after the tree | met | -149 ps (draw queue SRAM inputs) | r08 |
 | SLVT share of cells | at most 28% | 0% at both levels | r08 |
 | cells as placed | about 48,000 | 113,057 (pipe 30,255 twice, top 52,547) | r08 |
 | SRAMs | 18 | 18 | netlists |
-| static IR drop | 2.5% (1.0% pipe, 1.5% top) | not run | |
-| sign-off | SIGNOFF PASS at both levels | not run whole | |
+| top static IR drop | 1.5% | not run | |
+| sign-off | SIGNOFF PASS at both levels | pipe FAIL (r08); top not run whole | |
 
 Repository
 ----------
