@@ -1078,9 +1078,10 @@ module ironwork_pa_tb;
     return 3.0 * real'(measure_high - measure_low) / real'(measure_high_cycle - measure_low_cycle);
   endfunction
 
+  // The window lies in the first phase
   task automatic set_window(input int low_pct, input int high_pct);
-    measure_low = record_count * low_pct / 100;
-    measure_high = record_count * high_pct / 100;
+    measure_low = phase_word(0, 4) * low_pct / 100;
+    measure_high = phase_word(0, 4) * high_pct / 100;
     measure_low_cycle = -1;
     measure_high_cycle = -1;
   endtask
@@ -1145,6 +1146,8 @@ module ironwork_pa_tb;
   task automatic run_instanced();
     int instances;
     real cycles_per_instance;
+    int seen;
+    longint quiet_since;
     load_case("instanced");
     set_window(10, 90);
     play_phase(0);
@@ -1154,6 +1157,30 @@ module ironwork_pa_tb;
     $display("FIGURE instanced_strip_cycles_per_instance %0.3f", cycles_per_instance);
     check_counters(-1, 0, "instanced");
     check_credit_stalls(0);
+    check_idle();
+
+    // DESCRIPTORS FULL
+    // Four-lane batches need no close register, so while dispatch is stopped and setup keeps
+    // using records, more closed batches wait than a pipe has descriptors. Dispatch resumes once
+    // records have stopped too.
+    set_targets(1);
+    dispatch_stop_start = cycle;
+    dispatch_stop_length = 64'h7FFF_FFFF;
+    quiet_since = cycle;
+    seen = record_total;
+    do begin
+      @(posedge clk);
+      if (record_total != seen) begin
+        seen = record_total;
+        quiet_since = cycle;
+      end
+    end while (record_index < target_records && cycle - quiet_since < 100);
+    dispatch_stop_length = cycle - dispatch_stop_start;
+    $display("dispatch stopped for %0d cycles, records %0d of %0d out", dispatch_stop_length,
+             record_index, target_records);
+    wait_outputs();
+    wait_cycles(phase_gap);
+    check_counters(-1, 1, "instanced with dispatch stopped");
     check_idle();
   endtask
 
@@ -1722,6 +1749,11 @@ module ironwork_pa_tb;
 
   // MAIN SEQUENCE
   initial begin
+    // Both resets fall at time 0, so that the asynchronous reset synchronizers
+    // see an edge whatever the simulator's starting values.
+    rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    #0;
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
     reg_req = 1'b0;

@@ -412,6 +412,10 @@ def build_instanced():
     case = Case("instanced", 17)
     case.phase()
     case.draw([30, 31, 32, 33], STRIP, 2, base=0x5000, instances=200, start=0xFFA0)
+
+    # Dispatch stopped, so the closed batches fill every batch descriptor
+    case.phase()
+    case.draw([30, 31, 32, 33], STRIP, 2, base=0x9000, instances=300, start=0x0040)
     return case
 
 
