@@ -109,7 +109,7 @@ the clock tree. Hold, overflow and DRC are blank until a level is routed.
      - 10,430 with the tree, before fill
    * - r08
      - ironwork_pa
-     - clock tree, global route running
+     - clock tree; global route stopped with overflow
      - -1,091 after the tree (reg_ack constraint); +59.6 placed
      -
      - -149 after the tree (draw queue SRAM inputs)

@@ -118,3 +118,21 @@ Two faults came out of the tree:
   delay of 2,000 ps on ``reg_ack`` is subtracted from it, so the path reads
   -1,091 ps. The constraint, not the layout, is wrong: the asynchronous
   reset's path to the port needs a bound of its own.
+
+The top's global route was stopped after 75 minutes. After 50 extra
+iterations it had not removed its overflow, dropped the non-default rule of
+one clock net and started 50 more, once a clock net, as the pipe's route on
+M2 to M5 had done in r07::
+
+  [INFO GRT-0101] Running extra iterations to remove overflow.
+  [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_clk
+  [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_1_0_0_u_launch\/u_lane0_skid\/spare_clk
+
+Its congestion report was not written, so where the top overflows is not yet
+known. The next pass starts there: a short route with its report, the tree's
+non-default rules, the gap between gated and free branches, and the
+``reg_ack`` bound.
+
+Not run at the top: detailed route, extraction, GDS, the whole sign-off run,
+flat timing, the targets check and scan shift.
+

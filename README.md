@@ -24,8 +24,8 @@ Status
 frozen RTL the pipe is routed, extracted, streamed to GDS and through a whole
 `signoff run` in both modes (SIGNOFF FAIL, every failure listed in
 `signoff/pending`). The top is placed and has its clock tree; its global route
-was still running when these figures were taken, so the top has no routing,
-GDS or whole `signoff run` yet. The figures below come from commit aa1d2fa
+did not remove its overflow in 75 minutes and was stopped, so the top has no
+routing, GDS or whole `signoff run` yet. The figures below come from commit aa1d2fa
 and the runs named in `runs/` (r07, r08).
 
 RTL freeze: the RTL of commit 9379378 is frozen. From here an RTL change
@@ -63,20 +63,24 @@ Open (rows in `signoff/pending`, details in `runs/`):
 - Pipe sign-off misses (r08): setup -50.0 ps in the match loop and hold
   -7.7 ps at the index queue's inputs, IR drop 1.22% against its 1.0% share,
   15 slew misses and 4 unbuffered ports, 4 clock pins at 61.3 ps against
-  60 ps, gate simulation failing at the first clock on the bench's reset at
-  time 0, no recorded figures yet.
+  60 ps. Gate simulation failed at the first clock because the bench's
+  resets had no falling edge; the bench now gives them one, and the pipe's
+  gate simulation passes.
 - Top: the tree leaves -149 ps of hold at the draw queue's SRAM inputs, which
   sit on the free branch 210 ps after the gated registers that write them,
   and the constraint on `reg_rst_n` to `reg_ack` is wrong (-1,091 ps).
-  Routing, GDS, the whole sign-off run, flat timing and the targets check of
-  the routed top are not done.
+  The top's global route kept its overflow through 50 extra iterations and
+  then restarted them for each clock net whose non-default rule it dropped;
+  it was stopped with no congestion report. Routing, GDS, the whole sign-off
+  run, flat timing and the targets check of the routed top are not done.
 - `bench_fan_refs_per_cycle` is 7.874 against 8.0: dealing chunk `k` to pipe
   `k mod 2` leaves the pipes unequal work when an instance has an even number
   of chunks and a short last one (design review DR-13).
 - The block is 2.4 times the planned 48,000 cells as placed (DR-15), before
   the clock trees' hold buffers.
-- Mutants: the runs at both levels pass their bar but name survivors, which
-  still need sharper tests.
+- Mutants: the runs at both levels pass their bar but name survivors; their
+  reasons are in `signoff/pending` (three argued equivalent, two that change
+  only timing the interface leaves free).
 
 Targets and measured results
 ----------------------------
