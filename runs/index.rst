@@ -2,6 +2,8 @@ Runs
 ====
 
 One row a run that decided something; each has its record beside this table.
+``runs/signoff.csv`` is written by ``signoff run --record`` and holds the
+recorded sign-off figures (the pipe's from the second sign-off run of r08).
 Timing is setup at SS with 5% OCV and 35 ps uncertainty, ideal clocks before
 the clock tree. Hold, overflow and DRC are blank until a level is routed.
 

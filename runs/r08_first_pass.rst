@@ -81,6 +81,13 @@ exceptions, constrained, sdc, macros, power, rtl, drc (14,476 markers in the
 below its bar). The unread inputs are the 40 reserved bits of a reference
 group, now under ``[[allow]]``; the 41st is not yet named.
 
+A second whole run, with the bench's reset edge fixed and ``--record``
+(18 minutes on 8 threads), passed gatesim (24 of 24) and 22 checks in all.
+It still failed structure on ``test_mode``, the pipe's one other unread input
+(now under ``[[allow]]``, as the pipe has no reset synchronizer of its own),
+and record on its stale pending row; electrical, slack, clocks and ir stayed
+open at the same figures. Its figures are in ``runs/signoff.csv``.
+
 Own checks on the routed pipe: ``make scan-shift-pipe`` passes (6 chains of
 680 and 681 flops, three of them inverted), and ``make four-state`` passes on
 the frozen synthesized netlists.

@@ -41,6 +41,11 @@ what = "unread_input"
 names = ["in_data[152]", "in_data[153]", "in_data[154]", "in_data[155]", "in_data[156]", "in_data[157]", "in_data[158]", "in_data[159]", "in_data[160]", "in_data[161]", "in_data[162]", "in_data[163]", "in_data[164]", "in_data[165]", "in_data[166]", "in_data[167]", "in_data[168]", "in_data[169]", "in_data[170]", "in_data[171]", "in_data[172]", "in_data[173]", "in_data[174]", "in_data[175]", "in_data[176]", "in_data[177]", "in_data[178]", "in_data[179]", "in_data[180]", "in_data[181]", "in_data[182]", "in_data[183]", "in_data[184]", "in_data[185]", "in_data[186]", "in_data[187]", "in_data[188]", "in_data[189]", "in_data[190]", "in_data[191]"]
 reason = "bits 191 to 152 of a reference group are always 0 in the group format (pipe ports, reference groups)"
 
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the pipe's reset comes through the top's synchronizer, so test mode reaches nothing inside the pipe; the port keeps the scan interface of both levels alike"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -21,9 +21,11 @@ Status
 ------
 
 **Not signed off.** The RTL is frozen (below). In the first full pass of the
-frozen RTL the pipe is routed, extracted, streamed to GDS and through a whole
-`signoff run` in both modes (SIGNOFF FAIL, every failure listed in
-`signoff/pending`). The top is placed and has its clock tree; its global route
+frozen RTL the pipe is routed, extracted, streamed to GDS and through two
+whole `signoff run`s in both modes. The second ended in SIGNOFF FAIL with 22
+checks passed, electrical, slack, clocks and IR drop open in
+`signoff/pending`, and two configuration misses mended since (an unread
+`test_mode` now allowed, a stale pending row removed). The top is placed and has its clock tree; its global route
 did not remove its overflow in 75 minutes and was stopped, so the top has no
 routing, GDS or whole `signoff run` yet. The figures below come from commit aa1d2fa
 and the runs named in `runs/` (r07, r08).
@@ -52,7 +54,8 @@ Closed:
   routing, extraction, GDS and view stages at both levels (`flow/`).
 - The pipe: no global-route overflow, no router violation, DRC, LVS (traced;
   ASAP7 has no deck), equivalence, crossings, placement, grid, routing,
-  coverage, bench and mutants pass in its sign-off run (r08).
+  coverage, bench, gate simulation and mutants pass in its sign-off run
+  (r08); its figures are recorded in `runs/signoff.csv`.
 - Own checks, each seen to fail on a broken input: scan shift through every
   chain (passes on the routed pipe), a four-state reset simulation (passes
   on the frozen netlists), flat timing across the levels and the targets
@@ -102,7 +105,7 @@ Targets and measured results
 | cells as placed | about 48,000 | 113,057 (pipe 30,255 twice, top 52,547) | r08 |
 | SRAMs | 18 | 18 | netlists |
 | top static IR drop | 1.5% | not run | |
-| sign-off | SIGNOFF PASS at both levels | pipe FAIL (r08); top not run whole | |
+| sign-off | SIGNOFF PASS at both levels | pipe FAIL with 22 checks passed (r08); top not run whole | |
 
 Repository
 ----------
