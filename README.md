@@ -27,7 +27,7 @@ checks passed, electrical, slack, clocks and IR drop open in
 `signoff/pending`, and two configuration misses mended since (an unread
 `test_mode` now allowed, a stale pending row removed). The top is placed and has its clock tree; its global route
 did not remove its overflow in 75 minutes and was stopped, so the top has no
-routing, GDS or whole `signoff run` yet. The figures below come from commit aa1d2fa
+routing, GDS or whole `signoff run` yet. The figures below come from commit 2e6f526
 and the runs named in `runs/` (r07, r08).
 
 RTL freeze: the RTL of commit 9379378 is frozen. From here an RTL change
