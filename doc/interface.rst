@@ -529,8 +529,10 @@ synchronously to its clock.
    held unacknowledged and is served after the release.
 
 ``reg_rst_n`` (register port)
-   Returns the register port to idle: ``reg_ack`` low and any access not
-   yet acknowledged abandoned. The configuration and counters keep their
+   Returns the register port to idle: ``reg_ack`` low from the first
+   ``reg_clk`` edge of the reset, and any access not yet acknowledged
+   abandoned. ``reg_ack`` comes from a register, so no path runs from
+   ``reg_rst_n`` to it without a ``reg_clk`` edge. The configuration and counters keep their
    values. A request raised in the first ``reg_clk`` cycle after the release
    is served.
 

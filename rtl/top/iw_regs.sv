@@ -67,9 +67,10 @@ module iw_regs (
   assign start     = request_seen & port_free & !core_ack_sync;
   assign ack_seen  = core_request & core_ack_sync;
 
-  // The acknowledge is also masked by the port reset itself, which asserts asynchronously, so
-  // reg_ack falls with reg_rst_n and not at the next reg_clk edge.
-  assign reg_ack = ack_held & port_rst_n;
+  // The acknowledge comes straight from its register, which the port reset clears at the first
+  // reg_clk edge of the reset. An asynchronous mask by the reset would make a path from
+  // reg_rst_n to the port that no bound of the register port's budget can hold (run r08).
+  assign reg_ack = ack_held;
 
   always_ff @(posedge reg_clk) begin
     if (!port_rst_n) begin
