@@ -41,6 +41,9 @@ PIPE_PLACE    = TOP_LAYER=M6 PLACE_DENSITY=0.60
 PIPE_CTS      = TOP_LAYER=M6 SCAN_FREE=1 HOLD_MARGIN=10
 PIPE_GRT      = TOP_LAYER=M6 SCAN_FREE=1 HOLD_MARGIN=10 LAYER_ADJUSTMENT=0.25
 PIPE_ROUTE    = TOP_LAYER=M6 SCAN_FREE=1
+# The ECO buffers the ports that sign-off's port_buffers check named on the
+# routed pipe (run r08).
+PIPE_ECO      = TOP_LAYER=M6 SCAN_FREE=1 HOLD_MARGIN=5 ECO_PORT_BUFFERS="in_valid rec_ready rst_n scan_in[3]"
 
 .PHONY: floorplan-pipe pdn-pipe place-pipe cts-pipe grt-pipe route-pipe views-pipe timing-pipe check-floorplan-pipe
 
@@ -90,13 +93,28 @@ $(PIPE_BUILD)/grt.odb: $(PIPE_BUILD)/cts.odb $(PIPE_BUILD)/grt.stamp
 $(PIPE_BUILD)/route.stamp: FORCE
 	@scripts/stamp.sh $@ $(PNR_SCRIPTS)/drt.tcl $(PNR_COMMON) -- $(PIPE_ENV) $(PIPE_ROUTE)
 
-$(PIPE_BUILD)/final.odb: $(PIPE_BUILD)/grt.odb $(PIPE_BUILD)/route.stamp
-	$(PIPE_ENV) $(PIPE_ROUTE) IN_DB=$< OUT_DB=$@ OUT_DEF=$(PIPE_BUILD)/final.def \
-	  OUT_VERILOG=$(PIPE_BUILD)/final.v REPORT_DIR=$(PIPE_BUILD)/reports \
+$(PIPE_BUILD)/route.odb: $(PIPE_BUILD)/grt.odb $(PIPE_BUILD)/route.stamp
+	$(PIPE_ENV) $(PIPE_ROUTE) IN_DB=$< OUT_DB=$@ OUT_DEF=$(PIPE_BUILD)/route.def \
+	  OUT_VERILOG=$(PIPE_BUILD)/route.v REPORT_DIR=$(PIPE_BUILD)/reports \
 	  $(PNR_OPENROAD) -log $(PIPE_BUILD)/logs/route.log $(PNR_SCRIPTS)/drt.tcl
 
 $(PIPE_BUILD)/extract.stamp: FORCE
 	@scripts/stamp.sh $@ $(PNR_SCRIPTS)/extract.tcl $(PNR_COMMON) $(PIPE_SDC) -- $(PIPE_ENV)
+
+# The routed pipe is extracted for its timing ECO, which writes the final
+# database: one round of port buffers, slew, setup and hold repair on the
+# extracted wires, with only new and resized cells moving.
+$(PIPE_BUILD)/route.spef: $(PIPE_BUILD)/route.odb $(PIPE_BUILD)/extract.stamp
+	$(PIPE_ENV) IN_DB=$< OUT_SPEF=$@ \
+	  $(PNR_OPENROAD) -log $(PIPE_BUILD)/reports/route.rpt $(PNR_SCRIPTS)/extract.tcl
+
+$(PIPE_BUILD)/eco.stamp: FORCE
+	@scripts/stamp.sh $@ $(PNR_SCRIPTS)/eco.tcl $(PNR_COMMON) $(PIPE_SDC) -- $(PIPE_ENV) $(PIPE_ECO)
+
+$(PIPE_BUILD)/final.odb: $(PIPE_BUILD)/route.odb $(PIPE_BUILD)/route.spef $(PIPE_BUILD)/eco.stamp
+	$(PIPE_ENV) $(PIPE_ECO) IN_DB=$< SPEF=$(PIPE_BUILD)/route.spef OUT_DB=$@ \
+	  OUT_DEF=$(PIPE_BUILD)/final.def OUT_VERILOG=$(PIPE_BUILD)/final.v REPORT_DIR=$(PIPE_BUILD)/reports \
+	  $(PNR_OPENROAD) -log $(PIPE_BUILD)/logs/eco.log $(PNR_SCRIPTS)/eco.tcl
 
 $(PIPE_BUILD)/final.spef: $(PIPE_BUILD)/final.odb $(PIPE_BUILD)/extract.stamp
 	$(PIPE_ENV) IN_DB=$< OUT_SPEF=$@ \
@@ -163,7 +181,9 @@ TOP_ENV      = $(PNR_ENV) LEVEL=ironwork_pa SDC=$(TOP_SDC) SCAN_CHAINS="$(TOP_CH
                BLOCK_LIBS=$(PIPE_EARLY)/iw_pipe_CORNER.lib
 
 TOP_PLACE    = TOP_LAYER=M7 PLACE_DENSITY=0.60
-TOP_CTS      = TOP_LAYER=M7 SCAN_FREE=1 HOLD_MARGIN=10 SRAM_CLOCK=leaf
+TOP_CTS      = TOP_LAYER=M7 SCAN_FREE=1 HOLD_MARGIN=10 \
+               CTS_SRAM_SCRIPT=$(PNR_SCRIPTS)/cts_sram_top.tcl CTS_TREE_SCRIPT=$(PNR_SCRIPTS)/cts_tree_top.tcl
+TOP_CTS_SCRIPTS = $(PNR_SCRIPTS)/cts_sram_top.tcl $(PNR_SCRIPTS)/cts_tree_top.tcl $(PNR_SCRIPTS)/clock_branches.tcl
 TOP_GRT      = TOP_LAYER=M7 SCAN_FREE=1 HOLD_MARGIN=10 LAYER_ADJUSTMENT=0.25
 TOP_ROUTE    = TOP_LAYER=M7 SCAN_FREE=1
 
@@ -200,7 +220,7 @@ $(TOP_BUILD)/place.odb: $(TOP_BUILD)/pdn.odb $(TOP_BUILD)/place.stamp
 	  $(PNR_OPENROAD) -log $(TOP_BUILD)/logs/place.log $(PNR_SCRIPTS)/place.tcl
 
 $(TOP_BUILD)/cts.stamp: FORCE
-	@scripts/stamp.sh $@ $(PNR_SCRIPTS)/cts.tcl $(PNR_SCRIPTS)/fence.tcl $(PNR_COMMON) -- $(TOP_ENV) $(TOP_CTS)
+	@scripts/stamp.sh $@ $(PNR_SCRIPTS)/cts.tcl $(PNR_SCRIPTS)/fence.tcl $(TOP_CTS_SCRIPTS) $(PNR_COMMON) -- $(TOP_ENV) $(TOP_CTS)
 
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/place.odb $(PIPE_EARLY_FILES) $(TOP_BUILD)/cts.stamp
 	$(TOP_ENV) $(TOP_CTS) IN_DB=$< OUT_DB=$@ \

@@ -31,94 +31,107 @@ foreach inst [$block getInsts] {
 # TREE
 # Levels are balanced across the clock gates, which sit between the trunk
 # and most registers.
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
-  -sink_clustering_enable -balance_levels -repair_clock_nets
-
-# Each SRAM gets a buffer of its own beside its clock pins, driven from the
-# input net of the nearest leaf buffer of its clock net's tree (gated or not).
-# It is then clocked one leaf stage (about 30 ps) before those registers
-# (DR-12), and its 25 fF pins don't load the tree.
-proc is_register_clock {iterm} {
-  set master [[$iterm getInst] getMaster]
-  return [expr {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [$master getName]]}]
+# CTS_NDR names the tree's non-default rule (the builder's own default when
+# unset).
+set ndr_args {}
+if {[info exists ::env(CTS_NDR)]} {
+  set ndr_args [list -apply_ndr $::env(CTS_NDR)]
 }
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
+  -sink_clustering_enable -balance_levels -repair_clock_nets {*}$ndr_args
 
-proc tree_leaves {net} {
-  set leaves {}
-  set drives_registers 0
-  if {$net eq "NULL"} {
+# A level may hang its SRAMs by a script of its own (CTS_SRAM_SCRIPT), which
+# gets the same dict of disconnected pins, sram_clocks.
+if {[info exists ::env(CTS_SRAM_SCRIPT)]} {
+  source $::env(CTS_SRAM_SCRIPT)
+} else {
+
+  # Each SRAM gets a buffer of its own beside its clock pins, driven from the
+  # input net of the nearest leaf buffer of its clock net's tree (gated or not).
+  # It is then clocked one leaf stage (about 30 ps) before those registers
+  # (DR-12), and its 25 fF pins don't load the tree.
+  proc is_register_clock {iterm} {
+    set master [[$iterm getInst] getMaster]
+    return [expr {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [$master getName]]}]
+  }
+
+  proc tree_leaves {net} {
+    set leaves {}
+    set drives_registers 0
+    if {$net eq "NULL"} {
+      return [list $leaves $drives_registers]
+    }
+    foreach sink [$net getITerms] {
+      if {![$sink isInputSignal]} {
+        continue
+      }
+      set inst [$sink getInst]
+      if {[string match BUF* [[$inst getMaster] getName]] && [[$sink getMTerm] getName] eq "A"} {
+        lassign [tree_leaves [[$inst findITerm Y] getNet]] below below_registers
+        if {$below_registers} {
+          lappend leaves $inst
+        }
+        lappend leaves {*}$below
+      } elseif {[is_register_clock $sink]} {
+        set drives_registers 1
+      }
+    }
     return [list $leaves $drives_registers]
   }
-  foreach sink [$net getITerms] {
-    if {![$sink isInputSignal]} {
+
+  set sram_pins {}
+  dict for {key net} $sram_clocks {
+    lassign $key name pin
+    dict lappend sram_pins $name [list $pin $net]
+  }
+
+  set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
+  set dbu [$block getDbUnitsPerMicron]
+  dict for {name pins} $sram_pins {
+    set sram [$block findInst $name]
+    lassign [lindex $pins 0] pin net
+    lassign [[$sram findITerm $pin] getAvgXY] found x y
+    set leaves [lindex [tree_leaves $net] 0]
+    if {[llength $leaves] == 0} {
+      fail "SRAM $name: the tree of [$net getName] has no leaf buffer"
+    }
+    set nearest {}
+    set best 1e30
+    foreach leaf $leaves {
+      lassign [$leaf getLocation] leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$distance < $best} {
+        set best $distance
+        set nearest $leaf
+      }
+    }
+    # SRAM_CLOCK=leaf hangs the pins on the leaf's own output net. At the top,
+    # where the trunk is long and the leaves far apart, a buffer fed from the
+    # leaf's input net clocked the draw queue 220 ps after its registers (r08).
+    if {[info exists ::env(SRAM_CLOCK)] && $::env(SRAM_CLOCK) eq "leaf"} {
+      set output [[$nearest findITerm Y] getNet]
+      foreach entry $pins {
+        [$sram findITerm [lindex $entry 0]] connect $output
+      }
+      puts "SRAM $name clocked from [$output getName] ([$nearest getName], [format %.1f [expr {$best / double($dbu)}]] um)"
       continue
     }
-    set inst [$sink getInst]
-    if {[string match BUF* [[$inst getMaster] getName]] && [[$sink getMTerm] getName] eq "A"} {
-      lassign [tree_leaves [[$inst findITerm Y] getNet]] below below_registers
-      if {$below_registers} {
-        lappend leaves $inst
-      }
-      lappend leaves {*}$below
-    } elseif {[is_register_clock $sink]} {
-      set drives_registers 1
-    }
-  }
-  return [list $leaves $drives_registers]
-}
+    set source [[$nearest findITerm A] getNet]
 
-set sram_pins {}
-dict for {key net} $sram_clocks {
-  lassign $key name pin
-  dict lappend sram_pins $name [list $pin $net]
-}
-
-set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
-set dbu [$block getDbUnitsPerMicron]
-dict for {name pins} $sram_pins {
-  set sram [$block findInst $name]
-  lassign [lindex $pins 0] pin net
-  lassign [[$sram findITerm $pin] getAvgXY] found x y
-  set leaves [lindex [tree_leaves $net] 0]
-  if {[llength $leaves] == 0} {
-    fail "SRAM $name: the tree of [$net getName] has no leaf buffer"
-  }
-  set nearest {}
-  set best 1e30
-  foreach leaf $leaves {
-    lassign [$leaf getLocation] leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$distance < $best} {
-      set best $distance
-      set nearest $leaf
-    }
-  }
-  # SRAM_CLOCK=leaf hangs the pins on the leaf's own output net. At the top,
-  # where the trunk is long and the leaves far apart, a buffer fed from the
-  # leaf's input net clocked the draw queue 220 ps after its registers (r08).
-  if {[info exists ::env(SRAM_CLOCK)] && $::env(SRAM_CLOCK) eq "leaf"} {
-    set output [[$nearest findITerm Y] getNet]
+    regsub -all {[^A-Za-z0-9_]} $name _ stem
+    set buffer [odb::dbInst_create $block $buffer_master sramclkbuf_$stem]
+    set output [odb::dbNet_create $block sramclknet_$stem]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $output
     foreach entry $pins {
       [$sram findITerm [lindex $entry 0]] connect $output
     }
-    puts "SRAM $name clocked from [$output getName] ([$nearest getName], [format %.1f [expr {$best / double($dbu)}]] um)"
-    continue
+    # Beside the pins, on the logic side: detailed placement legalizes it.
+    $buffer setLocation [expr {$x + int(2.0 * $dbu)}] $y
+    $buffer setPlacementStatus PLACED
+    puts "SRAM $name clocked by [$buffer getName] from [$source getName] ([$nearest getName], [format %.1f [expr {$best / double($dbu)}]] um)"
   }
-  set source [[$nearest findITerm A] getNet]
-
-  regsub -all {[^A-Za-z0-9_]} $name _ stem
-  set buffer [odb::dbInst_create $block $buffer_master sramclkbuf_$stem]
-  set output [odb::dbNet_create $block sramclknet_$stem]
-  $output setSigType CLOCK
-  [$buffer findITerm A] connect $source
-  [$buffer findITerm Y] connect $output
-  foreach entry $pins {
-    [$sram findITerm [lindex $entry 0]] connect $output
-  }
-  # Beside the pins, on the logic side: detailed placement legalizes it.
-  $buffer setLocation [expr {$x + int(2.0 * $dbu)}] $y
-  $buffer setPlacementStatus PLACED
-  puts "SRAM $name clocked by [$buffer getName] from [$source getName] ([$nearest getName], [format %.1f [expr {$best / double($dbu)}]] um)"
 }
 
 # PORT BUDGETS AFTER THE TREE
@@ -130,6 +143,21 @@ set_propagated_clock [all_clocks]
 # The scan controls are free, so that shift paths get hold repair, but the
 # scan enable's own paths are timed at the shift period by sign-off.
 set_false_path -from [get_ports {scan_en test_mode}]
+
+# A level may adjust its tree before repair by a script of its own
+# (CTS_TREE_SCRIPT), with the SDC read again and clocks propagated.
+if {[info exists ::env(CTS_TREE_SCRIPT)]} {
+  source $::env(CTS_TREE_SCRIPT)
+}
+
+# The tree before repair may be kept for study (OUT_TREE_DB).
+# A study of the tree alone (CTS_TREE_ONLY=1) stops there.
+if {[info exists ::env(OUT_TREE_DB)]} {
+  write_db $::env(OUT_TREE_DB)
+  if {[info exists ::env(CTS_TREE_ONLY)] && $::env(CTS_TREE_ONLY)} {
+    exit
+  }
+}
 
 # LEGALIZATION AND REPAIR
 join_fence_groups

@@ -83,17 +83,19 @@ foreach queue [srams_of fakeram_32x46] {
   set queue_south [expr {$queue_south + $queue_height + 4.0}]
 }
 
-# Read-return buffer banks face each other across a 16 um channel centred on
-# the rdrsp_ pins, where the response registers and write buffers go.
-set response_pins {}
-foreach port [bus_ports rdrsp_] {
-  lappend response_pins [lindex [[$block findBTerm $port] getFirstPinLocation] 1]
-}
-set bank_centre [expr {([tcl::mathfunc::min {*}$response_pins] + [tcl::mathfunc::max {*}$response_pins]) / 2.0 / $dbu}]
+# Read-return buffer banks stand symmetric about the die centre, each under
+# its pipe's interface, with their pins facing the centre. Between them lie the
+# response registers, the bank read logic and the paths up to both pipes'
+# interfaces. The banks block M1 to M4, so no bank's read data may have to
+# cross a bank: facing each other across a 16 um channel on the rdrsp_ pins,
+# the east bank's 256 read nets crossed it on M6 alone and the top's probe
+# route overflowed 29,527 times over it (run r09).
+set bank_gap 110.0
 set bank_width [master_size fakeram7_64x256 width]
+set die_centre [expr {$die_width / 2.0}]
 lassign [srams_of fakeram7_64x256] bank0 bank1
-place_sram $bank0 [expr {$bank_centre - 8.0 - $bank_width}] $core_south MY
-place_sram $bank1 [expr {$bank_centre + 8.0}] $core_south R0
+place_sram $bank0 [expr {$die_centre - $bank_gap / 2.0 - $bank_width}] $core_south MY
+place_sram $bank1 [expr {$die_centre + $bank_gap / 2.0}] $core_south R0
 
 require_legal_macros
 

@@ -17,6 +17,11 @@ set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
 set_global_routing_layer_adjustment M2-$::env(TOP_LAYER) $::env(LAYER_ADJUSTMENT)
 
+# A level may prepare its route by a script of its own (GRT_PRE_SCRIPT).
+if {[info exists ::env(GRT_PRE_SCRIPT)]} {
+  source $::env(GRT_PRE_SCRIPT)
+}
+
 # GLOBAL ROUTE
 # A route with overflow is still written, with its congestion report, so that
 # the cause can be read; the stage then fails.

@@ -1,0 +1,76 @@
+# CLOCK BRANCHES
+# report_clock_branches: the clock latency (worst corner, late) of the
+# registers under each clock gate and of those on the free tree, so that the
+# gap between gated and free branches can be read. Needs propagated clocks and
+# parasitics. Returns a dict: branch -> list of latencies in ps.
+
+proc branch_latency_ps {pin} {
+  # Brings arrivals up to date (incremental after an edit).
+  sta::find_timing 1
+  set vertex [lindex [$pin vertices] 0]
+  # The rising edge: the worst arrival of any edge would be the falling
+  # edge's, half a period later.
+  set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
+  if {$path eq "NULL"} {
+    return ""
+  }
+  return [expr {[$path arrival] * 1e12}]
+}
+
+# The clock gate above a clock pin's net, or "free" when only buffers lie
+# between the net and a port.
+proc clock_branch {net} {
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return free
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$inst getName]
+    }
+    if {![string match BUF* $master] && ![string match INV* $master]} {
+      return "other:[$inst getName]"
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return free
+}
+
+proc report_clock_branches {} {
+  set branches {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [string match ICG* [$master getName]]} {
+      set clock [$inst findITerm clk]
+      if {$clock eq "NULL" || ![$master isBlock]} {
+        continue
+      }
+    }
+    set net [$clock getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set latency [branch_latency_ps [sta::find_pin "[$inst getName]/[[$clock getMTerm] getName]"]]
+    if {$latency eq ""} {
+      continue
+    }
+    set branch [clock_branch $net]
+    if {[$master isBlock]} {
+      set branch "macro:[$inst getName]"
+    }
+    dict lappend branches $branch $latency
+  }
+  puts [format "%-60s %6s %8s %8s %8s" branch sinks min mean max]
+  dict for {branch latencies} $branches {
+    set sum 0.0
+    foreach latency $latencies {
+      set sum [expr {$sum + $latency}]
+    }
+    puts [format "%-60s %6d %8.1f %8.1f %8.1f" $branch [llength $latencies] \
+      [tcl::mathfunc::min {*}$latencies] [expr {$sum / [llength $latencies]}] [tcl::mathfunc::max {*}$latencies]]
+  }
+  return $branches
+}

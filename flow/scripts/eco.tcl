@@ -1,0 +1,114 @@
+# TIMING ECO ON THE ROUTED DATABASE
+# One round on a routed, extracted level: the routed database and its SPEF
+# in, a patched and routed database out. Only new and resized cells move;
+# every other cell is locked through legalization, and only the nets whose
+# pins changed or moved lose their wires and are routed again.
+#   IN_DB, SPEF, SDC, TOP_LAYER, OUT_DB, OUT_DEF, OUT_VERILOG, REPORT_DIR
+#   ECO_PORT_BUFFERS: ports to buffer (the port_buffers check's list)
+#   HOLD_MARGIN: ps
+source $::env(FLOW_DIR)/scripts/common.tcl
+
+read_db $::env(IN_DB)
+# SLVT is open to the ECO's repairs (the earlier stages bar it): the targets
+# allow up to 28% of cells.
+set_dont_use $dont_use
+foreach corner $corner_names {
+  read_spef -corner $corner $::env(SPEF)
+}
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
+set_false_path -from [get_ports {scan_en test_mode}]
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
+
+puts "before the ECO, extracted"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -violators
+
+set block [ord::get_db_block]
+
+# What each cell was before, so that the round can tell what it changed.
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# PORT BUFFERS
+foreach port $::env(ECO_PORT_BUFFERS) {
+  set net [[$block findBTerm $port] getNet]
+  regsub -all {[^A-Za-z0-9_]} $port _ stem
+  insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx4_ASAP7_75t_R \
+    -buffer_name eco_port_$stem -net_name eco_port_net_$stem
+}
+
+# REPAIR
+repair_design
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0
+
+# LEGALIZATION
+# Unchanged cells are locked, so that only new and resized cells move.
+set unchanged {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] ni {LOCKED FIRM COVER}} {
+    lappend unchanged $inst
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst $unchanged {
+  $inst setPlacementStatus PLACED
+}
+if {[catch {check_placement -verbose} message]} {
+  fail "placement is not legal: $message"
+}
+
+# Nets whose pins changed or moved lose their wires.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets to route again"
+global_route -end_incremental
+
+# FILL AND ROUTE
+set fill_cells {}
+foreach flavour {L R SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavour
+  }
+}
+filler_placement $fill_cells
+global_connect
+require_connected_supplies
+detailed_route -output_drc $::env(REPORT_DIR)/eco_drt.rpt -verbose 1
+check_antennas
+
+# Timing of the patched level comes from its extraction stage.
+write_db $::env(OUT_DB)
+write_def $::env(OUT_DEF)
+write_verilog $::env(OUT_VERILOG)
