@@ -122,11 +122,20 @@ The band below the pipes holds, west to east:
 * the draw intake and the draw queue (two fakeram_32x46, MY, stacked at the
   south-west corner);
 * the request generator;
-* the read-return buffer (two fakeram7_64x256 flush with the south edge,
-  facing each other across a 16 um channel centred on the ``rdrsp_`` pins),
-  whose channel takes the response registers and write buffers;
+* the read-return buffer: two fakeram7_64x256 flush with the south edge,
+  symmetric about the die centre and 110 um apart, each under its pipe's
+  interface with its pins facing the centre (the west bank MY, the east bank
+  R0); between them lie the response registers, the write buffers and the
+  bank read logic;
 * the restart scanner and both expander lanes around the centre;
 * the wave launcher near ``wave_`` and the order merge near ``tri_``.
+
+The banks block M1 to M4 and hold 523 pins each on one edge. Facing each
+other across a 16 um channel on the ``rdrsp_`` pins, as first placed, the
+east bank's 256 read nets had to cross the bank towards its logic on M6
+alone, and a probe route of the placed top overflowed 29,527 times over it;
+in the present places the probe route ends with 89 after 10 iterations, and
+the stage's route with none (run r09).
 
 Only the SRAMs are placed by the script. The placer puts the units in this
 order because the pins and SRAMs pull them there.

@@ -45,7 +45,7 @@ PIPE_ROUTE    = TOP_LAYER=M6 SCAN_FREE=1
 # routed pipe (run r08).
 PIPE_ECO      = TOP_LAYER=M6 SCAN_FREE=1 HOLD_MARGIN=5 ECO_PORT_BUFFERS="in_valid rec_ready rst_n scan_in[3]"
 
-.PHONY: floorplan-pipe pdn-pipe place-pipe cts-pipe grt-pipe route-pipe views-pipe timing-pipe check-floorplan-pipe
+.PHONY: floorplan-pipe pdn-pipe place-pipe cts-pipe grt-pipe route-pipe eco-pipe views-pipe timing-pipe check-floorplan-pipe
 
 floorplan-pipe: $(PIPE_BUILD)/floorplan.odb
 pdn-pipe: $(PIPE_BUILD)/pdn.odb
@@ -93,28 +93,35 @@ $(PIPE_BUILD)/grt.odb: $(PIPE_BUILD)/cts.odb $(PIPE_BUILD)/grt.stamp
 $(PIPE_BUILD)/route.stamp: FORCE
 	@scripts/stamp.sh $@ $(PNR_SCRIPTS)/drt.tcl $(PNR_COMMON) -- $(PIPE_ENV) $(PIPE_ROUTE)
 
-$(PIPE_BUILD)/route.odb: $(PIPE_BUILD)/grt.odb $(PIPE_BUILD)/route.stamp
-	$(PIPE_ENV) $(PIPE_ROUTE) IN_DB=$< OUT_DB=$@ OUT_DEF=$(PIPE_BUILD)/route.def \
-	  OUT_VERILOG=$(PIPE_BUILD)/route.v REPORT_DIR=$(PIPE_BUILD)/reports \
+$(PIPE_BUILD)/final.odb: $(PIPE_BUILD)/grt.odb $(PIPE_BUILD)/route.stamp
+	$(PIPE_ENV) $(PIPE_ROUTE) IN_DB=$< OUT_DB=$@ OUT_DEF=$(PIPE_BUILD)/final.def \
+	  OUT_VERILOG=$(PIPE_BUILD)/final.v REPORT_DIR=$(PIPE_BUILD)/reports \
 	  $(PNR_OPENROAD) -log $(PIPE_BUILD)/logs/route.log $(PNR_SCRIPTS)/drt.tcl
 
 $(PIPE_BUILD)/extract.stamp: FORCE
 	@scripts/stamp.sh $@ $(PNR_SCRIPTS)/extract.tcl $(PNR_COMMON) $(PIPE_SDC) -- $(PIPE_ENV)
 
-# The routed pipe is extracted for its timing ECO, which writes the final
-# database: one round of port buffers, slew, setup and hold repair on the
-# extracted wires, with only new and resized cells moving.
-$(PIPE_BUILD)/route.spef: $(PIPE_BUILD)/route.odb $(PIPE_BUILD)/extract.stamp
-	$(PIPE_ENV) IN_DB=$< OUT_SPEF=$@ \
-	  $(PNR_OPENROAD) -log $(PIPE_BUILD)/reports/route.rpt $(PNR_SCRIPTS)/extract.tcl
-
+# TIMING ECO (not yet in the pipe's chain)
+# One round on the routed, extracted pipe: port buffers, slew, setup and hold
+# repair on the extracted wires, with only new and resized cells moving. In
+# r09 it took the pipe to -1.8 ps of setup and +4.0 ps of hold, but the router
+# left 954 violations (clock nets against the rails on M1 and M2), so its
+# database, under build/iw_pipe/eco/, feeds nothing else yet.
+PIPE_ECO_BUILD = $(PIPE_BUILD)/eco
 $(PIPE_BUILD)/eco.stamp: FORCE
 	@scripts/stamp.sh $@ $(PNR_SCRIPTS)/eco.tcl $(PNR_COMMON) $(PIPE_SDC) -- $(PIPE_ENV) $(PIPE_ECO)
 
-$(PIPE_BUILD)/final.odb: $(PIPE_BUILD)/route.odb $(PIPE_BUILD)/route.spef $(PIPE_BUILD)/eco.stamp
-	$(PIPE_ENV) $(PIPE_ECO) IN_DB=$< SPEF=$(PIPE_BUILD)/route.spef OUT_DB=$@ \
-	  OUT_DEF=$(PIPE_BUILD)/final.def OUT_VERILOG=$(PIPE_BUILD)/final.v REPORT_DIR=$(PIPE_BUILD)/reports \
+$(PIPE_ECO_BUILD)/final.odb: $(PIPE_BUILD)/final.odb $(PIPE_BUILD)/final.spef $(PIPE_BUILD)/eco.stamp
+	mkdir -p $(PIPE_ECO_BUILD)
+	$(PIPE_ENV) $(PIPE_ECO) IN_DB=$< SPEF=$(PIPE_BUILD)/final.spef OUT_DB=$@ \
+	  OUT_DEF=$(PIPE_ECO_BUILD)/final.def OUT_VERILOG=$(PIPE_ECO_BUILD)/final.v REPORT_DIR=$(PIPE_ECO_BUILD) \
 	  $(PNR_OPENROAD) -log $(PIPE_BUILD)/logs/eco.log $(PNR_SCRIPTS)/eco.tcl
+
+$(PIPE_ECO_BUILD)/final.spef: $(PIPE_ECO_BUILD)/final.odb $(PIPE_BUILD)/extract.stamp
+	$(PIPE_ENV) IN_DB=$< OUT_SPEF=$@ \
+	  $(PNR_OPENROAD) -log $(PIPE_ECO_BUILD)/final.rpt $(PNR_SCRIPTS)/extract.tcl
+
+eco-pipe: $(PIPE_ECO_BUILD)/final.spef
 
 $(PIPE_BUILD)/final.spef: $(PIPE_BUILD)/final.odb $(PIPE_BUILD)/extract.stamp
 	$(PIPE_ENV) IN_DB=$< OUT_SPEF=$@ \
@@ -184,7 +191,8 @@ TOP_PLACE    = TOP_LAYER=M7 PLACE_DENSITY=0.60
 TOP_CTS      = TOP_LAYER=M7 SCAN_FREE=1 HOLD_MARGIN=10 \
                CTS_SRAM_SCRIPT=$(PNR_SCRIPTS)/cts_sram_top.tcl CTS_TREE_SCRIPT=$(PNR_SCRIPTS)/cts_tree_top.tcl
 TOP_CTS_SCRIPTS = $(PNR_SCRIPTS)/cts_sram_top.tcl $(PNR_SCRIPTS)/cts_tree_top.tcl $(PNR_SCRIPTS)/clock_branches.tcl
-TOP_GRT      = TOP_LAYER=M7 SCAN_FREE=1 HOLD_MARGIN=10 LAYER_ADJUSTMENT=0.25
+TOP_GRT      = TOP_LAYER=M7 SCAN_FREE=1 HOLD_MARGIN=0 PRE_HOLD_MARGIN=10 LAYER_ADJUSTMENT=0.25 \
+               GRT_PRE_SCRIPT=$(PNR_SCRIPTS)/grt_pre_top.tcl
 TOP_ROUTE    = TOP_LAYER=M7 SCAN_FREE=1
 
 .PHONY: floorplan-top pdn-top place-top cts-top grt-top route-top timing-top check-floorplan-top
@@ -227,7 +235,7 @@ $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/place.odb $(PIPE_EARLY_FILES) $(TOP_BUILD)/ct
 	  $(PNR_OPENROAD) -log $(TOP_BUILD)/logs/cts.log $(PNR_SCRIPTS)/cts.tcl
 
 $(TOP_BUILD)/grt.stamp: FORCE
-	@scripts/stamp.sh $@ $(PNR_SCRIPTS)/grt.tcl $(PNR_SCRIPTS)/fence.tcl $(PNR_COMMON) -- $(TOP_ENV) $(TOP_GRT)
+	@scripts/stamp.sh $@ $(PNR_SCRIPTS)/grt.tcl $(PNR_SCRIPTS)/grt_pre_top.tcl $(PNR_SCRIPTS)/fence.tcl $(PNR_COMMON) -- $(TOP_ENV) $(TOP_GRT)
 
 $(TOP_BUILD)/grt.odb: $(TOP_BUILD)/cts.odb $(TOP_BUILD)/grt.stamp
 	$(TOP_ENV) $(TOP_GRT) IN_DB=$< OUT_DB=$@ REPORT_DIR=$(TOP_BUILD)/reports \

@@ -118,3 +118,21 @@ the clock tree. Hold, overflow and DRC are blank until a level is routed.
      -
      -
      - 51,837 placed, pipes as blocks
+   * - r09
+     - iw_pipe
+     - rebuilt to its routed database; timing ECO tried
+     - -50.0 (extracted, as r08); -1.8 after the ECO
+     -
+     - -7.7 at FF; +4.0 after the ECO
+     - 0
+     - 0 router violations; the ECO's route left 954
+     - 10,430 with the tree, before fill
+   * - r09
+     - ironwork_pa
+     - global route and repair (banks moved, tree balanced)
+     - +63.4 placed; +0.3 after repair on global-route parasitics
+     -
+     - see record (hold repaired before the route)
+     - 29,527 in a placed probe with the r08 floorplan; 89 with the banks moved; 0 in the stage
+     -
+     - 51,822 placed, pipes as blocks

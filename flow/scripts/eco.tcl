@@ -41,11 +41,22 @@ remove_fillers
 global_route -start_incremental
 
 # PORT BUFFERS
+# Each named input gets a buffer between the port and all of its loads.
 foreach port $::env(ECO_PORT_BUFFERS) {
-  set net [[$block findBTerm $port] getNet]
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL"} {
+    fail "no port $port"
+  }
+  set loads {}
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
   regsub -all {[^A-Za-z0-9_]} $port _ stem
-  insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx4_ASAP7_75t_R \
+  insert_buffer -load_pins $loads -buffer_cell BUFx4_ASAP7_75t_R \
     -buffer_name eco_port_$stem -net_name eco_port_net_$stem
+  puts "ECO: port $port buffered ahead of [llength $loads] loads"
 }
 
 # REPAIR
@@ -72,27 +83,65 @@ if {[catch {check_placement -verbose} message]} {
   fail "placement is not legal: $message"
 }
 
-# Nets whose pins changed or moved lose their wires.
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {![dict exists $before $name] || [dict get $before $name] ne $now} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-}
-dict for {name net} $touched {
+# Nets whose pins changed or moved lose their wires, and so do the nets of
+# the cells beside them (within 1 um): in r09 the router found no access
+# point on an untouched flop's pin next to a new cell (DRT-1231).
+proc destroy_wire {net} {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-puts "ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets to route again"
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {round(1.0 * $dbu)}]
+set changed {}
+set added 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match FILLER* [[$inst getMaster] getName]] || [string match DECAP* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {![dict exists $before $name]} {
+    incr added
+  }
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+    lappend changed $inst
+  }
+}
+set boxes {}
+foreach inst $changed {
+  set box [$inst getBBox]
+  lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+    [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+}
+set touched {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  set near [expr {[lsearch -exact $changed $inst] >= 0}]
+  if {!$near} {
+    foreach area $boxes {
+      lassign $area x0 y0 x1 y1
+      if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+        set near 1
+        break
+      }
+    }
+  }
+  if {!$near} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  destroy_wire $net
+}
+puts "ECO: $added cells added, [llength $changed] new, moved or resized, [dict size $touched] nets to route again"
 global_route -end_incremental
 
 # FILL AND ROUTE
@@ -105,7 +154,27 @@ foreach flavour {L R SL} {
 filler_placement $fill_cells
 global_connect
 require_connected_supplies
-detailed_route -output_drc $::env(REPORT_DIR)/eco_drt.rpt -verbose 1
+# Should the router still find a pin without an access point (DRT-1231),
+# that pin's net loses its wire too and the route runs again, three times
+# at most.
+for {set round 1} {1} {incr round} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $::env(REPORT_DIR)/eco_drt.rpt -verbose 1} message]
+  set log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  if {$round > 3 || ![regexp {Pin (\S+) does not have access point} $log -> pin_name]} {
+    fail "detailed route: $message"
+  }
+  set slash [string last / $pin_name]
+  set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL" || [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] eq "NULL"} {
+    fail "detailed route: $message (pin $pin_name not found)"
+  }
+  destroy_wire [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+  puts "ECO: route round $round stopped at $pin_name; its net loses its wire"
+}
 check_antennas
 
 # Timing of the patched level comes from its extraction stage.
