@@ -244,3 +244,39 @@ fixed design too.
        integration notes state that the command processor must send again
        the draws that the reset lost.
      - ``test=draw_reset`` (stray B through the reset, then two draws)
+
+Findings from the layout
+------------------------
+
+These came out of the first layout runs of the frozen RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - DR-20
+     - ``reg_ack`` was masked by the register port's reset, which asserts
+       asynchronously, so a path ran from ``reg_rst_n`` through the
+       synchronizer's clear to the output. Bounded like the other reset
+       paths (1.0 ns, the locked limit) and less the port's 2.0 ns output
+       budget, it read -1,091 ps.
+     - serious
+     - ``reg_ack`` comes from its register alone, which the port reset
+       clears at the first ``reg_clk`` edge of the reset (commit 387c61a);
+       the interface states it.
+     - bench check "reg_ack high while reg_rst_n is asserted" from the second
+       edge; run r08 for the path, r09 for its absence
+   * - DR-21
+     - The read-return banks faced each other across a 16 um channel on the
+       ``rdrsp_`` pins. The east bank's read logic lies east of it, so its
+       256 read nets crossed the bank, which blocks M1 to M4, on M6 alone:
+       29,527 overflow in a probe route of the placed top.
+     - serious
+     - The banks stand symmetric about the die centre, 110 um apart, each
+       under its pipe's interface with its pins facing the centre.
+     - run r09 (probe route 89 overflow, stage route none)

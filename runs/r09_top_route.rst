@@ -190,3 +190,31 @@ So the ECO is a stage of its own (``make eco-pipe``, under
 database is the routed one of r08's recipe. Next: route only the new nets
 and keep every other wire, the tree's above all (its nets carry the
 non-default rule that the router could not meet again beside the rails).
+
+Sign-off run of the rebuilt pipe
+--------------------------------
+
+``make signoff-pipe`` (signoff 1.6d, 6 threads, 19 minutes) on the rebuilt
+pipe ended in SIGNOFF OPEN: 24 checks pass, and ir, slack, clocks and
+electrical are open at r08's figures, each under its row in
+``signoff/pending`` (setup -49.98 ps, hold -7.7 ps, IR 1.22% and 1.25%, 15
+slew pins, 4 unbuffered ports, 4 clock pins at 61.3 ps).
+
+The top's legalization after repair
+-----------------------------------
+
+The route with hold repaired before it reached +0.3 ps of setup after
+repair and found 759 endpoints with hold misses (-62.9 ps, at the scan
+inputs of ``g_lane[0].u_expander``); their repair, re-routing per buffer, took
+about 14 minutes, and the legalization after it then failed::
+
+  [INFO DPL-0034] Detailed placement failed on the following 1 instances:
+  [INFO DPL-0035]  hold28283
+  [ERROR DPL-0036] Detailed placement failed.
+
+fence.tcl puts every cell at the height of the pipes into the channel's
+group, and a new buffer at a pipe's south pins then has to cross to the
+channel, further than the legalizer moves a cell (500 sites, 27 um). The top's
+route script replaces that rule: a cell joins the group only within reach
+of the channel in x. With a reach of 30 um the same buffer failed again; the
+reach is now 5 um.

@@ -25,11 +25,12 @@ puts "non-default rules taken off $ndr_nets nets"
 # group. A hold buffer that the repair after the route left on a pipe's
 # south pins, far from the channel, then had to reach the channel and could
 # not (DPL-0036 on hold28283, r09). At the top, a cell joins the group only
-# if it also stands within 30 um of the channel in x; any other cell at that
-# height goes down to the band.
+# if it also stands within 5 um of the channel in x (the legalizer moves a
+# cell at most 500 sites, 27 um, across); any other cell at that height goes
+# down to the band, a few rows below.
 proc join_fence_groups {} {
   set block [ord::get_db_block]
-  set reach [expr {round(30.0 * [$block getDbUnitsPerMicron])}]
+  set reach [expr {round(5.0 * [$block getDbUnitsPerMicron])}]
   foreach region [$block getRegions] {
     set group [lindex [$region getGroups] 0]
     foreach box [$region getBoundaries] {
