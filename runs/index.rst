@@ -129,10 +129,10 @@ the clock tree. Hold, overflow and DRC are blank until a level is routed.
      - 10,430 with the tree, before fill
    * - r09
      - ironwork_pa
-     - global route and repair (banks moved, tree balanced)
+     - global route and repair (banks moved, tree balanced); legalization after hold repair failed
      - +63.4 placed; +0.3 after repair on global-route parasitics
      -
-     - see record (hold repaired before the route)
+     - +10.0 on placement parasitics before the route; -62.9 at 759 endpoints after it
      - 29,527 in a placed probe with the r08 floorplan; 89 with the banks moved; 0 in the stage
      -
      - 51,822 placed, pipes as blocks

@@ -218,3 +218,18 @@ channel, further than the legalizer moves a cell (500 sites, 27 um). The top's
 route script replaces that rule: a cell joins the group only within reach
 of the channel in x. With a reach of 30 um the same buffer failed again; the
 reach is now 5 um.
+
+With a reach of 5 um the legalization after the repair before the route
+failed instead, on eight of its buffers (``hold22751`` and seven more),
+which stand higher up beside the channel and cannot go down to the band
+within 100 rows. The rule is now: a cell at the height of the pipes stays out
+of the group only if it stands outside the channel in x and within 20 um
+above the band; any other cell joins it. That rule has not yet run: the
+session ended before the next route of the top (about 45 minutes).
+
+Where r09 leaves the top: placed (+63.4 ps), tree built and balanced, a
+global route without overflow and setup at +0.3 ps after repair on its
+parasitics, hold repaired to +10 ps on placement parasitics before the route
+with 759 endpoints (-62.9 ps) left on the route's parasitics, and no
+``grt.odb`` written. Next: the route stage with the new rule, then detailed
+routing, extraction, GDS and the top's whole sign-off run.

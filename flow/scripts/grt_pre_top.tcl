@@ -23,23 +23,31 @@ puts "non-default rules taken off $ndr_nets nets"
 # FENCE GROUPS
 # fence.tcl puts every cell at the height of the pipes into the channel's
 # group. A hold buffer that the repair after the route left on a pipe's
-# south pins, far from the channel, then had to reach the channel and could
-# not (DPL-0036 on hold28283, r09). At the top, a cell joins the group only
-# if it also stands within 5 um of the channel in x (the legalizer moves a
-# cell at most 500 sites, 27 um, across); any other cell at that height goes
-# down to the band, a few rows below.
+# south pins then had to cross to the channel, further than the legalizer
+# moves a cell (500 sites, 27 um, across; 100 rows, 27 um, up or down), and
+# legalization failed (DPL-0036 on hold28283, r09). Joining only cells within
+# 30 um of the channel in x failed on the same buffer, and within 5 um on
+# eight buffers of the repair before the route, higher up beside the
+# channel. At the top a cell at the height of the pipes therefore stays out
+# of the group if it stands outside the channel in x and within 20 um above
+# the band, where it goes down a few rows; any other cell joins it.
+# (This rule has not yet run: r09 ended before its next route.)
 proc join_fence_groups {} {
   set block [ord::get_db_block]
-  set reach [expr {round(5.0 * [$block getDbUnitsPerMicron])}]
+  set near_band [expr {round(20.0 * [$block getDbUnitsPerMicron])}]
   foreach region [$block getRegions] {
     set group [lindex [$region getGroups] 0]
     foreach box [$region getBoundaries] {
       foreach inst [$block getInsts] {
         lassign [$inst getLocation] x y
-        if {[$inst getGroup] eq "NULL" && ![$inst isFixed] && $y >= [$box yMin]
-            && $x >= [$box xMin] - $reach && $x <= [$box xMax] + $reach} {
-          $group addInst $inst
+        if {[$inst getGroup] ne "NULL" || [$inst isFixed] || $y < [$box yMin]} {
+          continue
         }
+        set beside [expr {$x < [$box xMin] || $x > [$box xMax]}]
+        if {$beside && $y < [$box yMin] + $near_band} {
+          continue
+        }
+        $group addInst $inst
       }
     }
   }

@@ -12,27 +12,32 @@ in API order. It is built in ASAP7 for 900 MHz, with the RTL pipelined for the
 
 ![Placed top level](doc/images/ironwork_pa_place.png)
 
-*The placed top of the earlier netlist (run r06), lower metal layers only: `u_pipe0` (R0) and
-`u_pipe1` (MY) as blocks along the north, the clock and register channel
-between them, the top's logic and the two read-return buffers in the south
-band, every bus on the south edge. Made by `make picture`.*
+*The placed top (run r09), layers M1 to M4 only: `u_pipe0` (R0) and
+`u_pipe1` (MY) as blocks along the north, the fenced clock and register
+channel between them, the top's logic in the south band under the power
+straps, the two read-return banks symmetric about the centre with their pins
+facing it, and the draw queues' two small SRAMs in the south-west corner.
+Made by `make picture`.*
 
 Status
 ------
 
-**Not signed off.** The RTL is frozen (below). In the first full pass of the
-frozen RTL the pipe is routed, extracted, streamed to GDS and through two
-whole `signoff run`s in both modes. The second ended in SIGNOFF FAIL with 22
-checks passed, electrical, slack, clocks and IR drop open in
-`signoff/pending`, and two configuration misses mended since (an unread
-`test_mode` now allowed, a stale pending row removed). The top is placed and has its clock tree; its global route
-did not remove its overflow in 75 minutes and was stopped, so the top has no
-routing, GDS or whole `signoff run` yet. The figures below come from commit 2e6f526
-and the runs named in `runs/` (r07, r08).
+**Not signed off.** The RTL is frozen (below). The pipe is routed,
+extracted, streamed to GDS and through whole `signoff run`s in both modes
+(runs r08 and r09); its open items are timing, electrical, clock slew and IR
+drop. The top is placed and has its clock tree; its global route has no
+overflow and its setup repair reached +0.3 ps on global-route parasitics, but
+the stage has not completed: legalization after hold repair failed on a few
+buffers beside the fenced channel (run r09). Its fence rule is revised but
+not yet run. So the top has no detailed route, GDS, whole `signoff run`,
+flat timing or targets check yet. The figures below come from the runs of
+commits 71e84e0 and c26f89f (r09) and the earlier runs named in `runs/`.
 
-RTL freeze: the RTL of commit 9379378 is frozen. From here an RTL change
-needs a reason from a report, a review or a failing test. The outline that
-the 48% starting utilization gives for it:
+RTL freeze: the RTL of commit 9379378 is frozen. From there an RTL change
+needs a reason from a report, a review or a failing test. One change since:
+commit 387c61a drives `reg_ack` from its register alone, because run r08
+read -1,091 ps on the path from `reg_rst_n` to `reg_ack` that the
+asynchronous mask made. The outline that the 48% starting utilization gives:
 
 | level | die (um) | area (um2) | utilization at the floorplan |
 |---|---|---|---|
@@ -49,13 +54,19 @@ Closed:
 - Full RTL of both levels and a self-checking top-level testbench with 12
   runs, four of which also carry the directed cases of the second review
   (DR-16 to DR-19). `signoff run --only lock,design,bench,mutants` passes at
-  the top on the frozen RTL.
+  the top on the RTL of commit 387c61a (run r09).
 - Synthesis and our own floorplan, power grid, scan, placement, clock tree,
-  routing, extraction, GDS and view stages at both levels (`flow/`).
-- The pipe: no global-route overflow, no router violation, DRC, LVS (traced;
-  ASAP7 has no deck), equivalence, crossings, placement, grid, routing,
-  coverage, bench, gate simulation and mutants pass in its sign-off run
-  (r08); its figures are recorded in `runs/signoff.csv`.
+  routing, extraction, GDS and view stages at both levels (`flow/`), and a
+  timing ECO stage (`make eco-pipe`) not yet in the pipe's chain.
+- The pipe: no global-route overflow, no router violation; in its sign-off
+  runs DRC, LVS (traced; ASAP7 has no deck), equivalence, crossings,
+  placement, grid, routing, coverage, bench, gate simulation and mutants
+  pass (r08; again in r09, where the run ends OPEN with 24 checks passed and
+  only its four listed items open).
+- The top's floorplan: with the banks facing each other on the `rdrsp_`
+  pins, a probe route of the placed top overflowed 29,527 times over the east
+  bank; with the banks moved apart the top's global route has no overflow
+  (r09).
 - Own checks, each seen to fail on a broken input: scan shift through every
   chain (passes on the routed pipe), a four-state reset simulation (passes
   on the frozen netlists), flat timing across the levels and the targets
@@ -63,19 +74,17 @@ Closed:
 
 Open (rows in `signoff/pending`, details in `runs/`):
 
-- Pipe sign-off misses (r08): setup -50.0 ps in the match loop and hold
-  -7.7 ps at the index queue's inputs, IR drop 1.22% against its 1.0% share,
-  15 slew misses and 4 unbuffered ports, 4 clock pins at 61.3 ps against
-  60 ps. Gate simulation failed at the first clock because the bench's
-  resets had no falling edge; the bench now gives them one, and the pipe's
-  gate simulation passes.
-- Top: the tree leaves -149 ps of hold at the draw queue's SRAM inputs, which
-  sit on the free branch 210 ps after the gated registers that write them,
-  and the constraint on `reg_rst_n` to `reg_ack` is wrong (-1,091 ps).
-  The top's global route kept its overflow through 50 extra iterations and
-  then restarted them for each clock net whose non-default rule it dropped;
-  it was stopped with no congestion report. Routing, GDS, the whole sign-off
-  run, flat timing and the targets check of the routed top are not done.
+- Top: detailed routing, extraction, GDS, the whole sign-off run, flat
+  timing, the targets check and scan shift of the routed top. Hold at the
+  top is repaired before its global route on placement parasitics (9,807
+  buffers), since the repair after the route re-routes per buffer; the
+  legalization after that repair failed (DPL-0036) on buffers that the fence
+  rule sent to the channel, and the revised rule has not yet run.
+- Pipe sign-off misses: setup -50.0 ps in the match loop and hold -7.7 ps at
+  the index queue's inputs, IR drop 1.22% against its 1.0% share, 15 slew
+  misses and 4 unbuffered ports, 4 clock pins at 61.3 ps against 60 ps. The
+  timing ECO mends the first two and the electrical items on the extracted
+  wires, but its route left 954 violations (r09), so it is not yet adopted.
 - `bench_fan_refs_per_cycle` is 7.874 against 8.0: dealing chunk `k` to pipe
   `k mod 2` leaves the pipes unequal work when an instance has an even number
   of chunks and a short last one (design review DR-13).
@@ -90,22 +99,24 @@ Targets and measured results
 
 | target | specification | measured | source |
 |---|---|---|---|
-| strip references a cycle | at least 8.0 | 8.007 | bench `test=strip` |
-| fan references a cycle | at least 8.0 | 7.874 (open, DR-13) | bench `test=fan` |
-| list references a cycle (no reuse) | at least 4.0 | 4.133 | bench `test=list` |
-| first triangle latency | at most 18 cycles | 14 | bench `test=latency` |
-| pipe setup WNS at 1.111 ns (SS, 5% OCV, 35 ps) | met | -50.0 ps routed (+56.6 placed) | r08 sign-off |
-| pipe hold WNS (FF) | met | -7.7 ps routed | r08 sign-off |
-| pipe global-route overflow | 0 | 0 (38,371 with the SRAMs on the south edge, r07) | r08 |
-| pipe router violations, DRC | 0 | 0; DRC passes | r08 sign-off |
-| pipe static IR drop | 1.0% | 1.22% VDD, 1.25% VSS | r08 sign-off |
-| top placed setup WNS at 1.111 ns | met | +59.6 ps | r08 |
-| top hold after the tree | met | -149 ps (draw queue SRAM inputs) | r08 |
-| SLVT share of cells | at most 28% | 0% at both levels | r08 |
-| cells as placed | about 48,000 | 113,057 (pipe 30,255 twice, top 52,547) | r08 |
+| strip references a cycle | at least 8.0 | 8.007 | bench `test=strip` (r09) |
+| fan references a cycle | at least 8.0 | 7.874 (open, DR-13) | bench `test=fan` (r09) |
+| list references a cycle (no reuse) | at least 4.0 | 4.133 | bench `test=list` (r09) |
+| first triangle latency | at most 18 cycles | 14 | bench `test=latency` (r09) |
+| pipe setup WNS at 1.111 ns (SS, 5% OCV, 35 ps) | met | -50.0 ps routed (+56.6 placed); -1.8 after the ECO, not adopted | r08, r09 |
+| pipe hold WNS (FF) | met | -7.7 ps routed; +4.0 after the ECO, not adopted | r08, r09 |
+| pipe global-route overflow | 0 | 0 (38,371 with the SRAMs on the south edge, r07) | r08, r09 |
+| pipe router violations, DRC | 0 | 0; DRC passes (954 after the ECO's route) | r08, r09 |
+| pipe static IR drop | 1.0% | 1.22% VDD, 1.25% VSS | r08, r09 sign-off |
+| top placed setup WNS at 1.111 ns | met | +63.4 ps | r09 |
+| top global-route overflow | 0 | 0 (29,527 in a placed probe with the banks facing each other) | r09 |
+| top setup WNS on global-route parasitics | met | +0.3 ps after repair (-96.6 before) | r09 |
+| top hold WNS on global-route parasitics | met | +10.0 ps on placement parasitics before the route; -62.9 ps at 759 endpoints after it, repair not completed | r09 |
+| SLVT share of cells | at most 28% | 0% at both levels | r09 |
+| cells as placed | about 48,000 | 112,925 (pipe 30,255 twice, top 52,415) | r09 |
 | SRAMs | 18 | 18 | netlists |
 | top static IR drop | 1.5% | not run | |
-| sign-off | SIGNOFF PASS at both levels | pipe FAIL with 22 checks passed (r08); top not run whole | |
+| sign-off | SIGNOFF PASS at both levels | pipe OPEN: 24 checks pass, ir, slack, clocks and electrical open, each listed (r09); top not run whole | |
 
 Repository
 ----------
@@ -147,4 +158,9 @@ rumur (`apt-get install rumur`).
 - Stage by stage under `build/`: `make synth-pipe place-pipe cts-pipe
   grt-pipe route-pipe views-pipe`, then `make place-top cts-top grt-top
   route-top`. A stage runs again only when its input database, or the content
-  of its scripts, constraints or settings, changes.
+  of its scripts, constraints or settings, changes. `make eco-pipe` runs the
+  pipe's timing ECO on its routed database into `build/iw_pipe/eco/`, which
+  nothing else reads yet.
+- Diagnostics: `flow/scripts/grt_probe.tcl` (a short global route of a
+  placed database) with `scripts/congestion_map.py` (its overflow by layer
+  and tile, and a heat map).
