@@ -224,8 +224,8 @@ failed instead, on eight of its buffers (``hold22751`` and seven more),
 which stand higher up beside the channel and cannot go down to the band
 within 100 rows. The rule is now: a cell at the height of the pipes stays out
 of the group only if it stands outside the channel in x and within 20 um
-above the band; any other cell joins it. That rule has not yet run: the
-session ended before the next route of the top (about 45 minutes).
+above the band; any other cell joins it. That rule has not yet run: r09
+ended before the next route of the top (about 45 minutes).
 
 Where r09 leaves the top: placed (+63.4 ps), tree built and balanced, a
 global route without overflow and setup at +0.3 ps after repair on its
