@@ -200,36 +200,41 @@ electrical are open at r08's figures, each under its row in
 ``signoff/pending`` (setup -49.98 ps, hold -7.7 ps, IR 1.22% and 1.25%, 15
 slew pins, 4 unbuffered ports, 4 clock pins at 61.3 ps).
 
-The top's legalization after repair
------------------------------------
+The top's hold repair after the route
+-------------------------------------
 
 The route with hold repaired before it reached +0.3 ps of setup after
 repair and found 759 endpoints with hold misses (-62.9 ps, at the scan
-inputs of ``g_lane[0].u_expander``); their repair, re-routing per buffer, took
-about 14 minutes, and the legalization after it then failed::
+inputs of ``g_lane[0].u_expander``). Their repair re-routes per buffer, and
+its own incremental legalization then failed on one new buffer, which
+stopped the stage at the repair's line::
 
   [INFO DPL-0034] Detailed placement failed on the following 1 instances:
   [INFO DPL-0035]  hold28283
   [ERROR DPL-0036] Detailed placement failed.
+  [WARNING EST-0165] Exception during parasitic update: DPL-0036.
+  Error: grt.tcl, 48 DPL-0036
 
-fence.tcl puts every cell at the height of the pipes into the channel's
-group, and a new buffer at a pipe's south pins then has to cross to the
-channel, further than the legalizer moves a cell (500 sites, 27 um). The top's
-route script replaces that rule: a cell joins the group only within reach
-of the channel in x. With a reach of 30 um the same buffer failed again; the
-reach is now 5 um.
+That legalization runs inside ``repair_timing``, before the stage joins new
+cells to the channel's fence group, so a buffer that the repair puts in the
+fenced channel (an exclusive region) has no legal row within reach. Two
+changes to the top's own fence rule did not touch it, as the read of the
+error above shows: joining only cells within 30 um of the channel gave the
+same message on the same buffer (that run was still inside the repair 27
+minutes later and was stopped), and joining only those within 5 um failed
+the legalization before the route instead, on eight of its buffers higher up
+beside the channel. Both changes are withdrawn; fence.tcl's rule passed the
+legalization before the route in both runs that used it.
 
-With a reach of 5 um the legalization after the repair before the route
-failed instead, on eight of its buffers (``hold22751`` and seven more),
-which stand higher up beside the channel and cannot go down to the band
-within 100 rows. The rule is now: a cell at the height of the pipes stays out
-of the group only if it stands outside the channel in x and within 20 um
-above the band; any other cell joins it. That rule has not yet run: r09
-ended before the next route of the top (about 45 minutes).
+The top's stage now holds its repair after the route off by a margin below
+every miss (``HOLD_MARGIN=-100``), and what the routed wires add to hold is
+left to an ECO on the routed, extracted top. This setting has not yet run:
+r09 ended before the next route of the top (about 45 minutes).
 
 Where r09 leaves the top: placed (+63.4 ps), tree built and balanced, a
 global route without overflow and setup at +0.3 ps after repair on its
 parasitics, hold repaired to +10 ps on placement parasitics before the route
 with 759 endpoints (-62.9 ps) left on the route's parasitics, and no
-``grt.odb`` written. Next: the route stage with the new rule, then detailed
-routing, extraction, GDS and the top's whole sign-off run.
+``grt.odb`` written. Next: the route stage with the repair after the route
+held off, then detailed routing, extraction, the hold ECO, GDS and the top's
+whole sign-off run.

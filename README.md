@@ -27,9 +27,10 @@ extracted, streamed to GDS and through whole `signoff run`s in both modes
 (runs r08 and r09); its open items are timing, electrical, clock slew and IR
 drop. The top is placed and has its clock tree; its global route has no
 overflow and its setup repair reached +0.3 ps on global-route parasitics, but
-the stage has not completed: legalization after hold repair failed on a few
-buffers beside the fenced channel (run r09). Its fence rule is revised but
-not yet run. So the top has no detailed route, GDS, whole `signoff run`,
+the stage has not completed: the hold repair after the route stopped on its
+own legalization of a buffer in the fenced channel (run r09). That repair is
+now held off at the top, for an ECO on the routed top, a setting not yet
+run. So the top has no detailed route, GDS, whole `signoff run`,
 flat timing or targets check yet. The figures below come from the runs of
 commits 71e84e0 and c26f89f (r09) and the earlier runs named in `runs/`.
 
@@ -77,9 +78,10 @@ Open (rows in `signoff/pending`, details in `runs/`):
 - Top: detailed routing, extraction, GDS, the whole sign-off run, flat
   timing, the targets check and scan shift of the routed top. Hold at the
   top is repaired before its global route on placement parasitics (9,807
-  buffers), since the repair after the route re-routes per buffer; the
-  legalization after that repair failed (DPL-0036) on buffers that the fence
-  rule sent to the channel, and the revised rule has not yet run.
+  buffers), since the repair after the route re-routes per buffer and its
+  own legalization failed on a buffer in the fenced channel (DPL-0036); the
+  759 endpoints (-62.9 ps) left on the route's parasitics wait for an ECO on
+  the routed top.
 - Pipe sign-off misses: setup -50.0 ps in the match loop and hold -7.7 ps at
   the index queue's inputs, IR drop 1.22% against its 1.0% share, 15 slew
   misses and 4 unbuffered ports, 4 clock pins at 61.3 ps against 60 ps. The
