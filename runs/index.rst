@@ -129,7 +129,7 @@ the clock tree. Hold, overflow and DRC are blank until a level is routed.
      - 10,430 with the tree, before fill
    * - r09
      - ironwork_pa
-     - global route and repair (banks moved, tree balanced); stopped in hold repair after the route (DPL-0036)
+     - global route and repair (banks moved, tree balanced); completed with the hold repair after the route held off
      - +63.4 placed; +0.3 after repair on global-route parasitics
      -
      - +10.0 on placement parasitics before the route; -62.9 at 759 endpoints after it

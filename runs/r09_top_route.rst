@@ -238,3 +238,8 @@ with 759 endpoints (-62.9 ps) left on the route's parasitics, and no
 ``grt.odb`` written. Next: the route stage with the repair after the route
 held off, then detailed routing, extraction, the hold ECO, GDS and the top's
 whole sign-off run.
+
+That stage then ran (commit 7bc1ad9, 33 minutes) and completed: no
+overflow, 0 antenna violations, setup +0.14 ps and hold -62.9 ps on the
+route's parasitics after repair, 53,956 um2 (84% with the pipes as blocks);
+``grt.odb`` written. Detailed routing is next.

@@ -27,10 +27,11 @@ extracted, streamed to GDS and through whole `signoff run`s in both modes
 (runs r08 and r09); its open items are timing, electrical, clock slew and IR
 drop. The top is placed and has its clock tree; its global route has no
 overflow and its setup repair reached +0.3 ps on global-route parasitics, but
-the stage has not completed: the hold repair after the route stopped on its
-own legalization of a buffer in the fenced channel (run r09). That repair is
-now held off at the top, for an ECO on the routed top, a setting not yet
-run. So the top has no detailed route, GDS, whole `signoff run`,
+its first tries stopped in the hold repair after the route, on that repair's
+own legalization of a buffer in the fenced channel (run r09). With that
+repair held off for an ECO on the routed top, the stage completed (commit
+7bc1ad9): setup +0.14 ps, hold -62.9 ps on its parasitics. The top has no
+detailed route, GDS, whole `signoff run`,
 flat timing or targets check yet. The figures below come from the runs of
 commits 71e84e0 and c26f89f (r09) and the earlier runs named in `runs/`.
 
@@ -112,8 +113,8 @@ Targets and measured results
 | pipe static IR drop | 1.0% | 1.22% VDD, 1.25% VSS | r08, r09 sign-off |
 | top placed setup WNS at 1.111 ns | met | +63.4 ps | r09 |
 | top global-route overflow | 0 | 0 (29,527 in a placed probe with the banks facing each other) | r09 |
-| top setup WNS on global-route parasitics | met | +0.3 ps after repair (-96.6 before) | r09 |
-| top hold WNS on global-route parasitics | met | +10.0 ps on placement parasitics before the route; -62.9 ps at 759 endpoints after it, repair not completed | r09 |
+| top setup WNS on global-route parasitics | met | +0.14 ps after repair (-96.6 before) | r09 |
+| top hold WNS on global-route parasitics | met | +10.0 ps on placement parasitics before the route; -62.9 ps after it, left to an ECO on the routed top | r09 |
 | SLVT share of cells | at most 28% | 0% at both levels | r09 |
 | cells as placed | about 48,000 | 112,925 (pipe 30,255 twice, top 52,415) | r09 |
 | SRAMs | 18 | 18 | netlists |
