@@ -27,6 +27,22 @@ define stream
 	  > $(2)/logs/gds.log 2>&1
 endef
 
+# The ECO's route: a try that stops on a pin without an access point
+# (eco_route.tcl's status 3) frees that pin's net and runs again from the
+# ECO's database, four tries at most.
+#   1: environment, 2: ECO folder, 3: log folder
+define eco_route
+	rm -f $(2)/free_nets.txt
+	for try in 1 2 3 4; do \
+	  $(1) IN_DB=$(2)/eco.odb FREE_NETS=$(2)/free_nets.txt OUT_DB=$(2)/final.odb \
+	    OUT_DEF=$(2)/final.def OUT_VERILOG=$(2)/final.v REPORT_DIR=$(2) \
+	    $(PNR_OPENROAD) -log $(3)/eco_route_$$try.log $(PNR_SCRIPTS)/eco_route.tcl; \
+	  status=$$?; \
+	  if [ $$status -ne 3 ]; then exit $$status; fi; \
+	done; \
+	echo "ECO route: still stopping on pins without access points after four tries"; exit 1
+endef
+
 # PIPE
 PIPE_BUILD    = build/iw_pipe
 PIPE_NETLIST ?= $(PIPE_BUILD)/synth.v
@@ -103,19 +119,23 @@ $(PIPE_BUILD)/extract.stamp: FORCE
 
 # TIMING ECO (not yet in the pipe's chain)
 # One round on the routed, extracted pipe: port buffers, slew, setup and hold
-# repair on the extracted wires, with only new and resized cells moving. In
-# r09 it took the pipe to -1.8 ps of setup and +4.0 ps of hold, but the router
-# left 954 violations (clock nets against the rails on M1 and M2), so its
-# database, under build/iw_pipe/eco/, feeds nothing else yet.
+# repair on the extracted wires, with only new and resized cells moving
+# (eco.tcl), then the route of what it left unrouted in sessions of their own
+# (eco_route.tcl, see eco_route below). In r09 the round took the pipe to
+# -1.8 ps of setup and +4.0 ps of hold, but the router, retried inside the
+# session after DRT-1231, left 954 violations, so its database, under
+# build/iw_pipe/eco/, feeds nothing else yet.
 PIPE_ECO_BUILD = $(PIPE_BUILD)/eco
 $(PIPE_BUILD)/eco.stamp: FORCE
-	@scripts/stamp.sh $@ $(PNR_SCRIPTS)/eco.tcl $(PNR_COMMON) $(PIPE_SDC) -- $(PIPE_ENV) $(PIPE_ECO)
+	@scripts/stamp.sh $@ $(PNR_SCRIPTS)/eco.tcl $(PNR_SCRIPTS)/eco_route.tcl $(PNR_COMMON) $(PIPE_SDC) -- $(PIPE_ENV) $(PIPE_ECO)
 
-$(PIPE_ECO_BUILD)/final.odb: $(PIPE_BUILD)/final.odb $(PIPE_BUILD)/final.spef $(PIPE_BUILD)/eco.stamp
+$(PIPE_ECO_BUILD)/eco.odb: $(PIPE_BUILD)/final.odb $(PIPE_BUILD)/final.spef $(PIPE_BUILD)/eco.stamp
 	mkdir -p $(PIPE_ECO_BUILD)
-	$(PIPE_ENV) $(PIPE_ECO) IN_DB=$< SPEF=$(PIPE_BUILD)/final.spef OUT_DB=$@ \
-	  OUT_DEF=$(PIPE_ECO_BUILD)/final.def OUT_VERILOG=$(PIPE_ECO_BUILD)/final.v REPORT_DIR=$(PIPE_ECO_BUILD) \
+	$(PIPE_ENV) $(PIPE_ECO) IN_DB=$< SPEF=$(PIPE_BUILD)/final.spef OUT_DB=$@ REPORT_DIR=$(PIPE_ECO_BUILD) \
 	  $(PNR_OPENROAD) -log $(PIPE_BUILD)/logs/eco.log $(PNR_SCRIPTS)/eco.tcl
+
+$(PIPE_ECO_BUILD)/final.odb: $(PIPE_ECO_BUILD)/eco.odb
+	$(call eco_route,$(PIPE_ENV) $(PIPE_ECO),$(PIPE_ECO_BUILD),$(PIPE_BUILD)/logs)
 
 $(PIPE_ECO_BUILD)/final.spef: $(PIPE_ECO_BUILD)/final.odb $(PIPE_BUILD)/extract.stamp
 	$(PIPE_ENV) IN_DB=$< OUT_SPEF=$@ \
@@ -195,7 +215,7 @@ TOP_GRT      = TOP_LAYER=M7 SCAN_FREE=1 HOLD_MARGIN=-100 PRE_HOLD_MARGIN=10 LAYE
                GRT_PRE_SCRIPT=$(PNR_SCRIPTS)/grt_pre_top.tcl
 TOP_ROUTE    = TOP_LAYER=M7 SCAN_FREE=1
 
-.PHONY: floorplan-top pdn-top place-top cts-top grt-top route-top timing-top check-floorplan-top
+.PHONY: floorplan-top pdn-top place-top cts-top grt-top route-top eco-top timing-top check-floorplan-top
 
 floorplan-top: $(TOP_BUILD)/floorplan.odb
 pdn-top: $(TOP_BUILD)/pdn.odb
@@ -259,6 +279,34 @@ $(TOP_BUILD)/final.spef: $(TOP_BUILD)/final.odb $(TOP_BUILD)/extract.stamp $(PIP
 
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(PIPE_BUILD)/final.gds
 	$(call stream,ironwork_pa,$(TOP_BUILD),$(abspath $(PIPE_BUILD)/abstract/iw_pipe.lef),$(abspath $(PIPE_BUILD)/final.gds))
+
+# TIMING ECO OF THE ROUTED TOP (not yet in the top's chain)
+# The same round as the pipe's on the routed, extracted top, timed against
+# the routed pipe's views: hold, which the global-route stage leaves to it
+# (run r09), setup and slew. The fence groups take the new cells before
+# legalization.
+TOP_ECO       = TOP_LAYER=M7 SCAN_FREE=1 HOLD_MARGIN=5 ECO_PORT_BUFFERS=
+TOP_ECO_BUILD = $(TOP_BUILD)/eco
+$(TOP_BUILD)/eco.stamp: FORCE
+	@scripts/stamp.sh $@ $(PNR_SCRIPTS)/eco.tcl $(PNR_SCRIPTS)/eco_route.tcl $(PNR_SCRIPTS)/fence.tcl $(PNR_COMMON) $(TOP_SDC) -- $(TOP_ENV) $(TOP_ECO)
+
+$(TOP_ECO_BUILD)/eco.odb: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef $(TOP_BUILD)/eco.stamp $(PIPE_VIEW_FILES)
+	mkdir -p $(TOP_ECO_BUILD)/logs
+	$(TOP_ENV) $(TOP_ECO) BLOCK_LIBS=$(PIPE_VIEWS)/iw_pipe_CORNER.lib IN_DB=$< SPEF=$(TOP_BUILD)/final.spef \
+	  OUT_DB=$@ REPORT_DIR=$(TOP_ECO_BUILD) \
+	  $(PNR_OPENROAD) -log $(TOP_BUILD)/logs/eco.log $(PNR_SCRIPTS)/eco.tcl
+
+$(TOP_ECO_BUILD)/final.odb: $(TOP_ECO_BUILD)/eco.odb
+	$(call eco_route,$(TOP_ENV) $(TOP_ECO),$(TOP_ECO_BUILD),$(TOP_BUILD)/logs)
+
+$(TOP_ECO_BUILD)/final.spef: $(TOP_ECO_BUILD)/final.odb $(TOP_BUILD)/extract.stamp $(PIPE_VIEW_FILES)
+	$(TOP_ENV) BLOCK_LIBS=$(PIPE_VIEWS)/iw_pipe_CORNER.lib IN_DB=$< OUT_SPEF=$@ \
+	  $(PNR_OPENROAD) -log $(TOP_ECO_BUILD)/final.rpt $(PNR_SCRIPTS)/extract.tcl
+
+$(TOP_ECO_BUILD)/final.gds: $(TOP_ECO_BUILD)/final.odb $(PIPE_BUILD)/final.gds
+	$(call stream,ironwork_pa,$(TOP_ECO_BUILD),$(abspath $(PIPE_BUILD)/abstract/iw_pipe.lef),$(abspath $(PIPE_BUILD)/final.gds))
+
+eco-top: $(TOP_ECO_BUILD)/final.spef $(TOP_ECO_BUILD)/final.gds
 
 timing-top: $(TOP_BUILD)/place.odb
 	for period in $(PNR_PERIODS); do \

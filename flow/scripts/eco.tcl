@@ -1,20 +1,25 @@
-# TIMING ECO ON THE ROUTED DATABASE
+# TIMING ECO ON THE ROUTED DATABASE: THE EDITS
 # One round on a routed, extracted level: the routed database and its SPEF
-# in, a patched and routed database out. Only new and resized cells move;
-# every other cell is locked through legalization, and only the nets whose
-# pins changed or moved lose their wires and are routed again.
-#   IN_DB, SPEF, SDC, TOP_LAYER, OUT_DB, OUT_DEF, OUT_VERILOG, REPORT_DIR
+# in, a patched database out, whose touched nets have lost their wires and
+# have new guides; eco_route.tcl routes them in a session of its own. Only
+# new and resized cells move; every other cell is locked through
+# legalization, and only the nets whose pins changed or moved, and the nets
+# of the cells beside them, lose their wires.
+#   IN_DB, SPEF, SDC, TOP_LAYER, OUT_DB, REPORT_DIR
 #   ECO_PORT_BUFFERS: ports to buffer (the port_buffers check's list)
 #   HOLD_MARGIN: ps
 source $::env(FLOW_DIR)/scripts/common.tcl
 
 read_db $::env(IN_DB)
+# A level with fences (the top) puts every new cell into its fence's group
+# before legalization, as its global-route stage does.
+set fenced [expr {[llength [[ord::get_db_block] getRegions]] > 0}]
+if {$fenced} {
+  source $::env(FLOW_DIR)/scripts/fence.tcl
+}
 # SLVT is open to the ECO's repairs (the earlier stages bar it): the targets
 # allow up to 28% of cells.
 set_dont_use $dont_use
-foreach corner $corner_names {
-  read_spef -corner $corner $::env(SPEF)
-}
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
@@ -22,6 +27,14 @@ set_false_path -from [get_ports {scan_en test_mode}]
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
+# Nets that the repairs make or change are estimated from placement; every
+# other net keeps its extracted parasitics, read after the estimate. With the
+# global route as the source, each new buffer legalizes at once, which fails
+# in the top's fenced channel (DPL-0036, run r09).
+estimate_parasitics -placement
+foreach corner $corner_names {
+  read_spef -corner $corner $::env(SPEF)
+}
 
 puts "before the ECO, extracted"
 report_worst_slack -max
@@ -64,8 +77,16 @@ repair_design
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0
 
+puts "after the repairs, extracted and estimated"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
 # LEGALIZATION
 # Unchanged cells are locked, so that only new and resized cells move.
+if {$fenced} {
+  join_fence_groups
+}
 set unchanged {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -144,7 +165,7 @@ dict for {name net} $touched {
 puts "ECO: $added cells added, [llength $changed] new, moved or resized, [dict size $touched] nets to route again"
 global_route -end_incremental
 
-# FILL AND ROUTE
+# FILL
 set fill_cells {}
 foreach flavour {L R SL} {
   foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
@@ -154,30 +175,6 @@ foreach flavour {L R SL} {
 filler_placement $fill_cells
 global_connect
 require_connected_supplies
-# Should the router still find a pin without an access point (DRT-1231),
-# that pin's net loses its wire too and the route runs again, three times
-# at most.
-for {set round 1} {1} {incr round} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $::env(REPORT_DIR)/eco_drt.rpt -verbose 1} message]
-  set log [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  if {$round > 3 || ![regexp {Pin (\S+) does not have access point} $log -> pin_name]} {
-    fail "detailed route: $message"
-  }
-  set slash [string last / $pin_name]
-  set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-  if {$inst eq "NULL" || [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] eq "NULL"} {
-    fail "detailed route: $message (pin $pin_name not found)"
-  }
-  destroy_wire [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
-  puts "ECO: route round $round stopped at $pin_name; its net loses its wire"
-}
-check_antennas
 
-# Timing of the patched level comes from its extraction stage.
+# The route follows in a session of its own (eco_route.tcl).
 write_db $::env(OUT_DB)
-write_def $::env(OUT_DEF)
-write_verilog $::env(OUT_VERILOG)
