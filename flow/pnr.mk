@@ -30,12 +30,12 @@ endef
 # The ECO's route: a try that stops on a pin without an access point
 # (eco_route.tcl's status 3) frees that pin's net and runs again from the
 # ECO's database, four tries at most.
-#   1: environment, 2: ECO folder, 3: log folder
+#   1: environment, 2: ECO folder, 3: log folder, 4: folder of the final database
 define eco_route
 	rm -f $(2)/free_nets.txt
 	for try in 1 2 3 4; do \
-	  $(1) IN_DB=$(2)/eco.odb FREE_NETS=$(2)/free_nets.txt OUT_DB=$(2)/final.odb \
-	    OUT_DEF=$(2)/final.def OUT_VERILOG=$(2)/final.v REPORT_DIR=$(2) \
+	  $(1) IN_DB=$(2)/eco.odb FREE_NETS=$(2)/free_nets.txt OUT_DB=$(4)/final.odb \
+	    OUT_DEF=$(4)/final.def OUT_VERILOG=$(4)/final.v REPORT_DIR=$(2) \
 	    $(PNR_OPENROAD) -log $(3)/eco_route_$$try.log $(PNR_SCRIPTS)/eco_route.tcl; \
 	  status=$$?; \
 	  if [ $$status -ne 3 ]; then exit $$status; fi; \
@@ -109,39 +109,38 @@ $(PIPE_BUILD)/grt.odb: $(PIPE_BUILD)/cts.odb $(PIPE_BUILD)/grt.stamp
 $(PIPE_BUILD)/route.stamp: FORCE
 	@scripts/stamp.sh $@ $(PNR_SCRIPTS)/drt.tcl $(PNR_COMMON) -- $(PIPE_ENV) $(PIPE_ROUTE)
 
-$(PIPE_BUILD)/final.odb: $(PIPE_BUILD)/grt.odb $(PIPE_BUILD)/route.stamp
-	$(PIPE_ENV) $(PIPE_ROUTE) IN_DB=$< OUT_DB=$@ OUT_DEF=$(PIPE_BUILD)/final.def \
-	  OUT_VERILOG=$(PIPE_BUILD)/final.v REPORT_DIR=$(PIPE_BUILD)/reports \
+$(PIPE_BUILD)/route.odb: $(PIPE_BUILD)/grt.odb $(PIPE_BUILD)/route.stamp
+	$(PIPE_ENV) $(PIPE_ROUTE) IN_DB=$< OUT_DB=$@ OUT_DEF=$(PIPE_BUILD)/route.def \
+	  OUT_VERILOG=$(PIPE_BUILD)/route.v REPORT_DIR=$(PIPE_BUILD)/reports \
 	  $(PNR_OPENROAD) -log $(PIPE_BUILD)/logs/route.log $(PNR_SCRIPTS)/drt.tcl
 
 $(PIPE_BUILD)/extract.stamp: FORCE
 	@scripts/stamp.sh $@ $(PNR_SCRIPTS)/extract.tcl $(PNR_COMMON) $(PIPE_SDC) -- $(PIPE_ENV)
 
-# TIMING ECO (not yet in the pipe's chain)
+$(PIPE_BUILD)/route.spef: $(PIPE_BUILD)/route.odb $(PIPE_BUILD)/extract.stamp
+	$(PIPE_ENV) IN_DB=$< OUT_SPEF=$@ \
+	  $(PNR_OPENROAD) -log $(PIPE_BUILD)/reports/route.rpt $(PNR_SCRIPTS)/extract.tcl
+
+# TIMING ECO
 # One round on the routed, extracted pipe: port buffers, slew, setup and hold
 # repair on the extracted wires, with only new and resized cells moving
-# (eco.tcl), then the route of what it left unrouted in sessions of their own
-# (eco_route.tcl, see eco_route below). In r09 the round took the pipe to
-# -1.8 ps of setup and +4.0 ps of hold, but the router, retried inside the
-# session after DRT-1231, left 954 violations, so its database, under
-# build/iw_pipe/eco/, feeds nothing else yet.
+# (eco.tcl, into build/iw_pipe/eco/), then the route of what it left
+# unrouted, in sessions of their own (eco_route.tcl, see eco_route above),
+# which gives the pipe's final database. Run r10: setup -49.98 to +0.10 ps
+# and hold -7.68 to +4.62 ps extracted, no router violation.
 PIPE_ECO_BUILD = $(PIPE_BUILD)/eco
 $(PIPE_BUILD)/eco.stamp: FORCE
 	@scripts/stamp.sh $@ $(PNR_SCRIPTS)/eco.tcl $(PNR_SCRIPTS)/eco_route.tcl $(PNR_COMMON) $(PIPE_SDC) -- $(PIPE_ENV) $(PIPE_ECO)
 
-$(PIPE_ECO_BUILD)/eco.odb: $(PIPE_BUILD)/final.odb $(PIPE_BUILD)/final.spef $(PIPE_BUILD)/eco.stamp
+$(PIPE_ECO_BUILD)/eco.odb: $(PIPE_BUILD)/route.odb $(PIPE_BUILD)/route.spef $(PIPE_BUILD)/eco.stamp
 	mkdir -p $(PIPE_ECO_BUILD)
-	$(PIPE_ENV) $(PIPE_ECO) IN_DB=$< SPEF=$(PIPE_BUILD)/final.spef OUT_DB=$@ REPORT_DIR=$(PIPE_ECO_BUILD) \
+	$(PIPE_ENV) $(PIPE_ECO) IN_DB=$< SPEF=$(PIPE_BUILD)/route.spef OUT_DB=$@ REPORT_DIR=$(PIPE_ECO_BUILD) \
 	  $(PNR_OPENROAD) -log $(PIPE_BUILD)/logs/eco.log $(PNR_SCRIPTS)/eco.tcl
 
-$(PIPE_ECO_BUILD)/final.odb: $(PIPE_ECO_BUILD)/eco.odb
-	$(call eco_route,$(PIPE_ENV) $(PIPE_ECO),$(PIPE_ECO_BUILD),$(PIPE_BUILD)/logs)
+$(PIPE_BUILD)/final.odb: $(PIPE_ECO_BUILD)/eco.odb
+	$(call eco_route,$(PIPE_ENV) $(PIPE_ECO),$(PIPE_ECO_BUILD),$(PIPE_BUILD)/logs,$(PIPE_BUILD))
 
-$(PIPE_ECO_BUILD)/final.spef: $(PIPE_ECO_BUILD)/final.odb $(PIPE_BUILD)/extract.stamp
-	$(PIPE_ENV) IN_DB=$< OUT_SPEF=$@ \
-	  $(PNR_OPENROAD) -log $(PIPE_ECO_BUILD)/final.rpt $(PNR_SCRIPTS)/extract.tcl
-
-eco-pipe: $(PIPE_ECO_BUILD)/final.spef
+eco-pipe: $(PIPE_BUILD)/final.spef
 
 $(PIPE_BUILD)/final.spef: $(PIPE_BUILD)/final.odb $(PIPE_BUILD)/extract.stamp
 	$(PIPE_ENV) IN_DB=$< OUT_SPEF=$@ \
@@ -297,7 +296,7 @@ $(TOP_ECO_BUILD)/eco.odb: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef $(TOP_B
 	  $(PNR_OPENROAD) -log $(TOP_BUILD)/logs/eco.log $(PNR_SCRIPTS)/eco.tcl
 
 $(TOP_ECO_BUILD)/final.odb: $(TOP_ECO_BUILD)/eco.odb
-	$(call eco_route,$(TOP_ENV) $(TOP_ECO),$(TOP_ECO_BUILD),$(TOP_BUILD)/logs)
+	$(call eco_route,$(TOP_ENV) $(TOP_ECO),$(TOP_ECO_BUILD),$(TOP_BUILD)/logs,$(TOP_ECO_BUILD))
 
 $(TOP_ECO_BUILD)/final.spef: $(TOP_ECO_BUILD)/final.odb $(TOP_BUILD)/extract.stamp $(PIPE_VIEW_FILES)
 	$(TOP_ENV) BLOCK_LIBS=$(PIPE_VIEWS)/iw_pipe_CORNER.lib IN_DB=$< OUT_SPEF=$@ \

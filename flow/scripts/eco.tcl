@@ -27,11 +27,12 @@ set_false_path -from [get_ports {scan_en test_mode}]
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
-# Nets that the repairs make or change are estimated from placement; every
-# other net keeps its extracted parasitics, read after the estimate. With the
-# global route as the source, each new buffer legalizes at once, which fails
-# in the top's fenced channel (DPL-0036, run r09).
-estimate_parasitics -placement
+# Every net keeps its extracted parasitics; the repairs judge the nets that
+# they make or change without new estimates. (Placement estimates for those
+# nets, made before the SPEF is read, stop the repairs with EST-0104,
+# inconsistent parasitics state. With the global route as the source, each
+# new buffer would legalize at once, which fails in the top's fenced channel:
+# DPL-0036, run r09.)
 foreach corner $corner_names {
   read_spef -corner $corner $::env(SPEF)
 }
@@ -77,7 +78,7 @@ repair_design
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0
 
-puts "after the repairs, extracted and estimated"
+puts "after the repairs (the nets that they made or changed without wires)"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
