@@ -136,3 +136,21 @@ the clock tree. Hold, overflow and DRC are blank until a level is routed.
      - 29,527 in a placed probe with the r08 floorplan; 89 with the banks moved; 0 in the stage
      -
      - 51,822 placed, pipes as blocks
+   * - r10
+     - iw_pipe
+     - timing ECO on the routed database, in the chain; whole sign-off run
+     - +0.10 extracted after the ECO (-50.0 before)
+     - 0
+     - +4.62 at FF after the ECO (-7.7 before)
+     - 0
+     - 0 router violations after the ECO's second route try; DRC passes
+     - 10,448 with the tree and the ECO, before fill
+   * - r10
+     - ironwork_pa
+     - first detailed route, stopped unfinished
+     - +0.14 on global-route parasitics (r09)
+     -
+     - -62.9 on global-route parasitics (r09)
+     - 0
+     - 28,495 after the first pass, 3 after 42 passes (5.4 h)
+     - 53,956 at global route, pipes as blocks

@@ -14,10 +14,10 @@ iw_pipe,core_area_um2,19747.8
 iw_pipe,die_area_um2,20059.1
 iw_pipe,excepted_endpoints,0
 iw_pipe,exceptions,4
-iw_pipe,hold_slack_ns,-0.007685
+iw_pipe,hold_slack_ns,0.004624
 iw_pipe,period_ns,1.111
 iw_pipe,power_mw,44.173
-iw_pipe,setup_slack_ns,-0.049976
+iw_pipe,setup_slack_ns,9.9e-05
 iw_pipe,synth_cells,31187
 iw_pipe,timed_endpoints,18528
 iw_pipe,wire_length_um,344014

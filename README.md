@@ -22,18 +22,19 @@ Made by `make picture`.*
 Status
 ------
 
-**Not signed off.** The RTL is frozen (below). The pipe is routed,
-extracted, streamed to GDS and through whole `signoff run`s in both modes
-(runs r08 and r09); its open items are timing, electrical, clock slew and IR
-drop. The top is placed and has its clock tree; its global route has no
-overflow and its setup repair reached +0.3 ps on global-route parasitics, but
-its first tries stopped in the hold repair after the route, on that repair's
-own legalization of a buffer in the fenced channel (run r09). With that
-repair held off for an ECO on the routed top, the stage completed (commit
-7bc1ad9): setup +0.14 ps, hold -62.9 ps on its parasitics. The top has no
-detailed route, GDS, whole `signoff run`,
-flat timing or targets check yet. The figures below come from the runs of
-commits 71e84e0 and c26f89f (r09) and the earlier runs named in `runs/`.
+**Not signed off.** The RTL is frozen (below). The pipe is routed, given a
+timing ECO on its routed database (now a stage of its chain), extracted,
+streamed to GDS and through whole `signoff run`s in both modes (runs r08 to
+r10); after the ECO its setup, hold and electrical checks pass, and its
+open items are clock slew at 4 pins and IR drop (run r10). The top is
+placed, has its clock tree and a global route with no overflow (setup
++0.14 ps, hold -62.9 ps on its parasitics, commit 7bc1ad9). Its first
+detailed route (run r10) went from 28,495 violations to 3 in 42
+passes and 5.4 hours, its last passes on one thread, and was stopped
+unfinished at the session's end, so the top has no routed database, GDS,
+whole `signoff run`, flat timing or targets check yet. The figures below
+come from the runs of commits 71e84e0, c26f89f and 7bc1ad9 (r09) and
+59f5e32 (r10), and the earlier runs named in `runs/`.
 
 RTL freeze: the RTL of commit 9379378 is frozen. From there an RTL change
 needs a reason from a report, a review or a failing test. One change since:
@@ -59,12 +60,17 @@ Closed:
   the top on the RTL of commit 387c61a (run r09).
 - Synthesis and our own floorplan, power grid, scan, placement, clock tree,
   routing, extraction, GDS and view stages at both levels (`flow/`), and a
-  timing ECO stage (`make eco-pipe`) not yet in the pipe's chain.
+  timing ECO stage on the routed database (edits, then a route in sessions
+  of its own), which is part of the pipe's chain since r10.
 - The pipe: no global-route overflow, no router violation; in its sign-off
   runs DRC, LVS (traced; ASAP7 has no deck), equivalence, crossings,
   placement, grid, routing, coverage, bench, gate simulation and mutants
-  pass (r08; again in r09, where the run ends OPEN with 24 checks passed and
-  only its four listed items open).
+  pass (r08, r09). After the timing ECO (r10: setup +0.10 ps, hold
+  +4.62 ps extracted, no router violation) every slack and electrical item
+  passes too: the whole run (r10, commit 59f5e32) ended SIGNOFF FAIL with 23
+  checks passed, slack and electrical failing only because their pending
+  rows no longer matched a miss (rows since removed), record because the
+  recorded setup slack was the old -50.0 ps, and clocks and ir open.
 - The top's floorplan: with the banks facing each other on the `rdrsp_`
   pins, a probe route of the placed top overflowed 29,527 times over the east
   bank; with the banks moved apart the top's global route has no overflow
@@ -76,18 +82,19 @@ Closed:
 
 Open (rows in `signoff/pending`, details in `runs/`):
 
-- Top: detailed routing, extraction, GDS, the whole sign-off run, flat
-  timing, the targets check and scan shift of the routed top. Hold at the
-  top is repaired before its global route on placement parasitics (9,807
-  buffers), since the repair after the route re-routes per buffer and its
-  own legalization failed on a buffer in the fenced channel (DPL-0036); the
-  759 endpoints (-62.9 ps) left on the route's parasitics wait for an ECO on
-  the routed top.
-- Pipe sign-off misses: setup -50.0 ps in the match loop and hold -7.7 ps at
-  the index queue's inputs, IR drop 1.22% against its 1.0% share, 15 slew
-  misses and 4 unbuffered ports, 4 clock pins at 61.3 ps against 60 ps. The
-  timing ECO mends the first two and the electrical items on the extracted
-  wires, but its route left 954 violations (r09), so it is not yet adopted.
+- Top: a finished detailed route, extraction, GDS, the whole sign-off run,
+  flat timing, the targets check and scan shift of the routed top. The
+  first detailed route (r10) reached 3 violations after 42 passes and
+  5.4 hours, its late passes on one thread, and was stopped unfinished; the
+  next one needs a bounded pass count and a look at the regions that held
+  it. Hold at the top is repaired before its global route on placement
+  parasitics (9,807 buffers), since the repair after the route re-routes per
+  buffer and its own legalization failed on a buffer in the fenced channel
+  (DPL-0036); the 759 endpoints (-62.9 ps) left on the route's parasitics
+  wait for the top's ECO (`make eco-top`, written, not yet run).
+- Pipe sign-off misses after its ECO (r10): IR drop 1.22% (VDD) and 1.25%
+  (VSS) against its 1.0% share, and 4 clock pins at up to 61.5 ps against
+  60 ps at TT.
 - `bench_fan_refs_per_cycle` is 7.874 against 8.0: dealing chunk `k` to pipe
   `k mod 2` leaves the pipes unequal work when an instance has an even number
   of chunks and a short last one (design review DR-13).
@@ -106,20 +113,21 @@ Targets and measured results
 | fan references a cycle | at least 8.0 | 7.874 (open, DR-13) | bench `test=fan` (r09) |
 | list references a cycle (no reuse) | at least 4.0 | 4.133 | bench `test=list` (r09) |
 | first triangle latency | at most 18 cycles | 14 | bench `test=latency` (r09) |
-| pipe setup WNS at 1.111 ns (SS, 5% OCV, 35 ps) | met | -50.0 ps routed (+56.6 placed); -1.8 after the ECO, not adopted | r08, r09 |
-| pipe hold WNS (FF) | met | -7.7 ps routed; +4.0 after the ECO, not adopted | r08, r09 |
+| pipe setup WNS at 1.111 ns (SS, 5% OCV, 35 ps) | met | +0.10 ps after the ECO (-50.0 routed, +56.6 placed); slack check passes | r10 (r08, r09) |
+| pipe hold WNS (FF) | met | +4.62 ps after the ECO (-7.7 routed) | r10 (r08, r09) |
 | pipe global-route overflow | 0 | 0 (38,371 with the SRAMs on the south edge, r07) | r08, r09 |
-| pipe router violations, DRC | 0 | 0; DRC passes (954 after the ECO's route) | r08, r09 |
-| pipe static IR drop | 1.0% | 1.22% VDD, 1.25% VSS | r08, r09 sign-off |
+| pipe router violations, DRC | 0 | 0 after the ECO's route; DRC passes | r10 |
+| pipe static IR drop | 1.0% | 1.22% VDD, 1.25% VSS | r08 to r10 sign-off |
 | top placed setup WNS at 1.111 ns | met | +63.4 ps | r09 |
 | top global-route overflow | 0 | 0 (29,527 in a placed probe with the banks facing each other) | r09 |
 | top setup WNS on global-route parasitics | met | +0.14 ps after repair (-96.6 before) | r09 |
 | top hold WNS on global-route parasitics | met | +10.0 ps on placement parasitics before the route; -62.9 ps after it, left to an ECO on the routed top | r09 |
-| SLVT share of cells | at most 28% | 0% at both levels | r09 |
+| top router violations | 0 | 3 when stopped unfinished in pass 43 (28,495 after the first) | r10 |
+| SLVT share of cells | at most 28% | under 0.1% in the pipe (at most its ECO's 18 VT swaps), 0% at the top | r10, r09 |
 | cells as placed | about 48,000 | 112,925 (pipe 30,255 twice, top 52,415) | r09 |
 | SRAMs | 18 | 18 | netlists |
 | top static IR drop | 1.5% | not run | |
-| sign-off | SIGNOFF PASS at both levels | pipe OPEN: 24 checks pass, ir, slack, clocks and electrical open, each listed (r09); top not run whole | |
+| sign-off | SIGNOFF PASS at both levels | pipe: 23 checks pass, clocks and ir open and listed; slack, electrical and record failed on stale rows and baseline only (r10); top not run whole | r10 |
 
 Repository
 ----------
@@ -162,8 +170,9 @@ rumur (`apt-get install rumur`).
   grt-pipe route-pipe views-pipe`, then `make place-top cts-top grt-top
   route-top`. A stage runs again only when its input database, or the content
   of its scripts, constraints or settings, changes. `make eco-pipe` runs the
-  pipe's timing ECO on its routed database into `build/iw_pipe/eco/`, which
-  nothing else reads yet.
+  pipe's timing ECO on its routed database (`build/iw_pipe/route.odb`) into
+  its final database; `make eco-top` does the same for the routed top into
+  `build/ironwork_pa/eco/`, which nothing reads yet.
 - Diagnostics: `flow/scripts/grt_probe.tcl` (a short global route of a
   placed database) with `scripts/congestion_map.py` (its overflow by layer
   and tile, and a heat map).
