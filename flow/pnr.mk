@@ -212,7 +212,7 @@ TOP_CTS      = TOP_LAYER=M7 SCAN_FREE=1 HOLD_MARGIN=10 \
 TOP_CTS_SCRIPTS = $(PNR_SCRIPTS)/cts_sram_top.tcl $(PNR_SCRIPTS)/cts_tree_top.tcl $(PNR_SCRIPTS)/clock_branches.tcl
 TOP_GRT      = TOP_LAYER=M7 SCAN_FREE=1 HOLD_MARGIN=-100 PRE_HOLD_MARGIN=10 LAYER_ADJUSTMENT=0.25 \
                GRT_PRE_SCRIPT=$(PNR_SCRIPTS)/grt_pre_top.tcl
-TOP_ROUTE    = TOP_LAYER=M7 SCAN_FREE=1
+TOP_ROUTE    = TOP_LAYER=M7 SCAN_FREE=1 DRT_END_ITER=20
 
 .PHONY: floorplan-top pdn-top place-top cts-top grt-top route-top eco-top timing-top check-floorplan-top
 
@@ -261,12 +261,12 @@ $(TOP_BUILD)/grt.odb: $(TOP_BUILD)/cts.odb $(TOP_BUILD)/grt.stamp
 	  $(PNR_OPENROAD) -log $(TOP_BUILD)/logs/grt.log $(PNR_SCRIPTS)/grt.tcl
 
 $(TOP_BUILD)/route.stamp: FORCE
-	@scripts/stamp.sh $@ $(PNR_SCRIPTS)/drt.tcl $(PNR_COMMON) -- $(TOP_ENV) $(TOP_ROUTE)
+	@scripts/stamp.sh $@ $(PNR_SCRIPTS)/drt.tcl $(PNR_SCRIPTS)/drt_top.tcl $(PNR_COMMON) -- $(TOP_ENV) $(TOP_ROUTE)
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/grt.odb $(TOP_BUILD)/route.stamp
 	$(TOP_ENV) $(TOP_ROUTE) IN_DB=$< OUT_DB=$@ OUT_DEF=$(TOP_BUILD)/final.def \
 	  OUT_VERILOG=$(TOP_BUILD)/final.v REPORT_DIR=$(TOP_BUILD)/reports \
-	  $(PNR_OPENROAD) -log $(TOP_BUILD)/logs/route.log $(PNR_SCRIPTS)/drt.tcl
+	  $(PNR_OPENROAD) -log $(TOP_BUILD)/logs/route.log $(PNR_SCRIPTS)/drt_top.tcl
 
 $(TOP_BUILD)/extract.stamp: FORCE
 	@scripts/stamp.sh $@ $(PNR_SCRIPTS)/extract.tcl $(PNR_COMMON) $(TOP_SDC) -- $(TOP_ENV)

@@ -125,12 +125,8 @@ and 22 at pass 19, 17 from pass 22 (by then alternating optimization,
 guide-tile and stubborn-tile passes of 1 to 14 minutes), 5 at pass 27, 4 at
 pass 29 and 3 from pass 32 to pass 42. It was stopped in pass 43, 5 hours
 26 minutes in, at the session's end, before it wrote its database or its
-violation report, so where the last violations lie is not known. Next: a top route script of its own with a bounded pass count
-(``-droute_end_iter``), so that it ends with its report, then the regions
-that held it, the top's ECO and the whole sign-off run.
-
-CI
---
-
-``.ci/run`` (``make ci``) passed in a fresh clone of commit d387dd8 with an
-empty HOME in 23 minutes, with the sign-off checks at four cores.
+violation report, so where the last violations lie is not known. Next: the top's route now runs ``flow/scripts/drt_top.tcl``, which is
+drt.tcl with the router's passes bounded (``DRT_END_ITER=20``, written at
+the end of this run and not yet run), so that it ends with its database and
+report; then the regions that held it, the top's ECO and the whole sign-off
+run.

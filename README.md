@@ -86,8 +86,8 @@ Open (rows in `signoff/pending`, details in `runs/`):
   flat timing, the targets check and scan shift of the routed top. The
   first detailed route (r10) reached 3 violations after 42 passes and
   5.4 hours, its late passes on one thread, and was stopped unfinished; the
-  next one needs a bounded pass count and a look at the regions that held
-  it. Hold at the top is repaired before its global route on placement
+  top's route script now bounds the passes at 20 (not yet run), so that the
+  route ends with its report and the regions that held it can be mended. Hold at the top is repaired before its global route on placement
   parasitics (9,807 buffers), since the repair after the route re-routes per
   buffer and its own legalization failed on a buffer in the fenced channel
   (DPL-0036); the 759 endpoints (-62.9 ps) left on the route's parasitics
