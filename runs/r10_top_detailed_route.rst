@@ -62,9 +62,10 @@ the SPEF; the repairs then stopped::
 so every net keeps its extracted parasitics and the repairs judge the nets
 that they make without wires (EST-0027, wire-load fallback), as in r09. The
 top's ECO (``make eco-top``) reads the routed pipe's views and puts every new
-cell into its fence's group before legalization; without a global-route
-source for the parasitics, no buffer is legalized on its own inside the
-repair, which is where r09's global-route stage failed (DPL-0036).
+cell into its fence's group before legalization. Without a global-route
+source for the parasitics the repairs should legalize no buffer on their
+own, which is where r09's global-route stage failed (DPL-0036); this is
+reasoned from r09's stack, not yet seen, since the top's ECO has not run.
 
 Pipe ECO
 --------
