@@ -15,7 +15,7 @@ include flow/synth.mk
 include flow/pnr.mk
 
 .PHONY: help ci model cases selftest bench-top bench-pipe early-pipe early-top picture picture-route handoff \
-        signoff signoff-pipe signoff-top
+        signoff signoff-pipe signoff-top check-power-sources
 
 help:
 	@echo "make ci          the checks that run on every landing"
@@ -148,7 +148,15 @@ check-targets:
 signoff-pipe: route-pipe views-pipe
 	signoff run signoff/iw_pipe.toml -j $(SIGNOFF_CORES) --out build/signoff/iw_pipe
 
-signoff-top: route-top views-pipe
+# The top's supply feed points are committed in signoff/ironwork_pa.power.toml
+# and must equal what the power grid stage wrote.
+POWER_SOURCES_FILE ?= signoff/ironwork_pa.power.toml
+check-power-sources: $(TOP_BUILD)/pdn.odb
+	@grep -v '^#' $(POWER_SOURCES_FILE) | cmp -s - $(TOP_BUILD)/power_sources.toml \
+	  || { echo "$(POWER_SOURCES_FILE) differs from $(TOP_BUILD)/power_sources.toml: copy it in under its header"; exit 1; }
+	@echo "power sources: $(POWER_SOURCES_FILE) matches the power grid stage"
+
+signoff-top: route-top views-pipe check-power-sources
 	signoff run signoff/ironwork_pa.toml -j $(SIGNOFF_CORES) --out build/signoff/ironwork_pa
 
 signoff:

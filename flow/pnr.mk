@@ -58,8 +58,14 @@ PIPE_CTS      = TOP_LAYER=M6 SCAN_FREE=1 HOLD_MARGIN=10
 PIPE_GRT      = TOP_LAYER=M6 SCAN_FREE=1 HOLD_MARGIN=10 LAYER_ADJUSTMENT=0.25
 PIPE_ROUTE    = TOP_LAYER=M6 SCAN_FREE=1
 # The ECO buffers the ports that sign-off's port_buffers check named on the
-# routed pipe (run r08).
-PIPE_ECO      = TOP_LAYER=M6 SCAN_FREE=1 HOLD_MARGIN=5 ECO_PORT_BUFFERS="in_valid rec_ready rst_n scan_in[3]"
+# routed pipe (run r08), and splits the clock leaf of the pins that its clocks
+# check named over the TT slew limit (run r10).
+PIPE_CLOCK_SPLITS = u_slots/u_word_queue/g_entry[1].entry[133]$$_DFF_P_/CLK \
+                    u_slots/u_word_queue/g_entry[1].entry[134]$$_DFF_P_/CLK \
+                    u_slots/u_word_queue/g_entry[1].entry[131]$$_DFF_P_/CLK \
+                    u_slots/u_word_queue/g_entry[1].entry[132]$$_DFF_P_/CLK
+PIPE_ECO      = TOP_LAYER=M6 SCAN_FREE=1 HOLD_MARGIN=5 ECO_PORT_BUFFERS="in_valid rec_ready rst_n scan_in[3]" \
+                ECO_CLOCK_SPLITS='$(strip $(PIPE_CLOCK_SPLITS))'
 
 .PHONY: floorplan-pipe pdn-pipe place-pipe cts-pipe grt-pipe route-pipe eco-pipe views-pipe timing-pipe check-floorplan-pipe
 

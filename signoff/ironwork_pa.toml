@@ -1,4 +1,7 @@
-include = "signoff/ironwork_pa.limits.toml"
+# ironwork_pa.power.toml holds the supply feed points that the power grid
+# stage writes (flow/scripts/pdn_top.tcl, POWER_SOURCES); make signoff-top
+# compares it with the stage's output before the run.
+include = ["signoff/ironwork_pa.limits.toml", "signoff/ironwork_pa.power.toml"]
 design = "designs/ironwork_pa.json"
 patience = 6
 
@@ -56,3 +59,34 @@ reason = "no register has a bit above 8, so the upper write data bits are ignore
 what = "constant_output"
 names = ["rdreq_data[50]", "rdreq_data[51]", "rdreq_data[52]", "rdreq_data[53]", "rdreq_data[54]", "rdreq_data[55]", "rdreq_data[56]", "rdreq_data[57]", "rdreq_data[58]", "rdreq_data[59]", "rdreq_data[60]", "rdreq_data[61]", "rdreq_data[62]", "rdreq_data[63]"]
 reason = "bits 63 to 50 of a read request are always 0 in the request format"
+
+# CLOCK AND RESET CROSSINGS (Ironwork-PA specification, Resets and Register
+# crossing)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.core_request", "u_regs.core_ack"]
+reason = "the register port's four-phase handshake: the request level crosses into clk and the acknowledge into reg_clk, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2", "u_port_reset.stage1", "u_port_reset.stage2"]
+reason = "the core reset, asserted asynchronously and released through two-flop reset synchronizers in clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_regs.u_port_reset.stage1", "u_regs.u_port_reset.stage2", "u_regs.u_port_core_reset.stage1", "u_regs.u_port_core_reset.stage2"]
+reason = "the register port's reset, asserted asynchronously and released through two-flop reset synchronizers in reg_clk and in clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.hold_write", "u_regs.hold_address", "u_regs.hold_wdata"]
+to = ["u_regs.access_write", "u_regs.access_address", "u_regs.access_wdata"]
+reason = "held by the handshake from the request until its acknowledge; captured in clk through a clock gate enabled by the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.core_rdata"]
+to = ["u_regs.reg_rdata"]
+reason = "held by the handshake until the request falls; captured in reg_clk through a clock gate enabled by the synchronized acknowledge"

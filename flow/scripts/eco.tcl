@@ -73,6 +73,81 @@ foreach port $::env(ECO_PORT_BUFFERS) {
   puts "ECO: port $port buffered ahead of [llength $loads] loads"
 }
 
+# CLOCK LEAF SPLITS
+# Each clock pin named (the clocks check's slew list) names its leaf net. The
+# net's loads that lie farther from its driver than half the distance to its
+# farthest load get a buffer of the driver's cell of their own, placed at
+# their centre, so that the long wire carries one load and the far loads get
+# a short one. In the pipe (run r10) one leaf buffer drove ten flops 17 to
+# 31 um away and their clock pins slewed up to 61.5 ps against 60 ps at TT,
+# while the buffer's own output slewed 22.5 ps: the wire, not the driver.
+set split_nets {}
+if {[info exists ::env(ECO_CLOCK_SPLITS)]} {
+  foreach name $::env(ECO_CLOCK_SPLITS) {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      fail "no clock pin $name"
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      fail "clock pin $name has no net"
+    }
+    dict set split_nets [$net getName] $net
+  }
+}
+set split_count 0
+dict for {net_name net} $split_nets {
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq ""} {
+    fail "clock net $net_name has no driving cell"
+  }
+  lassign [$driver getAvgXY] found dx dy
+  set far_dist 0
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    set dist [expr {abs($x - $dx) + abs($y - $dy)}]
+    if {$dist > $far_dist} {
+      set far_dist $dist
+    }
+  }
+  set far {}
+  set sx 0
+  set sy 0
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    if {abs($x - $dx) + abs($y - $dy) > $far_dist / 2.0} {
+      lappend far [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+    }
+  }
+  if {[llength $far] < 2 || [llength $far] == [llength $loads]} {
+    fail "clock net $net_name: no far group to split ([llength $far] of [llength $loads] loads)"
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set cx [expr {$sx / double([llength $far]) / $dbu}]
+  set cy [expr {$sy / double([llength $far]) / $dbu}]
+  set cell [[[$driver getInst] getMaster] getName]
+  incr split_count
+  insert_buffer -load_pins $far -buffer_cell $cell -location [list $cx $cy] \
+    -buffer_name eco_clock_split_$split_count -net_name eco_clock_split_net_$split_count
+  puts [format "ECO: clock net %s: %d of %d loads beyond %.1f um moved to a %s at (%.1f, %.1f)" \
+    $net_name [llength $far] [llength $loads] [expr {$far_dist / 2.0 / $dbu}] $cell $cx $cy]
+}
+if {$split_count > 0} {
+  puts "after the clock leaf splits"
+  report_check_types -max_slew -violators
+}
+
 # REPAIR
 repair_design
 repair_timing -setup -setup_margin 0
