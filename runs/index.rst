@@ -154,3 +154,22 @@ the clock tree. Hold, overflow and DRC are blank until a level is routed.
      - 0
      - 28,495 after the first pass, 3 after 42 passes (5.4 h)
      - 53,956 at global route, pipes as blocks
+   * - r11
+     - iw_pipe
+     - timing ECO with the clock leaf split, in the chain; whole sign-off run
+     - -1.48 extracted after the ECO (2 endpoints)
+     - -1.66
+     - +4.96 (sign-off)
+     - 0
+     - 0 router violations after the ECO's second route try; DRC passes
+     - 10,448 with the tree and the ECO, before fill
+   * - r11
+     - ironwork_pa
+     - bounded detailed route (21 passes), extraction, GDS; first whole sign-off run
+     - -27.3 extracted
+     - -331
+     - -69.1 at FF (834 endpoints)
+     - 0
+     - 21 router violations (20 at the east bank's pin corner)
+     - 53,956, pipes as blocks
+

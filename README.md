@@ -19,22 +19,36 @@ straps, the two read-return banks symmetric about the centre with their pins
 facing it, and the draw queues' two small SRAMs in the south-west corner.
 Made by `make picture`.*
 
+![Routed top](doc/images/ironwork_pa_route.png)
+
+*The routed top (run r11), layers M1 to M4: the pipes as blocks, the
+channel's and the band's routing, and the read-return banks; the route's
+21 markers lie at the banks' south pin corners. Made by `make
+picture-route`.*
+
 Status
 ------
 
-**Not signed off.** The RTL is frozen (below). The pipe is routed, given a
-timing ECO on its routed database (now a stage of its chain), extracted,
-streamed to GDS and through whole `signoff run`s in both modes (runs r08 to
-r10); after the ECO its setup, hold and electrical checks pass, and its
-open items are clock slew at 4 pins and IR drop (run r10). The top is
-placed, has its clock tree and a global route with no overflow (setup
-+0.14 ps, hold -62.9 ps on its parasitics, commit 7bc1ad9). Its first
-detailed route (run r10) went from 28,495 violations to 3 in 42
-passes and 5.4 hours, its last passes on one thread, and was stopped
-unfinished at the session's end, so the top has no routed database, GDS,
-whole `signoff run`, flat timing or targets check yet. The figures below
-come from the runs of commits 71e84e0, c26f89f and 7bc1ad9 (r09) and
-59f5e32 (r10), and the earlier runs named in `runs/`.
+**Not signed off.** The RTL is frozen (below). Both levels are now routed,
+extracted, streamed to GDS and through whole `signoff run`s in both modes.
+The pipe (runs r08 to r11) has a timing ECO on its routed database as a
+stage of its chain; after r11 (the ECO also splits the clock leaf that
+broke the TT slew limit, and the clocks check passes) its open items are
+setup at -1.48 ps on 2 endpoints (the ECO repairs to a margin of 0, which
+its route does not keep) and IR drop (1.22% / 1.25% against 1.0%). The top
+(run r11) was routed with the router's passes bounded at 20: 21 violations
+remain, 20 of them in one 1 x 5 um corner in front of the east read-return
+bank's pins. Its first whole sign-off run ended SIGNOFF FAIL, with setup
+(-27.3 ps), hold (-69.1 ps), electrical (slew, led by a tie-cell net, and 25
+ports without a buffer), IR drop (3.10% / 4.24% against 1.5% at the draw queue
+SRAM in the south-west corner), and the router's shorts and spacings in
+routing, DRC and LVS among its misses (20 checks passed), all since
+listed in `signoff/pending`.
+Flat timing, the targets check and scan shift ran on the routed top (scan
+shift passes). The top's timing ECO, which also routes the last violations
+again, is next. The figures below come from the runs of commits 71e84e0,
+c26f89f and 7bc1ad9 (r09), 59f5e32 (r10) and 413eb4f (r11), and the earlier
+runs named in `runs/`.
 
 RTL freeze: the RTL of commit 9379378 is frozen. From there an RTL change
 needs a reason from a report, a review or a failing test. One change since:
@@ -65,12 +79,17 @@ Closed:
 - The pipe: no global-route overflow, no router violation; in its sign-off
   runs DRC, LVS (traced; ASAP7 has no deck), equivalence, crossings,
   placement, grid, routing, coverage, bench, gate simulation and mutants
-  pass (r08, r09). After the timing ECO (r10: setup +0.10 ps, hold
-  +4.62 ps extracted, no router violation) every slack and electrical item
-  passes too: the whole run (r10, commit 59f5e32) ended SIGNOFF FAIL with 23
-  checks passed, slack and electrical failing only because their pending
-  rows no longer matched a miss (rows since removed), record because the
-  recorded setup slack was the old -50.0 ps, and clocks and ir open.
+  pass (r08 to r11). After the timing ECO with the clock leaf split (r11,
+  no router violation, hold +4.96 ps) the clocks and electrical checks pass:
+  the whole run (r11) ended SIGNOFF FAIL with 25 checks passed, slack failing
+  on the -1.48 ps setup miss (since listed) and clocks only because its
+  pending row no longer matched a miss (row since removed), and ir open.
+- The top's route and the own checks on it (r11): scan shift through all 16
+  chains (20,144 flops) passes on the routed top; the top's whole sign-off
+  run passes lock, design, size, placement, grid, structure, crossings,
+  equivalence, bench, coverage, parasitics, macros, corners, gate
+  simulation, power, exceptions, constrained, sdc, rtl and mutants (20
+  checks; the rest below).
 - The top's floorplan: with the banks facing each other on the `rdrsp_`
   pins, a probe route of the placed top overflowed 29,527 times over the east
   bank; with the banks moved apart the top's global route has no overflow
@@ -82,19 +101,24 @@ Closed:
 
 Open (rows in `signoff/pending`, details in `runs/`):
 
-- Top: a finished detailed route, extraction, GDS, the whole sign-off run,
-  flat timing, the targets check and scan shift of the routed top. The
-  first detailed route (r10) reached 3 violations after 42 passes and
-  5.4 hours, its late passes on one thread, and was stopped unfinished; the
-  top's route script now bounds the passes at 20 (not yet run), so that the
-  route ends with its report and the regions that held it can be mended. Hold at the top is repaired before its global route on placement
-  parasitics (9,807 buffers), since the repair after the route re-routes per
-  buffer and its own legalization failed on a buffer in the fenced channel
-  (DPL-0036); the 759 endpoints (-62.9 ps) left on the route's parasitics
-  wait for the top's ECO (`make eco-top`, written, not yet run).
-- Pipe sign-off misses after its ECO (r10): IR drop 1.22% (VDD) and 1.25%
-  (VSS) against its 1.0% share, and 4 clock pins at up to 61.5 ps against
-  60 ps at TT.
+- Top (r11): 21 router violations after the bounded route (7 shorts, 14
+  spacing and end-of-line markers on M2 to M4), 20 of them in one corner in
+  front of the east bank's pins and one at the west bank's mirror spot; they
+  fail routing, DRC and LVS (shorts). Setup -27.3 ps (39 endpoints, the
+  scanner's `hub` registers), hold -69.1 ps (834 endpoints at FF, after the
+  repair before the global route), slew at about 1,120 pins a corner, led
+  by a tie-cell net (a TIELO drives 582 loads: 3.4 ns on a net that never
+  switches), clock slew up to 195.9 ps at 96 pins behind long leaf wires and 25 ports without a buffer,
+  IR drop 3.10% (VDD) and 4.24% (VSS) against 1.5% at the draw queue SRAM in
+  the south-west corner, the farthest point from the bumps, and the targets
+  check's cell total and port-register arrival. Next: the top's ECO
+  (`make eco-top`, written and not yet run: hold and setup repair and a
+  route that takes the last violations again; port buffers and tie-net
+  splitting still to be added to it), then the grid at the south-west
+  corner.
+- Pipe sign-off misses (r11): setup -1.48 ps on 2 endpoints, since the ECO
+  repairs setup to a margin of 0; IR drop 1.22% (VDD) and 1.25% (VSS)
+  against its 1.0% share.
 - `bench_fan_refs_per_cycle` is 7.874 against 8.0: dealing chunk `k` to pipe
   `k mod 2` leaves the pipes unequal work when an instance has an even number
   of chunks and a short last one (design review DR-13).
@@ -113,21 +137,29 @@ Targets and measured results
 | fan references a cycle | at least 8.0 | 7.874 (open, DR-13) | bench `test=fan` (r09) |
 | list references a cycle (no reuse) | at least 4.0 | 4.133 | bench `test=list` (r09) |
 | first triangle latency | at most 18 cycles | 14 | bench `test=latency` (r09) |
-| pipe setup WNS at 1.111 ns (SS, 5% OCV, 35 ps) | met | +0.10 ps after the ECO (-50.0 routed, +56.6 placed); slack check passes | r10 (r08, r09) |
-| pipe hold WNS (FF) | met | +4.62 ps after the ECO (-7.7 routed) | r10 (r08, r09) |
+| pipe setup WNS at 1.111 ns (SS, 5% OCV, 35 ps) | met | -1.48 ps at 2 endpoints after the ECO with the clock split (+0.10 in r10; -50.0 routed, +56.6 placed) | r11 sign-off (r08 to r10) |
+| pipe hold WNS | met | +4.96 ps after the ECO (-7.7 routed) | r11 sign-off (r08 to r10) |
+| pipe clock slew at TT | at most 60 ps | passes after the clock leaf split (61.5 ps at 4 pins before) | r11 sign-off (r10) |
 | pipe global-route overflow | 0 | 0 (38,371 with the SRAMs on the south edge, r07) | r08, r09 |
-| pipe router violations, DRC | 0 | 0 after the ECO's route; DRC passes | r10 |
-| pipe static IR drop | 1.0% | 1.22% VDD, 1.25% VSS | r08 to r10 sign-off |
+| pipe router violations, DRC | 0 | 0 after the ECO's route; DRC passes | r10, r11 |
+| pipe static IR drop | 1.0% | 1.22% VDD, 1.25% VSS | r08 to r11 sign-off |
 | top placed setup WNS at 1.111 ns | met | +63.4 ps | r09 |
 | top global-route overflow | 0 | 0 (29,527 in a placed probe with the banks facing each other) | r09 |
 | top setup WNS on global-route parasitics | met | +0.14 ps after repair (-96.6 before) | r09 |
 | top hold WNS on global-route parasitics | met | +10.0 ps on placement parasitics before the route; -62.9 ps after it, left to an ECO on the routed top | r09 |
-| top router violations | 0 | 3 when stopped unfinished in pass 43 (28,495 after the first) | r10 |
-| SLVT share of cells | at most 28% | under 0.1% in the pipe (at most its ECO's 18 VT swaps), 0% at the top | r10, r09 |
-| cells as placed | about 48,000 | 112,925 (pipe 30,255 twice, top 52,415) | r09 |
+| top router violations | 0 | 21 after the bounded route's 21 passes, 20 of them at the east bank's pin corner (3 when r10's unbounded route was stopped in pass 43) | r11 (r10) |
+| top setup WNS, extracted (SS) | met | -27.3 ps, 39 endpoints | r11 sign-off |
+| top hold WNS, extracted | met | -69.1 ps at FF (834 endpoints), -49.9 ps at SS | r11 sign-off |
+| flat timing across levels (func, SS / FF) | met | setup -27.3 / +244.0 ps, hold -58.6 / -69.1 ps; clk insertion top 818, pipes 791 and 780, SRAMs 809 ps at SS | r11 `make flat-timing` |
+| scan shift through all 16 chains | passes | passes on the routed top (20,144 flops) | r11 `make scan-shift-top` |
+| SLVT share of cells | at most 28% | 0.0% in the pipe and at the top (the targets check rounds to 0.1%) | r11 `make check-targets` |
+| cells as placed | about 48,000 | 112,925 (pipe 30,255 twice, top 52,415); 151,285 at final with trees, hold buffers and ECO cells (the targets check's count) | r09, r11 `make check-targets` |
 | SRAMs | 18 | 18 | netlists |
-| top static IR drop | 1.5% | not run | |
-| sign-off | SIGNOFF PASS at both levels | pipe: 23 checks pass, clocks and ir open and listed; slack, electrical and record failed on stale rows and baseline only (r10); top not run whole | r10 |
+| clk insertion across levels (SS) | means within 55.6 ps | 38.2 ps apart (top 818, pipes 791 and 780, SRAMs 809 ps) | r11 `make check-targets` |
+| pipe port registers' clk arrival (SS) | within 55.6 ps of the mean | 72.0 ps (2,298 registers, flop skew 164.7 ps) | r11 `make check-targets` |
+| utilization at final | at most 80% | pipe 52.9%, top 54.4% | r11 `make check-targets` |
+| top static IR drop | 1.5% | 3.10% VDD, 4.24% VSS at the draw queue SRAM in the south-west corner | r11 sign-off |
+| sign-off | SIGNOFF PASS at both levels | pipe: SIGNOFF FAIL, 25 checks pass; slack failed on the -1.48 ps miss (since listed), clocks on its stale row (removed), ir open. Top: SIGNOFF FAIL, 20 checks pass; routing, ir, drc, lvs, slack, clocks, electrical, levels and record failed (since listed), goals open | r11 (commit 413eb4f) |
 
 Repository
 ----------
