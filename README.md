@@ -116,6 +116,11 @@ Open (rows in `signoff/pending`, details in `runs/`):
   route that takes the last violations again; port buffers and tie-net
   splitting still to be added to it), then the grid at the south-west
   corner.
+- A weakness of the top's tree stage: `cts.tcl` reads the SDC again after
+  hanging the SRAMs but before `cts_tree_top.tcl` delays the early branches,
+  so the port budgets' reference latency is taken before the balancing; the
+  top's port skew items pass in r11, and the stage is to read it once more
+  after the balancing when the top's tree is next rebuilt.
 - Pipe sign-off misses (r11): setup -1.48 ps on 2 endpoints, since the ECO
   repairs setup to a margin of 0; IR drop 1.22% (VDD) and 1.25% (VSS)
   against its 1.0% share.
