@@ -106,3 +106,7 @@ min = 4.0
 [[goal]]
 figure = "bench_first_triangle_latency_cycles"
 max = 18
+
+[[goal]]
+figure = "die_area_um2"
+max = 65040

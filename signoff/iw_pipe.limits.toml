@@ -22,3 +22,7 @@ top_layer = "M7"
 
 [power]
 macro_mw = { fakeregfile_128x64 = 1.0, fakeram_256x128 = 2.0, fakeram7_64x28 = 1.0, fakeram7_64x256 = 2.0 }
+
+[[goal]]
+figure = "die_area_um2"
+max = 20060
