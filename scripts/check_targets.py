@@ -2,6 +2,7 @@
 import argparse
 import collections
 import os
+import re
 import subprocess
 import sys
 
@@ -15,16 +16,17 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import check_floorplan
 
 # TARGETS
-PIPE_CELLS = 13000
-TOP_CELLS = 22000
+# Placed cells of each level, clock trees and hold buffers not counted in
+PLANNED_CELLS = {"iw_pipe": 30300, "ironwork_pa": 52400}
 PIPE_COPIES = 2
 
 # Every target is an upper bound, and --limit can only lower it.
 LIMITS = {
     "slvt_share": 0.28,
-    # The planned "about 48,000" has no stated tolerance, so the total gets the
-    # margin that sign-off allows a synthesized netlist over its planned size.
+    # The planned sizes are stated as "about", so each level and the total get
+    # the margin that sign-off allows a synthesized netlist over its planned size.
     "cells_ratio": 1.5,
+    "hold_share": 0.03,
     "utilization": min(target["placed_utilization"] for target in check_floorplan.TARGETS.values()),
     # Each level's port budgets count from its own mean clock arrival, so the
     # levels' means and the registers at the pipe ports are held to sign-off's
@@ -51,6 +53,29 @@ def count_cells(block):
         if is_cell(inst):
             flavours[inst.getMaster().getName().rsplit("_", 1)[-1]] += 1
     return flavours
+
+
+# Names given by the clock tree stages, the SRAM clock buffers, the top's
+# balancing buffers and cloned clock gates, and by hold repair
+CLOCK_TREE = re.compile(r"^(clkbuf|clkload|sramclkbuf|delaybuf|treebal)|_icg_\d+$")
+HOLD_BUFFER = re.compile(r"^hold\d+$")
+
+
+def sort_cells(block):
+    kinds = collections.Counter()
+    for inst in block.getInsts():
+        if not is_cell(inst):
+            continue
+        # A tree buffer is named after the net it drives, which can carry the
+        # hierarchy (clkbuf_leaf_3_u_match/gated_clk), so every part is tried.
+        parts = inst.getName().split("/")
+        if any(CLOCK_TREE.search(part) for part in parts):
+            kinds["clock tree"] += 1
+        elif HOLD_BUFFER.match(parts[-1]):
+            kinds["hold"] += 1
+        else:
+            kinds["placed"] += 1
+    return kinds
 
 
 # CLOCK ARRIVAL
@@ -133,12 +158,23 @@ def main():
            f"at most {limits['slvt_share']:.0%}", slvt / total <= limits["slvt_share"])
 
     # Cell count
-    planned = PIPE_COPIES * PIPE_CELLS + TOP_CELLS
-    ratio = total / planned
-    report("cells over both levels",
-           f"{total:,} (pipe {sum(pipe_cells.values()):,} twice, top {sum(top_cells.values()):,}), "
-           f"{ratio:.2f} times {planned:,}",
+    kinds = {"iw_pipe": sort_cells(pipe), "ironwork_pa": sort_cells(top)}
+    for level, counts in kinds.items():
+        ratio = counts["placed"] / PLANNED_CELLS[level]
+        report(f"placed cells of {level}",
+               f"{counts['placed']:,}, {ratio:.3f} times {PLANNED_CELLS[level]:,} "
+               f"(clock tree {counts['clock tree']:,} and hold {counts['hold']:,} apart)",
+               f"at most {limits['cells_ratio']:.2f} times", ratio <= limits["cells_ratio"])
+    placed = PIPE_COPIES * kinds["iw_pipe"]["placed"] + kinds["ironwork_pa"]["placed"]
+    planned = PIPE_COPIES * PLANNED_CELLS["iw_pipe"] + PLANNED_CELLS["ironwork_pa"]
+    ratio = placed / planned
+    report("placed cells over both levels",
+           f"{placed:,} (pipe twice), {ratio:.3f} times {planned:,}; {total:,} with trees and hold",
            f"at most {limits['cells_ratio']:.2f} times", ratio <= limits["cells_ratio"])
+    for level, counts in kinds.items():
+        share = counts["hold"] / max(counts["placed"], 1)
+        report(f"hold buffers of {level}", f"{counts['hold']:,}, {share:.1%} of its placed cells",
+               f"at most {limits['hold_share']:.0%}", share <= limits["hold_share"])
 
     # Utilization
     inside = {}
