@@ -132,94 +132,243 @@ is typical-only. Figures that rest on SRAM timing are estimates.
 Cells and outline
 ~~~~~~~~~~~~~~~~~
 
-We estimate 13,000 placed cells in each pipe and 22,000 at the top, 48,000 in
-all, hold buffers included. At an average of 0.125 um2 a cell, which suits a
-design with a large share of scan flops (``SDFHx1`` is 0.36 um2, a two-input
-gate 0.06 to 0.09 um2), that is 6,000 um2 of standard cells.
+The planned size is about 30,300 placed cells in each pipe and 52,400 at the
+top, 113,000 in all, at ``BATCH_LANES`` = 27. The first estimate was 13,000,
+22,000 and 48,000 cells. Trial synthesis gave about 2.35 times as many, because
+every vertex reference stays a full 32-bit value through the group packers,
+the match array and its lookahead compare, the wave launcher and the wide
+port registers (DR-15). We corrected the planned size to the synthesized
+netlists and added or removed no logic to move the count.
 
-.. list-table::
+Clock-tree cells and hold buffers come on top of the placed count and are
+counted apart. The trees are balanced so that hold is met by skew first, and
+hold buffers must stay within 3% of a level's placed cells. The placed cells
+of each level, and their total, must stay within 1.5 times the planned count,
+the margin that sign-off allows a synthesized netlist over its size setting.
+
+.. list-table:: Planned size (cells and areas as placed in run r09)
    :header-rows: 1
 
    * - level
-     - cells
+     - placed cells
      - cell area (um2)
      - SRAM area (um2)
      - outline (um)
      - utilization
    * - ``iw_pipe``, each
-     - 13,000
-     - 1,625
+     - 30,300 (30,255)
+     - 4,327
      - 5,447
-     - 140 x 92
-     - 55%
+     - 173.988 x 115.290 (20,059 um2)
+     - 49.9%
    * - top logic
-     - 22,000
-     - 2,750
+     - 52,400 (52,415)
+     - 8,360
      - 3,248
-     - band and channel, 16,290 um2
-     - 37%
+     - die less both pipes, core 23,756 um2
+     - 49.3%
    * - block
-     - 48,000
-     - 6,000
+     - 113,000 (112,925)
+     - 17,014
      - 14,143
-     - 290 x 145
-     - 48%
+     - 361.692 x 179.820 (65,039 um2)
+     - 49.2%
 
-At the required starting utilization of 48% the block needs 20,143 / 0.48 =
-41,964 um2, which as a 2:1 rectangle is 289.7 by 144.9 um. We take a die of
-290 by 145 um as the first estimate, with the core inset only by the margin
-that the rows need. The final outline is fixed from the synthesized area at
-RTL freeze and does not change after it.
+Utilization is standard cells, tap cells and SRAMs over the core, with each
+pipe counted by its contents at the top. The average placed cell is
+0.143 um2 in the pipe and 0.160 um2 at the top.
 
-The two pipe outlines of 140 by 92 um and a 10 um channel between them span
-the full 290 um width. Under them the top keeps a band of 48 um, and 5 um
-remain along the north edge. The read-return buffer macros are 46.8 um high
-and fit the band with 1.2 um to spare, and the slot map (84 um) fits the pipe
-height with 8 um. The pipes are the denser regions, with 55% of their area in
-macros and cells, so the top regions carry the spare area.
+The first outline of 290 by 145 um came from the first estimate. The
+outline was then sized from the synthesized netlists at the 48% starting
+utilization and fixed at RTL freeze, so the floorplan stages take it as
+given. The pipe core is inset by two rows (0.54 um) and the top core by four
+(1.08 um). The two pipes stand at the north edge with an 11.52 um channel
+between them and leave a band 62.3 um high for the top's own logic. The
+read-return buffer macros are 46.8 um high and fit the band with 15.5 um to
+spare, and the slot map (84 um) fits the pipe core height of 114.21 um.
+
+The tables below give the cells of each unit in the synthesized netlists of
+the frozen RTL (the pipe's of run r08, the top's of run r09 with its
+``reg_ack`` change) and as placed in run r09. The placed counts are lower
+because setup repair at placement removes synthesis buffers (3,214 in the pipe,
+against 1,249 that it inserts). The buffers that placement adds at the top of
+the hierarchy are listed on their own row.
+
+.. list-table:: Pipe cells by unit
+   :header-rows: 1
+
+   * - unit
+     - instance
+     - synthesized
+     - flops
+     - placed
+     - main content
+   * - match and allocate
+     - ``u_match``
+     - 14,431
+     - 1,366
+     - 13,418
+     - 27 entries of 32-bit vertices, each compared with the four references
+       of a group and with the lookahead group (4,503 XOR and XNOR gates)
+   * - slot map control and launcher
+     - ``u_slots``
+     - 5,831
+     - 1,334
+     - 5,610
+     - word queue of lane words ahead of the slot map (2,868), close
+       registers (960), 158-bit lane output skid (843)
+   * - record buffer
+     - ``u_records``
+     - 4,971
+     - 858
+     - 4,784
+     - gather of six records into 208-bit words, record output skid (566)
+   * - assembler
+     - ``u_assemble``
+     - 4,642
+     - 180
+     - 4,266
+     - record and slot-map word packers
+   * - index queue
+     - ``u_queue``
+     - 1,124
+     - 330
+     - 1,349
+     - input and group registers around the three register files
+   * - pipe level
+     -
+     - 188
+     - 15
+     - 828
+     - placement's repair buffers, a few status flops
+   * - total
+     -
+     - 31,187
+     - 4,083
+     - 30,255
+     -
+
+.. list-table:: Top cells by unit
+   :header-rows: 1
+
+   * - unit
+     - instance
+     - synthesized
+     - flops
+     - placed
+     - main content
+   * - index fetch
+     - ``u_fetch``
+     - 14,973
+     - 4,050
+     - 14,292
+     - two read-return banks with their write buffers and 256-bit word
+       registers (2,628 each), two chunk queues with 163-bit entries
+       (2,864 each), request generator (1,806), restart scanner (1,537)
+   * - expander lanes
+     - ``g_lane[0].u_expander``, ``g_lane[1].u_expander``
+     - 11,424 and 11,218
+     - 1,244 each
+     - 10,364 and 10,154
+     - group packer of 98-bit triangle entries into 192-bit groups of four
+       32-bit references (7,066 each), index unpack, base vertex add and
+       restart compare
+   * - wave launcher
+     - ``u_launch``
+     - 8,141
+     - 2,971
+     - 7,910
+     - three 288-bit entries a pipe, two 158-bit lane skids (843 each)
+   * - order merge
+     - ``u_merge``
+     - 3,466
+     - 901
+     - 3,384
+     - two record skids (566 each), 16 chunk marks, order control
+   * - register port
+     - ``u_regs``
+     - 2,217
+     - 483
+     - 2,079
+     - ten 32-bit counters, configuration and synchronizers
+   * - pipe port registers
+     - ``g_lane[0].u_boundary``, ``g_lane[1].u_boundary``
+     - 1,021 each
+     - 387 each
+     - 985 and 987
+     - 192-bit skid in front of each pipe's ``in_`` port
+   * - draw intake
+     - ``u_intake``
+     - 669
+     - 269
+     - 668
+     - draw packet registers beside the draw queue SRAMs
+   * - top level and resets
+     -
+     - 296
+     - 50
+     - 1,592
+     - placement's repair buffers, reset synchronizers
+   * - total
+     -
+     - 54,446
+     - 11,986
+     - 52,415
+     -
+
+Routing layers
+~~~~~~~~~~~~~~
+
+The pipe routes signals up to M6 and has its supply pins on M6. The top
+routes signals up to M7 and crosses the pipes on M7 only, between its own M7
+straps, which land on the pipes' M6 pins. M8 and M9 carry only the top's
+supply. The pipe was first held to M5 so that the top could cross it on M6
+as well, but its global route did not converge on M2 to M5 (run r07).
 
 Pins
 ~~~~
 
-All buses are on the south edge. The links have these signal counts:
+All buses are on the south edge, spread evenly over the top's core width and
+alternating between M5 and M7. The spans below are those of the placed pins.
 
 .. list-table::
    :header-rows: 1
 
    * - link (west to east)
      - pins
-     - span at even spacing (um from the west corner)
+     - span (um from the west die corner)
    * - ``draw_``
      - 98
-     - 0 to 35
+     - 2.1 to 44.4
    * - ``rdreq_``
      - 66
-     - 35 to 58
+     - 44.8 to 73.2
    * - ``rdrsp_``
      - 258
-     - 58 to 149
+     - 73.7 to 185.9
    * - ``wave_``
      - 290
-     - 149 to 252
+     - 186.3 to 312.4
    * - ``tri_``
      - 106
-     - 252 to 289
+     - 312.9 to 358.7
    * - ``credit_count``
      - 2
-     - 289 to 290
+     - 359.2 to 359.6
 
-The 820 pins on 290 um give 0.354 um a pin. The pins of a horizontal edge go
-on a vertical layer. M5 has a 48 nm pitch, so the edge offers 6,041 M5 tracks,
-7.4 a pin. With pins on every second track the whole set would need only
-79 um, so the edge has room to keep each bus in front of the unit that serves
-it.
+The 820 pins on the 359.5 um core width give 0.438 um a pin. The pins of a
+horizontal edge go on a vertical layer, and M5 and M7 each take 410 of them,
+one every 0.877 um. That is 18 tracks of M5 (48 nm pitch) or 13 of M7
+(64 nm pitch), so the edge has room to keep each bus in front of the unit
+that serves it.
 
-The north edge carries 113 pins: four clock and reset pins, 75 of the register
-port and 34 of test. Each pipe has 473 interface pins on its south edge near
-the die centre. Next to them the record buffer and the index queue take
-91.6 um of the pipe's 140 um edge, which leaves 48.4 um for the pins. At two
-M5 tracks a pin they need 45.4 um, so that part of the pipe edge is tight and
-the floorplan must not grow the macro row along it.
+The north edge carries 113 pins on M7 within 20 um of the centre: four clock
+and reset pins, 75 of the register port and 34 of test. Each pipe has 473
+interface pins on M5 on its south edge, four tracks (0.192 um) apart, from
+81.6 to 172.4 um of its 173.988 um edge and ending 1 um short of the east
+core edge. Its record buffer and index queue stand at the north edge, so the
+pin edge is not shared with a macro row. The pipe's 16 clock, reset and scan
+pins are on M4 on its east edge.
 
 Chunks and restart
 ------------------
