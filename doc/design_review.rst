@@ -178,9 +178,16 @@ review. They are listed the same way.
      - serious
      - ``BATCH_LANES`` set to 27, the nearest the plan without DR-1's
        write-through buffer (about 480 cells a lane). Every enabled register
-       bank is clock gated. The outline is derived from the synthesized area
-       (see the floorplan note).
-     - synthesis cell counts in the run records
+       bank is clock gated. The planned size is corrected to about 30,300
+       placed cells a pipe and 52,400 at the top, 113,000 in all, with no
+       logic added or removed, and the outline is fixed at RTL freeze at
+       173.988 x 115.290 um and 361.692 x 179.820 um. Clock-tree cells and
+       hold buffers are counted apart. Closed for the placed count. Hold
+       buffers are still far above their 3% (19.1% of the pipe's placed
+       cells and 41.9% of the top's in run r11) and stay listed as a miss.
+     - synthesis cell counts in the run records; the targets check's placed
+       cell rows (run r11: 30,270, 52,451 and 112,991 placed cells, each
+       within 1.5 times the plan)
 
 Cases from a second review of the plan
 --------------------------------------
