@@ -14,7 +14,7 @@ FORCE:
 include flow/synth.mk
 include flow/pnr.mk
 
-.PHONY: help ci model cases selftest bench-top bench-pipe early-pipe early-top picture picture-route handoff \
+.PHONY: help ci model cases selftest bench-top bench-pipe coverage-top coverage-pipe early-pipe early-top picture picture-route handoff \
         signoff signoff-pipe signoff-top check-power-sources
 
 help:
@@ -42,6 +42,13 @@ bench-top:
 bench-pipe:
 	signoff run signoff/iw_pipe.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_bench_pipe
 
+# Coverage is required from RTL freeze on. Each level takes about two minutes on four cores.
+coverage-top:
+	signoff run signoff/ironwork_pa.toml --only coverage -j 4 --out build/signoff/ci_coverage_top
+
+coverage-pipe:
+	signoff run signoff/iw_pipe.toml --only coverage -j 4 --out build/signoff/ci_coverage_pipe
+
 # CONSTRAINTS ON THE PLACED AND SYNTHESIZED LEVELS
 early-pipe: build/iw_pipe/place.odb
 	signoff run signoff/iw_pipe.toml --early build/iw_pipe/place.odb -j $(SIGNOFF_CORES) --out build/signoff/ci_early_pipe
@@ -50,11 +57,11 @@ early-top: build/ironwork_pa/synth.v
 	signoff run signoff/ironwork_pa.toml --early build/ironwork_pa/synth.v -j $(SIGNOFF_CORES) --out build/signoff/ci_early_top
 
 # CI
-# Bench and mutants run beside synthesis and placement.
+# Bench, mutants and coverage run beside synthesis and placement.
 ci:
 	$(MAKE) selftest
 	$(MAKE) -j 3 bench-top synth-pipe synth-top
-	$(MAKE) bench-pipe
+	$(MAKE) -j 3 bench-pipe coverage-top coverage-pipe
 	$(MAKE) place-pipe
 	$(MAKE) -j 2 early-pipe early-top
 	$(MAKE) check-floorplan-pipe

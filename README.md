@@ -191,10 +191,10 @@ read_slang, Verilator, Icarus Verilog and KLayout. `make model` also needs
 rumur (`apt-get install rumur`).
 
 - `make ci` is the test command: model self-test, `signoff run --only
-  lock,design,bench,mutants` at both levels, synthesis of both levels, the pipe
-  through placement, `signoff run --early` on both levels, the floorplan
-  check, the pipe's scan shift on its placed netlist and the four-state reset
-  simulation. `.ci/run` calls it.
+  lock,design,bench,mutants` and `--only coverage` at both levels, synthesis
+  of both levels, the pipe through placement, `signoff run --early` on both
+  levels, the floorplan check, the pipe's scan shift on its placed netlist and
+  the four-state reset simulation. `.ci/run` calls it.
 - `make signoff` builds every level from a clean checkout to GDS and the
   hand-off views (`make handoff`: GDS, LEF, Liberty per corner, netlists,
   SPEF, SDC under `build/handoff/`), then runs `signoff run` at both levels,
