@@ -53,19 +53,13 @@ PIPE_VIEWS    = $(PIPE_BUILD)/views
 
 # Stage settings. Hold is repaired with the scan controls free, so that shift
 # paths get it too.
-PIPE_PLACE    = TOP_LAYER=M6 PLACE_DENSITY=0.60
-PIPE_CTS      = TOP_LAYER=M6 SCAN_FREE=1 HOLD_MARGIN=10
-PIPE_GRT      = TOP_LAYER=M6 SCAN_FREE=1 HOLD_MARGIN=10 LAYER_ADJUSTMENT=0.25
+PIPE_PLACE    = TOP_LAYER=M6 PLACE_DENSITY=0.60 SETUP_MARGIN=10 FANOUT_GROUP=24 FANOUT_SPAN=40 GATE_GROUP=24 GATE_SPAN=24
+PIPE_CTS      = TOP_LAYER=M6 SCAN_FREE=1 SETUP_MARGIN=10 HOLD_MARGIN=10 GATE_GROUP=24 GATE_SPAN=24
+PIPE_GRT      = TOP_LAYER=M6 SCAN_FREE=1 SETUP_MARGIN=10 HOLD_MARGIN=10 LAYER_ADJUSTMENT=0.25
 PIPE_ROUTE    = TOP_LAYER=M6 SCAN_FREE=1
-# The ECO buffers the ports that sign-off's port_buffers check named on the
-# routed pipe (run r08), and splits the clock leaf of the pins that its clocks
-# check named over the TT slew limit (run r10).
-PIPE_CLOCK_SPLITS = u_slots/u_word_queue/g_entry[1].entry[133]$$_DFF_P_/CLK \
-                    u_slots/u_word_queue/g_entry[1].entry[134]$$_DFF_P_/CLK \
-                    u_slots/u_word_queue/g_entry[1].entry[131]$$_DFF_P_/CLK \
-                    u_slots/u_word_queue/g_entry[1].entry[132]$$_DFF_P_/CLK
-PIPE_ECO      = TOP_LAYER=M6 SCAN_FREE=1 HOLD_MARGIN=5 ECO_PORT_BUFFERS="in_valid rec_ready rst_n scan_in[3]" \
-                ECO_CLOCK_SPLITS='$(strip $(PIPE_CLOCK_SPLITS))'
+# The placement stage buffers every port and the clock gates bound their
+# leaves, so the ECO has no port to buffer and no clock leaf to split.
+PIPE_ECO      = TOP_LAYER=M6 SCAN_FREE=1 SETUP_MARGIN=5 HOLD_MARGIN=8 ECO_PORT_BUFFERS= ECO_CLOCK_SPLITS=
 
 .PHONY: floorplan-pipe pdn-pipe place-pipe cts-pipe grt-pipe route-pipe eco-pipe views-pipe timing-pipe check-floorplan-pipe
 
@@ -212,11 +206,11 @@ TOP_EARLY    = $(PNR_ENV) LEVEL=ironwork_pa SDC=$(TOP_SDC) SCAN_CHAINS="$(TOP_CH
 TOP_ENV      = $(PNR_ENV) LEVEL=ironwork_pa SDC=$(TOP_SDC) SCAN_CHAINS="$(TOP_CHAINS)" \
                BLOCK_LIBS=$(PIPE_EARLY)/iw_pipe_CORNER.lib
 
-TOP_PLACE    = TOP_LAYER=M7 PLACE_DENSITY=0.60
-TOP_CTS      = TOP_LAYER=M7 SCAN_FREE=1 HOLD_MARGIN=10 \
+TOP_PLACE    = TOP_LAYER=M7 PLACE_DENSITY=0.60 SETUP_MARGIN=10 FANOUT_GROUP=24 FANOUT_SPAN=40 GATE_GROUP=24 GATE_SPAN=24
+TOP_CTS      = TOP_LAYER=M7 SCAN_FREE=1 SETUP_MARGIN=10 HOLD_MARGIN=10 GATE_GROUP=24 GATE_SPAN=24 \
                CTS_SRAM_SCRIPT=$(PNR_SCRIPTS)/cts_sram_top.tcl CTS_TREE_SCRIPT=$(PNR_SCRIPTS)/cts_tree_top.tcl
 TOP_CTS_SCRIPTS = $(PNR_SCRIPTS)/cts_sram_top.tcl $(PNR_SCRIPTS)/cts_tree_top.tcl $(PNR_SCRIPTS)/clock_branches.tcl
-TOP_GRT      = TOP_LAYER=M7 SCAN_FREE=1 HOLD_MARGIN=-100 PRE_HOLD_MARGIN=10 LAYER_ADJUSTMENT=0.25 \
+TOP_GRT      = TOP_LAYER=M7 SCAN_FREE=1 SETUP_MARGIN=10 HOLD_MARGIN=-100 PRE_HOLD_MARGIN=10 LAYER_ADJUSTMENT=0.25 \
                GRT_PRE_SCRIPT=$(PNR_SCRIPTS)/grt_pre_top.tcl
 TOP_ROUTE    = TOP_LAYER=M7 SCAN_FREE=1 DRT_END_ITER=20
 
@@ -290,7 +284,7 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(PIPE_BUILD)/final.gds
 # the routed pipe's views: hold, which the global-route stage leaves to it
 # (run r09), setup and slew. The fence groups take the new cells before
 # legalization.
-TOP_ECO       = TOP_LAYER=M7 SCAN_FREE=1 HOLD_MARGIN=5 ECO_PORT_BUFFERS=
+TOP_ECO       = TOP_LAYER=M7 SCAN_FREE=1 SETUP_MARGIN=5 HOLD_MARGIN=5 ECO_PORT_BUFFERS=
 TOP_ECO_BUILD = $(TOP_BUILD)/eco
 $(TOP_BUILD)/eco.stamp: FORCE
 	@scripts/stamp.sh $@ $(PNR_SCRIPTS)/eco.tcl $(PNR_SCRIPTS)/eco_route.tcl $(PNR_SCRIPTS)/fence.tcl $(PNR_COMMON) $(TOP_SDC) -- $(TOP_ENV) $(TOP_ECO)

@@ -211,3 +211,80 @@ proc require_connected_supplies {} {
     }
   }
 }
+
+# LOCATION GROUPS
+# Splits a list of {object x y} in halves across the longer side of its box
+# until each part has at most SIZE members within a half-perimeter of SPAN
+# (database units).
+proc location_groups {sinks size span} {
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lappend xs [lindex $sink 1]
+    lappend ys [lindex $sink 2]
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= $size && $width + $height <= $span} {
+    return [list $sinks]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -real -index $axis $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [location_groups [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
+                 [location_groups [lrange $sorted $half end] $size $span]]
+}
+
+# FANOUT TREE
+# Gives the loads of a net a tree of buffers, each at the centre of a compact
+# group of the loads below it, level by level up to the net's driver.
+proc build_fanout_tree {net stem size span master_name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $master_name]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  set level 0
+  set buffers 0
+  while {[llength $loads] > $size} {
+    incr level
+    set upper {}
+    set index 0
+    foreach group [location_groups $loads $size [expr {$span * $dbu}]] {
+      set x 0
+      set y 0
+      foreach load $group {
+        incr x [lindex $load 1]
+        incr y [lindex $load 2]
+      }
+      set x [expr {$x / [llength $group]}]
+      set y [expr {$y / [llength $group]}]
+      set name ${stem}_tree_${level}_$index
+      set buffer [odb::dbInst_create $block $master $name]
+      set output [odb::dbNet_create $block ${name}_net]
+      [$buffer findITerm Y] connect $output
+      foreach load $group {
+        [lindex $load 0] disconnect
+        [lindex $load 0] connect $output
+      }
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      lappend upper [list [$buffer findITerm A] $x $y]
+      incr index
+      incr buffers
+    }
+    set loads $upper
+  }
+  foreach load $loads {
+    set iterm [lindex $load 0]
+    if {[$iterm getNet] eq "NULL"} {
+      $iterm connect $net
+    }
+  }
+  puts "$stem: $buffers buffers in $level levels"
+}

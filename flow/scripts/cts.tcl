@@ -29,16 +29,25 @@ foreach inst [$block getInsts] {
 }
 
 # TREE
-# Levels are balanced across the clock gates, which sit between the trunk
-# and most registers.
+# Only the clock ports' nets get a tree: the clock gates, placed among their
+# registers by the placement stage, drive their groups unbuffered. Leaf clusters are bounded like the gates' groups.
 # CTS_NDR names the tree's non-default rule (the builder's own default when
 # unset).
 set ndr_args {}
 if {[info exists ::env(CTS_NDR)]} {
   set ndr_args [list -apply_ndr $::env(CTS_NDR)]
 }
+set root_nets {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend root_nets [[[$block findBTerm [get_full_name $source]] getNet] getName]
+  }
+}
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
-  -sink_clustering_enable -balance_levels -repair_clock_nets {*}$ndr_args
+  -clk_nets [lsort -unique $root_nets] -sink_clustering_enable \
+  -sink_clustering_size $::env(GATE_GROUP) -sink_clustering_max_diameter $::env(GATE_SPAN) \
+  -macro_clustering_size $::env(GATE_GROUP) -macro_clustering_max_diameter $::env(GATE_SPAN) \
+  -repair_clock_nets {*}$ndr_args
 
 # A level may hang its SRAMs by a script of its own (CTS_SRAM_SCRIPT), which
 # gets the same dict of disconnected pins, sram_clocks.
@@ -47,12 +56,11 @@ if {[info exists ::env(CTS_SRAM_SCRIPT)]} {
 } else {
 
   # Each SRAM gets a buffer of its own beside its clock pins, driven from the
-  # input net of the nearest leaf buffer of its clock net's tree (gated or not).
-  # It is then clocked one leaf stage (about 30 ps) before those registers
-  # (DR-12), and its 25 fF pins don't load the tree.
+  # input net of the nearest leaf buffer of its clock net's tree, which drives
+  # registers or clock gates. It is then clocked about one stage (30 ps)
+  # before those registers (DR-12), and its 25 fF pins don't load the tree.
   proc is_register_clock {iterm} {
-    set master [[$iterm getInst] getMaster]
-    return [expr {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [$master getName]]}]
+    return [expr {[[$iterm getMTerm] getName] eq "CLK"}]
   }
 
   proc tree_leaves {net} {
@@ -165,8 +173,8 @@ detailed_placement
 estimate_parasitics -placement
 report_clock_skew
 report_clock_latency -include_internal_latency
-repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 30
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN) -max_buffer_percent 30
 join_fence_groups
 detailed_placement
 optimize_mirroring

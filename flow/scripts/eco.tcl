@@ -7,7 +7,7 @@
 # of the cells beside them, lose their wires.
 #   IN_DB, SPEF, SDC, TOP_LAYER, OUT_DB, REPORT_DIR
 #   ECO_PORT_BUFFERS: ports to buffer (the port_buffers check's list)
-#   HOLD_MARGIN: ps
+#   SETUP_MARGIN, HOLD_MARGIN: ps
 source $::env(FLOW_DIR)/scripts/common.tcl
 
 read_db $::env(IN_DB)
@@ -150,8 +150,8 @@ if {$split_count > 0} {
 
 # REPAIR
 repair_design
-repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
 
 puts "after the repairs (the nets that they made or changed without wires)"
 report_worst_slack -max

@@ -44,8 +44,8 @@ report_worst_slack -min
 # REPAIR ON GLOBAL-ROUTE PARASITICS
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 30
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN) -max_buffer_percent 30
 join_fence_groups
 detailed_placement
 if {[catch {check_placement -verbose} message]} {

@@ -141,10 +141,37 @@ proc stitch_scan_chains {chains} {
     if {![dict exists $by_clock $clock]} {
       fail "no scan flops on clock $clock"
     }
+    # The flops of one clock gate follow each other in a chain at the place
+    # of the gate's group, so that a shift path joins two pins of one clock
+    # net and needs no hold buffer.
+    set members {}
+    foreach inst [dict get $by_clock $clock] {
+      set net [[$inst findITerm CLK] getNet]
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        dict lappend members $net $inst
+      }
+    }
+    set centre {}
+    dict for {net insts} $members {
+      set x 0
+      set y 0
+      foreach inst $insts {
+        lassign [$inst getLocation] inst_x inst_y
+        incr x $inst_x
+        incr y $inst_y
+      }
+      dict set centre $net [list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]]
+    }
     set keyed {}
     foreach inst [dict get $by_clock $clock] {
-      lassign [$inst getLocation] x y
-      lappend keyed [list $inst $x $y]
+      lassign [$inst getLocation] own_x own_y
+      set net [[$inst findITerm CLK] getNet]
+      lassign [list $own_x $own_y] x y
+      if {[dict exists $centre $net]} {
+        lassign [dict get $centre $net] x y
+      }
+      lappend keyed [list $inst $x $y $own_x $own_y]
     }
     set keyed [lsort -integer -index 1 $keyed]
     set count [llength $indices]
@@ -155,12 +182,16 @@ proc stitch_scan_chains {chains} {
       set last [expr {($c + 1) * $total / $count - 1}]
       set walk {}
       foreach entry [lrange $keyed $first $last] {
-        lassign $entry inst x y
+        lassign $entry inst x y own_x own_y
         set row [expr {$y / $band}]
-        lappend walk [list $inst $row [expr {$row % 2 ? -$x : $x}]]
+        set own_row [expr {$own_y / $band}]
+        lappend walk [list $inst $row [expr {$row % 2 ? -$x : $x}] $own_row [expr {$own_row % 2 ? -$own_x : $own_x}]]
       }
       set chain {}
-      foreach entry [lsort -integer -index 1 [lsort -integer -index 2 $walk]] {
+      foreach index {4 3 2 1} {
+        set walk [lsort -integer -index $index $walk]
+      }
+      foreach entry $walk {
         lappend chain [lindex $entry 0]
       }
 
