@@ -1018,19 +1018,63 @@ the match array between. The SRAMs face their pins to the logic.
      - signals
      - supply
    * - ``iw_pipe``
-     - M1 to M5
+     - M1 to M6
      - straps on M5 and M6, pins on M6
    * - top
-     - M1 to M7, over the pipes on M6 and M7
+     - M1 to M7, over the pipes on M7 only
      - M7 straps onto the pipes' M6 pins, M8 and M9 mesh with straps about
        1.6 um wide
 
+Clock trees
+~~~~~~~~~~~
+
 Each level builds its own clock tree. The top brings ``clk`` down the centre
 channel and balances its flops and SRAMs against the pipes' insertion delay.
-Each fakeram input needs 50 ps of hold, so the SRAM clock pins hang on the
-register tree about 30 ps ahead of their write registers (DR-12). Some 2,500
-SRAM inputs remain to be padded, and those hold buffers are part of the cell
-estimate.
+Every register bank with an enable sits behind a clock gate, so most
+registers are gated (3,931 of 4,083 in a pipe). The placement stage cuts the
+registers of each gate into groups of at most 24 within a half-perimeter of
+24 um and gives each group its own copy of the gate at the group's centre.
+The tree is then built from the clock ports alone, with the gates and the
+free registers as its sinks, so a gated register is one gate delay behind a
+free one at the same depth. The scan chains keep each group's flops
+together, so that a shift path joins two pins of one clock net. Each fakeram
+input needs 50 ps of hold, so the SRAM clock pins hang on the tree one stage
+ahead of their write registers (DR-12).
+
+The targets below are late arrivals at the slow corner, measured on the
+placed database with its tree, from the level's clock pin (the pipe's
+includes its port's driver model).
+
+.. list-table:: Clock tree targets
+   :header-rows: 1
+
+   * - figure
+     - target
+     - reason
+   * - mean register arrival, pipe
+     - at most 400 ps
+     - The top's registers are delayed to the pipes' mean, and every
+       picosecond that is not shared costs 5% OCV twice, on setup and on
+       hold. At 400 ps a pair split at the root pays 40 ps, 3.6% of the
+       period, beside the 35 ps setup uncertainty.
+   * - spread of register arrival (max - min), each level
+     - at most 100 ps in a pipe, 150 ps at the top
+     - Paths that start and end in one group share all but the last stage.
+       The spread bounds the paths between groups, where hold buffers make
+       up the difference.
+   * - gated against free registers, difference of means
+     - at most 50 ps
+     - One gate delay is about 30 to 60 ps at the slow corner.
+   * - registers on port paths, from the mean
+     - at most 55.6 ps (5% of the period)
+     - The port budgets count from the mean arrival (sign-off's window).
+   * - hold buffers
+     - at most 3% of placed cells
+     - Hold is met by skew first.
+
+The targets check reads these figures from the tree stage's report
+(``reports/tree.txt`` of each level) and holds them. Run r12 gives the pipe's
+first figures.
 
 Power
 ~~~~~

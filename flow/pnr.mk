@@ -93,10 +93,10 @@ $(PIPE_BUILD)/place.odb: $(PIPE_BUILD)/pdn.odb $(PIPE_BUILD)/place.stamp
 	  $(PNR_OPENROAD) -log $(PIPE_BUILD)/logs/place.log $(PNR_SCRIPTS)/place.tcl
 
 $(PIPE_BUILD)/cts.stamp: FORCE
-	@scripts/stamp.sh $@ $(PNR_SCRIPTS)/cts.tcl $(PNR_SCRIPTS)/fence.tcl $(PNR_COMMON) -- $(PIPE_ENV) $(PIPE_CTS)
+	@scripts/stamp.sh $@ $(PNR_SCRIPTS)/cts.tcl $(PNR_SCRIPTS)/clock_branches.tcl $(PNR_SCRIPTS)/fence.tcl $(PNR_COMMON) -- $(PIPE_ENV) $(PIPE_CTS)
 
 $(PIPE_BUILD)/cts.odb: $(PIPE_BUILD)/place.odb $(PIPE_BUILD)/cts.stamp
-	$(PIPE_ENV) $(PIPE_CTS) IN_DB=$< OUT_DB=$@ \
+	$(PIPE_ENV) $(PIPE_CTS) IN_DB=$< OUT_DB=$@ TREE_REPORT=$(PIPE_BUILD)/reports/tree.txt \
 	  $(PNR_OPENROAD) -log $(PIPE_BUILD)/logs/cts.log $(PNR_SCRIPTS)/cts.tcl
 
 $(PIPE_BUILD)/grt.stamp: FORCE
@@ -250,7 +250,7 @@ $(TOP_BUILD)/cts.stamp: FORCE
 	@scripts/stamp.sh $@ $(PNR_SCRIPTS)/cts.tcl $(PNR_SCRIPTS)/fence.tcl $(TOP_CTS_SCRIPTS) $(PNR_COMMON) -- $(TOP_ENV) $(TOP_CTS)
 
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/place.odb $(PIPE_EARLY_FILES) $(TOP_BUILD)/cts.stamp
-	$(TOP_ENV) $(TOP_CTS) IN_DB=$< OUT_DB=$@ \
+	$(TOP_ENV) $(TOP_CTS) IN_DB=$< OUT_DB=$@ TREE_REPORT=$(TOP_BUILD)/reports/tree.txt \
 	  $(PNR_OPENROAD) -log $(TOP_BUILD)/logs/cts.log $(PNR_SCRIPTS)/cts.tcl
 
 $(TOP_BUILD)/grt.stamp: FORCE

@@ -32,6 +32,12 @@ LIMITS = {
     # levels' means and the registers at the pipe ports are held to sign-off's
     # port register window for ASAP7 (5% of the period, at least 30 ps).
     "clock_share": 0.05,
+    # The clock trees, from each level's tree report (late arrival, slow
+    # corner, placed database with its tree).
+    "pipe_mean_ps": 400.0,
+    "pipe_spread_ps": 100.0,
+    "top_spread_ps": 150.0,
+    "gated_free_ps": 50.0,
 }
 CLOCK_LEAST_PS = 30.0
 
@@ -118,6 +124,30 @@ def check_clocks(paths, share):
                f"at most {bar:.1f} ps", offset <= bar)
 
 
+def check_trees(folders, limits):
+    spread_limits = {"iw_pipe": limits["pipe_spread_ps"], "ironwork_pa": limits["top_spread_ps"]}
+    for level, folder in folders.items():
+        path = os.path.join(folder, "reports", "tree.txt")
+        if not os.path.exists(path):
+            report(f"clock tree of {level}", f"{path} is missing", "", False)
+            continue
+        figures = {key: float(value) for key, value in read_summary(path).items()}
+        spread = figures["max_ps"] - figures["min_ps"]
+        report(f"register clock spread of {level}",
+               f"{spread:.1f} ps ({figures['min_ps']:.1f} to {figures['max_ps']:.1f}, "
+               f"{int(figures['registers']):,} registers)",
+               f"at most {spread_limits[level]:.0f} ps", spread <= spread_limits[level])
+        if "gated_mean_ps" in figures and "free_mean_ps" in figures:
+            apart = abs(figures["gated_mean_ps"] - figures["free_mean_ps"])
+            report(f"gated and free registers of {level}",
+                   f"means {apart:.1f} ps apart (gated {figures['gated_mean_ps']:.1f}, "
+                   f"free {figures['free_mean_ps']:.1f})",
+                   f"at most {limits['gated_free_ps']:.0f} ps", apart <= limits["gated_free_ps"])
+        if level == "iw_pipe":
+            report("mean register clock arrival of iw_pipe", f"{figures['mean_ps']:.1f} ps",
+                   f"at most {limits['pipe_mean_ps']:.0f} ps", figures["mean_ps"] <= limits["pipe_mean_ps"])
+
+
 def main():
     parser = argparse.ArgumentParser(description="Hold both levels to the targets that sign-off does not measure.")
     parser.add_argument("--pipe", default="build/iw_pipe", help="build folder of iw_pipe")
@@ -189,6 +219,9 @@ def main():
         if level == "iw_pipe":
             inside = {stage: {"iw_pipe": check_floorplan.contents_area(databases[level, stage][1])}
                       for stage in ("floorplan", args.stage)}
+
+    # Clock trees
+    check_trees({"iw_pipe": args.pipe, "ironwork_pa": args.top}, limits)
 
     # Clock arrival
     check_clocks(args.flat, limits["clock_share"])

@@ -74,3 +74,77 @@ proc report_clock_branches {} {
   }
   return $branches
 }
+
+# TREE FIGURES
+# write_tree_figures FILE: the registers' clock arrival (late, worst corner)
+# as the targets check reads it, a figure a line: count, min, p10, mean, p90
+# and max over all registers, the means of gated and free registers, the
+# SRAMs' earliest and latest, and the clock and hold cells.
+proc write_tree_figures {path} {
+  set all {}
+  set kinds {gated {} free {} sram {}}
+  set clock_cells 0
+  set hold_cells 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+      incr hold_cells
+    }
+    if {[string match ICG* $name]} {
+      incr clock_cells
+    } elseif {[string match BUF* $name]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL" && [$output getSigType] eq "CLOCK"} {
+        incr clock_cells
+      }
+    }
+    if {[$master isBlock]} {
+      set pin clk
+      if {[$inst findITerm $pin] eq "NULL"} {
+        set pin rclk
+      }
+    } elseif {![$master isSequential] || [string match ICG* $name]} {
+      continue
+    } else {
+      set pin CLK
+    }
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set latency [branch_latency_ps [sta::find_pin "[$inst getName]/$pin"]]
+    if {$latency eq ""} {
+      continue
+    }
+    if {[$master isBlock]} {
+      dict lappend kinds sram $latency
+      continue
+    }
+    lappend all $latency
+    dict lappend kinds [expr {[clock_branch [$iterm getNet]] eq "free" ? "free" : "gated"}] $latency
+  }
+  set all [lsort -real $all]
+  set count [llength $all]
+  set out [open $path w]
+  puts $out "registers $count"
+  puts $out [format "min_ps %.1f" [lindex $all 0]]
+  puts $out [format "p10_ps %.1f" [lindex $all [expr {$count / 10}]]]
+  puts $out [format "mean_ps %.1f" [expr {[tcl::mathop::+ {*}$all] / $count}]]
+  puts $out [format "p90_ps %.1f" [lindex $all [expr {$count * 9 / 10}]]]
+  puts $out [format "max_ps %.1f" [lindex $all end]]
+  foreach kind {gated free} {
+    set values [dict get $kinds $kind]
+    if {[llength $values] > 0} {
+      puts $out [format "${kind}_mean_ps %.1f" [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+    }
+  }
+  set srams [lsort -real [dict get $kinds sram]]
+  if {[llength $srams] > 0} {
+    puts $out [format "sram_min_ps %.1f" [lindex $srams 0]]
+    puts $out [format "sram_max_ps %.1f" [lindex $srams end]]
+  }
+  puts $out "clock_cells $clock_cells"
+  puts $out "hold_cells $hold_cells"
+  close $out
+}

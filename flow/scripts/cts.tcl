@@ -194,4 +194,8 @@ report_tns
 report_design_area
 report_cell_usage
 
+# TREE FIGURES
+source $::env(FLOW_DIR)/scripts/clock_branches.tcl
+write_tree_figures $::env(TREE_REPORT)
+
 write_db $::env(OUT_DB)
