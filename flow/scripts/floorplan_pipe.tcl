@@ -8,17 +8,10 @@ read_constraints $::env(SDC)
 require_constrained_endpoints
 
 # OUTLINE
-# The core holds the synthesized cells and SRAMs at 48% with the aspect of the
-# planned 140 x 92 um, in whole sites and rows, inside a margin of two rows.
-set area 0.0
-foreach inst [[ord::get_db_block] getInsts] {
-  set master [$inst getMaster]
-  set area [expr {$area + [$master getWidth] * [$master getHeight]}]
-}
-set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-set core_area [expr {$area / $dbu / $dbu / 0.48}]
-set core_height [expr {ceil(sqrt($core_area / 1.52) / 0.27) * 0.27}]
-set core_width [expr {ceil($core_area / $core_height / 0.054) * 0.054}]
+# Frozen at RTL freeze: 173.988 x 115.290 um, a core of 3,202 sites by 423
+# rows inside a margin of two rows. A later netlist must not move it.
+set core_width 172.908
+set core_height 114.210
 set margin 0.54
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
@@ -26,6 +19,7 @@ initialize_floorplan -site asap7sc7p5t \
 source $platform/openRoad/make_tracks.tcl
 
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set core_west [expr {[$core xMin] / double($dbu)}]
 set core_south [expr {[$core yMin] / double($dbu)}]
