@@ -13,9 +13,10 @@ Sizes
 
 We size both levels from the synthesized netlists, at the specification's
 starting utilization of 48% (standard cells and SRAMs over the core). The
-floorplan stages compute the outline from the linked netlist, so a new netlist
-moves the outline with it, and the sizes below are those of the current
-netlists.
+pipe's outline was fixed at RTL freeze at 173.988 x 115.290 um (a core of
+3,202 sites by 423 rows inside a margin of two rows), and its floorplan stage
+takes these numbers as given, so a new netlist cannot move it. The sizes below
+are those that the netlists of run r05 gave.
 
 The pipe core is the pipe's cell and SRAM area over 0.48, with the aspect of
 the planned 140 x 92 um (1.52), rounded up to whole rows (0.27 um) and sites
@@ -185,7 +186,12 @@ M6, and the top adds M7 to M9 above them.
      - both
      - 0.12
      - 5.4
-     - straps, and the SRAMs' connection to their M4 pins
+     - straps, and at the top the SRAMs' connection to their M4 pins
+   * - M5
+     - pipe
+     - 0.12
+     - 1.08
+     - straps over the SRAMs, to their M4 pins
    * - M6
      - both
      - 0.288
@@ -205,6 +211,47 @@ M6, and the top adds M7 to M9 above them.
 pdngen's default via arrays are too dense for the rule deck above M6, so the
 M6 to M7 connections use a cut pitch of 0.078 um and the M8 to M9 ones
 0.114 um.
+
+The pipe is fed only over its M6 straps, which are its supply pins and the
+top's landing pattern, so their width, spacing, pitch and offset (0.288, 0.096,
+5.4 and 0.513 um) are fixed. Its share of the static drop is 1.0%, and
+everything below M6 is sized to it. The rows are an even load of about
+2.2 uW/um2 (44 mW in all), and no cell is more than 2.7 um of M5 from an M6
+strap, so the core's M5 straps at 5.4 um hold the rows to about 0.2%.
+
+The SRAMs are concentrated loads. At the workload's activity, with the
+specification's allowance per macro, sign-off gives each fakeram about 2.6 mW
+and each index queue bank (fakeregfile) 5.0 mW. Their current enters the
+grid on their M4 pin rows and reaches M6 only through the M5 straps that cross
+them. The batch descriptor SRAM is 6 um tall, and only
+one VDD strap on M6 crosses it, because the next one lies 0.1 um past its
+north edge, out of reach of its grid. With the core's three straps over it,
+its 2.6 mW read 1.22% on VDD and 1.25% on VSS. Every SRAM therefore gets M5
+straps of its own at a pitch of 1.08 um for each rail, five times the core's
+density. They take M5 tracks only over the SRAMs, where no cell is placed.
+
+.. list-table:: Static drop of the routed pipe of run r10, as routed and with
+   its grid rebuilt by the present grid script
+   :header-rows: 1
+
+   * - grid
+     - VDD
+     - VSS
+     - worst place
+   * - core straps over the SRAMs
+     - 1.22%
+     - 1.25%
+     - batch descriptor SRAM
+   * - SRAM straps at 1.08 um
+     - 0.75%
+     - 0.74%
+     - cells between index queue banks 0 and 1, north of the last M6 strap
+       (the descriptor SRAM now 0.66% and 0.48%)
+
+Square arrays of eight V5 cuts (78 nm pitch) in place of pdngen's two bar
+cuts between M5 and M6 read 1.30% on VDD, worse than the bars, so the bars
+stay. The worst place left is the strip north of the last M6 strap, which is
+fed from one side only and holds the index queue's clock buffers.
 
 The cluster's bumps are modelled as 16 um pads on a 50 um grid for each rail,
 VSS offset from VDD by 25 um in both directions. A pad feeds the M9 straps of
