@@ -21,8 +21,10 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # SRAM GRID
 # The SRAMs' supply pins run on M4, under the M5 straps.
-define_pdn_grid -name srams -macro -cells $srams -halo {2 2 2 2}
+define_pdn_grid -name srams -macro -cells $srams -halo {2 2 2 2} -grid_over_boundary
+add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
 
 pdngen
 require_connected_supplies
