@@ -20,7 +20,9 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # SRAM GRID
-# The SRAMs' supply pins run on M4, under the M5 straps.
+# The SRAMs' supply pins run on M4, under M5 straps of their own at five times
+# the core's density. Only one VDD strap on M6 crosses the batch descriptor
+# SRAM, so its whole current runs down these straps to that one strap.
 define_pdn_grid -name srams -macro -cells $srams -halo {2 2 2 2} -grid_over_boundary
 add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid srams -layers {M4 M5}
