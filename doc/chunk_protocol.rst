@@ -1,8 +1,13 @@
 Chunk protocol model check
 ==========================
 
-Index fetch cuts every instance of a draw into chunks of 16 words and deals
-chunk ``k`` to pipe ``k mod 2``. Each read request reserves a slot in the
+Index fetch cuts every instance of a draw into chunks of at most 16 words
+and deals chunk ``n`` of a running count from reset to pipe ``n mod 2``.
+Every chunk holds 16 words except at the end of an instance. With an odd
+chunk count the last chunk takes what is left, and with an even count the
+last two chunks share what is left between them, so that the two pipes get
+equal work (*Ironwork-PA specification*, Dealing and merge order). Each read
+request reserves a slot in the
 read-return bank of that pipe, L2 answers in request order, and the
 expander of the pipe reads its bank in chunk order. The pipe closes a batch
 when lanes run out and at the end of every chunk, and the order merge sends
@@ -111,6 +116,11 @@ Decisions
 These choices were needed to write the models. They are part of the
 specification, and the RTL must follow them.
 
+* Index fetch, the response steering and the merge each keep a pipe bit of
+  their own. It is cleared by reset only and toggles at a chunk edge, never
+  at an instance or draw edge.
+* The steering and the expander lane take a chunk's word count from the
+  chunk entry that index fetch wrote, never from a 16-word grid.
 * A request reserves the next slot of its bank when it is issued, and the
   slot is freed when the expander reads it. Index fetch waits while that
   slot is taken and never issues ahead of the request order.

@@ -182,10 +182,13 @@ and the instance number of its vertices is ``start_instance + i`` modulo
 Words and chunks
    The index buffer is read in 32-byte words. An instance covers
    ``W = ceil(index_count * size / 32)`` words, where ``size`` is 2 or 4
-   bytes. A chunk is 16 consecutive words of one instance (256 indices of
-   16 bits or 128 of 32 bits), starting from the instance's first word; the
-   last chunk of an instance may be shorter. Indices past ``index_count`` in
-   the last word are ignored.
+   bytes. The instance is cut into ``C = ceil(W / 16)`` chunks of
+   consecutive words, starting from its first word. Every chunk holds 16
+   words (256 indices of 16 bits or 128 of 32 bits) except the last one or
+   two. With ``r = W - 16 (C - 1)``, the last chunk holds ``r`` words when
+   ``C`` is odd. When ``C`` is even the last two chunks share ``16 + r``
+   words, ``floor((16 + r) / 2)`` in the first and the rest in the last.
+   Indices past ``index_count`` in the last word are ignored.
 
 Dealing
    Chunks are numbered from 0 after ``rst_n``, across instances and draws.
@@ -225,7 +228,7 @@ Triangles
 
    A triangle belongs to the chunk that holds the index of its last
    reference. A chunk may hold no triangle at all (for example a chunk of
-   restarts only, or the 257th index of a 16-bit list).
+   restarts only, or the 513th index of a 16-bit list).
 
 Provoking vertex
    The record names the provoking reference (0, 1 or 2). With

@@ -52,7 +52,9 @@ Units and data flow
 
 A draw enters as two packets and waits in the draw queue. Index fetch walks
 the index buffer in 32-byte words, once for each instance, and cuts it into
-chunks of 16 words. Chunk ``k`` is dealt to pipe ``k mod 2``. Each read
+chunks of at most 16 words. Chunks are numbered from reset across instances
+and draws, and chunk ``n`` is dealt to pipe ``n mod 2`` (see Dealing and merge
+order). Each read
 request reserves a slot in that pipe's bank of the read-return buffer, and L2
 returns the responses in request order. The restart scanner watches the
 responses in index order and gives each chunk its entry context.
@@ -224,8 +226,8 @@ the floorplan must not grow the macro row along it.
 Chunks and restart
 ------------------
 
-A chunk is 16 words of one instance, and no chunk spans two instances.
-The expander of a chunk needs to know what came before it in its instance,
+A chunk is at most 16 words of one instance, and no chunk spans two
+instances. The expander of a chunk needs to know what came before it in its instance,
 because a triangle belongs to the chunk that holds its last index and can use
 indices from the chunk before. The restart scanner, in index fetch, sees
 the responses in index order at one word a cycle. It keeps the running
@@ -259,10 +261,118 @@ The phase gives the list phase (modulo 3) and the strip parity (modulo 2)
 does not tell a sequence that has just started from one of six indices. At
 the start of an instance, and after a restart, seen and phase are 0. Indices
 past ``index_count`` in the last word do not count. As an example, in a 16-bit
-list with a restart at index 10, chunk 1 starts at index 256 with phase
+list of 600 indices with a restart at index 10, chunk 1 starts at index 256
+with phase
 245 mod 6 = 5, so its first triangle is (254, 255, 256).
 
 A bank holds four chunks, so up to four contexts wait for each expander lane.
+
+Dealing and merge order
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Chunks are numbered by one running count from reset, across instances and
+draws, and chunk ``n`` goes to pipe ``n mod 2``. Index fetch deals the chunks
+in that order, the response steering and both expander lanes follow it, and
+the merge takes the chunks in the same order, changing pipe at every
+end-of-chunk marker. No unit has to know where an instance or a draw ends to
+find the next pipe.
+
+An instance of ``W`` words is cut into ``C = ceil(W / 16)`` chunks. Let
+``r = W - 16 (C - 1)`` be the words left for the last chunk, 1 to 16. Then:
+
+* every chunk holds 16 words, except the last one or two
+* with ``C`` odd, the last chunk holds ``r`` words
+* with ``C`` even, the last two chunks share ``16 + r`` words, the first of
+  them ``floor((16 + r) / 2)`` and the last ``ceil((16 + r) / 2)``
+
+The pipes' work follows the words they are given, but the deal alternates by
+chunks. With ``C`` even the running count returns every instance to the pipe
+it started on, so with 16-word chunks the first pipe would take one more full
+chunk and the second the short one in every instance (DR-13). Sharing the
+tail leaves the two pipes of an even-count instance within one word of each
+other. With ``C`` odd the first pipe of an instance takes ``r`` words more,
+but the next instance starts on the other pipe, so each pair of instances is
+balanced. The last chunk gets the larger half because its last word may be
+partly empty.
+
+The running count was already the rule before this change. On its own it
+does not help, because an even count never moves the next instance to the
+other pipe. We rejected two other rules:
+
+* Starting every instance on the pipe where the previous one did not start.
+  It balances as well, but the merge would have to know where each instance
+  ends. The pipe passes no instance mark on ``rec_``, so index fetch would
+  need a queue of pipe bits to the merge as deep as the chunks in flight,
+  which a record buffer alone can hold over a hundred of.
+* Dealing each chunk to the pipe with less outstanding work. It needs the
+  same queue, and the pipe of a chunk would then depend on timing, so the
+  reference model could no longer give the pipe bit and slots of a record.
+
+The rule needs this state, all in the top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - unit
+     - width
+     - reset
+     - update
+   * - deal pipe
+     - request walk
+     - 1
+     - 0
+     - toggles when the first request of a chunk issues
+   * - shared tail
+     - request walk
+     - 1
+     - none
+     - loaded at draw setup, set when ``C`` is even
+   * - steering pipe
+     - response steering
+     - 1
+     - 0
+     - toggles with the last response of a chunk
+   * - merge turn
+     - order merge
+     - 1
+     - 0
+     - toggles when the end-of-chunk beat is taken
+
+At a chunk's first request the walk takes 16 words if more than 32 remain in
+the instance, half of the words left rounded down if the tail is shared and
+17 to 32 remain, and otherwise all that remain. It writes the count into the
+chunk entry, where the steering and the expander lane read it. Only the
+instance's last chunk starts with 16 words or fewer left, so it alone can end
+on a partly valid word. The merge, the pipes and the record format do not
+change.
+
+The special cases are:
+
+* Instance change. The first chunk of an instance goes to the pipe after the
+  previous instance's last chunk, which for an even ``C`` is the pipe where
+  the previous instance started. Batches close at every chunk end, so the
+  instance change needs no cut of its own.
+* Restart at a chunk edge. The shared tail moves one chunk edge of an
+  even-count instance off the 16-word grid, to word
+  ``16 (C - 2) + floor((16 + r) / 2)``. The scanner keeps its context per word
+  and hands it over at any word, so a restart on either side of that edge is
+  handled like one at a 16-word edge (DR-8, DR-16).
+* Empty chunks. Each shared chunk holds at least 8 words, so only restarts
+  can leave it without a triangle. The last chunk of an odd count can still
+  be one word of one or two indices: a 16-bit list of 513 indices has 33
+  words and its chunk 2 holds index 512 alone. The 257-index list of DR-4 now
+  gives chunks of 8 and 9 words and no empty chunk.
+* Core reset in mid-draw. The reset clears the three pipe registers to pipe 0
+  together with the chunk entries, the banks, the pipes and the merge.
+  Nothing from before it is delivered after it (DR-6), so the first chunk
+  after the reset is chunk 0 on pipe 0, whichever draw the command processor
+  sends again.
+* Back-pressure from one pipe. The deal depends on the draw stream alone,
+  never on the pipes' progress. While one pipe is held, index fetch goes on
+  until that pipe's chunk entries or bank slots are used up and then waits,
+  because it never issues out of request order. The other pipe finishes the
+  chunks it was dealt, and the merge waits only for the chunk it follows.
 
 Expansion
 ~~~~~~~~~
@@ -620,6 +730,19 @@ Strips and fans sustain 8 references (8/3 triangles) a cycle when setup and
 dispatch are always ready, because both pipes match a full group every cycle.
 This holds for strips and fans of at least one chunk an instance. A 32-bit
 strip needs 0.33 words a cycle from L2, and its slot map is 71% busy.
+
+The rate needs the two pipes to be given equal work. For a 16-bit fan of
+8,000 indices each instance has ``W = 500``, ``C = 32`` and ``r = 4``, so
+chunks 30 and 31 hold 10 words each and every pipe gets 250 words an
+instance. Pipe 0 then matches 2,999 groups an instance (its first chunk
+starts a sequence and has two triangles fewer) and pipe 1 3,000, which gives
+3 x 7,998 / 3,000 = 7.998 references a cycle over many instances. With
+16-word chunks pipe 0 had 3,071 groups and pipe 1 2,928, and the merge was
+held to 7.81. The bench's fan run of two instances measures the middle 70%
+of the triangles. A cycle count of the group and merge pace, which gives
+7.876 for the 16-word cut where the bench reads 7.874, gives 8.01 for this
+one. That figure is an estimate until the bench runs on the changed index
+fetch.
 
 Lists without reuse are bound by the slot map of each pipe at 4.29 references
 a cycle (table above). Index fetch sets a second bound. A chunk's 16 requests
