@@ -228,7 +228,7 @@ Triangles
 
    A triangle belongs to the chunk that holds the index of its last
    reference. A chunk may hold no triangle at all (for example a chunk of
-   restarts only, or the 513th index of a 16-bit list).
+   restarts only, or the 257th index of a 32-bit list).
 
 Provoking vertex
    The record names the provoking reference (0, 1 or 2). With

@@ -360,8 +360,8 @@ The special cases are:
   handled like one at a 16-word edge (DR-8, DR-16).
 * Empty chunks. Each shared chunk holds at least 8 words, so only restarts
   can leave it without a triangle. The last chunk of an odd count can still
-  be one word of one or two indices: a 16-bit list of 513 indices has 33
-  words and its chunk 2 holds index 512 alone. The 257-index list of DR-4 now
+  be one word of one or two indices: a 32-bit list of 257 indices has 33
+  words and its chunk 2 holds index 256 alone. The 257-index list of DR-4 now
   gives chunks of 8 and 9 words and no empty chunk.
 * Core reset in mid-draw. The reset clears the three pipe registers to pipe 0
   together with the chunk entries, the banks, the pipes and the merge.

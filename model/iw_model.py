@@ -137,6 +137,17 @@ class Pipe:
 
 # DRAW PROCESSING
 
+def chunk_sizes(words):
+    count = (words + CHUNK_WORDS - 1) // CHUNK_WORDS
+    sizes = [CHUNK_WORDS] * (count - 1) + [words - CHUNK_WORDS * (count - 1)]
+
+    # An even count would give the short chunk to the same pipe in every instance, so the last two share the tail.
+    if count % 2 == 0:
+        tail = sizes[-2] + sizes[-1]
+        sizes[-2:] = [tail // 2, tail - tail // 2]
+    return sizes
+
+
 def completed_triangle(topology, sequence):
     n = len(sequence)
     if topology == LIST and n % 3 == 0:
@@ -176,11 +187,12 @@ def run(draws, memory, provoking_last=True, batch_lanes=32, packet_errors=0):
             instance = (draw["start_instance"] + i) & 0xFFFF
             sequence = []
 
-            for chunk_start in range(0, words, CHUNK_WORDS):
+            chunk_start = 0
+            for chunk_words in chunk_sizes(words):
                 pipe = chunk_number % 2
                 triangles = []
 
-                for word in range(chunk_start, min(chunk_start + CHUNK_WORDS, words)):
+                for word in range(chunk_start, chunk_start + chunk_words):
                     address = (first_word + word) & WORD_ADDRESS_MASK
                     result.requests.append((address, pipe))
                     data = memory(address)
@@ -199,6 +211,7 @@ def run(draws, memory, provoking_last=True, batch_lanes=32, packet_errors=0):
 
                 pipes[pipe].chunk(chunk_number, instance, triangles)
                 chunk_number += 1
+                chunk_start += chunk_words
 
     # REGISTER COUNTERS
     counters = {

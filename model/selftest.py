@@ -4,7 +4,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
-from iw_model import (FAN, LIST, LIVE_BATCHES_RESET, SLOTS, STRIP, bits, packets_to_draws, run,
+from iw_model import (FAN, LIST, LIVE_BATCHES_RESET, SLOTS, STRIP, bits, chunk_sizes, packets_to_draws, run,
                       write_live_batches)
 
 checks = {"passed": 0, "failed": 0}
@@ -152,26 +152,64 @@ def case_list_without_reuse():
 
 
 def case_empty_chunk():
-    memory = buffer_memory([(0, 2, list(range(257)))])
-    result = run([draw(0, 257, LIST, size=0)], memory)
-    check("DR-4 requests", [bank for _, bank in result.requests] == [0] * 16 + [1])
-    check("DR-4 chunk 1 empty", result.batches[1] == [] and all(chunk == 0 for chunk, _ in result.triangles))
+    # Index 256 of a 32-bit list is alone in chunk 2 and completes no triangle.
+    memory = buffer_memory([(0, 4, list(range(257)))])
+    result = run([draw(0, 257, LIST)], memory)
+    check("DR-4 requests", [bank for _, bank in result.requests] == [0] * 16 + [1] * 16 + [0])
+    check("DR-4 chunk 2 empty", all(chunk < 2 for chunk, _ in result.triangles))
     check("DR-4 triangles", len(result.records) == 85)
 
 
+def case_shared_tail():
+    check("DR-13 chunk sizes", [chunk_sizes(w) for w in (1, 16, 17, 18, 32, 33, 488, 500, 512)]
+          == [[1], [16], [8, 9], [9, 9], [16, 16], [16, 16, 1], [16] * 30 + [8], [16] * 30 + [10, 10], [16] * 32])
+
+    # The 257th index no longer makes an empty chunk.
+    memory = buffer_memory([(0, 2, list(range(257)))])
+    result = run([draw(0, 257, LIST, size=0)], memory)
+    check("DR-13 requests of 257 indices", [bank for _, bank in result.requests] == [0] * 8 + [1] * 9)
+    check("DR-13 triangles of 257 indices", len(result.records) == 85 and result.triangles[-1][0] == 1)
+
+    # Fan of DR-13: every instance starts on pipe 0 and each pipe gets 250 words of it.
+    memory = buffer_memory([(0, 2, [40 + k for k in range(8000)])])
+    result = run([draw(0, 8000, FAN, size=0, instances=2)], memory)
+    banks = [bank for _, bank in result.requests]
+    check("DR-13 fan words per pipe", [banks[:500].count(p) for p in (0, 1)] == [250, 250] and banks[500:] == banks[:500])
+    check("DR-13 fan triangles per pipe",
+          [sum(bits(r, 30, 1) == p for r in result.records) for p in (0, 1)] == [2 * 3998, 2 * 4000])
+
+    # An odd count moves the next instance to the other pipe, an even one does not.
+    memory = buffer_memory([(0, 2, list(range(300))), (1024, 4, list(range(257)))])
+    result = run([draw(0, 300, STRIP, size=0, instances=2), draw(1024, 257, LIST, instances=2)], memory)
+    banks = [bank for _, bank in result.requests]
+    check("DR-13 pipes across instances and draws",
+          banks == ([0] * 9 + [1] * 10) * 2 + [0] * 16 + [1] * 16 + [0] + [1] * 16 + [0] * 16 + [1])
+
+
 def case_restart_across_chunk():
+    indices = list(range(600))
+    indices[10] = 0xFFFF
+    memory = buffer_memory([(0, 2, indices)])
+    result = run([draw(0, 600, LIST, size=0, restart=1)], memory)
+    first_of_chunk_1 = next(t for t in result.triangles if t[0] == 1)
+    check("DR-8 first triangle of chunk 1", first_of_chunk_1[1] == (254, 255, 256))
+    check("DR-8 its pipe", any(bits(r, 30, 1) == 1 for r in result.records))
+
+    # The shared tail puts the edge of a 300-index draw at index 144.
     indices = list(range(300))
     indices[10] = 0xFFFF
     memory = buffer_memory([(0, 2, indices)])
     result = run([draw(0, 300, LIST, size=0, restart=1)], memory)
     first_of_chunk_1 = next(t for t in result.triangles if t[0] == 1)
-    check("DR-8 first triangle of chunk 1", first_of_chunk_1[1] == (254, 255, 256))
-    check("DR-8 its pipe", any(bits(r, 30, 1) == 1 for r in result.records))
+    check("DR-8 first triangle after the shared edge", first_of_chunk_1[1] == (143, 144, 145))
 
     indices = list(range(300))
     indices[11] = 0xFFFF
     memory = buffer_memory([(0, 2, indices)])
     result = run([draw(0, 300, STRIP, size=0, restart=1)], memory)
+    first = next(n for n, t in enumerate(result.triangles) if t[0] == 1)
+    check("DR-8 strip across the shared edge", result.triangles[first][1] == (142, 143, 144)
+          and [bits(r, 33, 1) for r in result.records[first:first + 2]] == [(142 - 12) % 2, (143 - 12) % 2])
     record = result.records[result.triangles.index((1, (254, 255, 256)))]
     check("DR-8 strip parity across the chunk", bits(record, 33, 1) == (254 - 12) % 2)
 
@@ -219,6 +257,7 @@ def main():
     case_live_batches()
     case_list_without_reuse()
     case_empty_chunk()
+    case_shared_tail()
     case_restart_across_chunk()
     case_strip_records()
     case_packets()
