@@ -156,11 +156,14 @@ review. They are listed the same way.
        block reads 7.87 references a cycle; over many instances it would
        settle near 7.81.
      - serious
-     - Open. A dealing rule that balances the pipes' work changes the
-       interface, index fetch and the model-checked chunk protocol, and needs
-       its own review. An instance with an odd number of chunks, or with no
-       short chunk, is not affected (8.05 and 8.01 measured in scratch runs).
-     - ``test=fan`` (listed as a miss)
+     - Specified, RTL not yet changed. The deal stays a running count, and
+       the last two chunks of an instance with an even count share its
+       tail, so each pipe gets 250 words of the fan (8.01 estimated). Only
+       the request walk changes. The rule goes to its own review before the
+       RTL. An instance with an odd number of chunks, or with no short
+       chunk, is not affected (8.05 and 8.01 measured in scratch runs).
+     - ``test=fan`` (listed as a miss), the reference model's selftest, the
+       Murphi chunk-protocol model with instances of even and odd count
    * - DR-14
      - 32-bit list without reuse. A chunk's 16 requests all go to one bank,
        and one request every two cycles a bank supplies 0.5 words a cycle,

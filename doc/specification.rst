@@ -73,9 +73,9 @@ that passes through the expander, the pipe and the record buffer to the merge.
 The merge moves to the next chunk only on that marker (DR-4).
 
 The chunk protocol (dealing, bank slots, merge order, end-of-chunk markers,
-credits and batch close) is model-checked in Murphi at two pipes, three chunks
-(one of them empty) and buffers of one or two entries, for order, loss,
-duplication and deadlock.
+credits and batch close) is model-checked in Murphi at two pipes, two
+instances of two or three chunks each (one chunk empty) and buffers of one or
+two entries, for order, loss, duplication and deadlock.
 
 Sizes and margins
 -----------------

@@ -1,5 +1,9 @@
 const
-  CHUNKS: 3;
+  INSTANCES: 2;
+  INSTANCE_WORDS: 3;       -- words of each instance
+  CHUNK_WORDS: 2;          -- words of a whole chunk
+  CHUNKS: INSTANCES * ((INSTANCE_WORDS + CHUNK_WORDS - 1) / CHUNK_WORDS);
+  CHUNK_ENTRIES: 2;        -- chunk entries per pipe
   BANK_SLOTS: 2;           -- read-return slots per bank
   WRITE_BUFFER: 2;         -- write buffer words per bank
   L2_DEPTH: 3;             -- requests outstanding in L2
@@ -10,20 +14,34 @@ const
   SETUP_SLOTS: 1;
   MERGE_MIN_CREDITS: 1;    -- credits the merge needs before it offers a beat
   CLOSE_AT_CHUNK_END: true;
+  STEER_GRID: false;       -- steering ignores the entry's word count
+  DEAL_RESTART: false;     -- index fetch starts every instance on pipe 0
 
 type
   PipeId: 0..1;
   ChunkId: 0..CHUNKS - 1;
   ChunkCount: 0..CHUNKS + 1;
-  WordId: 0..1;
+  WordId: 0..CHUNK_WORDS - 1;
+  WordCount: 0..CHUNK_WORDS;
   TriangleId: 0..2;
   TriangleCount: 0..3;
-  BatchId: 0..5;
-  BatchCount: 0..6;
+  BatchId: 0..2 * CHUNKS - 1;
+  BatchCount: 0..2 * CHUNKS;
   BankSlot: 0..BANK_SLOTS - 1;
+  EntryId: 0..CHUNK_ENTRIES - 1;
+
+  Entry: record
+    chunk: ChunkId;
+    words: WordCount;
+  end;
   CreditCount: 0..SETUP_SLOTS;
 
   Request: record
+    chunk: ChunkId;
+    word: WordId;
+  end;
+
+  Buffered: record
     chunk: ChunkId;
     word: WordId;
     slot: BankSlot;
@@ -40,13 +58,16 @@ type
   Bank: record
     slots: array [BankSlot] of Slot;
     reserve: BankSlot;
+    write: BankSlot;       -- the steering's next slot
     read: BankSlot;
-    buffer: array [0..WRITE_BUFFER - 1] of Request;
+    buffer: array [0..WRITE_BUFFER - 1] of Buffered;
     buffered: 0..WRITE_BUFFER;
+    entries: array [EntryId] of Entry;
+    entry_count: 0..CHUNK_ENTRIES;
+    steered: 0..CHUNK_ENTRIES;  -- entries from the head whose responses have started
   end;
 
   Expander: record
-    next_chunk: ChunkCount;
     next_word: WordId;
     chunk: ChunkId;        -- chunk of the items being emitted
     triangle: TriangleId;
@@ -87,6 +108,10 @@ var
   empty_chunk: ChunkId;
   fetch_chunk: ChunkCount;
   fetch_word: WordId;
+  deal_pipe: PipeId;
+  steer_pipe: PipeId;
+  steer_left: WordCount;   -- responses still due for the chunk being steered
+  merge_pipe: PipeId;
   l2: array [0..L2_DEPTH - 1] of Request;
   l2_count: 0..L2_DEPTH;
   banks: array [PipeId] of Bank;
@@ -101,10 +126,33 @@ var
 
 -- CHUNK SHAPES
 
+-- Every chunk is whole except at the end of an instance. An odd count leaves the rest to the
+-- last chunk, and an even count shares whole chunk and rest between the last two.
+function ChunkWords(chunk: ChunkId): WordCount;
+var count: 0..CHUNKS;
+    position: 0..CHUNKS;
+    rest: 0..CHUNK_WORDS;
+begin
+  count := CHUNKS / INSTANCES;
+  position := chunk % count;
+  rest := INSTANCE_WORDS - CHUNK_WORDS * (count - 1);
+  if count % 2 = 1 then
+    if position = count - 1 then return rest; endif;
+    return CHUNK_WORDS;
+  endif;
+  if position = count - 2 then return (CHUNK_WORDS + rest) / 2; endif;
+  if position = count - 1 then return CHUNK_WORDS + rest - (CHUNK_WORDS + rest) / 2; endif;
+  return CHUNK_WORDS;
+end;
+
 function LastWord(chunk: ChunkId): WordId;
 begin
-  if chunk = 1 then return 0; endif;
-  return 1;
+  return ChunkWords(chunk) - 1;
+end;
+
+function InstanceLast(chunk: ChunkId): boolean;
+begin
+  return chunk % (CHUNKS / INSTANCES) = CHUNKS / INSTANCES - 1;
 end;
 
 -- Word w of a chunk holds w + 1 triangle ends, so a two-word chunk needs a cut.
@@ -145,6 +193,19 @@ begin
     endif;
   endfor;
   banks[p].buffered := banks[p].buffered - 1;
+end;
+
+procedure PopEntry(p: PipeId);
+begin
+  for i: EntryId do
+    if i + 1 < banks[p].entry_count then
+      banks[p].entries[i] := banks[p].entries[i + 1];
+    else
+      undefine banks[p].entries[i];
+    endif;
+  endfor;
+  banks[p].entry_count := banks[p].entry_count - 1;
+  banks[p].steered := banks[p].steered - 1;
 end;
 
 procedure PopQueue(p: PipeId);
@@ -207,13 +268,19 @@ begin
   empty_chunk := empty;
   fetch_chunk := 0;
   fetch_word := 0;
+  deal_pipe := 0;
+  steer_pipe := 0;
+  steer_left := 0;
+  merge_pipe := 0;
   l2_count := 0;
   for p: PipeId do
     for s: BankSlot do banks[p].slots[s].state := FREE; endfor;
     banks[p].reserve := 0;
+    banks[p].write := 0;
     banks[p].read := 0;
     banks[p].buffered := 0;
-    expanders[p].next_chunk := p;
+    banks[p].entry_count := 0;
+    banks[p].steered := 0;
     expanders[p].next_word := 0;
     expanders[p].pending := 0;
     expanders[p].marker := false;
@@ -241,20 +308,30 @@ end;
 rule "fetch issues a request"
   fetch_chunk < CHUNKS
   & l2_count < L2_DEPTH
-  & banks[fetch_chunk % 2].slots[banks[fetch_chunk % 2].reserve].state = FREE
+  & banks[deal_pipe].slots[banks[deal_pipe].reserve].state = FREE
+  & (fetch_word > 0 | banks[deal_pipe].entry_count < CHUNK_ENTRIES)
 ==>
 var bank: PipeId;
 begin
-  bank := fetch_chunk % 2;
+  bank := deal_pipe;
+  if fetch_word = 0 then
+    banks[bank].entries[banks[bank].entry_count].chunk := fetch_chunk;
+    banks[bank].entries[banks[bank].entry_count].words := ChunkWords(fetch_chunk);
+    banks[bank].entry_count := banks[bank].entry_count + 1;
+  endif;
   banks[bank].slots[banks[bank].reserve].state := RESERVED;
   banks[bank].slots[banks[bank].reserve].chunk := fetch_chunk;
   banks[bank].slots[banks[bank].reserve].word := fetch_word;
   l2[l2_count].chunk := fetch_chunk;
   l2[l2_count].word := fetch_word;
-  l2[l2_count].slot := banks[bank].reserve;
   l2_count := l2_count + 1;
   banks[bank].reserve := (banks[bank].reserve + 1) % BANK_SLOTS;
   if fetch_word = LastWord(fetch_chunk) then
+    if DEAL_RESTART & InstanceLast(fetch_chunk) then
+      deal_pipe := 0;
+    else
+      deal_pipe := 1 - deal_pipe;
+    endif;
     fetch_chunk := fetch_chunk + 1;
     fetch_word := 0;
   else
@@ -262,15 +339,36 @@ begin
   endif;
 end;
 
--- L2 answers in request order, and its oldest response waits while its bank's write buffer is full.
+-- L2 answers in request order. The steering sends its oldest response to the bank of its own
+-- pipe bit and to that bank's next slot, and holds it while the bank's write buffer is full.
 rule "L2 returns the oldest response"
-  l2_count > 0 & banks[l2[0].chunk % 2].buffered < WRITE_BUFFER
+  l2_count > 0 & banks[steer_pipe].buffered < WRITE_BUFFER
 ==>
 var bank: PipeId;
+    words: WordCount;
 begin
-  bank := l2[0].chunk % 2;
-  banks[bank].buffer[banks[bank].buffered] := l2[0];
+  bank := steer_pipe;
+  if steer_left = 0 then
+    if banks[bank].steered = banks[bank].entry_count then
+      error "response for a pipe with no chunk entry";
+    endif;
+    words := banks[bank].entries[banks[bank].steered].words;
+    if STEER_GRID & !InstanceLast(banks[bank].entries[banks[bank].steered].chunk) then
+      words := CHUNK_WORDS;
+    endif;
+    banks[bank].steered := banks[bank].steered + 1;
+  else
+    words := steer_left;
+  endif;
+  banks[bank].buffer[banks[bank].buffered].chunk := l2[0].chunk;
+  banks[bank].buffer[banks[bank].buffered].word := l2[0].word;
+  banks[bank].buffer[banks[bank].buffered].slot := banks[bank].write;
   banks[bank].buffered := banks[bank].buffered + 1;
+  banks[bank].write := (banks[bank].write + 1) % BANK_SLOTS;
+  steer_left := words - 1;
+  if steer_left = 0 then
+    steer_pipe := 1 - steer_pipe;
+  endif;
   PopL2();
 end;
 
@@ -294,7 +392,7 @@ ruleset p: PipeId do
 
   rule "expander reads its bank"
     expanders[p].pending = 0 & !expanders[p].marker
-    & expanders[p].next_chunk < CHUNKS
+    & banks[p].entry_count > 0
     & banks[p].slots[banks[p].read].state = WRITTEN
   ==>
   var slot: BankSlot;
@@ -302,7 +400,7 @@ ruleset p: PipeId do
       word: WordId;
   begin
     slot := banks[p].read;
-    chunk := expanders[p].next_chunk;
+    chunk := banks[p].entries[0].chunk;
     word := expanders[p].next_word;
     assert banks[p].slots[slot].chunk = chunk & banks[p].slots[slot].word = word "expander read the wrong word";
     banks[p].slots[slot].state := FREE;
@@ -313,10 +411,10 @@ ruleset p: PipeId do
     expanders[p].chunk := chunk;
     expanders[p].triangle := word * (word + 1) / 2;
     expanders[p].pending := Triangles(chunk, word);
-    expanders[p].last := word = LastWord(chunk);
-    expanders[p].marker := word = LastWord(chunk) & Triangles(chunk, word) = 0;
-    if word = LastWord(chunk) then
-      expanders[p].next_chunk := chunk + 2;
+    expanders[p].last := word + 1 = banks[p].entries[0].words;
+    expanders[p].marker := expanders[p].last & Triangles(chunk, word) = 0;
+    if expanders[p].last then
+      PopEntry(p);
       expanders[p].next_word := 0;
     else
       expanders[p].next_word := word + 1;
@@ -407,14 +505,14 @@ rule "merge sends a beat"
   merge_chunk < CHUNKS
   & credits >= MERGE_MIN_CREDITS
   & credits > 0
-  & pipes[merge_chunk % 2].recorded > 0
-  & pipes[merge_chunk % 2].records[0].kind = TRIANGLE
+  & pipes[merge_pipe].recorded > 0
+  & pipes[merge_pipe].records[0].kind = TRIANGLE
 ==>
 var p: PipeId;
     item: Item;
     stop: boolean;
 begin
-  p := merge_chunk % 2;
+  p := merge_pipe;
   stop := false;
   for beat_record: 0..2 do
     if !stop & credits > 0 & pipes[p].recorded > 0 & pipes[p].records[0].kind = TRIANGLE then
@@ -433,6 +531,7 @@ begin
         assert merge_triangle = ChunkTriangles(merge_chunk) "chunk ended with records missing";
         merge_chunk := merge_chunk + 1;
         merge_triangle := 0;
+        merge_pipe := 1 - merge_pipe;
         stop := true;
       endif;
     endif;
@@ -441,17 +540,18 @@ end;
 
 rule "merge passes an empty chunk"
   merge_chunk < CHUNKS
-  & pipes[merge_chunk % 2].recorded > 0
-  & pipes[merge_chunk % 2].records[0].kind = MARKER
+  & pipes[merge_pipe].recorded > 0
+  & pipes[merge_pipe].records[0].kind = MARKER
 ==>
 begin
-  if pipes[merge_chunk % 2].records[0].chunk != merge_chunk then
+  if pipes[merge_pipe].records[0].chunk != merge_chunk then
     error "marker of another chunk at the head of the merge";
   endif;
   assert merge_triangle = ChunkTriangles(merge_chunk) "chunk ended with records missing";
-  PopRecord(merge_chunk % 2);
+  PopRecord(merge_pipe);
   merge_chunk := merge_chunk + 1;
   merge_triangle := 0;
+  merge_pipe := 1 - merge_pipe;
 end;
 
 -- SETUP
@@ -495,7 +595,7 @@ begin
     assert pipes[p].open = 0 "batch left open";
     assert pipes[p].recorded = 0 & pipes[p].queued = 0 "item left in a pipe";
     assert banks[p].buffered = 0 "word left in a write buffer";
-    assert expanders[p].next_chunk >= CHUNKS "chunk never read";
+    assert banks[p].entry_count = 0 "chunk never read";
   endfor;
   Reset(empty_chunk);
 end;

@@ -1,6 +1,8 @@
 const
-  CHUNKS: 3;
-  WORDS: 4;                -- words in chunks 0 and 2, chunk 1 has one
+  INSTANCES: 2;
+  INSTANCE_WORDS: 7;       -- words of each instance
+  CHUNK_WORDS: 4;          -- words of a whole chunk
+  CHUNKS: INSTANCES * ((INSTANCE_WORDS + CHUNK_WORDS - 1) / CHUNK_WORDS);
   BANK_SLOTS: 2;           -- read-return slots per bank
   WRITE_BUFFER: 2;         -- write buffer words per bank
   L2_DEPTH: 3;             -- requests outstanding in L2
@@ -11,7 +13,8 @@ type
   BankId: 0..1;
   ChunkId: 0..CHUNKS - 1;
   ChunkCount: 0..CHUNKS + 1;
-  WordId: 0..WORDS - 1;
+  WordId: 0..CHUNK_WORDS - 1;
+  WordCount: 0..CHUNK_WORDS;
   BankSlot: 0..BANK_SLOTS - 1;
 
   Word: record
@@ -49,10 +52,29 @@ var
   rdrsp_ready: boolean;
   banks: array [BankId] of Bank;
 
+-- Every chunk is whole except at the end of an instance. An odd count leaves the rest to the
+-- last chunk, and an even count shares whole chunk and rest between the last two. Chunk n
+-- goes to bank n mod 2 across instances.
+function ChunkWords(chunk: ChunkId): WordCount;
+var count: 0..CHUNKS;
+    position: 0..CHUNKS;
+    rest: 0..CHUNK_WORDS;
+begin
+  count := CHUNKS / INSTANCES;
+  position := chunk % count;
+  rest := INSTANCE_WORDS - CHUNK_WORDS * (count - 1);
+  if count % 2 = 1 then
+    if position = count - 1 then return rest; endif;
+    return CHUNK_WORDS;
+  endif;
+  if position = count - 2 then return (CHUNK_WORDS + rest) / 2; endif;
+  if position = count - 1 then return CHUNK_WORDS + rest - (CHUNK_WORDS + rest) / 2; endif;
+  return CHUNK_WORDS;
+end;
+
 function LastWord(chunk: ChunkId): WordId;
 begin
-  if chunk = 1 then return 0; endif;
-  return WORDS - 1;
+  return ChunkWords(chunk) - 1;
 end;
 
 procedure PopL2();
