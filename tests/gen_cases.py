@@ -3,10 +3,12 @@
 Run from the repository root as `python3 tests/gen_cases.py`. Each case is built here as draw
 packets and an index memory image, and model/iw_model.py gives the requests, wave beats,
 records and counters that the bench expects. Every case is a set of $readmemh files named
-after it (.meta, .draw, .mem, .req, .wave, .rec), and a case whose setup checks the vertices
-behind each record's slots also has a .tri file.
+after it (.meta, .draw, .mem, .req, .wave, .rec). A case whose setup checks the vertices
+behind each record's slots also has a .tri file, and one whose rate is measured over whole
+instances has a .inst file with the first record of every instance.
 """
 
+import bisect
 import random
 import sys
 from pathlib import Path
@@ -17,7 +19,7 @@ sys.path.insert(0, str(ROOT))
 from model import iw_model as model  # noqa: E402
 
 CASES = ROOT / "tests" / "cases"
-SUFFIXES = (".meta", ".draw", ".mem", ".req", ".wave", ".rec", ".tri")
+SUFFIXES = (".meta", ".draw", ".mem", ".req", ".wave", ".rec", ".tri", ".inst")
 LIST, STRIP, FAN = model.LIST, model.STRIP, model.FAN
 WORD_MASK = (1 << 43) - 1
 CHUNK_WORDS = 16
@@ -48,6 +50,7 @@ class Case:
         self.phases = []
         self.next_word = 0x1000
         self.triangles = False
+        self.instances = False
 
     def phase(self, provoking_last=True):
         self.phases.append({"packets": [], "provoking_last": provoking_last})
@@ -132,6 +135,24 @@ def vertex_pattern(rng, topology, length, size, restart):
     return indices
 
 
+# CHUNK EDGES
+
+def chunk_edges(count, size):
+    """Index positions at which the second and later chunks of an instance start, by the model's cut."""
+    per_word = 32 // size
+    words = (count + per_word - 1) // per_word
+    edges = []
+    word = 0
+    for chunk_words in model.chunk_sizes(words)[:-1]:
+        word += chunk_words
+        edges.append(word * per_word)
+    return edges
+
+
+def on_grid(edge, size):
+    return edge % (CHUNK_WORDS * 32 // size) == 0
+
+
 # EXPECTED STREAMS
 
 def expected(case):
@@ -163,17 +184,34 @@ def write_lines(path, values, digits):
     path.write_text("\n".join(lines) + "\n")
 
 
-def record_triangles(packets, result):
-    """The instance and the three vertices of every record, in API order."""
+def chunk_instances(packets):
+    """The instance of every chunk, in chunk order."""
     draws, _ = model.packets_to_draws(packets)
     instance_of = []
     for draw in draws:
         size = 4 if draw["index_size"] else 2
-        chunks = ((draw["index_count"] * size + 31) // 32 + CHUNK_WORDS - 1) // CHUNK_WORDS
+        chunks = len(model.chunk_sizes((draw["index_count"] * size + 31) // 32))
         for i in range(draw["instance_count"]):
-            instance_of += [(draw["start_instance"] + i) & 0xFFFF] * chunks
+            instance_of.append([(draw["start_instance"] + i) & 0xFFFF] * chunks)
+    return instance_of
+
+
+def record_triangles(packets, result):
+    """The instance and the three vertices of every record, in API order."""
+    instance_of = [instance for chunks in chunk_instances(packets) for instance in chunks]
     return [instance_of[chunk] << 96 | c << 64 | b << 32 | a
             for chunk, (a, b, c) in result.triangles]
+
+
+def instance_starts(packets, result):
+    """For every instance, the number of records before its first one."""
+    chunk_numbers = [chunk for chunk, _ in result.triangles]
+    starts = []
+    first_chunk = 0
+    for chunks in chunk_instances(packets):
+        starts.append(bisect.bisect_left(chunk_numbers, first_chunk))
+        first_chunk += len(chunks)
+    return starts
 
 
 def write(case):
@@ -196,6 +234,9 @@ def write(case):
     write_lines(stem.with_suffix(".rec"), records, 9)
     if case.triangles:
         write_lines(stem.with_suffix(".tri"), record_triangles(packets, result), 28)
+    if case.instances:
+        starts = instance_starts(packets, result)
+        write_lines(stem.with_suffix(".inst"), [len(starts)] + starts, 8)
     print(f"{case.name}: {len(packets)} packets, {len(case.memory)} words, "
           f"{len(result.requests)} requests, {len(beats)} beats, {len(records)} records, "
           f"{len(case.phases)} phases")
@@ -264,23 +305,20 @@ def cut_draws(case):
 
 # RESTART ACROSS CHUNK BOUNDARIES
 
-def boundary_draws(case, size, befores, afters):
+def boundary_draws(case, size, length, befores, afters):
     """A list, a strip and a fan on one buffer whose chunk boundaries see restarts nearby.
 
     Boundary k has a run of befores[k] vertices just before it (after a restart) and a
-    restart afters[k] indices after it. The rest of every chunk is restarts, which keeps the
-    triangle count low."""
-    per_chunk = CHUNK_WORDS * 32 // size
+    restart afters[k] indices after it. Five vertices end the buffer, and the rest of it is
+    restarts, which keeps the triangle count low."""
     all_ones = (1 << (8 * size)) - 1
-    chunks = len(befores) + 1
-    indices = [all_ones] * (chunks * per_chunk)
+    indices = [all_ones] * length
     vertex = case.random.randrange(5000)
-    for k, (before, after) in enumerate(zip(befores, afters)):
-        boundary = (k + 1) * per_chunk
+    for boundary, before, after in zip(chunk_edges(length, size), befores, afters):
         for position in range(boundary - before, boundary + after):
             indices[position] = vertex
             vertex += 1
-    indices += [vertex + k for k in range(5)]
+    indices[-5:] = [vertex + k for k in range(5)]
     address = case.place(indices, size)
     for topology in (LIST, STRIP, FAN):
         case.draw(indices, topology, size, restart=1, base=case.random.getrandbits(32),
@@ -297,13 +335,33 @@ def all_ones_draws(case, size):
     per_word = 32 // size
     all_ones = (1 << (8 * size)) - 1
     origin = case.random.randrange(1000, 20000)
-    indices = [origin + k for k in range(4 * per_chunk + 5)]
-    for position in (0, per_chunk - 1, 2 * per_chunk - 2, 3 * per_chunk - per_word // 2 - 1):
+    length = 4 * per_chunk + 5
+    edges = chunk_edges(length, size)
+    indices = [origin + k for k in range(length)]
+    for position in (0, edges[0] - 1, edges[1] - 2, edges[2] - per_word // 2 - 1):
         indices[position] = all_ones
     address = case.place(indices, size)
     for topology in (LIST, STRIP, FAN):
         case.draw(indices, topology, size, restart=0, base=case.random.getrandbits(32),
                   address=address)
+
+
+def moved_edge_draws(case, size, length):
+    """Lists, strips and fans of two chunks that share one instance's words, with restarts at
+    the two indices on either side of the boundary between them, alone and in pairs."""
+    edge = chunk_edges(length, size)[-1]
+    if on_grid(edge, size):
+        raise SystemExit(f"{length} indices of {size} bytes leave the boundary on the 16-word grid")
+    origin = case.random.randrange(1000, 20000)
+    all_ones = (1 << (8 * size)) - 1
+    for restarts in ([-2], [-1], [0], [1], [-2, -1], [-1, 0]):
+        indices = [origin + k for k in range(length)]
+        for offset in restarts:
+            indices[edge + offset] = all_ones
+        address = case.place(indices, size)
+        for topology in (LIST, STRIP, FAN):
+            case.draw(indices, topology, size, restart=1, base=case.random.getrandbits(32),
+                      address=address)
 
 
 def reuse_lists(case, count, length):
@@ -373,19 +431,25 @@ def build_chunks():
     case = Case("chunks", 16)
     case.phase(provoking_last=True)
 
-    # Empty chunks
+    # Empty chunks, and a 16-bit list whose shared tail leaves none
     case.draw([10 + k for k in range(257)], LIST, 2)
+    case.draw([30 + k for k in range(257)], LIST, 4)
     case.draw([1, 2], LIST, 2)
     case.draw([3, 4], STRIP, 4, instances=2)
     strip = [500 + k for k in range(256)] + [0xFFFF] * 256 + [900 + k for k in range(40)]
     case.draw(strip, STRIP, 2, restart=1)
     case.draw([20 + k for k in range(129)], LIST, 4)
 
-    # Restart near the chunk boundaries, every distance in 32-bit draws, a few in 16-bit ones
+    # Restart near the chunk boundaries, every distance in 32-bit draws with an odd chunk count,
+    # a few in 16-bit ones whose last boundary is moved by the shared tail
     befores = [0, 1, 2, 3, 4, 5, 6, 7, 8]
     afters = [3, 0, 1, 2, 3, 0, 1, 2, 3]
-    boundary_draws(case, 4, befores, afters)
-    boundary_draws(case, 2, [1, 5], [2, 0])
+    boundary_draws(case, 4, 10 * 128 + 5, befores, afters)
+    boundary_draws(case, 2, 3 * 256 + 5, [1, 5, 2], [2, 0, 1])
+
+    # Restarts at and next to the moved boundary of short even-count draws
+    moved_edge_draws(case, 2, 300)
+    moved_edge_draws(case, 4, 140)
 
     # All-ones vertices with restart off, where the chunk context carries them
     all_ones_draws(case, 2)
@@ -536,20 +600,25 @@ def build_register_reset():
 
 def build_chunk_context():
     """Sequences that enter chunk 3 with a count since the last restart whose phase alone is
-    ambiguous (0 against 6 or 768, 1 against 7), for strips and fans of both sizes.
+    ambiguous (0 against 6 or a running count, 1 against 7), for strips and fans of both sizes.
 
-    The restart draws have restarts everywhere else, except a short run in chunk 1, so they
-    make few triangles."""
+    The 832 16-bit and 416 32-bit indices have four chunks, so chunk 3 starts at the boundary
+    that the shared tail moves (index 672 or 336). The 1,032 16-bit indices have five chunks,
+    and chunk 3 starts on the 16-word grid at index 768. The restart draws have restarts
+    everywhere else, except a short run in chunk 1, so they make few triangles."""
     case = Case("chunk_context", 24)
     case.phase()
     rng = case.random
-    for size in (2, 4):
-        per_chunk = CHUNK_WORDS * 32 // size
-        boundary = 3 * per_chunk
+    for size, length, counts in ((2, 832, (0, 1, 2, 6, 7)), (4, 416, (0, 1, 2, 6, 7)),
+                                 (2, 1032, (0, 6))):
+        edges = chunk_edges(length, size)
+        boundary = edges[2]
+        chunks = len(edges) + 1
+        if (chunks % 2 == 0) == on_grid(boundary, size) or boundary % 6:
+            raise SystemExit(f"chunk_context: {length} indices of {size} bytes put chunk 3 at {boundary}")
         all_ones = (1 << (8 * size)) - 1
-        length = boundary + 8
 
-        # No restart, so the phase at chunk 3 is 768 or 384 modulo 6, which is 0
+        # No restart, so the phase at chunk 3 is 0 with the sequence running
         origin = rng.randrange(100, 20000)
         indices = [origin + k for k in range(length)]
         address = case.place(indices, size)
@@ -557,11 +626,11 @@ def build_chunk_context():
             case.draw(indices, topology, size, restart=0, base=rng.getrandbits(32),
                       address=address)
 
-        # A restart just before the boundary, so that 0, 1, 2, 6 or 7 indices follow it
-        for count in (0, 1, 2, 6, 7):
+        # A restart just before the boundary, so that a few indices follow it
+        for count in counts:
             vertex = rng.randrange(100, 20000)
             indices = [all_ones] * length
-            for position in list(range(per_chunk + 3, per_chunk + 12)) + list(
+            for position in list(range(edges[0] + 3, edges[0] + 12)) + list(
                     range(boundary - count, length)):
                 indices[position] = vertex
                 vertex += 1
@@ -569,6 +638,35 @@ def build_chunk_context():
             for topology in (STRIP, FAN):
                 case.draw(indices, topology, size, restart=1, base=rng.getrandbits(32),
                           address=address)
+    return case
+
+
+def build_odd_counts():
+    """A fan of three chunks (16, 16 and 6 words) drawn three times, so instance 1 starts on
+    pipe 1, then a one-chunk strip."""
+    case = Case("odd_counts", 29)
+    case.phase()
+    case.draw([80 + k for k in range(600)], FAN, 2, base=0x4000, instances=3, start=0x20)
+    case.draw([1700 + k for k in range(40)], STRIP, 2, base=0x4000)
+    return case
+
+
+def build_steering():
+    """A strip of two shared-tail chunks (9 and 10 words) drawn twice. The bench plays the fan
+    case after it with the same bursts of one chunk's responses."""
+    case = Case("steering", 30)
+    case.phase()
+    case.draw([2300 + k for k in range(300)], STRIP, 2, base=0x800, instances=2, start=0x11)
+    return case
+
+
+def build_fan_instances():
+    """The fan of the fan case drawn five times, for a rate over whole instances."""
+    case = Case("fan_instances", 31)
+    case.instances = True
+    case.phase()
+    indices = [40 + k for k in range(8000)]
+    case.draw(indices, FAN, 2, base=0x20000, instances=5, start=3)
     return case
 
 
@@ -617,7 +715,8 @@ def main():
     cases = [build_workload(), build_strip(), build_fan(), build_list(), build_latency(),
              build_chunks(), build_instanced(), build_stall(), build_errors(), build_registers(),
              *build_core_reset(), build_register_reset(), build_chunk_context(),
-             build_dispatch_capacity(), build_slot_reuse(), *build_draw_reset()]
+             build_dispatch_capacity(), build_slot_reuse(), *build_draw_reset(), build_odd_counts(),
+             build_steering(), build_fan_instances()]
     for case in cases:
         write(case)
     total = sum(path.stat().st_size for path in CASES.iterdir())
