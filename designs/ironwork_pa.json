@@ -69,10 +69,10 @@
     "plusargs": [
       "+test=workload",
       "+test=strip",
-      "+test=fan",
+      "+test=fan,fan_instances",
       "+test=list",
       "+test=latency",
-      "+test=chunks,chunk_context",
+      "+test=chunks,chunk_context,odd_counts,steering",
       "+test=instanced,dispatch_capacity",
       "+test=stall,slot_reuse",
       "+test=errors,draw_reset",

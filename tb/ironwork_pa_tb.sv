@@ -7,7 +7,8 @@ module ironwork_pa_tb;
   localparam int MAX_WORDS = 2048;
   localparam int MAX_REQUESTS = 8192;
   localparam int MAX_BEATS = 8192;
-  localparam int MAX_RECORDS = 16384;
+  localparam int MAX_RECORDS = 40960;
+  localparam int MAX_INSTANCES = 64;
   localparam int MAX_PHASES = 8;
   localparam int HEADER_WORDS = 7;
   localparam int PHASE_WORDS = 14;
@@ -168,6 +169,7 @@ module ironwork_pa_tb;
   int l2_jitter;
   int l2_burst_closed;
   int l2_burst_open;
+  logic l2_chunk_bursts;
   int l2_request_ready_pct;
   int dispatch_ready_pct;
   longint dispatch_stop_start;
@@ -358,6 +360,7 @@ module ironwork_pa_tb;
   typedef struct {
     logic [255:0] data;
     longint due;
+    int release_after;
   } response_t;
 
   response_t responses [$];
@@ -397,6 +400,16 @@ module ironwork_pa_tb;
       response.due = last_due;
     end
     last_due = response.due;
+
+    // Chunks alternate between the banks, so a chunk's requests end where the bank changes.
+    response.release_after = 0;
+    if (l2_chunk_bursts) begin
+      response.release_after = request_index + 1;
+      while (response.release_after < request_count
+             && requests[response.release_after][43] == requests[request_index][43]) begin
+        response.release_after = response.release_after + 1;
+      end
+    end
     responses.push_back(response);
     request_index = request_index + 1;
   endtask
@@ -429,7 +442,8 @@ module ironwork_pa_tb;
 
       if (rdrsp_valid && !rdrsp_ready) begin
         rdrsp_valid <= 1'b1;
-      end else if (responses.size() > 0 && responses[0].due <= cycle && burst_open()) begin
+      end else if (responses.size() > 0 && responses[0].due <= cycle && burst_open()
+                   && request_index >= responses[0].release_after) begin
         rdrsp_valid <= 1'b1;
         rdrsp_data <= responses[0].data;
         void'(responses.pop_front());
@@ -579,6 +593,11 @@ module ironwork_pa_tb;
   longint measure_high_cycle;
   realtime measure_low_time;
   realtime measure_high_time;
+  logic [31:0] instance_starts [MAX_INSTANCES + 1];
+  int whole_low;
+  int whole_high;
+  longint whole_low_cycle;
+  longint whole_high_cycle;
 
   task automatic check_records(input logic [103:0] beat);
     int count;
@@ -616,6 +635,12 @@ module ironwork_pa_tb;
       if (record_index == measure_high) begin
         measure_high_cycle = cycle;
         measure_high_time = $realtime;
+      end
+      if (record_index == whole_low) begin
+        whole_low_cycle = cycle;
+      end
+      if (record_index == whole_high) begin
+        whole_high_cycle = cycle;
       end
       held.index = record_index - 1;
       held.pipe = int'(record[30]);
@@ -1103,6 +1128,49 @@ module ironwork_pa_tb;
     check_counters(-1, 0, name);
     check_credit_stalls(0);
     check_idle();
+  endtask
+
+  // Instances 0 and N-1 hold the ramp up and the drain, so the whole-instance rate runs from the
+  // first record of instance 1 to the first record of instance N-1.
+  task automatic run_fan_instances();
+    int instances;
+    real whole_rate;
+    load_case("fan_instances");
+    foreach (instance_starts[i]) instance_starts[i] = '0;
+    $readmemh("tests/cases/fan_instances.inst", instance_starts);
+    instances = int'(instance_starts[0]);
+    if (instances < 3 || instances > MAX_INSTANCES) begin
+      fail($sformatf("fan_instances lists %0d instances, 3 to %0d are needed", instances,
+                     MAX_INSTANCES));
+      return;
+    end
+    set_window(15, 85);
+    whole_low = int'(instance_starts[2]) + 1;
+    whole_high = int'(instance_starts[instances]) + 1;
+    whole_low_cycle = -1;
+    whole_high_cycle = -1;
+    play_phase(0);
+    whole_rate = 0.0;
+    if (whole_high_cycle > whole_low_cycle && whole_low_cycle >= 0) begin
+      whole_rate = 3.0 * real'(whole_high - whole_low) / real'(whole_high_cycle - whole_low_cycle);
+    end
+    $display("instances 1 to %0d: %0d records in %0d cycles", instances - 2, whole_high - whole_low,
+             whole_high_cycle - whole_low_cycle);
+    $display("FIGURE fan_instances_window_refs_per_cycle %0.3f", window_rate());
+    $display("FIGURE fan_instances_whole_refs_per_cycle %0.3f", whole_rate);
+    check_counters(-1, 0, "fan_instances");
+    check_credit_stalls(0);
+    check_idle();
+  endtask
+
+  // The L2 model returns each chunk's responses back to back once the chunk's last request is
+  // in, first on the strip of two shared-tail chunks and then on the fan case.
+  task automatic run_steering();
+    play_case("steering");
+    check_credit_stalls(0);
+    restart_core("steering");
+    play_case("fan");
+    check_credit_stalls(0);
   endtask
 
   // The window of steady traffic is printed in ns, for power to use as its window.
@@ -1596,6 +1664,7 @@ module ironwork_pa_tb;
     l2_jitter = 0;
     l2_burst_closed = 0;
     l2_burst_open = 0;
+    l2_chunk_bursts = 1'b0;
     l2_request_ready_pct = 100;
     dispatch_ready_pct = 100;
     dispatch_stop_start = 64'h7FFF_FFFF_0000_0000;
@@ -1626,16 +1695,20 @@ module ironwork_pa_tb;
         l2_burst_closed = 24;
         l2_burst_open = 24;
       end
-      "fan", "list": begin
+      "fan", "list", "fan_instances": begin
         setup_waits_for_wave = 1'b0;
         l2_latency = 20;
+      end
+      "steering": begin
+        l2_latency = 20;
+        l2_chunk_bursts = 1'b1;
       end
       "latency": begin
         setup_waits_for_wave = 1'b0;
         l2_latency = 6;
         phase_gap = 200;
       end
-      "chunks", "errors", "chunk_context": begin
+      "chunks", "errors", "chunk_context", "odd_counts": begin
         cp_gap_max = 3;
         l2_latency = 16;
         l2_jitter = 16;
@@ -1698,6 +1771,8 @@ module ironwork_pa_tb;
     first_record_cycle = -1;
     measure_low = -1;
     measure_high = -1;
+    whole_low = -1;
+    whole_high = -1;
     request_in_core_reset = 1'b0;
     test_start_cycle = cycle;
   endtask
@@ -1729,11 +1804,13 @@ module ironwork_pa_tb;
       "workload": run_workload();
       "strip": run_throughput("strip", "strip_refs_per_cycle");
       "fan": run_throughput("fan", "fan_refs_per_cycle");
+      "fan_instances": run_fan_instances();
+      "steering": run_steering();
       "list": run_throughput("list", "list_refs_per_cycle");
       "latency": run_latency();
       "instanced": run_instanced();
       "stall": run_stall();
-      "chunks", "errors", "chunk_context": begin
+      "chunks", "errors", "chunk_context", "odd_counts": begin
         play_case(name);
         check_credit_stalls(0);
       end
