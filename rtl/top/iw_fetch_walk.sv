@@ -41,6 +41,7 @@ module iw_fetch_walk (
   logic [4:0]  last_valid;
   logic [4:0]  full_valid;
   logic        setup_clk;
+  logic        shared_tail;
 
   logic        issue;
   logic        walk_clk;
@@ -104,8 +105,10 @@ module iw_fetch_walk (
 
   assign words_needed = index_size ? 30'(({1'b0, index_count} + 33'd7) >> 3) : 30'(({1'b0, index_count} + 33'd15) >> 4);
 
+  // An even chunk count gives the last two chunks the tail between them. The count is even when bit 4 of W - 1 is set.
   always_ff @(posedge setup_clk) begin
     words_per_instance <= words_needed;
+    shared_tail        <= words_needed[4] ^ (words_needed[3:0] == 4'd0);
     if (index_size) begin
       last_valid <= (index_count[2:0] == 3'd0) ? 5'd8 : {2'd0, index_count[2:0]};
     end else begin
@@ -121,7 +124,17 @@ module iw_fetch_walk (
   assign bank_room    = (free_slots[bank] != 7'd0);
   assign bank_spacing = !(issued_last & (issued_bank == bank));
   assign issue        = (state == WALK_WORDS) & request_ready & chunk_room & bank_room & bank_spacing;
-  assign chunk_words  = (words_left > 30'd16) ? 5'd16 : words_left[4:0];
+
+  // CHUNK LENGTH
+  always_comb begin
+    if ((words_left > 30'd32) | ((words_left > 30'd16) & !shared_tail)) begin
+      chunk_words = 5'd16;
+    end else if (words_left > 30'd16) begin
+      chunk_words = words_left[5:1];
+    end else begin
+      chunk_words = words_left[4:0];
+    end
+  end
 
   // STATE
   always_ff @(posedge clk) begin
