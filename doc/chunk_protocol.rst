@@ -184,8 +184,9 @@ specification, and the RTL must follow them.
 * Every batch closes at the end of its chunk, not only at the end of the
   draw.
 * The record buffer of a pipe must hold every record of one chunk. It
-  holds 256 primitive records against at most 192 for a chunk (a 16-bit
-  strip of 256 triangles).
+  holds 128 words of six records, 768 in all, against at most 256 for a
+  chunk (a 16-bit strip or fan chunk of 16 words). A word carries one chunk
+  end, so such a chunk takes 43 words, and three of them would need 129.
 * The block relies on two rules at its ports, which the integration notes
   must state: setup may hold a record until the wave with its vertices has
   launched, but must then retire it and return its credit; shader dispatch

@@ -55,8 +55,8 @@ or model that covers the finding.
        in its place.
      - serious
      - Each chunk ends with an end-of-chunk marker through the expander, the
-       pipe and the record buffer. Records carry the chunk parity and the
-       merge advances only on the marker.
+       pipe and the record buffer. The merge advances only on the marker,
+       so records carry no chunk number.
      - ``test=chunks`` (257 indices, a 2-index draw, a chunk of restarts
        only), the Murphi chunk-protocol model with an empty chunk
    * - DR-5
@@ -64,9 +64,9 @@ or model that covers the finding.
        descriptor write and read an instance, so it runs at about 6
        references a cycle.
      - serious
-     - None in hardware. The rate of 8 references a cycle is stated for strips
-       and fans of at least one chunk an instance, and the specification
-       gives the cost of an instance (6 references a cycle for this case).
+     - None in hardware. The rate of 8 references a cycle is approached only
+       by long strips and fans (DR-23), and the specification gives the cost
+       of an instance (6 references a cycle for this case).
      - ``test=instanced``, measured rate reported beside the stated cost
    * - DR-6
      - ``rst_n`` in mid-traffic clears the open batch after its records have
@@ -156,14 +156,15 @@ review. They are listed the same way.
        block reads 7.87 references a cycle; over many instances it would
        settle near 7.81.
      - serious
-     - Specified, RTL not yet changed. The deal stays a running count, and
-       the last two chunks of an instance with an even count share its
-       tail, so each pipe gets 250 words of the fan (8.01 estimated). Only
-       the request walk changes. The rule goes to its own review before the
-       RTL. An instance with an odd number of chunks, or with no short
-       chunk, is not affected (8.05 and 8.01 measured in scratch runs).
-     - ``test=fan`` (listed as a miss), the reference model's selftest, the
-       Murphi chunk-protocol model with instances of even and odd count
+     - Fixed in RTL. The deal stays a running count, and the last two
+       chunks of an instance with an even count share its tail, so each
+       pipe gets 250 words of the fan. Only the request walk changed (a
+       shared-tail bit and the chunk's word count). The rule had its own
+       review (DR-22 to DR-28) before the RTL. An instance with an odd
+       number of chunks, or with no short chunk, is not affected.
+     - ``test=fan`` (8.009 in the bench's window, 7.998 steady, DR-24), the
+       reference model's selftest, the Murphi chunk-protocol model with
+       instances of even and odd count
    * - DR-14
      - 32-bit list without reuse. A chunk's 16 requests all go to one bank,
        and one request every two cycles a bank supplies 0.5 words a cycle,
@@ -283,3 +284,125 @@ These came out of the first layout runs of the frozen RTL.
      - The banks stand symmetric about the die centre, 110 um apart, each
        under its pipe's interface with its pins facing the centre.
      - run r09 (probe route 89 overflow, stage route none)
+
+Review of the dealing rule
+--------------------------
+
+The dealing rule of DR-13 changed the architecture after the layout, so it
+was reviewed on its own before its RTL, by an engineer who had no part in
+the rule. The review read the specification (Chunks and restart, Dealing
+and merge order, Throughput), the interface (Words and chunks, Dealing,
+Resets), the chunk protocol note and entries DR-4, DR-8, DR-13 and DR-16 to
+DR-19. The RTL of index fetch, the expander lanes and the merge was read only
+for the state it holds. The cases were worked by hand and with scripts that
+compute each chunk's context from the specification's definition, expand
+every chunk from that context alone and compare its triangles and winding
+with the reference model. A count of the group and merge pace (one group a
+cycle a pipe, three records a cycle from the chunk that the merge follows)
+gave the throughput figures. The Murphi models and the bench were not run
+in the review.
+
+The ordering part of the rule held in every case. Every chunk gives exactly
+one end-of-chunk marker and the deal alternates strictly, so the merge finds
+the next pipe without instance or draw marks. Among the cases that passed
+are the DR-13 fan, the 32-bit list of 257 indices with its empty chunk, a
+list with a chunk of restarts only, 51 restart positions around the moved
+chunk edge, a core reset inside the shared tail and one pipe held for 500
+cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - DR-22
+     - The walk's sentence is wrong for odd counts. A 16-bit list of 528
+       indices has ``W`` = 33 and ``C`` = 3. After chunk 0, 17 words remain
+       and the tail is not shared, so "otherwise all that remain" cuts a
+       chunk of 17 words. With ``W`` = 48 it cuts 32 words, which a 5-bit
+       count stores as 0. The bullets, the interface and the model give 16,
+       16 and 1.
+     - moderate
+     - The sentence now gives three cases (16 words if more than 32 remain,
+       or more than 16 and the tail is not shared, half of the words left if
+       it is shared and 17 to 32 remain, otherwise all). The review checked
+       it against the model's cut for ``W`` of 1 to 19,999. The RTL follows
+       it.
+     - ``test=strip`` (``W`` = 1,000, ``C`` = 63, 24 words left at chunk
+       61), ``test=chunks`` and ``test=workload`` against the model, the
+       model's selftest
+   * - DR-23
+     - The 8-references claim fails for even-count instances of a few
+       chunks. A 16-bit strip of 272 indices drawn many times is cut 8 and
+       9 words, every instance starts on pipe 0, and the pipes match 95 and
+       108 groups for 270 triangles, a bound of 7.50. The worst is 7.47 for
+       ``W`` of 17 to 32.
+     - moderate
+     - The specification gives the bound as ``3 T / max(G0, G1)`` with this
+       case and the worst figures for ``W`` up to 512. The 16-word cut gave
+       4.0 to 7.2 there. Giving the larger half to the first shared chunk
+       of odd instances was tried in the review and not taken, because it
+       lowers other shapes (257 indices from 7.89 to 7.57).
+     - a run of a short even-count strip drawn many times, with its rate
+       printed (to be added to the bench)
+   * - DR-24
+     - The fan goal depends on the window. The DR-13 fan settles at 7.998
+       (2,999 and 3,000 groups an instance), and no deal reaches 8.0 there.
+       The pace count gives 8.011 for the bench's window of 15 to 85%, but
+       7.980 for 10 to 90% and 8.031 for 15 to 80%.
+     - moderate
+     - The specification states that the bench's figure is a window figure
+       and gives 7.998 as the steady bound. The locked goal of 8.0 is not
+       changed.
+     - ``test=fan`` (8.009 on this RTL), with the rate over whole instances
+       and a fan of many instances to be added to the bench
+   * - DR-25
+     - Three bench cases lost their chunk edge. The ``test=chunk_context``
+       draws of 776 16-bit and 392 32-bit indices (``W`` = 49) are now cut
+       16, 16, 8 and 9, so chunk 3 starts at index 640 (320) and the
+       restarts placed before 768 (384) fall inside it. The 257-index lists
+       of ``test=chunks`` have no empty chunk, and no restart lies near the
+       moved edge of its 773-index draws. The expected files come from the
+       model, so these runs still pass.
+     - moderate
+     - The case generator is to take its edges from the model's cut. The
+       DR-16 draws move to 832 16-bit and 416 32-bit indices (cut 16, 16,
+       10 and 10, edge at index 672 and 336), with restarts 0, 1, 2, 6 and
+       7 indices before the edge, and one odd-count draw stays on a
+       16-word edge.
+     - ``test=chunk_context`` at the moved edge, ``test=chunks`` with the
+       32-bit list of 257 indices and restarts at 142 to 145 in a 300-index
+       16-bit strip and fan (to be added to the bench)
+   * - DR-26
+     - "Each pair of instances is balanced" holds only within one draw.
+       Single-instance 16-bit fans of 528 indices (16, 16 and 1 words) and
+       768 indices (16, 16 and 16) in turn give pipe 0 33 words a pair and
+       pipe 1 48, 3,950 against 5,750 groups over 20 draws, a bound of 6.74.
+       The 16-word cut gives the same.
+     - minor
+     - The specification says "instances of one draw" and bounds streams of
+       mixed draws with this case. No hardware change.
+     - the reference model's request banks (words a pipe)
+   * - DR-27
+     - Stale text. DR-4 said that records carry the chunk parity, but no
+       record field holds a chunk number. The chunk protocol note gave the
+       record buffer as 256 records against 192 for a chunk, where the
+       specification has 768 and 256. A word carries one chunk end, so
+       three 256-record chunks need 129 words of the 128.
+     - minor
+     - DR-4 and the note corrected. A pipe bit out of step shows as wrong
+       ``pipe`` bits in the records, so no new check is needed.
+     - ``test=chunks`` (every record's pipe bit against the model)
+   * - DR-28
+     - The shared-tail bit has no reset. It is unknown from reset until the
+       first draw setup.
+     - none
+     - None needed. It reaches only the word count that the reserve enable
+       writes into a chunk entry, after a draw setup has loaded it. The
+       specification says so.
+     - ``test=core_reset`` (draws after a reset in mid-traffic), the
+       four-state reset simulation

@@ -291,9 +291,10 @@ it started on, so with 16-word chunks the first pipe would take one more full
 chunk and the second the short one in every instance (DR-13). Sharing the
 tail leaves the two pipes of an even-count instance within one word of each
 other. With ``C`` odd the first pipe of an instance takes ``r`` words more,
-but the next instance starts on the other pipe, so each pair of instances is
-balanced. The last chunk gets the larger half because its last word may be
-partly empty.
+but the next instance starts on the other pipe, so each pair of instances of
+one draw is balanced. Draws of different shapes need not balance in pairs
+(see Throughput). The last chunk gets the larger half because its last word
+may be partly empty.
 
 The running count was already the rule before this change. On its own it
 does not help, because an even count never moves the next instance to the
@@ -339,13 +340,27 @@ The rule needs this state, all in the top:
      - 0
      - toggles when the end-of-chunk beat is taken
 
-At a chunk's first request the walk takes 16 words if more than 32 remain in
-the instance, half of the words left rounded down if the tail is shared and
-17 to 32 remain, and otherwise all that remain. It writes the count into the
-chunk entry, where the steering and the expander lane read it. Only the
-instance's last chunk starts with 16 words or fewer left, so it alone can end
-on a partly valid word. The merge, the pipes and the record format do not
-change.
+At a chunk's first request the walk takes, of the words left in the
+instance:
+
+* 16 words if more than 32 remain, or if more than 16 remain and the tail is
+  not shared
+* half of the words left, rounded down, if the tail is shared and 17 to 32
+  remain
+* all that remain otherwise
+
+It writes the count into the chunk entry, where the steering and the expander
+lane read it. Only the instance's last chunk starts with 16 words or fewer
+left, so it alone can end on a partly valid word. The merge, the pipes and the
+record format do not change.
+
+The shared-tail bit is data, like the draw's other fields in the walk. Draw
+setup loads it together with the words per instance, set when bit 4 of
+``W - 1`` is 1, and every instance of the draw uses it. It has no reset
+because the walk reads it only at a chunk's first request, which always comes
+after a draw setup, and it reaches nothing but the word count that the
+reserve enable writes into a chunk entry. From reset until the first draw it
+is unknown, which no port shows.
 
 The special cases are:
 
@@ -726,23 +741,78 @@ can be added anywhere except inside the match loop (see Clocks and timing).
 Throughput
 ----------
 
-Strips and fans sustain 8 references (8/3 triangles) a cycle when setup and
-dispatch are always ready, because both pipes match a full group every cycle.
-This holds for strips and fans of at least one chunk an instance. A 32-bit
-strip needs 0.33 words a cycle from L2, and its slot map is 71% busy.
+Each pipe matches at most one group of four references a cycle, so strips
+and fans
+come close to 8 references (8/3 triangles) a cycle when setup and
+dispatch are always ready and the two pipes are given equal work. A 32-bit strip needs
+0.33 words a cycle from L2, and its slot map is 71% busy.
 
-The rate needs the two pipes to be given equal work. For a 16-bit fan of
-8,000 indices each instance has ``W = 500``, ``C = 32`` and ``r = 4``, so
-chunks 30 and 31 hold 10 words each and every pipe gets 250 words an
-instance. Pipe 0 then matches 2,999 groups an instance (its first chunk
-starts a sequence and has two triangles fewer) and pipe 1 3,000, which gives
-3 x 7,998 / 3,000 = 7.998 references a cycle over many instances. With
-16-word chunks pipe 0 had 3,071 groups and pipe 1 2,928, and the merge was
-held to 7.81. The bench's fan run of two instances measures the middle 70%
-of the triangles. A cycle count of the group and merge pace, which gives
-7.876 for the 16-word cut where the bench reads 7.874, gives 8.01 for this
-one. That figure is an estimate until the bench runs on the changed index
-fetch.
+Over many instances of one draw the merge is paced by the pipe with more
+groups. Let ``T`` be the triangles and ``G0`` and ``G1`` the groups that
+pipes 0 and 1 match over one instance, or over two when ``C`` is odd, since
+those start on different pipes. The block is then bound to
+``3 T / max(G0, G1)`` references a cycle. Packing starts again with every
+chunk, and an instance's first two indices end no triangle, so the bound
+stays below 8 and comes close to it only for long instances.
+
+As a small case, a 16-bit strip of 272 indices has ``W = 17``, ``C = 2`` and
+``r = 1``, so its chunks hold 8 and 9 words and every instance starts on
+pipe 0. Chunk 0 holds indices 0 to 127 and ends 126 triangles, 378
+references in 95 groups. Chunk 1 holds indices 128 to 271 and ends 144
+triangles in 108 groups. The bound is 3 x 270 / 108 = 7.50.
+
+The worst bounds over strips and fans drawn many times are, rounded down:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``W``
+     - 16-bit
+     - 32-bit
+   * - 17 to 32
+     - 7.47 (271 indices)
+     - 7.38 (135 indices)
+   * - 33 to 64
+     - 7.81 (783 indices)
+     - 7.78 (391 indices)
+   * - 65 to 128
+     - 7.88 (1,295 indices)
+     - 7.86 (647 indices)
+   * - 129 to 512
+     - 7.93 (2,319 indices)
+     - 7.92 (1,159 indices)
+
+Each worst case has an even ``C`` and ``r = 1``. The first pipe always takes
+the first chunk, which is two triangles short, and the second pipe the odd
+word of the tail. With 16-word chunks the same ranges gave 4.0 to 7.2.
+Instances of one chunk are bound by their fixed cost (see Short instanced
+draws).
+
+For a 16-bit fan of 8,000 indices each instance has ``W = 500``, ``C = 32``
+and ``r = 4``, so chunks 30 and 31 hold 10 words each and every pipe gets
+250 words an instance. Pipe 0 matches 2,999 groups an instance and pipe 1
+3,000, which gives 3 x 7,998 / 3,000 = 7.998. No deal can reach 8.0 here,
+because an instance needs 2,999.25 cycles at 8 references a cycle. With
+16-word chunks pipe 0 had 3,071 groups and pipe 1 2,928, a bound of 7.81.
+
+The bench's fan run of two instances measures the rate between 15% and 85%
+of the triangles and reads 8.009. That is a window figure, not the steady
+rate, and where the window's edges fall decides about 6 cycles of some
+4,200. A count of the group and merge pace, which reads 7.876 for the
+16-word cut where the bench read 7.874, gives 8.011 for this window, 7.980
+for 10 to 90%, 8.006 for 20 to 80% and 8.031 for 15 to 80%. The steady bound
+over many instances is 7.998. The strip run's 8.007 is a window figure in the
+same way, against a steady bound of 7.999.
+
+A stream of different draws does not balance in pairs. Every odd-count
+instance gives the pipe it starts on ``r`` words more, and that pipe changes
+with each odd-count instance, so two shapes that take turns can leave one
+pipe up to 15 words ahead every pair. Single-instance 16-bit fans of 528
+indices (chunks of 16, 16 and 1 words) and 768 indices (16, 16 and 16) in
+turn give pipe 0 33 words a pair and pipe 1 48. Over 20 draws that is 3,950
+against 5,750 groups, a bound of 6.74, the same as with 16-word chunks. The
+bound of such a stream is ``3 T / max(G0, G1)`` with ``T``, ``G0`` and
+``G1`` summed over the stream.
 
 Lists without reuse are bound by the slot map of each pipe at 4.29 references
 a cycle (table above). Index fetch sets a second bound. A chunk's 16 requests
