@@ -742,10 +742,9 @@ Throughput
 ----------
 
 Each pipe matches at most one group of four references a cycle, so strips
-and fans
-come close to 8 references (8/3 triangles) a cycle when setup and
-dispatch are always ready and the two pipes are given equal work. A 32-bit strip needs
-0.33 words a cycle from L2, and its slot map is 71% busy.
+and fans come close to 8 references (8/3 triangles) a cycle when setup and
+dispatch are always ready and the two pipes are given equal work. A 32-bit
+strip needs 0.33 words a cycle from L2, and its slot map is 71% busy.
 
 Over many instances of one draw the merge is paced by the pipe with more
 groups. Let ``T`` be the triangles and ``G0`` and ``G1`` the groups that
