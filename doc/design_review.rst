@@ -162,9 +162,10 @@ review. They are listed the same way.
        shared-tail bit and the chunk's word count). The rule had its own
        review (DR-22 to DR-28) before the RTL. An instance with an odd
        number of chunks, or with no short chunk, is not affected.
-     - ``test=fan`` (8.009 in the bench's window, 7.998 steady, DR-24), the
-       reference model's selftest, the Murphi chunk-protocol model with
-       instances of even and odd count
+     - ``test=fan`` (8.009 in the bench's window, 7.998 steady, DR-24),
+       with seven runs that fail on the former walk, the reference model's
+       selftest, the Murphi chunk-protocol model with instances of even and
+       odd count
    * - DR-14
      - 32-bit list without reuse. A chunk's 16 requests all go to one bank,
        and one request every two cycles a bank supplies 0.5 words a cycle,
@@ -333,8 +334,9 @@ cycles.
        it against the model's cut for ``W`` of 1 to 19,999. The RTL follows
        it.
      - ``test=strip`` (``W`` = 1,000, ``C`` = 63, 24 words left at chunk
-       61), ``test=chunks`` and ``test=workload`` against the model, the
-       model's selftest
+       61), ``test=chunks`` and ``test=workload`` against the model, which
+       all fail on a walk built to the former sentence, and the model's
+       selftest
    * - DR-23
      - The 8-references claim fails for even-count instances of a few
        chunks. A 16-bit strip of 272 indices drawn many times is cut 8 and
