@@ -1181,19 +1181,19 @@ numbers are:
      - size
    * - die
      -
-     - 290 x 145 um, fixed at RTL freeze
+     - 361.692 x 179.820 um, fixed at RTL freeze
    * - ``u_pipe0``
      - north-west, R0
-     - 140 x 92 um
+     - 173.988 x 115.290 um
    * - ``u_pipe1``
      - north-east, MY
-     - 140 x 92 um
+     - 173.988 x 115.290 um
    * - centre channel
      - between the pipes
-     - 10 um wide, clock trunk, resets, scan, register port
+     - 11.52 um wide, clock trunk, resets, scan, register port
    * - top band
      - along the south edge
-     - 48 um high
+     - 62.3 um high
 
 From west to east the band holds the draw intake and draw queue, the request
 generator, the read-return buffer (near ``rdrsp_``), the scanner and both
