@@ -204,3 +204,9 @@ foreach inst [$block getInsts] {
 estimate_parasitics -placement
 puts "clock branches after balancing"
 report_clock_branches
+
+# The balancing moved the registers' mean arrival, so the port budgets are
+# read again from the SDC, against the tree as it now stands.
+read_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
+set_false_path -from [get_ports {scan_en test_mode}]
