@@ -10,9 +10,15 @@ synth = "build/ironwork_pa/synth.v"
 odb = "build/ironwork_pa/final.odb"
 gds = "build/ironwork_pa/final.gds"
 
+# The func SDC takes its period from CLK_PERIOD: -D period=1064 times a
+# database at the 940 MHz period as well (--only slack).
+[vars]
+period = "1111"
+
 [[mode]]
 name = "func"
 sdc = ["sdc/ironwork_pa_func.sdc"]
+vars = { CLK_PERIOD = "$period" }
 
 [[mode]]
 name = "shift"

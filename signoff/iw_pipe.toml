@@ -7,9 +7,15 @@ synth = "build/iw_pipe/synth.v"
 odb = "build/iw_pipe/final.odb"
 gds = "build/iw_pipe/final.gds"
 
+# The func SDC takes its period from CLK_PERIOD: -D period=1064 times a
+# database at the 940 MHz period as well (--only slack).
+[vars]
+period = "1111"
+
 [[mode]]
 name = "func"
 sdc = ["sdc/iw_pipe_func.sdc"]
+vars = { CLK_PERIOD = "$period" }
 
 [[mode]]
 name = "shift"
