@@ -166,11 +166,12 @@ check-power-sources: $(TOP_BUILD)/pdn.odb
 signoff-top: route-top views-pipe check-power-sources
 	signoff run signoff/ironwork_pa.toml -j $(SIGNOFF_CORES) --out build/signoff/ironwork_pa
 
+# The pipe's chain and its sign-off run beside the top's chain, which needs
+# only the pipe's tree until its extraction.
 signoff:
-	$(MAKE) route-pipe views-pipe
-	$(MAKE) route-top handoff
 	status=0; \
-	$(MAKE) signoff-pipe || status=1; \
+	$(MAKE) -k -j 2 signoff-pipe route-top || status=1; \
+	$(MAKE) handoff || status=1; \
 	$(MAKE) signoff-top || status=1; \
 	$(MAKE) -k -j 4 flat-timing || status=1; \
 	$(MAKE) check-targets || status=1; \
