@@ -11,49 +11,44 @@ scan and register port come in on the north edge and run down the channel.
 Sizes
 -----
 
-We size both levels from the synthesized netlists, at the specification's
-starting utilization of 48% (standard cells and SRAMs over the core). The
-floorplan stages compute the outline from the linked netlist, so a new netlist
-moves the outline with it, and the sizes below are those of the current
-netlists.
+The outline was fixed at RTL freeze, from the synthesized netlists at the
+specification's starting utilization of 48% (standard cells and SRAMs over the
+core). The top's floorplan stage takes it as given numbers, so a new netlist
+cannot move it, and ``make check-floorplan-top`` fails on any other outline.
+The pipe's stage still derives its outline from its netlist, which gave the
+frozen pipe size below.
 
-The pipe core is the pipe's cell and SRAM area over 0.48, with the aspect of
-the planned 140 x 92 um (1.52), rounded up to whole rows (0.27 um) and sites
-(0.054 um). A margin of two rows all round gives the die. The top's width is
-two pipes, the channel and a margin of four rows on each side. Its height is
-one pipe and a band that holds the top's own cells and SRAMs at 48%.
+The pipe core was sized as the pipe's cell and SRAM area over 0.48, with the
+aspect of the planned 140 x 92 um (1.52), rounded up to whole rows (0.27 um)
+and sites (0.054 um), and a margin of two rows all round gives the pipe's die.
+The top's width is two pipes, the 11.556 um channel and a margin of four rows
+on each side. Its height is one pipe, the band and the same margin.
 
-.. list-table:: Outline from the current netlists (run r05)
+.. list-table:: Frozen outline
    :header-rows: 1
 
    * - item
      - pipe
      - top
-   * - cells in the netlist
-     - 30,868
-     - 51,993 and 2 pipes
-   * - cell area (um2)
-     - 3,863
-     - 6,952
-   * - SRAM area (um2)
-     - 5,447
-     - 3,248
-   * - core (um)
-     - 172.80 x 113.94
-     - 359.32 x 174.96
    * - die (um)
-     - 173.88 x 115.02
-     - 361.48 x 177.12
+     - 173.988 x 115.290
+     - 361.692 x 179.820
+   * - core margin (um)
+     - 0.54
+     - 1.08
+   * - band under the pipes (um)
+     -
+     - 62.370
    * - utilization at the floorplan
-     - 48.0%
-     - 80.0% with the pipes as solid blocks
+     - 49.9%
+     - 49.2%, the pipes counted by their contents
 
 The top's floorplan counts each pipe as a solid block. Counted by their
 contents, the pipes, the top's cells and its SRAMs fill about 46% of the top's
 core, a little under 48%, because the pipes' own margins and the centre
 channel hold no cells. The netlists are 2.4 times the planned cell count
 (13,000 a pipe, 22,000 at the top), so the die is larger than the first
-estimate of 290 x 145 um. It keeps the planned 2:1 aspect (2.04) and the
+estimate of 290 x 145 um. It keeps the planned 2:1 aspect (2.01) and the
 planned arrangement.
 
 Reuse pipe

@@ -26,6 +26,8 @@ TARGETS = {
         "block_chains": {},
     },
     "ironwork_pa": {
+        # frozen at RTL freeze
+        "outline": (361.692, 179.820),
         "utilization": (0.45, 0.51),
         "placed_utilization": 0.80,
         "signal_layer": "M7",
@@ -396,6 +398,15 @@ def main():
                    if layer.getType() == "ROUTING"}
     placed = floorplan_utilization(block, inside_placed)
     check(placed <= targets["placed_utilization"], f"placed utilization {placed:.1%} leaves no room for the ECO")
+
+    if "outline" in targets:
+        for stage, level in (("floorplan", floorplan), ("placed", block)):
+            die = level.getDieArea()
+            size = (microns(level, die.dx()), microns(level, die.dy()))
+            frozen = tuple(round(side * level.getDbUnitsPerMicron()) for side in targets["outline"])
+            check(die.xMin() == 0 and die.yMin() == 0 and (die.dx(), die.dy()) == frozen,
+                  f"{stage} outline is {size[0]:.3f} x {size[1]:.3f} um, not the frozen "
+                  f"{targets['outline'][0]:.3f} x {targets['outline'][1]:.3f} um")
 
     check_keepouts(block)
     check_srams(block)

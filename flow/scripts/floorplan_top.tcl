@@ -8,25 +8,21 @@ read_constraints $::env(SDC)
 require_constrained_endpoints
 
 # OUTLINE
-# Two pipes side by side with the centre channel between them, over a band
-# for the top's own logic and SRAMs. The band holds the top's synthesized
-# cells and SRAMs at 48%, as the pipes hold theirs, in whole rows.
+# The outline was frozen at RTL freeze, so it is given here and no longer
+# follows the netlist. The pipes, the centre channel and a margin of four rows
+# on each side make up the width, and the band under the pipes takes the rest
+# of the height.
+set die_width 361.692
+set die_height 179.820
+set margin 1.08
 set pipe_width [master_size iw_pipe width]
 set pipe_height [master_size iw_pipe height]
-set channel 11.556
-set margin 1.08
-set die_width [expr {2 * $pipe_width + $channel + 2 * $margin}]
-
-set area 0.0
-foreach inst [[ord::get_db_block] getInsts] {
-  set master [$inst getMaster]
-  if {[$master getName] ne "iw_pipe"} {
-    set area [expr {$area + [$master getWidth] * [$master getHeight]}]
-  }
+set channel [expr {$die_width - 2 * $margin - 2 * $pipe_width}]
+set band [expr {$die_height - 2 * $margin - $pipe_height}]
+if {$channel < 10.0 || $band < 48.0} {
+  fail "the pipe's abstract ($pipe_width x $pipe_height um) leaves a channel of $channel um and a band of $band um in the frozen outline"
 }
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-set band [expr {ceil($area / $dbu / $dbu / 0.48 / ($die_width - 2 * $margin) / 0.27) * 0.27}]
-set die_height [expr {$pipe_height + $band + 2 * $margin}]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
@@ -107,6 +103,7 @@ foreach inst [$block getInsts] {
     odb::dbBox_create $inst $margin_dbu $margin_dbu $margin_dbu $margin_dbu
   }
 }
+
 tapcell -distance 25 \
   -tapcell_master TAPCELL_ASAP7_75t_R \
   -endcap_master TAPCELL_ASAP7_75t_R \
