@@ -157,6 +157,20 @@ Every SRAM and both pipes carry a 2 um halo, and the rows are cut 2 um around
 them, so no cell lands on an SRAM's pin edge or against a pipe. The halo also
 gives the SRAM grids room to reach the M4 supply pins.
 
+In front of each read-return bank the rows are cut over a strip 8 um deep
+from the pin edge, from the bank's south edge to 2 um above its read-data
+pins. A bank has a pin on every M4 track over its read data (256 pins in
+12.3 um at the south end of its pin edge). In run r11 the read registers,
+clock buffers and hold buffers filled the area in front of the east bank to
+90 to 100% of its sites, against 55 to 65% after placement, and stood under
+the M2 to M5 via stacks of the M5 strap pair 7.6 um from the pins. The router
+left 20 shorts and spacing markers among those stacks at the north end of the
+read-data span, and one at the west bank's strap pair 5.2 um from its pins.
+With no rows in the strip there are no rails and no via stacks there either,
+so the read nets spread over M2 to M5 before they meet a cell, and the strap
+pair crosses the strip on M5 without vias. The write-data and address pins
+further north keep the 2 um halo alone, since the router had no marker there.
+
 Power grid
 ----------
 

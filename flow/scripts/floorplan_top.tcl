@@ -104,6 +104,57 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The banks' pins stand on every M4 track over the read data, and in run r11
+# the read registers and hold buffers packed in front of them at full density,
+# under the via stacks of the next M5 strap pair, where the router found no
+# access. The rows are cut over a strip in front of each bank's read-data
+# pins, so no cell, rail or via stack stands there. tapcell cuts rows only
+# around macros, hence the cut by hand.
+proc cut_rows_over {x_min y_min x_max y_max} {
+  set block [ord::get_db_block]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $y_min || [$box yMin] >= $y_max || [$box xMax] <= $x_min || [$box xMin] >= $x_max} {
+      continue
+    }
+    set site [$row getSite]
+    set step [$row getSpacing]
+    lassign [$row getOrigin] origin_x origin_y
+    set sites [$row getSiteCount]
+    set name [$row getName]
+    set orient [$row getOrient]
+    odb::dbRow_destroy $row
+    set west_sites [expr {max(0, ($x_min - $origin_x) / $step)}]
+    set east_first [expr {($x_max - $origin_x + $step - 1) / $step}]
+    if {$west_sites > 0} {
+      odb::dbRow_create $block ${name}_west $site $origin_x $origin_y $orient HORIZONTAL $west_sites $step
+    }
+    if {$east_first < $sites} {
+      odb::dbRow_create $block ${name}_east $site [expr {$origin_x + $east_first * $step}] $origin_y \
+        $orient HORIZONTAL [expr {$sites - $east_first}] $step
+    }
+  }
+}
+
+set escape 8.0
+foreach bank [list $bank0 $bank1] {
+  set inst [$block findInst $bank]
+  set box [$inst getBBox]
+  set read_top [$box yMin]
+  foreach iterm [$inst getITerms] {
+    if {[string match rd_out* [[$iterm getMTerm] getName]]} {
+      set read_top [expr {max($read_top, [[$iterm getBBox] yMax])}]
+    }
+  }
+  set strip_north [expr {$read_top + round(2.0 * $dbu)}]
+  set depth [expr {round($escape * $dbu)}]
+  if {[$inst getOrient] eq "MY"} {
+    cut_rows_over [$box xMax] [$box yMin] [expr {[$box xMax] + $depth}] $strip_north
+  } else {
+    cut_rows_over [expr {[$box xMin] - $depth}] [$box yMin] [$box xMin] $strip_north
+  }
+}
+
 tapcell -distance 25 \
   -tapcell_master TAPCELL_ASAP7_75t_R \
   -endcap_master TAPCELL_ASAP7_75t_R \
