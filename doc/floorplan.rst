@@ -175,7 +175,8 @@ Power grid
 ----------
 
 Both levels use the platform's rails on M1 and M2. The pipe's straps stop at
-M6, and the top adds M7 to M9 above them.
+M6, and the top adds M7 to M9 above them. Pitches are those of one strap
+pair, VDD and VSS.
 
 .. list-table:: Supply straps
    :header-rows: 1
@@ -195,6 +196,11 @@ M6, and the top adds M7 to M9 above them.
      - 0.12
      - 5.4
      - straps, and the SRAMs' connection to their M4 pins
+   * - M5 over the draw queue SRAMs
+     - top
+     - 0.12
+     - 1.08
+     - taps on the SRAMs' M4 supply stripes
    * - M6
      - both
      - 0.288
@@ -204,23 +210,74 @@ M6, and the top adds M7 to M9 above them.
      - top
      - 0.544
      - 10.8
-     - straps over everything, landing on the pipes' M6 pins
+     - straps over everything, with a via array on every pipe M6 pin at
+       every crossing
    * - M8, M9
      - top
      - 1.6
-     - 10.8
+     - 5.4
      - mesh fed by the pads
 
 pdngen's default via arrays are too dense for the rule deck above M6, so the
 M6 to M7 connections use a cut pitch of 0.078 um and the M8 to M9 ones
 0.114 um.
 
-The cluster's bumps are modelled as 16 um pads on a 50 um grid for each rail,
-VSS offset from VDD by 25 um in both directions. A pad feeds the M9 straps of
-its net under it, at points 4 um apart along each strap. The power grid stage
-writes these points as sign-off's power sources for the top. A single point
-per bump would read a drop above the top's share, which is 1.5% of the 2.5%
-(the pipe gets 1.0%).
+The cluster's bumps are modelled as 16 um pads in one lattice of 15 columns
+24.5 um apart and 4 rows 53.5 um apart, centred on the die, with VDD and VSS
+alternating along every row and column (the integration notes give the
+pattern under Supply). Each rail thus has a pad within about 35 um of every core point,
+the corners included. A pad feeds the M9 straps of its net under it, at
+points 4 um apart, and the power grid stage writes these points as
+sign-off's power sources for the top. The top's share of the drop is 1.5% of
+the 2.5% (the pipe gets 1.0%).
+
+The grid was sized from sign-off's drop and current maps of the routed top
+(run r11, power as in its sign-off run):
+
+* The first pad lattice began a full pitch in from the die edge, which left
+  the draw queue SRAMs in the south-west corner 65 um from their nearest VSS
+  pad: 3.10% on VDD and 4.24% on VSS.
+* Each pad touched only one or two M9 straps of its net, 10.8 um apart, so
+  the current crowded into them. With the new lattice and M8 and M9 at twice
+  the density (the most that their 1 um spacing rule leaves at 1.6 um width),
+  the drop outside the two draw queue SRAMs fell to 6.5 mV (0.93%) at most,
+  highest over the band's densest logic.
+* The rest sat at the draw queue SRAMs. Sign-off draws an SRAM's current
+  from the middle of one M4 supply stripe (0.096 um wide), which lay 2.7 um
+  from the nearest M5 strap, and that stripe alone dropped about 10 mV. The
+  draw queue SRAMs now carry M5 straps of their own every 1.08 um. The banks
+  keep the core's straps: a macro grid of their own also removes the core's
+  M5 straps from their 2 um halo, which left the row above the east bank
+  with no via to M5 and 15 mV on VDD.
+* M7 also carries the top's signals over the pipes, so it keeps its pitch.
+  The pipes' current does not enter the top's analysis (sign-off gives the
+  pipe instances no power there), and their M6 pins take an M7 via array
+  every 10.8 um along their whole length.
+
+.. list-table:: Static IR drop of the routed top of run r11 with each grid (TT)
+   :header-rows: 1
+
+   * - grid
+     - VDD
+     - VSS
+     - worst place
+   * - first pad lattice, M8 and M9 at 10.8 um
+     - 3.10%
+     - 4.24%
+     - draw queue SRAM, south-west corner
+   * - new lattice, M8 and M9 at 5.4 um
+     - 1.75%
+     - 2.22%
+     - the same
+   * - and M5 straps over the draw queue SRAMs
+     - 1.24%
+     - 1.61%
+     - the same; 0.73% and 0.92% elsewhere
+
+VSS still misses the top's 1.5% at the draw queue SRAMs. The nearest VSS
+pads of the south-west corner stand 24.5 um east and 53.5 um north of it, the
+cells beside the SRAMs see 6.4 mV, and the SRAMs' own connection adds about
+5 mV.
 
 Placement and scan
 ------------------

@@ -134,11 +134,35 @@ Supply
 
 The block uses all layers up to M9 within its outline, so the chip routes
 nothing over it. Its supply mesh on M8 and M9 is fed from the cluster's bumps,
-which are assumed on a 50 um grid and modelled as 16 um pads on the M9
-straps. The static IR drop limit of 2.5% is counted from the bumps and shared
-as 1.5% at the top and 1.0% inside a pipe. It holds only with a bump at every
-grid point over the block. The estimated power is 26 mW of SRAM and 15 to
-25 mW of logic.
+which the block expects as 16 um pads in one lattice over its outline. VDD and
+VSS alternate along every row and column of the lattice:
+
+.. list-table:: Supply pads (block coordinates, origin at the die's south-west corner)
+   :header-rows: 1
+
+   * - item
+     - value
+   * - pad size
+     - 16 x 16 um, on M9
+   * - lattice
+     - 15 columns 24.5 um apart, 4 rows 53.5 um apart
+   * - first pad centre
+     - (9.346, 9.660) um, VDD
+   * - rail of a pad
+     - VDD where column + row is even, VSS where it is odd
+   * - pads per rail
+     - 30
+   * - pitch per rail
+     - 49.0 um along a row, alternate rows shifted by 24.5 um
+   * - farthest core point from a pad of either rail
+     - about 35 um
+
+The static IR drop limit of 2.5% is counted from the pads and shared as 1.5%
+at the top and 1.0% inside a pipe, and it holds only with every pad in place.
+In the sustained workload of the testbench the block draws 117.7 mW at TT
+(run r11), about 170 mA on each rail at 0.7 V, or about 6 mA a pad. Of this,
+the top's own cells and SRAMs take about 42 mA a rail (29.4 mW in sign-off's
+IR analysis) and the two pipes the rest.
 
 Revisions
 ---------
