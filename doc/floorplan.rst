@@ -171,6 +171,12 @@ so the read nets spread over M2 to M5 before they meet a cell, and the strap
 pair crosses the strip on M5 without vias. The write-data and address pins
 further north keep the 2 um halo alone, since the router had no marker there.
 
+The strip's effect on the route is not yet settled. A probe global route of
+the placed top (M2 to M7, adjustment 0.25, 10 iterations) ended with 216
+overflows, against 89 on the placement before the strips, and most of the
+new ones lie over the west bank's pin corner (x 118 to 125 um, y 0 to 20 um)
+on M2, M4 and M6. No detailed route has been run with the strips.
+
 Power grid
 ----------
 
