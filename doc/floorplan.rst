@@ -11,50 +11,43 @@ scan and register port come in on the north edge and run down the channel.
 Sizes
 -----
 
-We size both levels from the synthesized netlists, at the specification's
-starting utilization of 48% (standard cells and SRAMs over the core). The
-pipe's outline was fixed at RTL freeze at 173.988 x 115.290 um (a core of
-3,202 sites by 423 rows inside a margin of two rows), and its floorplan stage
-takes these numbers as given, so a new netlist cannot move it. The sizes below
-are those that the netlists of run r05 gave.
+The outline was fixed at RTL freeze, from the synthesized netlists at the
+specification's starting utilization of 48% (standard cells and SRAMs over the
+core). Both floorplan stages take it as given numbers (the pipe a core of
+3,202 sites by 423 rows inside a margin of two rows), so a new netlist cannot
+move it, and ``make check-floorplan-top`` fails on any other outline.
 
-The pipe core is the pipe's cell and SRAM area over 0.48, with the aspect of
-the planned 140 x 92 um (1.52), rounded up to whole rows (0.27 um) and sites
-(0.054 um). A margin of two rows all round gives the die. The top's width is
-two pipes, the channel and a margin of four rows on each side. Its height is
-one pipe and a band that holds the top's own cells and SRAMs at 48%.
+The pipe core was sized as the pipe's cell and SRAM area over 0.48, with the
+aspect of the planned 140 x 92 um (1.52), rounded up to whole rows (0.27 um)
+and sites (0.054 um), and a margin of two rows all round gives the pipe's die.
+The top's width is two pipes, the 11.556 um channel and a margin of four rows
+on each side. Its height is one pipe, the band and the same margin.
 
-.. list-table:: Outline from the current netlists (run r05)
+.. list-table:: Frozen outline
    :header-rows: 1
 
    * - item
      - pipe
      - top
-   * - cells in the netlist
-     - 30,868
-     - 51,993 and 2 pipes
-   * - cell area (um2)
-     - 3,863
-     - 6,952
-   * - SRAM area (um2)
-     - 5,447
-     - 3,248
-   * - core (um)
-     - 172.80 x 113.94
-     - 359.32 x 174.96
    * - die (um)
-     - 173.88 x 115.02
-     - 361.48 x 177.12
+     - 173.988 x 115.290
+     - 361.692 x 179.820
+   * - core margin (um)
+     - 0.54
+     - 1.08
+   * - band under the pipes (um)
+     -
+     - 62.370
    * - utilization at the floorplan
-     - 48.0%
-     - 80.0% with the pipes as solid blocks
+     - 49.9%
+     - 49.2%, the pipes counted by their contents
 
 The top's floorplan counts each pipe as a solid block. Counted by their
 contents, the pipes, the top's cells and its SRAMs fill about 46% of the top's
 core, a little under 48%, because the pipes' own margins and the centre
 channel hold no cells. The netlists are 2.4 times the planned cell count
 (13,000 a pipe, 22,000 at the top), so the die is larger than the first
-estimate of 290 x 145 um. It keeps the planned 2:1 aspect (2.04) and the
+estimate of 290 x 145 um. It keeps the planned 2:1 aspect (2.01) and the
 planned arrangement.
 
 Reuse pipe
@@ -163,11 +156,32 @@ Every SRAM and both pipes carry a 2 um halo, and the rows are cut 2 um around
 them, so no cell lands on an SRAM's pin edge or against a pipe. The halo also
 gives the SRAM grids room to reach the M4 supply pins.
 
+In front of each read-return bank the rows are cut over a strip 8 um deep
+from the pin edge, from the bank's south edge to 2 um above its read-data
+pins. A bank has a pin on every M4 track over its read data (256 pins in
+12.3 um at the south end of its pin edge). In run r11 the read registers,
+clock buffers and hold buffers filled the area in front of the east bank to
+90 to 100% of its sites, against 55 to 65% after placement, and stood under
+the M2 to M5 via stacks of the M5 strap pair 7.6 um from the pins. The router
+left 20 shorts and spacing markers among those stacks at the north end of the
+read-data span, and one at the west bank's strap pair 5.2 um from its pins.
+With no rows in the strip there are no rails and no via stacks there either,
+so the read nets spread over M2 to M5 before they meet a cell, and the strap
+pair crosses the strip on M5 without vias. The write-data and address pins
+further north keep the 2 um halo alone, since the router had no marker there.
+
+The strip's effect on the route is not yet settled. A probe global route of
+the placed top (M2 to M7, adjustment 0.25, 10 iterations) ended with 216
+overflows, against 89 on the placement before the strips, and most of the
+new ones lie over the west bank's pin corner (x 118 to 125 um, y 0 to 20 um)
+on M2, M4 and M6. No detailed route has been run with the strips.
+
 Power grid
 ----------
 
 Both levels use the platform's rails on M1 and M2. The pipe's straps stop at
-M6, and the top adds M7 to M9 above them.
+M6, and the top adds M7 to M9 above them. Pitches are those of one strap
+pair, VDD and VSS.
 
 .. list-table:: Supply straps
    :header-rows: 1
@@ -186,12 +200,17 @@ M6, and the top adds M7 to M9 above them.
      - both
      - 0.12
      - 5.4
-     - straps, and at the top the SRAMs' connection to their M4 pins
+     - straps, and the SRAMs' connection to their M4 pins
    * - M5
      - pipe
      - 0.12
      - 1.08
      - straps over the SRAMs, to their M4 pins
+   * - M5 over the draw queue SRAMs
+     - top
+     - 0.12
+     - 1.08
+     - taps on the SRAMs' M4 supply stripes
    * - M6
      - both
      - 0.288
@@ -201,11 +220,12 @@ M6, and the top adds M7 to M9 above them.
      - top
      - 0.544
      - 10.8
-     - straps over everything, landing on the pipes' M6 pins
+     - straps over everything, with a via array on every pipe M6 pin at
+       every crossing
    * - M8, M9
      - top
      - 1.6
-     - 10.8
+     - 5.4
      - mesh fed by the pads
 
 pdngen's default via arrays are too dense for the rule deck above M6, so the
@@ -253,12 +273,62 @@ cuts between M5 and M6 read 1.30% on VDD, worse than the bars, so the bars
 stay. The worst place left is the strip north of the last M6 strap, which is
 fed from one side only and holds the index queue's clock buffers.
 
-The cluster's bumps are modelled as 16 um pads on a 50 um grid for each rail,
-VSS offset from VDD by 25 um in both directions. A pad feeds the M9 straps of
-its net under it, at points 4 um apart along each strap. The power grid stage
-writes these points as sign-off's power sources for the top. A single point
-per bump would read a drop above the top's share, which is 1.5% of the 2.5%
-(the pipe gets 1.0%).
+The cluster's bumps are modelled as 16 um pads in one lattice of 15 columns
+24.5 um apart and 4 rows 53.5 um apart, centred on the die, with VDD and VSS
+alternating along every row and column (the integration notes give the
+pattern under Supply). Each rail thus has a pad within about 35 um of every core point,
+the corners included. A pad feeds the M9 straps of its net under it, at
+points 4 um apart, and the power grid stage writes these points as
+sign-off's power sources for the top. The top's share of the drop is 1.5% of
+the 2.5% (the pipe gets 1.0%).
+
+The grid was sized from sign-off's drop and current maps of the routed top
+(run r11, power as in its sign-off run):
+
+* The first pad lattice began a full pitch in from the die edge, which left
+  the draw queue SRAMs in the south-west corner 65 um from their nearest VSS
+  pad: 3.10% on VDD and 4.24% on VSS.
+* Each pad touched only one or two M9 straps of its net, 10.8 um apart, so
+  the current crowded into them. With the new lattice and M8 and M9 at twice
+  the density (the most that their 1 um spacing rule leaves at 1.6 um width),
+  the drop outside the two draw queue SRAMs fell to 6.5 mV (0.93%) at most,
+  highest over the band's densest logic.
+* The rest sat at the draw queue SRAMs. Sign-off draws an SRAM's current
+  from the middle of one M4 supply stripe (0.096 um wide), which lay 2.7 um
+  from the nearest M5 strap, and that stripe alone dropped about 10 mV. The
+  draw queue SRAMs now carry M5 straps of their own every 1.08 um. The banks
+  keep the core's straps: a macro grid of their own also removes the core's
+  M5 straps from their 2 um halo, which left the row above the east bank
+  with no via to M5 and 15 mV on VDD.
+* M7 also carries the top's signals over the pipes, so it keeps its pitch.
+  The pipes' current does not enter the top's analysis (sign-off gives the
+  pipe instances no power there), and their M6 pins take an M7 via array
+  every 10.8 um along their whole length.
+
+.. list-table:: Static IR drop of the routed top of run r11 with each grid (TT)
+   :header-rows: 1
+
+   * - grid
+     - VDD
+     - VSS
+     - worst place
+   * - first pad lattice, M8 and M9 at 10.8 um
+     - 3.10%
+     - 4.24%
+     - draw queue SRAM, south-west corner
+   * - new lattice, M8 and M9 at 5.4 um
+     - 1.75%
+     - 2.22%
+     - the same
+   * - and M5 straps over the draw queue SRAMs
+     - 1.24%
+     - 1.61%
+     - the same; 0.73% and 0.92% elsewhere
+
+VSS still misses the top's 1.5% at the draw queue SRAMs. The nearest VSS
+pads of the south-west corner stand 24.5 um east and 53.5 um north of it, the
+cells beside the SRAMs see 6.4 mV, and the SRAMs' own connection adds about
+5 mV.
 
 Placement and scan
 ------------------

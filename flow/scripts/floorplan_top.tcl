@@ -8,25 +8,21 @@ read_constraints $::env(SDC)
 require_constrained_endpoints
 
 # OUTLINE
-# Two pipes side by side with the centre channel between them, over a band
-# for the top's own logic and SRAMs. The band holds the top's synthesized
-# cells and SRAMs at 48%, as the pipes hold theirs, in whole rows.
+# The outline was frozen at RTL freeze, so it is given here and no longer
+# follows the netlist. The pipes, the centre channel and a margin of four rows
+# on each side make up the width, and the band under the pipes takes the rest
+# of the height.
+set die_width 361.692
+set die_height 179.820
+set margin 1.08
 set pipe_width [master_size iw_pipe width]
 set pipe_height [master_size iw_pipe height]
-set channel 11.556
-set margin 1.08
-set die_width [expr {2 * $pipe_width + $channel + 2 * $margin}]
-
-set area 0.0
-foreach inst [[ord::get_db_block] getInsts] {
-  set master [$inst getMaster]
-  if {[$master getName] ne "iw_pipe"} {
-    set area [expr {$area + [$master getWidth] * [$master getHeight]}]
-  }
+set channel [expr {$die_width - 2 * $margin - 2 * $pipe_width}]
+set band [expr {$die_height - 2 * $margin - $pipe_height}]
+if {$channel < 10.0 || $band < 48.0} {
+  fail "the pipe's abstract ($pipe_width x $pipe_height um) leaves a channel of $channel um and a band of $band um in the frozen outline"
 }
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-set band [expr {ceil($area / $dbu / $dbu / 0.48 / ($die_width - 2 * $margin) / 0.27) * 0.27}]
-set die_height [expr {$pipe_height + $band + 2 * $margin}]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
@@ -107,6 +103,58 @@ foreach inst [$block getInsts] {
     odb::dbBox_create $inst $margin_dbu $margin_dbu $margin_dbu $margin_dbu
   }
 }
+
+# The banks' pins stand on every M4 track over the read data, and in run r11
+# the read registers and hold buffers packed in front of them at full density,
+# under the via stacks of the next M5 strap pair, where the router found no
+# access. The rows are cut over a strip in front of each bank's read-data
+# pins, so no cell, rail or via stack stands there. tapcell cuts rows only
+# around macros, hence the cut by hand.
+proc cut_rows_over {x_min y_min x_max y_max} {
+  set block [ord::get_db_block]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $y_min || [$box yMin] >= $y_max || [$box xMax] <= $x_min || [$box xMin] >= $x_max} {
+      continue
+    }
+    set site [$row getSite]
+    set step [$row getSpacing]
+    lassign [$row getOrigin] origin_x origin_y
+    set sites [$row getSiteCount]
+    set name [$row getName]
+    set orient [$row getOrient]
+    odb::dbRow_destroy $row
+    set west_sites [expr {max(0, ($x_min - $origin_x) / $step)}]
+    set east_first [expr {($x_max - $origin_x + $step - 1) / $step}]
+    if {$west_sites > 0} {
+      odb::dbRow_create $block ${name}_west $site $origin_x $origin_y $orient HORIZONTAL $west_sites $step
+    }
+    if {$east_first < $sites} {
+      odb::dbRow_create $block ${name}_east $site [expr {$origin_x + $east_first * $step}] $origin_y \
+        $orient HORIZONTAL [expr {$sites - $east_first}] $step
+    }
+  }
+}
+
+set escape 8.0
+foreach bank [list $bank0 $bank1] {
+  set inst [$block findInst $bank]
+  set box [$inst getBBox]
+  set read_top [$box yMin]
+  foreach iterm [$inst getITerms] {
+    if {[string match rd_out* [[$iterm getMTerm] getName]]} {
+      set read_top [expr {max($read_top, [[$iterm getBBox] yMax])}]
+    }
+  }
+  set strip_north [expr {$read_top + round(2.0 * $dbu)}]
+  set depth [expr {round($escape * $dbu)}]
+  if {[$inst getOrient] eq "MY"} {
+    cut_rows_over [$box xMax] [$box yMin] [expr {[$box xMax] + $depth}] $strip_north
+  } else {
+    cut_rows_over [expr {[$box xMin] - $depth}] [$box yMin] [$box xMin] $strip_north
+  }
+}
+
 tapcell -distance 25 \
   -tapcell_master TAPCELL_ASAP7_75t_R \
   -endcap_master TAPCELL_ASAP7_75t_R \
