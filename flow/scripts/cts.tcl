@@ -11,18 +11,26 @@ set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
 
 # SRAM CLOCK PINS
-# The tree builder puts SRAMs on a macro tree of their own, clocked well ahead
-# of the flops. Their clock pins are taken off the net for the build and hung
-# on the register tree afterwards.
+# The tree builder puts SRAMs and hardened blocks on a macro tree of their
+# own and balances the registers against it. Their clock pins are taken off
+# the net for the build and hung on the tree afterwards: SRAMs in
+# sram_clocks, the blocks (the top's pipes) in block_clocks, for the level's
+# tree script.
 set block [ord::get_db_block]
 set sram_clocks {}
+set block_clocks {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni $srams} {
+  if {![[$inst getMaster] isBlock]} {
     continue
   }
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getName] in {clk rclk wclk}} {
-      dict set sram_clocks [list [$inst getName] [[$iterm getMTerm] getName]] [$iterm getNet]
+      set key [list [$inst getName] [[$iterm getMTerm] getName]]
+      if {[[$inst getMaster] getName] in $srams} {
+        dict set sram_clocks $key [$iterm getNet]
+      } else {
+        dict set block_clocks $key [$iterm getNet]
+      }
       $iterm disconnect
     }
   }

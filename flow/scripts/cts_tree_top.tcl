@@ -159,8 +159,11 @@ puts "tree balance: $leaf_buffers buffers ahead of free leaves"
 
 # PIPES
 # A pipe's flops sit at its clock pin's latency plus its own insertion, which
-# its view gives as min and max clock tree paths. The pipe is moved to the
-# target by buffers ahead of its clock pin, in the same steps.
+# its view gives as min and max clock tree paths. The pipes' clock pins were
+# kept off the tree for its build (block_clocks). Each is hung, through a
+# BUFx12 of its own beside the pin, on the net of the free tree whose latency
+# brings its flops closest to the target, less a cost for the distance, as
+# the SRAMs are (free_tree_nets and latency_ps of cts_sram_top.tcl).
 set view [string map {CORNER slow} [lindex $::env(BLOCK_LIBS) 0]]
 set handle [open $view]
 # After each clock tree path's timing_type, its rise and fall values.
@@ -179,26 +182,52 @@ if {[llength $insertion] == 0} {
   fail "no clock tree path in $view"
 }
 set pipe_insertion [branch_mean $insertion]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "iw_pipe"} {
-    continue
+set pipe_buffer_ps 25.0
+set distance_cost_ps_per_um 0.5
+set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
+dict for {key root} $block_clocks {
+  lassign $key name pin
+  set inst [$block findInst $name]
+  lassign [[$inst findITerm $pin] getAvgXY] found x y
+  set wanted_ps [expr {$target - $pipe_insertion - $pipe_buffer_ps}]
+  set best {}
+  set best_cost 1e30
+  foreach net [free_tree_nets $root] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set driver_inst [$driver getInst]
+    set arrival [latency_ps [sta::find_pin "[$driver_inst getName]/[[$driver getMTerm] getName]"]]
+    if {$arrival eq ""} {
+      continue
+    }
+    lassign [$driver_inst getLocation] driver_x driver_y
+    set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
+    set cost [expr {abs($arrival - $wanted_ps) + $distance_cost_ps_per_um * $distance}]
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set best [list $net $arrival $distance]
+    }
   }
-  set name [$inst getName]
-  set flops [expr {[branch_latency_ps [sta::find_pin "$name/clk"]] + $pipe_insertion}]
-  set stages [expr {int(round(($target - $flops) / $stage_ps))}]
-  if {$flops > $target - $tolerance_ps || $stages < 1} {
-    puts [format "tree balance: %s flops at %.1f ps, left alone" $name $flops]
-    continue
+  if {$best eq {}} {
+    fail "$name: the free tree of [$root getName] has no buffered net"
   }
-  set stages [expr {min($stages, $max_stages)}]
-  lassign [$inst getLocation] x y
-  set pin_xy [[$inst findITerm clk] getAvgXY]
-  lassign $pin_xy found px py
-  for {set stage 0} {$stage < $stages} {incr stage} {
-    buffer_ahead $name clk $px $py treebal_${name}_$stage
-  }
-  puts [format "tree balance: %s flops at %.1f ps (pin plus %.1f ps inside), %d buffers ahead of its clock pin" \
-    $name $flops $pipe_insertion $stages]
+  lassign $best source arrival distance
+  regsub -all {[^A-Za-z0-9_]} $name _ stem
+  set buffer [odb::dbInst_create $block $buffer_master blockclkbuf_$stem]
+  set output [odb::dbNet_create $block blockclknet_$stem]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $output
+  [$inst findITerm $pin] connect $output
+  # The pins face the centre channel, where the buffer stands.
+  set centre [expr {[[$block getDieArea] xCenter]}]
+  $buffer setLocation [expr {$x < $centre ? $x + int(2.0 * $dbu) : $x - int(4.0 * $dbu)}] $y
+  $buffer setPlacementStatus PLACED
+  set flops [expr {[latency_ps [sta::find_pin "$name/$pin"]] + $pipe_insertion}]
+  puts [format "tree balance: %s hung from %s (%.1f ps, %.1f um away), flops at %.1f ps (pin plus %.1f ps inside), target %.1f ps" \
+    $name [$source getName] $arrival $distance $flops $pipe_insertion $target]
 }
 
 estimate_parasitics -placement
