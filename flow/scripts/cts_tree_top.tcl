@@ -133,6 +133,17 @@ foreach inst [$block getInsts] {
   if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
     continue
   }
+  # A buffer that also drives other buffers of the tree is no leaf: a delay
+  # ahead of it would add to the delays of the leaves below it.
+  set nested 0
+  foreach sink [$net getITerms] {
+    if {[$sink isInputSignal] && [string match BUF* [[[$sink getInst] getMaster] getName]]} {
+      set nested 1
+    }
+  }
+  if {$nested} {
+    continue
+  }
   set latency [branch_latency_ps [sta::find_pin "[$inst getName]/CLK"]]
   if {$latency ne "" && $latency > 300.0} {
     dict lappend leaves [[$driver getInst] getName] $latency
@@ -183,7 +194,7 @@ if {[llength $insertion] == 0} {
 }
 set pipe_insertion [branch_mean $insertion]
 set pipe_buffer_ps 25.0
-set distance_cost_ps_per_um 0.5
+set distance_cost_ps_per_um 0.25
 set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
 dict for {key root} $block_clocks {
   lassign $key name pin
@@ -194,7 +205,7 @@ dict for {key root} $block_clocks {
   set best_cost 1e30
   foreach net [free_tree_nets $root] {
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
+    if {$driver eq "NULL" || [string match blockclk* [[$driver getInst] getName]]} {
       continue
     }
     set driver_inst [$driver getInst]
