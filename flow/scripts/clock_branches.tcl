@@ -88,7 +88,7 @@ proc write_tree_figures {path} {
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
-    if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+    if {[regexp {(^|/)hold[0-9]+$} [$inst getName]]} {
       incr hold_cells
     }
     if {[string match ICG* $name]} {

@@ -22,13 +22,17 @@ global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSIT
 # GATE_SPAN um. The gate serves the first group, and a copy of it on the same
 # clock, enable and test enable serves each other group. Every gate stands at
 # its group's centre, and the scan chains keep each group's flops together.
+# Every gate becomes a GATE_MASTER: the synthesized ICGx2 drove 24 flops at
+# up to 84 ps of slew at TT (run r12), over sign-off's 60 ps.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set gate_group $::env(GATE_GROUP)
 set gate_span [expr {$::env(GATE_SPAN) * $dbu}]
+set gate_master [[ord::get_db] findMaster $::env(GATE_MASTER)]
 set gates {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
     lappend gates $inst
   }
 }
