@@ -75,11 +75,34 @@ proc report_clock_branches {} {
   return $branches
 }
 
+# The clock port behind a clock net, through buffers, inverters and gates.
+proc clock_port {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
 # TREE FIGURES
-# write_tree_figures FILE: the registers' clock arrival (late, worst corner)
-# as the targets check reads it, a figure a line: count, min, p10, mean, p90
-# and max over all registers, the means of gated and free registers, the
-# SRAMs' earliest and latest, and the clock and hold cells.
+# write_tree_figures FILE: the clock arrival (late, worst corner) of the
+# registers on the clk port's tree, as the targets check reads it, a figure
+# a line: count, min, p10, mean, p90 and max, the means of gated and free
+# registers, the SRAMs' earliest and latest, and the clock and hold cells.
 proc write_tree_figures {path} {
   set all {}
   set kinds {gated {} free {} sram {}}
@@ -110,7 +133,7 @@ proc write_tree_figures {path} {
       set pin CLK
     }
     set iterm [$inst findITerm $pin]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [clock_port [$iterm getNet]] ne "clk"} {
       continue
     }
     set latency [branch_latency_ps [sta::find_pin "[$inst getName]/$pin"]]
