@@ -12,159 +12,155 @@ in API order. It is built in ASAP7 for 900 MHz, with the RTL pipelined for the
 
 ![Placed top level](doc/images/ironwork_pa_place.png)
 
-*The placed top (run r09), layers M1 to M4 only: `u_pipe0` (R0) and
+*The placed top (run r12), layers M1 to M4 only: `u_pipe0` (R0) and
 `u_pipe1` (MY) as blocks along the north, the fenced clock and register
 channel between them, the top's logic in the south band under the power
 straps, the two read-return banks symmetric about the centre with their pins
-facing it, and the draw queues' two small SRAMs in the south-west corner.
+facing it and the strips in front of their read-data pins cleared of rows,
+and the draw queues' two small SRAMs in the south-west corner.
 Made by `make picture`.*
 
 ![Routed top](doc/images/ironwork_pa_route.png)
 
-*The routed top (run r11), layers M1 to M4: the pipes as blocks, the
-channel's and the band's routing, and the read-return banks; the route's
-21 markers lie at the banks' south pin corners. Made by `make
+*The routed top of run r11 (former RTL and floorplan), layers M1 to M4: the
+pipes as blocks, the channel's and the band's routing, and the read-return
+banks; the route's 21 markers lie at the banks' south pin corners. Made by `make
 picture-route`.*
 
 Status
 ------
 
-**Not signed off.** The RTL is frozen (below). Both levels are now routed,
-extracted, streamed to GDS and through whole `signoff run`s in both modes.
-The pipe (runs r08 to r11) has a timing ECO on its routed database as a
-stage of its chain; after r11 (the ECO also splits the clock leaf that
-broke the TT slew limit, and the clocks check passes) its open items are
-setup at -1.48 ps on 2 endpoints (the ECO repairs to a margin of 0, which
-its route does not keep) and IR drop (1.22% / 1.25% against 1.0%). The top
-(run r11) was routed with the router's passes bounded at 20: 21 violations
-remain, 20 of them in one 1 x 5 um corner in front of the east read-return
-bank's pins. Its first whole sign-off run ended SIGNOFF FAIL, with setup
-(-27.3 ps), hold (-69.1 ps), electrical (slew, led by a tie-cell net, and 25
-ports without a buffer), IR drop (3.10% / 4.24% against 1.5% at the draw queue
-SRAM in the south-west corner), and the router's shorts and spacings in
-routing, DRC and LVS among its misses (20 checks passed), all since
-listed in `signoff/pending`.
-Flat timing, the targets check and scan shift ran on the routed top (scan
-shift passes). The top's timing ECO, which also routes the last violations
-again, is next. The figures below come from the runs of commits 71e84e0,
-c26f89f and 7bc1ad9 (r09), 59f5e32 (r10) and 413eb4f (r11), and the earlier
-runs named in `runs/`.
+**Not signed off.** This pass (run r12) follows the first full pass (r08 to
+r11) with the changes that its misses called for. The RTL gained one change
+after freeze, the chunk cut of DR-13 (below). The pipe was rebuilt from its
+floorplan to GDS and its whole sign-off run ends SIGNOFF OPEN: 26 checks
+pass and the two that fail, clock slew and IR drop, are listed. The top was
+synthesized again and taken to its global route with the new floorplan,
+grid and tree; it has not been detail-routed since, so its sign-off figures
+below are still those of r11, on the former RTL and floorplan. The pipe's
+figures come from commit 919daef (run r12, recorded at 3557c25), the top's
+r12 figures from commit f1c528f, and the r11 figures from commit 413eb4f.
 
-RTL freeze: the RTL of commit 9379378 is frozen. From there an RTL change
-needs a reason from a report, a review or a failing test. One change since:
-commit 387c61a drives `reg_ack` from its register alone, because run r08
-read -1,091 ps on the path from `reg_rst_n` to `reg_ack` that the
-asynchronous mask made. The outline that the 48% starting utilization gives:
+RTL freeze: the RTL of commit 9379378 is frozen, and an RTL change needs a
+reason from a report, a review or a failing test. Two changes since: commit
+387c61a drives `reg_ack` from its register alone (run r08), and commit
+9bcbf1a cuts the tail of an instance with an even chunk count into two
+chunks of equal words (DR-13: the fan read 7.874 references a cycle against
+8.0). That rule was worked through by cases by an engineer who had no part
+in it before its RTL (DR-22 to DR-28), and the reference model and the
+Murphi models follow it. The outline is fixed:
 
 | level | die (um) | area (um2) | utilization at the floorplan |
 |---|---|---|---|
-| `iw_pipe` | 173.988 x 115.290 | 20,059 | 48.0% |
-| `ironwork_pa` | 361.692 x 179.820 (2.01:1) | 65,040 | 46% by contents, 79.6% with the pipes as solid blocks |
+| `iw_pipe` | 173.988 x 115.290 | 20,059 | 49.9% |
+| `ironwork_pa` | 361.692 x 179.820 (2.01:1) | 65,040 | 49.2%, the pipes by their contents |
 
 Closed:
 
-- Specification, interface, pipe ports, floorplan note, design review table
-  (DR-1 to DR-19), chunk-protocol note and integration notes (`doc/`).
-- Reference model with its self-test; Murphi models of the chunk protocol
-  (`make model`: 9 configurations pass, and the 5 with a planted fault show
-  their expected counterexample). The live-batch limit is not in them.
-- Full RTL of both levels and a self-checking top-level testbench with 12
-  runs, four of which also carry the directed cases of the second review
-  (DR-16 to DR-19). `signoff run --only lock,design,bench,mutants` passes at
-  the top on the RTL of commit 387c61a (run r09).
-- Synthesis and our own floorplan, power grid, scan, placement, clock tree,
-  routing, extraction, GDS and view stages at both levels (`flow/`), and a
-  timing ECO stage on the routed database (edits, then a route in sessions
-  of its own), which is part of the pipe's chain since r10.
-- The pipe: no global-route overflow, no router violation; in its sign-off
-  runs DRC, LVS (traced; ASAP7 has no deck), equivalence, crossings,
-  placement, grid, routing, coverage, bench, gate simulation and mutants
-  pass (r08 to r11). After the timing ECO with the clock leaf split (r11,
-  no router violation, hold +4.96 ps) the clocks and electrical checks pass:
-  the whole run (r11) ended SIGNOFF FAIL with 25 checks passed, slack failing
-  on the -1.48 ps setup miss (since listed) and clocks only because its
-  pending row no longer matched a miss (row since removed), and ir open.
-- The top's route and the own checks on it (r11): scan shift through all 16
-  chains (20,144 flops) passes on the routed top; the top's whole sign-off
-  run passes lock, design, size, placement, grid, structure, crossings,
-  equivalence, bench, coverage, parasitics, macros, corners, gate
-  simulation, power, exceptions, constrained, sdc, rtl and mutants (20
-  checks; the rest below).
-- The top's floorplan: with the banks facing each other on the `rdrsp_`
-  pins, a probe route of the placed top overflowed 29,527 times over the east
-  bank; with the banks moved apart the top's global route has no overflow
-  (r09).
+- Specification with the corrected planned size (30,300 placed cells a
+  pipe, 52,400 at the top, 113,000 in all, by unit with reasons), the
+  clock tree targets and their reasons, interface, pipe ports, floorplan and
+  integration notes (pad pattern and current per rail), chunk-protocol note
+  and the design review (DR-1 to DR-28) in `doc/`.
+- Reference model and self-test; Murphi models of the chunk protocol with the
+  new cut (`make model`: 20 configurations pass, the planted faults show
+  their counterexamples). Self-checking testbench with 12 runs; the chunk
+  edges of its cases come from the model's cut, and counterexamples 6 and 7
+  and a five-instance fan are runs of their own. `signoff run --only
+  lock,design,bench` passes at the top with all runs; mutants pass their bar
+  at both levels (survivors argued in `signoff/pending`); coverage 100% of
+  lines at both levels and part of CI.
+- Our own floorplan, grid, scan, placement, tree, routing, extraction, ECO,
+  GDS and view stages at both levels (`flow/`). Placement now gives every
+  pin of a tie cell its own tie cell, every port a buffer and the scan
+  enable a buffer tree, and cuts each clock gate's registers into compact
+  groups, each with its own copy of the gate; the tree is built from the
+  clock ports with the gates as sinks, and every repair keeps a stated setup
+  margin.
+- The pipe (r12): no overflow, no router violation, setup +6.86 ps and hold
+  +5.44 ps extracted after the ECO, DRC, LVS (traced; ASAP7 has no deck),
+  equivalence with the copied clock gates, electrical (every port buffered),
+  crossings, gate simulation, bench, coverage, mutants and the rest pass;
+  1,276 hold buffers (5,787 in r11). Scan shift of all six chains passes on
+  the routed pipe.
+- The top to global route (r12): no overflow, setup +8.6 ps after repair,
+  hold left to the ECO on the routed top as before; 4,815 hold buffers by
+  then (12,190 after r11's tree alone); the floorplan check passes with the
+  read-return banks' pin strips empty.
 - Own checks, each seen to fail on a broken input: scan shift through every
-  chain (passes on the routed pipe), a four-state reset simulation (passes
-  on the frozen netlists), flat timing across the levels and the targets
-  check (`scripts/`).
+  chain, a four-state reset simulation, flat timing across the levels and
+  the targets check (`scripts/`), which now also holds each level's placed
+  cells to the corrected size, its hold buffers to 3% and its tree to the
+  specification's targets.
 
 Open (rows in `signoff/pending`, details in `runs/`):
 
-- Top (r11): 21 router violations after the bounded route (7 shorts, 14
-  spacing and end-of-line markers on M2 to M4), 20 of them in one corner in
-  front of the east bank's pins and one at the west bank's mirror spot; they
-  fail routing, DRC and LVS (shorts). Setup -27.3 ps (39 endpoints, the
-  scanner's `hub` registers), hold -69.1 ps (834 endpoints at FF, after the
-  repair before the global route), slew at about 1,120 pins a corner, led
-  by a tie-cell net (a TIELO drives 582 loads: 3.4 ns on a net that never
-  switches), clock slew up to 195.9 ps at 96 pins behind long leaf wires and 25 ports without a buffer,
-  IR drop 3.10% (VDD) and 4.24% (VSS) against 1.5% at the draw queue SRAM in
-  the south-west corner, the farthest point from the bumps, and the targets
-  check's cell total and port-register arrival. Next: the top's ECO
-  (`make eco-top`, written and not yet run: hold and setup repair and a
-  route that takes the last violations again; port buffers and tie-net
-  splitting still to be added to it), then the grid at the south-west
-  corner.
-- A weakness of the top's tree stage: `cts.tcl` reads the SDC again after
-  hanging the SRAMs but before `cts_tree_top.tcl` delays the early branches,
-  so the port budgets' reference latency is taken before the balancing; the
-  top's port skew items pass in r11, and the stage is to read it once more
-  after the balancing when the top's tree is next rebuilt.
-- Pipe sign-off misses (r11): setup -1.48 ps on 2 endpoints, since the ECO
-  repairs setup to a margin of 0; IR drop 1.22% (VDD) and 1.25% (VSS)
-  against its 1.0% share.
-- `bench_fan_refs_per_cycle` is 7.874 against 8.0: dealing chunk `k` to pipe
-  `k mod 2` leaves the pipes unequal work when an instance has an even number
-  of chunks and a short last one (design review DR-13).
-- The block is 2.4 times the planned 48,000 cells as placed (DR-15), before
-  the clock trees' hold buffers.
-- Mutants: the runs at both levels pass their bar but name survivors; their
-  reasons are in `signoff/pending` (three argued equivalent, two that change
-  only timing the interface leaves free).
+- Pipe (r12): clock slew at TT up to 84.2 ps against 60 ps at 567 register
+  clock pins, behind clock gate copies that kept the synthesized ICGx2. The
+  placement stage now places the gates as ICGx3 (swapped on r12's routed
+  pipe, no register pin is over 60 ps); not yet run through a route. IR drop
+  1.02% on VDD against 1.0% on the north edge between the index queue
+  banks.
+- Hold buffers: 4.0% of the pipe's placed cells and 10.0% of the top's at
+  global route, against 3%. Most sit on input-port paths: the ports' minimum
+  input delay is 0 against the mean register arrival, timed with 5% OCV on
+  the whole latency and no common path, so a capture register at the mean
+  misses hold by about 35 ps at SS. The next trees hang the input-port
+  registers' groups about one stage early, inside the 55.6 ps port window.
+  The pipe's register spread is 105 ps (target 100 ps) and the top's clk
+  registers spread from 345 to 580 ps (target 150 ps).
+- Top: detailed route, its ECO (hold, and the last router violations),
+  extraction, GDS, whole sign-off run, flat timing and scan shift with the
+  new RTL, floorplan, grid and tree. Until then the top's rows give r11's
+  figures: setup -27.3 ps, hold -69.1 ps, slew led by a tie-cell net, 25
+  unbuffered ports, clock slew 195.9 ps, 21 router violations at the banks'
+  pin corners (now cleared of rows), IR 3.10% / 4.24% (the new grid on r11's
+  routed top: 1.24% / 1.61%, VSS still over 1.5% at the draw queue SRAMs).
+- Timing at 1.064 ns (the 940 MHz revision's period): the routed pipe of r12
+  reads setup -40.1 ps on 24 endpoints (`u_queue/read_valid` to
+  `u_match/group_hit[1]`), hold +5.4 ps (`signoff run signoff/iw_pipe.toml
+  --only slack -D period=1064`).
+- `make signoff` from a clean checkout has not been timed; it now runs the
+  pipe's chain and sign-off beside the top's chain.
+- Mutants: survivors top 23, 101 and 104, pipe 90 and 96. No figure that
+  the specification states tells 101 and 90 from the design (their bench
+  figures are in `signoff/pending`); the other three are argued equivalent.
+- The fan goal is read over the bench's window (8.009); over whole instances
+  the fan reads 7.998, the specification's steady bound for this shape. A
+  short even-count strip drawn many times (DR-23) has no bench run yet.
 
 Targets and measured results
 ----------------------------
 
 | target | specification | measured | source |
 |---|---|---|---|
-| strip references a cycle | at least 8.0 | 8.007 | bench `test=strip` (r09) |
-| fan references a cycle | at least 8.0 | 7.874 (open, DR-13) | bench `test=fan` (r09) |
-| list references a cycle (no reuse) | at least 4.0 | 4.133 | bench `test=list` (r09) |
-| first triangle latency | at most 18 cycles | 14 | bench `test=latency` (r09) |
-| pipe setup WNS at 1.111 ns (SS, 5% OCV, 35 ps) | met | -1.48 ps at 2 endpoints after the ECO with the clock split (+0.10 in r10; -50.0 routed, +56.6 placed) | r11 sign-off (r08 to r10) |
-| pipe hold WNS | met | +4.96 ps after the ECO (-7.7 routed) | r11 sign-off (r08 to r10) |
-| pipe clock slew at TT | at most 60 ps | passes after the clock leaf split (61.5 ps at 4 pins before) | r11 sign-off (r10) |
-| pipe global-route overflow | 0 | 0 (38,371 with the SRAMs on the south edge, r07) | r08, r09 |
-| pipe router violations, DRC | 0 | 0 after the ECO's route; DRC passes | r10, r11 |
-| pipe static IR drop | 1.0% | 1.22% VDD, 1.25% VSS | r08 to r11 sign-off |
-| top placed setup WNS at 1.111 ns | met | +63.4 ps | r09 |
-| top global-route overflow | 0 | 0 (29,527 in a placed probe with the banks facing each other) | r09 |
-| top setup WNS on global-route parasitics | met | +0.14 ps after repair (-96.6 before) | r09 |
-| top hold WNS on global-route parasitics | met | +10.0 ps on placement parasitics before the route; -62.9 ps after it, left to an ECO on the routed top | r09 |
-| top router violations | 0 | 21 after the bounded route's 21 passes, 20 of them at the east bank's pin corner (3 when r10's unbounded route was stopped in pass 43) | r11 (r10) |
-| top setup WNS, extracted (SS) | met | -27.3 ps, 39 endpoints | r11 sign-off |
-| top hold WNS, extracted | met | -69.1 ps at FF (834 endpoints), -49.9 ps at SS | r11 sign-off |
-| flat timing across levels (func, SS / FF) | met | setup -27.3 / +244.0 ps, hold -58.6 / -69.1 ps; clk insertion top 818, pipes 791 and 780, SRAMs 809 ps at SS | r11 `make flat-timing` |
-| scan shift through all 16 chains | passes | passes on the routed top (20,144 flops) | r11 `make scan-shift-top` |
-| SLVT share of cells | at most 28% | 0.0% in the pipe and at the top (the targets check rounds to 0.1%) | r11 `make check-targets` |
-| cells as placed | about 48,000 | 112,925 (pipe 30,255 twice, top 52,415); 151,285 at final with trees, hold buffers and ECO cells (the targets check's count) | r09, r11 `make check-targets` |
+| strip references a cycle | at least 8.0 | 8.007 | bench `test=strip` (r12) |
+| fan references a cycle | at least 8.0 | 8.009 over the window, 7.998 over whole instances (7.874 before DR-13) | bench `test=fan`, `fan_instances` (r12) |
+| list references a cycle (no reuse) | at least 4.0 | 4.133 | bench `test=list` (r12) |
+| first triangle latency | at most 18 cycles | 14 | bench `test=latency` (r12) |
+| pipe setup WNS at 1.111 ns (SS, 5% OCV, 35 ps) | met | +6.86 ps after the ECO (-39.5 routed) | r12 sign-off |
+| pipe hold WNS | met | +5.44 ps after the ECO (-9.5 routed) | r12 sign-off |
+| pipe setup / hold at 1.064 ns | met after the 940 MHz ECO | -40.1 ps (24 endpoints) / +5.4 ps | r12, `-D period=1064` |
+| pipe clock slew at TT | at most 60 ps | 84.2 ps at 567 pins (fix placed, not yet routed) | r12 sign-off |
+| pipe global-route overflow, router violations, DRC | 0 | 0, 0, passes | r12 |
+| pipe static IR drop | 1.0% | 1.02% VDD, VSS within | r12 sign-off |
+| pipe hold buffers | at most 3% of placed cells | 1,276, 4.0% (5,787 in r11) | r12 `check_targets.py` |
+| pipe register clock arrival (SS, late) | mean at most 400 ps, spread at most 100 ps, gated and free within 50 ps | mean 383.9, spread 105.0, 16.9 apart | r12 tree stage |
+| top placed setup WNS at 1.111 ns | met | +78.7 ps | r12 |
+| top global-route overflow | 0 | 0 | r12 |
+| top setup WNS on global-route parasitics | met | +8.6 ps after repair (-143.4 before) | r12 |
+| top hold WNS on global-route parasitics | met | -40.4 ps, left to the ECO on the routed top | r12 |
+| top hold buffers at global route | at most 3% of placed cells | 5,493, 10.0% | r12 `check_targets.py` |
+| top clk register arrival (SS, late) | spread at most 150 ps, gated and free within 50 ps | 344.5 to 580.2 ps, 9.2 apart; pipes' flops at 518 ps against the median 509 ps | r12 tree stage |
+| top router violations | 0 | 21 (former floorplan) | r11 |
+| top setup / hold WNS, extracted | met | -27.3 ps / -69.1 ps (former RTL and floorplan) | r11 sign-off |
+| flat timing across levels (func, SS / FF) | met | setup -27.3 / +244.0 ps, hold -58.6 / -69.1 ps | r11 `make flat-timing` |
+| scan shift through all 16 chains | passes | pipe's 6 chains pass on r12; top's 16 passed on r11 | r12, r11 |
+| SLVT share of cells | at most 28% | 0.0% at both levels | r12 `check_targets.py` |
+| placed cells | about 113,000 (corrected plan) | 117,377 at global route (pipe 31,141 twice, top 55,095), 1.04 times the plan; 127,529 with trees and hold buffers | r12 `check_targets.py --stage grt` |
 | SRAMs | 18 | 18 | netlists |
-| clk insertion across levels (SS) | means within 55.6 ps | 38.2 ps apart (top 818, pipes 791 and 780, SRAMs 809 ps) | r11 `make check-targets` |
-| pipe port registers' clk arrival (SS) | within 55.6 ps of the mean | 72.0 ps (2,298 registers, flop skew 164.7 ps) | r11 `make check-targets` |
-| utilization at final | at most 80% | pipe 52.9%, top 54.4% | r11 `make check-targets` |
-| top static IR drop | 1.5% | 3.10% VDD, 4.24% VSS at the draw queue SRAM in the south-west corner | r11 sign-off |
-| sign-off | SIGNOFF PASS at both levels | pipe: SIGNOFF FAIL, 25 checks pass; slack failed on the -1.48 ps miss (since listed), clocks on its stale row (removed), ir open. Top: SIGNOFF FAIL, 20 checks pass; routing, ir, drc, lvs, slack, clocks, electrical, levels and record failed (since listed), goals open | r11 (commit 413eb4f) |
+| top static IR drop | 1.5% | 3.10% VDD, 4.24% VSS (r11); the new grid on r11's routed top 1.24% / 1.61% | r11 sign-off, r12 trial |
+| sign-off | SIGNOFF PASS at both levels | pipe: SIGNOFF OPEN, 26 checks pass, clocks and ir open. Top: SIGNOFF FAIL on r11 (20 checks pass) | r12 (3557c25), r11 (413eb4f) |
 
 Repository
 ----------
@@ -210,6 +206,8 @@ rumur (`apt-get install rumur`).
   pipe's timing ECO on its routed database (`build/iw_pipe/route.odb`) into
   its final database; `make eco-top` does the same for the routed top into
   `build/ironwork_pa/eco/`, which nothing reads yet.
+- `signoff run signoff/LEVEL.toml --only slack -D period=1064 --out DIR`
+  times a level's database at the 940 MHz revision's period.
 - Diagnostics: `flow/scripts/grt_probe.tcl` (a short global route of a
   placed database) with `scripts/congestion_map.py` (its overflow by layer
   and tile, and a heat map).
