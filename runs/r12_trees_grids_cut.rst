@@ -76,6 +76,14 @@ placement stage now places the gates as ICGx3 (``GATE_MASTER``); this is
 not yet run through a route. The VDD drop sits on the north edge between
 the index queue banks, above the last M6 strap.
 
+At the 940 MHz revision's period, ``signoff run signoff/iw_pipe.toml
+--only slack -D period=1064`` on the same database::
+
+  fail setup/func/SS: -0.040138 ns (at least 0), u_queue/read_valid$_SDFF_PN0_/QN to u_match/group_hit[1]$_DFF_P_/D; 24 of 9281 endpoints miss
+
+and hold +5.4 ps, with no SLVT cell in the pipe: the ECO of that revision
+starts 40 ps short on the match loop.
+
 Hold buffers in the routed pipe: 1,276 (4.0% of placed cells against 3%;
 5,787 in r11). Of those inserted by the tree stage, the largest share sits
 on the input ports: with the port's minimum input delay at 0 against the

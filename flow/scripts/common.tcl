@@ -288,3 +288,51 @@ proc build_fanout_tree {net stem size span master_name} {
   }
   puts "$stem: $buffers buffers in $level levels"
 }
+
+# INPUT-PORT REGISTERS
+# The registers whose data input is reached from an input port through
+# combinational cells alone, the clock, scan and reset ports left out.
+# Returns a dict of instance name to 1.
+proc input_port_registers {} {
+  set block [ord::get_db_block]
+  set found {}
+  set seen {}
+  set frontier {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] eq "INPUT" && [$bterm getName] ni {clk reg_clk scan_en test_mode rst_n reg_rst_n}} {
+      lappend frontier [$bterm getNet]
+    }
+  }
+  while {[llength $frontier] > 0} {
+    set next {}
+    foreach net $frontier {
+      if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+          continue
+        }
+        if {[$master isSequential]} {
+          if {[[$iterm getMTerm] getName] eq "D"} {
+            dict set found [$inst getName] 1
+          }
+          continue
+        }
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $found
+}
