@@ -250,8 +250,8 @@ its 2.6 mW read 1.22% on VDD and 1.25% on VSS. Every SRAM therefore gets M5
 straps of its own at a pitch of 1.08 um for each rail, five times the core's
 density. They take M5 tracks only over the SRAMs, where no cell is placed.
 
-.. list-table:: Static drop of the routed pipe of run r10, as routed and with
-   its grid rebuilt by the present grid script
+.. list-table:: Static drop of the routed pipe, as routed and with its grid
+   rebuilt by the grid script of the time (run r10, and run r12 in the last row)
    :header-rows: 1
 
    * - grid
@@ -267,11 +267,23 @@ density. They take M5 tracks only over the SRAMs, where no cell is placed.
      - 0.74%
      - cells between index queue banks 0 and 1, north of the last M6 strap
        (the descriptor SRAM now 0.66% and 0.48%)
+   * - r12: an M5 pair in front of each index queue bank, and the north VDD
+       strap
+     - 0.66%
+     - 0.48%
+     - batch descriptor SRAM (1.02% and 0.76% before, at the clock buffer of
+       index queue bank 1)
 
 Square arrays of eight V5 cuts (78 nm pitch) in place of pdngen's two bar
 cuts between M5 and M6 read 1.30% on VDD, worse than the bars, so the bars
-stay. The worst place left is the strip north of the last M6 strap, which is
-fed from one side only and holds the index queue's clock buffers.
+stay.
+
+On run r12 the worst place was the SRAM clock buffer in front of index queue
+bank 1 (1.02% on VDD), 3.5 um of M2 rail from the channel's one M5 strap, and
+those rails alone dropped 5 mV. Every index queue bank now gets an M5 pair
+2.4 um in front of its pin edge, and the pattern's VDD strap 0.23 um past the
+core's north edge, which pdngen used to drop, is drawn as one more pin, so the
+north rows are fed from both sides.
 
 The cluster's bumps are modelled as 16 um pads in one lattice of 15 columns
 24.5 um apart and 4 rows 53.5 um apart, centred on the die, with VDD and VSS
