@@ -267,8 +267,7 @@ density. They take M5 tracks only over the SRAMs, where no cell is placed.
      - 0.74%
      - cells between index queue banks 0 and 1, north of the last M6 strap
        (the descriptor SRAM now 0.66% and 0.48%)
-   * - r12: an M5 pair in front of each index queue bank, and the north VDD
-       strap
+   * - r12: and an M5 pair in front of each index queue bank
      - 0.66%
      - 0.48%
      - batch descriptor SRAM (1.02% and 0.76% before, at the clock buffer of
@@ -281,9 +280,9 @@ stay.
 On run r12 the worst place was the SRAM clock buffer in front of index queue
 bank 1 (1.02% on VDD), 3.5 um of M2 rail from the channel's one M5 strap, and
 those rails alone dropped 5 mV. Every index queue bank now gets an M5 pair
-2.4 um in front of its pin edge, and the pattern's VDD strap 0.23 um past the
-core's north edge, which pdngen used to drop, is drawn as one more pin, so the
-north rows are fed from both sides.
+2.4 um in front of its pin edge, which leaves 3.2 mV (0.46%) as the most in the
+north rows. Drawing the pattern's VDD strap that lies 0.23 um past the core's
+north edge as well saved only 0.5 mV more there, so the pins stay as they were.
 
 The cluster's bumps are modelled as 16 um pads in one lattice of 15 columns
 24.5 um apart and 4 rows 53.5 um apart, centred on the die, with VDD and VSS

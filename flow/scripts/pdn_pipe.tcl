@@ -9,15 +9,12 @@ set_voltage_domain -power VDD -ground VSS
 
 # CORE GRID
 # Rails on M1 and M2, straps on M5 and M6. The M6 straps are the pipe's
-# supply pins, where the top's M7 straps land. The pattern's last VDD strap
-# lies 0.23 um past the core's north edge and is drawn all the same, because
-# the rows north of the last VDD strap inside the core are fed from the south
-# only without it.
+# supply pins, where the top's M7 straps land.
 define_pdn_grid -name core -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513 -allow_out_of_core
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # Index queue pin channels
 # Each bank's pins face west into 6 um of rows that hold its SRAM clock buffer
