@@ -92,6 +92,16 @@ OCV on the whole latency and no common path, a capture register at the mean
 misses hold by about 35 ps at SS. The next tree hangs the input-port
 registers' groups about one stage earlier, within the 55.6 ps port window.
 
+One attempt at that was tried on the pipe's placement and tree (commit
+60439e4, 4 threads, not kept): the input-port registers got clock groups of
+their own, and the tree stage moved those gates one stage up the tree (24
+clock pins). Hold endpoints after the tree rose from 506 to 636 and hold
+buffers from 1,219 to 1,308: the same registers write the index queue's
+register files, whose 50 ps input hold then failed instead (-49.9 ps at
+``u_queue/g_bank[2].u_regfile/u_regfile/wdata_in[2]``), and 160 buffers
+still sat behind the port buffers. The change was taken out again; an early
+clock for the port registers has to leave their own SRAM writes alone.
+
 Top
 ---
 

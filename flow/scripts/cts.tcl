@@ -150,47 +150,6 @@ if {[info exists ::env(CTS_SRAM_SCRIPT)]} {
   }
 }
 
-# INPUT-PORT REGISTERS
-# An input port's minimum delay counts from the registers' mean clock
-# arrival, and sign-off times it with 5% OCV on the whole latency and no
-# common path, so a register at the mean that captures a port misses hold by
-# about 35 ps at SS. With PORT_EARLY=1 the clock gates whose groups hold only
-# such registers, and such registers on the free tree, move one stage up the
-# tree, to the input net of the leaf buffer that drove them. The port
-# registers must stay within sign-off's port window of the mean.
-if {$::env(PORT_EARLY)} {
-  set port_registers [input_port_registers]
-  set moved 0
-  foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-      set sinks 0
-      set core 0
-      foreach sink [[[$inst findITerm GCLK] getNet] getITerms] {
-        if {[$sink isInputSignal]} {
-          incr sinks
-          if {![dict exists $port_registers [[$sink getInst] getName]]} {
-            incr core
-          }
-        }
-      }
-      if {$sinks == 0 || $core > 0} {
-        continue
-      }
-    } elseif {![dict exists $port_registers [$inst getName]]} {
-      continue
-    }
-    set pin [$inst findITerm CLK]
-    set driver [[$pin getNet] getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      continue
-    }
-    $pin disconnect
-    $pin connect [[[$driver getInst] findITerm A] getNet]
-    incr moved
-  }
-  puts "input-port registers: $moved clock pins moved one stage up the tree"
-}
-
 # PORT BUDGETS AFTER THE TREE
 # The SDC is read again, so that port delays count from the built tree.
 set ::clock_tree_built 1

@@ -36,28 +36,21 @@ foreach inst [$block getInsts] {
     lappend gates $inst
   }
 }
-# The registers that capture input ports form groups of their own, so that
-# the tree stage can clock them early (see cts.tcl).
-set port_registers [input_port_registers]
 set copies 0
 foreach gate $gates {
   set output [[$gate findITerm GCLK] getNet]
-  set sinks {port {} core {}}
+  set sinks {}
   foreach iterm [$output getITerms] {
     if {[$iterm isInputSignal]} {
       lassign [[$iterm getInst] getLocation] x y
-      set kind [expr {[dict exists $port_registers [[$iterm getInst] getName]] ? "port" : "core"}]
-      dict lappend sinks $kind [list $iterm $x $y]
+      lappend sinks [list $iterm $x $y]
     }
   }
-  set groups {}
-  foreach kind {core port} {
-    if {[llength [dict get $sinks $kind]] > 0} {
-      lappend groups {*}[location_groups [dict get $sinks $kind] $gate_group $gate_span]
-    }
+  if {[llength $sinks] == 0} {
+    continue
   }
   set index 0
-  foreach group $groups {
+  foreach group [location_groups $sinks $gate_group $gate_span] {
     set x 0
     set y 0
     foreach sink $group {
