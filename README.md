@@ -98,16 +98,20 @@ Open (rows in `signoff/pending`, details in `runs/`):
 - Pipe (r12): clock slew at TT up to 84.2 ps against 60 ps at 567 register
   clock pins, behind clock gate copies that kept the synthesized ICGx2. The
   placement stage now places the gates as ICGx3 (swapped on r12's routed
-  pipe, no register pin is over 60 ps); not yet run through a route. IR drop
-  1.02% on VDD against 1.0% on the north edge between the index queue
-  banks.
+  pipe, no register pin is over 60 ps). IR drop 1.02% on VDD against 1.0%,
+  at the index queue banks' rows, which reached one M5 strap 3.5 um away;
+  the grid now adds an M5 pair in front of each bank (r12's routed pipe with
+  that grid rebuilt: 0.66% / 0.48%). Neither fix has been run through a
+  route yet.
 - Hold buffers: 4.0% of the pipe's placed cells and 10.0% of the top's at
   global route, against 3%. Most sit on input-port paths: the ports' minimum
   input delay is 0 against the mean register arrival, timed with 5% OCV on
   the whole latency and no common path, so a capture register at the mean
-  misses hold by about 35 ps at SS. The next trees hang the input-port
-  registers' groups about one stage early, inside the 55.6 ps port window.
-  The pipe's register spread is 105 ps (target 100 ps) and the top's clk
+  misses hold by about 35 ps at SS. Clocking the pipe's input-port
+  registers one stage early was tried and taken out (r12: the same registers
+  write the index queue's register files, whose input hold then failed).
+  The penalty is 10% of the clock latency, so a shallower tree is the next
+  lever. The pipe's register spread is 105 ps (target 100 ps) and the top's clk
   registers spread from 345 to 580 ps (target 150 ps).
 - Top: detailed route, its ECO (hold, and the last router violations),
   extraction, GDS, whole sign-off run, flat timing and scan shift with the
@@ -143,7 +147,7 @@ Targets and measured results
 | pipe setup / hold at 1.064 ns | met after the 940 MHz ECO | -40.1 ps (24 endpoints) / +5.4 ps | r12, `-D period=1064` |
 | pipe clock slew at TT | at most 60 ps | 84.2 ps at 567 pins (fix placed, not yet routed) | r12 sign-off |
 | pipe global-route overflow, router violations, DRC | 0 | 0, 0, passes | r12 |
-| pipe static IR drop | 1.0% | 1.02% VDD, VSS within | r12 sign-off |
+| pipe static IR drop | 1.0% | 1.02% VDD, 0.76% VSS; the present grid on r12's routed pipe 0.66% / 0.48% | r12 sign-off, r12 trial |
 | pipe hold buffers | at most 3% of placed cells | 1,276, 4.0% (5,787 in r11) | r12 `check_targets.py` |
 | pipe register clock arrival (SS, late) | mean at most 400 ps, spread at most 100 ps, gated and free within 50 ps | mean 383.9, spread 105.0, 16.9 apart | r12 tree stage |
 | top placed setup WNS at 1.111 ns | met | +78.7 ps | r12 |
