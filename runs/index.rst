@@ -173,3 +173,21 @@ the clock tree. Hold, overflow and DRC are blank until a level is routed.
      - 21 router violations (20 at the east bank's pin corner)
      - 53,956, pipes as blocks
 
+   * - r12
+     - iw_pipe
+     - rebuilt from the floorplan with clock gates among their registers and SRAM straps; detailed route, ECO (setup margin 5 ps), whole sign-off run
+     - +6.86 extracted after the ECO (-39.5 before it); -40.1 at 1.064 ns
+     - 0
+     - +5.44 (sign-off)
+     - 0
+     - 0 router violations (5 passes, 64 min), ECO route in one try; DRC passes
+     - 10,000 (cells 4,553 by sign-off, SRAMs 5,447)
+   * - r12
+     - ironwork_pa
+     - new synthesis (chunk cut), fixed outline, pad lattice, bank pin strips; placement, tree (third attempt), global route
+     - +8.6 on global-route parasitics after repair (-143.4 before)
+     -
+     - -40.4 on global-route parasitics, left to the ECO on the routed top
+     - 0
+     - not routed
+     - 52,592 at global route, pipes as blocks
