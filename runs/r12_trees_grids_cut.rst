@@ -166,6 +166,19 @@ with M8 and M9 at 5.4 um and M5 straps over the draw queue SRAMs; on r11's
 routed top with its grid rebuilt: 1.24% / 1.61% (3.10% / 4.24% before). The
 top has not been routed with it.
 
+Pipe trial with the fixes, to global route
+------------------------------------------
+
+``make grt-pipe PIPE_BUILD=<scratch> PIPE_NETLIST=build/iw_pipe/synth.v`` at
+commit 3b7da81 (eight threads): the gates placed as ICGx3 and the pipe grid
+with the index queue pairs. Tree (late, SS): 328.7 to 398.6 ps, a spread of
+69.9 ps (105.0 in r12), mean 374.8 ps, gated and free 4.7 ps apart; 494 hold
+endpoints and 1,251 hold buffers after the tree, setup +2.3 ps and hold
++4.3 ps after its repair. Global route: no overflow; setup -53.6 ps before
+repair, +10.2 ps after the setup repair and -15.2 ps at the end of the
+stage, after its 25 hold buffers and legalization (r12: +8.6 ps). Not
+routed; the clock slew at TT and the IR drop of this pipe are not measured.
+
 What failed or was not run
 --------------------------
 
@@ -178,3 +191,5 @@ What failed or was not run
 - The top was not detail-routed, extracted or signed off in this run; its
   IR, routing, DRC and LVS rows stay at r11's figures.
 - No flat timing and no scan shift on the top in this run.
+- CI (``.ci/run`` in a fresh clone with an empty HOME) passed at commit
+  3557c25 in 27 minutes and at commit 3b7da81 in 29 minutes.
