@@ -111,7 +111,8 @@ Open (rows in `signoff/pending`, details in `runs/`):
   registers one stage early was tried and taken out (r12: the same registers
   write the index queue's register files, whose input hold then failed).
   The penalty is 10% of the clock latency, so a shallower tree is the next
-  lever. The pipe's register spread is 105 ps (target 100 ps) and the top's clk
+  lever. The pipe's register spread is 105 ps (target 100 ps; 69.9 ps in a trial to
+  global route with the ICGx3 gates) and the top's clk
   registers spread from 345 to 580 ps (target 150 ps).
 - Top: detailed route, its ECO (hold, and the last router violations),
   extraction, GDS, whole sign-off run, flat timing and scan shift with the
