@@ -236,8 +236,10 @@ The pipe is fed only over its M6 straps, which are its supply pins and the
 top's landing pattern, so their width, spacing, pitch and offset (0.288, 0.096,
 5.4 and 0.513 um) are fixed. Its share of the static drop is 1.0%, and
 everything below M6 is sized to it. The rows are an even load of about
-2.2 uW/um2 (44 mW in all), and no cell is more than 2.7 um of M5 from an M6
-strap, so the core's M5 straps at 5.4 um hold the rows to about 0.2%.
+2.2 uW/um2 (44 mW in all). Below the last M6 strap no cell is more than
+2.7 um of M5 from one, so the core's M5 straps at 5.4 um hold most rows to
+about 0.2%; the rows along the north edge reach about 5.2 um from the last
+VDD strap.
 
 The SRAMs are concentrated loads. At the workload's activity, with the
 specification's allowance per macro, sign-off gives each fakeram about 2.6 mW
