@@ -297,8 +297,8 @@ Review of the dealing rule
 --------------------------
 
 The dealing rule of DR-13 changed the architecture after the layout, so it
-was reviewed on its own before its RTL, by an engineer who had no part in
-the rule. The review read the specification (Chunks and restart, Dealing
+was reviewed on its own before its RTL, independently of the rule's author.
+The review read the specification (Chunks and restart, Dealing
 and merge order, Throughput), the interface (Words and chunks, Dealing,
 Resets), the chunk protocol note and entries DR-4, DR-8, DR-13 and DR-16 to
 DR-19. The RTL of index fetch, the expander lanes and the merge was read only

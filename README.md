@@ -46,9 +46,9 @@ reason from a report, a review or a failing test. Two changes since: commit
 387c61a drives `reg_ack` from its register alone (run r08), and commit
 9bcbf1a cuts the tail of an instance with an even chunk count into two
 chunks of equal words (DR-13: the fan read 7.874 references a cycle against
-8.0). That rule was worked through by cases by an engineer who had no part
-in it before its RTL (DR-22 to DR-28), and the reference model and the
-Murphi models follow it. The outline is fixed:
+8.0). That rule was worked through by cases, independently of its author,
+before its RTL (DR-22 to DR-28), and the reference model and the Murphi
+models follow it. The outline is fixed:
 
 | level | die (um) | area (um2) | utilization at the floorplan |
 |---|---|---|---|
