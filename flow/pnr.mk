@@ -93,14 +93,14 @@ $(PIPE_BUILD)/place.odb: $(PIPE_BUILD)/pdn.odb $(PIPE_BUILD)/place.stamp
 	  $(PNR_OPENROAD) -log $(PIPE_BUILD)/logs/place.log $(PNR_SCRIPTS)/place.tcl
 
 $(PIPE_BUILD)/cts.stamp: FORCE
-	@scripts/stamp.sh $@ $(PNR_SCRIPTS)/cts.tcl $(PNR_SCRIPTS)/clock_branches.tcl $(PNR_SCRIPTS)/fence.tcl $(PNR_COMMON) -- $(PIPE_ENV) $(PIPE_CTS)
+	@scripts/stamp.sh $@ $(PNR_SCRIPTS)/cts.tcl $(PNR_SCRIPTS)/hold.tcl $(PNR_SCRIPTS)/clock_branches.tcl $(PNR_SCRIPTS)/fence.tcl $(PNR_COMMON) -- $(PIPE_ENV) $(PIPE_CTS)
 
 $(PIPE_BUILD)/cts.odb: $(PIPE_BUILD)/place.odb $(PIPE_BUILD)/cts.stamp
 	$(PIPE_ENV) $(PIPE_CTS) IN_DB=$< OUT_DB=$@ TREE_REPORT=$(PIPE_BUILD)/reports/tree.txt \
 	  $(PNR_OPENROAD) -log $(PIPE_BUILD)/logs/cts.log $(PNR_SCRIPTS)/cts.tcl
 
 $(PIPE_BUILD)/grt.stamp: FORCE
-	@scripts/stamp.sh $@ $(PNR_SCRIPTS)/grt.tcl $(PNR_SCRIPTS)/fence.tcl $(PNR_COMMON) -- $(PIPE_ENV) $(PIPE_GRT)
+	@scripts/stamp.sh $@ $(PNR_SCRIPTS)/grt.tcl $(PNR_SCRIPTS)/hold.tcl $(PNR_SCRIPTS)/fence.tcl $(PNR_COMMON) -- $(PIPE_ENV) $(PIPE_GRT)
 
 $(PIPE_BUILD)/grt.odb: $(PIPE_BUILD)/cts.odb $(PIPE_BUILD)/grt.stamp
 	$(PIPE_ENV) $(PIPE_GRT) IN_DB=$< OUT_DB=$@ REPORT_DIR=$(PIPE_BUILD)/reports \
@@ -130,7 +130,7 @@ $(PIPE_BUILD)/route.spef: $(PIPE_BUILD)/route.odb $(PIPE_BUILD)/extract.stamp
 # and hold -7.68 to +4.62 ps extracted, no router violation.
 PIPE_ECO_BUILD = $(PIPE_BUILD)/eco
 $(PIPE_BUILD)/eco.stamp: FORCE
-	@scripts/stamp.sh $@ $(PNR_SCRIPTS)/eco.tcl $(PNR_SCRIPTS)/eco_route.tcl $(PNR_COMMON) $(PIPE_SDC) -- $(PIPE_ENV) $(PIPE_ECO)
+	@scripts/stamp.sh $@ $(PNR_SCRIPTS)/eco.tcl $(PNR_SCRIPTS)/hold.tcl $(PNR_SCRIPTS)/eco_route.tcl $(PNR_COMMON) $(PIPE_SDC) -- $(PIPE_ENV) $(PIPE_ECO)
 
 $(PIPE_ECO_BUILD)/eco.odb: $(PIPE_BUILD)/route.odb $(PIPE_BUILD)/route.spef $(PIPE_BUILD)/eco.stamp
 	mkdir -p $(PIPE_ECO_BUILD)
@@ -247,14 +247,14 @@ $(TOP_BUILD)/place.odb: $(TOP_BUILD)/pdn.odb $(TOP_BUILD)/place.stamp
 	  $(PNR_OPENROAD) -log $(TOP_BUILD)/logs/place.log $(PNR_SCRIPTS)/place.tcl
 
 $(TOP_BUILD)/cts.stamp: FORCE
-	@scripts/stamp.sh $@ $(PNR_SCRIPTS)/cts.tcl $(PNR_SCRIPTS)/fence.tcl $(TOP_CTS_SCRIPTS) $(PNR_COMMON) -- $(TOP_ENV) $(TOP_CTS)
+	@scripts/stamp.sh $@ $(PNR_SCRIPTS)/cts.tcl $(PNR_SCRIPTS)/hold.tcl $(PNR_SCRIPTS)/fence.tcl $(TOP_CTS_SCRIPTS) $(PNR_COMMON) -- $(TOP_ENV) $(TOP_CTS)
 
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/place.odb $(PIPE_EARLY_FILES) $(TOP_BUILD)/cts.stamp
 	$(TOP_ENV) $(TOP_CTS) IN_DB=$< OUT_DB=$@ TREE_REPORT=$(TOP_BUILD)/reports/tree.txt \
 	  $(PNR_OPENROAD) -log $(TOP_BUILD)/logs/cts.log $(PNR_SCRIPTS)/cts.tcl
 
 $(TOP_BUILD)/grt.stamp: FORCE
-	@scripts/stamp.sh $@ $(PNR_SCRIPTS)/grt.tcl $(PNR_SCRIPTS)/grt_pre_top.tcl $(PNR_SCRIPTS)/fence.tcl $(PNR_COMMON) -- $(TOP_ENV) $(TOP_GRT)
+	@scripts/stamp.sh $@ $(PNR_SCRIPTS)/grt.tcl $(PNR_SCRIPTS)/hold.tcl $(PNR_SCRIPTS)/grt_pre_top.tcl $(PNR_SCRIPTS)/fence.tcl $(PNR_COMMON) -- $(TOP_ENV) $(TOP_GRT)
 
 $(TOP_BUILD)/grt.odb: $(TOP_BUILD)/cts.odb $(TOP_BUILD)/grt.stamp
 	$(TOP_ENV) $(TOP_GRT) IN_DB=$< OUT_DB=$@ REPORT_DIR=$(TOP_BUILD)/reports \
@@ -287,7 +287,7 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(PIPE_BUILD)/final.gds
 TOP_ECO       = TOP_LAYER=M7 SCAN_FREE=1 SETUP_MARGIN=5 HOLD_MARGIN=5 ECO_PORT_BUFFERS=
 TOP_ECO_BUILD = $(TOP_BUILD)/eco
 $(TOP_BUILD)/eco.stamp: FORCE
-	@scripts/stamp.sh $@ $(PNR_SCRIPTS)/eco.tcl $(PNR_SCRIPTS)/eco_route.tcl $(PNR_SCRIPTS)/fence.tcl $(PNR_COMMON) $(TOP_SDC) -- $(TOP_ENV) $(TOP_ECO)
+	@scripts/stamp.sh $@ $(PNR_SCRIPTS)/eco.tcl $(PNR_SCRIPTS)/hold.tcl $(PNR_SCRIPTS)/eco_route.tcl $(PNR_SCRIPTS)/fence.tcl $(PNR_COMMON) $(TOP_SDC) -- $(TOP_ENV) $(TOP_ECO)
 
 $(TOP_ECO_BUILD)/eco.odb: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef $(TOP_BUILD)/eco.stamp $(PIPE_VIEW_FILES)
 	mkdir -p $(TOP_ECO_BUILD)/logs

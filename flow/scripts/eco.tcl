@@ -9,6 +9,7 @@
 #   ECO_PORT_BUFFERS: ports to buffer (the port_buffers check's list)
 #   SETUP_MARGIN, HOLD_MARGIN: ps
 source $::env(FLOW_DIR)/scripts/common.tcl
+source $::env(FLOW_DIR)/scripts/hold.tcl
 
 read_db $::env(IN_DB)
 # A level with fences (the top) puts every new cell into its fence's group
@@ -151,7 +152,7 @@ if {$split_count > 0} {
 # REPAIR
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
+repair_hold $dont_use -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
 
 puts "after the repairs (the nets that they made or changed without wires)"
 report_worst_slack -max

@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/scripts/common.tcl
 source $::env(FLOW_DIR)/scripts/fence.tcl
+source $::env(FLOW_DIR)/scripts/hold.tcl
 
 read_db $::env(IN_DB)
 set_dont_use $dont_use
@@ -45,7 +46,7 @@ report_worst_slack -min
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN) -max_buffer_percent 30
+repair_hold [list {*}$dont_use *_ASAP7_75t_SL] -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN) -max_buffer_percent 30
 join_fence_groups
 detailed_placement
 if {[catch {check_placement -verbose} message]} {

@@ -33,7 +33,7 @@ puts "non-default rules taken off $ndr_nets nets"
 # groups never reach. What the routed wires add is left to the routed top's
 # ECO.
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $::env(PRE_HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN) -max_buffer_percent 30
+repair_hold [list {*}$dont_use *_ASAP7_75t_SL] -hold_margin $::env(PRE_HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN) -max_buffer_percent 30
 join_fence_groups
 detailed_placement
 if {[catch {check_placement -verbose} message]} {
