@@ -47,8 +47,9 @@ dict for {branch latencies} $branches {
 }
 set clk_latencies [lsort -real $clk_latencies]
 set target [lindex $clk_latencies [expr {[llength $clk_latencies] / 2}]]
-# A branch within the tolerance of the target is left alone.
-set tolerance_ps 15.0
+# A buffer ahead of a gate adds about 36 ps, so a branch within half of
+# that of the target is left alone.
+set tolerance_ps 18.0
 set max_stages 8
 puts [format "tree balance: target %.1f ps (median of %d clk registers)" $target [llength $clk_latencies]]
 
@@ -113,6 +114,58 @@ dict for {branch latencies} $branches {
   puts [format "tree balance: %s from %.1f to %.1f ps with %d buffers" $branch [branch_mean $latencies] $mean $stages]
 }
 puts "tree balance: $inserted buffers ahead of clock gates"
+
+# NESTED FREE LEAVES
+# A tree buffer that drives registers and other tree buffers can not be
+# delayed for its registers alone, so they get a leaf buffer of their own,
+# which the free leaves below then balance. Run r12: 25 registers on such
+# nets were 130 to 170 ps early.
+set clk_root [[$block findBTerm clk] getNet]
+set split 0
+foreach net [free_tree_nets $clk_root] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set registers {}
+  set buffers 0
+  foreach sink [$net getITerms] {
+    if {![$sink isInputSignal]} {
+      continue
+    }
+    set master [[$sink getInst] getMaster]
+    if {[string match BUF* [$master getName]]} {
+      incr buffers
+    } elseif {[$master isSequential] && ![string match ICG* [$master getName]] && [[$sink getMTerm] getName] eq "CLK"} {
+      lappend registers $sink
+    }
+  }
+  if {$buffers == 0 || [llength $registers] == 0} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach sink $registers {
+    lassign [[$sink getInst] getLocation] register_x register_y
+    incr sum_x $register_x
+    incr sum_y $register_y
+  }
+  set name treesplit_$split
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  foreach sink $registers {
+    $sink disconnect
+    $sink connect $output
+  }
+  $buffer setLocation [expr {$sum_x / [llength $registers]}] [expr {$sum_y / [llength $registers]}]
+  $buffer setPlacementStatus PLACED
+  incr split
+}
+puts "tree balance: $split nested leaves given a leaf buffer"
+estimate_parasitics -placement
 
 # FREE LEAVES
 # On the free tree, each leaf buffer whose registers are early gets buffers
