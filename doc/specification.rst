@@ -1262,7 +1262,9 @@ includes its port's driver model).
      - The port budgets count from the mean arrival (sign-off's window).
    * - hold buffers
      - at most 3% of placed cells
-     - Hold is met by skew first.
+     - Hold is met by skew first. The rest is repaired with delay cells
+       (HB4xp67), each about three BUFx2 of delay, since the port paths
+       need 35 ps or more each.
 
 The targets check reads these figures from the tree stage's report
 (``reports/tree.txt`` of each level) and holds them. Run r12 gives the pipe's
