@@ -670,6 +670,32 @@ def build_fan_instances():
     return case
 
 
+def build_short_strip():
+    """The 16-bit strip of 272 indices drawn 100 times back to back. The model cuts each instance
+    into chunks of 8 and 9 words, so every instance starts on pipe 0, and pipe 1 paces the block
+    at 108 groups for 270 triangles an instance."""
+    case = Case("short_strip", 32)
+    case.phase()
+    length = 272
+    edges = chunk_edges(length, 2)
+    if edges != [128]:
+        raise SystemExit(f"short_strip: {length} indices of 2 bytes are cut at {edges}")
+
+    indices = [900 + k for k in range(length)]
+    case.draw(indices, STRIP, 2, base=0x6000, instances=100, start=0x40)
+
+    # Packing starts again with every chunk, so a chunk of t triangles takes ceil(3 t / 4) groups
+    _, result, _, _ = expected(case)
+    triangles = [0, 0]
+    for chunk, _ in result.triangles:
+        if chunk < 2:
+            triangles[chunk] += 1
+    groups = [(3 * count + 3) // 4 for count in triangles]
+    if (triangles, groups) != ([126, 144], [95, 108]):
+        raise SystemExit(f"short_strip: {triangles} triangles in {groups} groups an instance")
+    return case
+
+
 def build_dispatch_capacity():
     """A one-chunk strip on pipe 0, then one-triangle instances that each take a chunk."""
     case = Case("dispatch_capacity", 25)
@@ -716,7 +742,7 @@ def main():
              build_chunks(), build_instanced(), build_stall(), build_errors(), build_registers(),
              *build_core_reset(), build_register_reset(), build_chunk_context(),
              build_dispatch_capacity(), build_slot_reuse(), *build_draw_reset(), build_odd_counts(),
-             build_steering(), build_fan_instances()]
+             build_steering(), build_fan_instances(), build_short_strip()]
     for case in cases:
         write(case)
     total = sum(path.stat().st_size for path in CASES.iterdir())
