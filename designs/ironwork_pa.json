@@ -68,7 +68,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=strip",
+      "+test=strip,short_strip",
       "+test=fan,fan_instances",
       "+test=list",
       "+test=latency",

@@ -20,6 +20,10 @@ module ironwork_pa_tb;
   localparam int REGISTER_TIMEOUT = 400;
   localparam int MAX_ERRORS = 10;
 
+  // SHORT STRIP BOUND
+  localparam real SHORT_STRIP_BOUND = 7.50;
+  localparam real SHORT_STRIP_TOLERANCE = 0.02;
+
   // REGISTER MAP
   localparam logic [7:0] ADDR_ID = 8'h00;
   localparam logic [7:0] ADDR_CONTROL = 8'h01;
@@ -1163,6 +1167,25 @@ module ironwork_pa_tb;
     check_idle();
   endtask
 
+  // A rate above the bound fails too. Pipe 1 paces this strip at one group a cycle, and only
+  // another cut of the chunks could beat it.
+  task automatic run_short_strip();
+    real rate;
+    load_case("short_strip");
+    set_window(15, 85);
+    play_phase(0);
+    rate = window_rate();
+    $display("FIGURE short_strip_refs_per_cycle %0.3f", rate);
+    if (rate < SHORT_STRIP_BOUND - SHORT_STRIP_TOLERANCE
+        || rate > SHORT_STRIP_BOUND + SHORT_STRIP_TOLERANCE) begin
+      fail($sformatf("short strip at %0.3f references a cycle, outside %0.2f +- %0.2f", rate,
+                     SHORT_STRIP_BOUND, SHORT_STRIP_TOLERANCE));
+    end
+    check_counters(-1, 0, "short_strip");
+    check_credit_stalls(0);
+    check_idle();
+  endtask
+
   // The L2 model returns each chunk's responses back to back once the chunk's last request is
   // in, first on the strip of two shared-tail chunks and then on the fan case.
   task automatic run_steering();
@@ -1695,7 +1718,7 @@ module ironwork_pa_tb;
         l2_burst_closed = 24;
         l2_burst_open = 24;
       end
-      "fan", "list", "fan_instances": begin
+      "fan", "list", "fan_instances", "short_strip": begin
         setup_waits_for_wave = 1'b0;
         l2_latency = 20;
       end
@@ -1805,6 +1828,7 @@ module ironwork_pa_tb;
       "strip": run_throughput("strip", "strip_refs_per_cycle");
       "fan": run_throughput("fan", "fan_refs_per_cycle");
       "fan_instances": run_fan_instances();
+      "short_strip": run_short_strip();
       "steering": run_steering();
       "list": run_throughput("list", "list_refs_per_cycle");
       "latency": run_latency();
