@@ -356,8 +356,10 @@ cycles.
        4.0 to 7.2 there. Giving the larger half to the first shared chunk
        of odd instances was tried in the review and not taken, because it
        lowers other shapes (257 indices from 7.89 to 7.57).
-     - a run of a short even-count strip drawn many times, with its rate
-       printed (to be added to the bench)
+     - ``test=short_strip``, the case above drawn 100 times
+       (``bench_short_strip_refs_per_cycle`` 7.500, which must lie within
+       0.02 of 7.50). The former walk fails its request banks in the first
+       instance, and reads 4.241 against cases cut as it cuts
    * - DR-24
      - The fan goal depends on the window. The DR-13 fan settles at 7.998
        (2,999 and 3,000 groups an instance), and no deal reaches 8.0 there.

@@ -952,6 +952,28 @@ for 10 to 90%, 8.006 for 20 to 80% and 8.031 for 15 to 80%. The steady bound
 over many instances is 7.998. The strip run's 8.007 is a window figure in the
 same way, against a steady bound of 7.999.
 
+The bench's short-strip run draws the 16-bit strip of 272 indices 100 times
+back to back, with setup and dispatch always ready, and measures the rate
+between 15% and 85% of its 27,000 records. One instance is exactly 1% of the
+records, so the window runs from the last record of instance 14 to the last
+record of instance 84. That is 70 instances, or 7,560 cycles at the bound.
+
+The tolerance comes from the pattern inside each 108-cycle instance. The merge
+sends chunk 0's 126 records three a cycle, then catches up on chunk 1 at the
+same rate and follows pipe 1 at 4/3 records a cycle for the rest. The pace
+count gives 75.6 cycles at the first rate and 32.4 at the second, so the
+cycle in which a given record leaves strays from the steady line over a
+range of 15.1 cycles within an instance. Two window edges at different points of the pattern move the
+figure by at most 7.50 x 15.1 / 7,560 = 0.015. The run must therefore read
+7.50 within 0.02:
+
+* below 7.48, pipe 1 has lost cycles that the bound does not allow for
+* above 7.52, the chunks were not cut as the model cuts them, because pipe 1
+  cannot match more than one group a cycle
+
+On the present RTL both edges fall at the same point of the pattern, and the
+run reads 7.500.
+
 A stream of different draws does not balance in pairs. Every odd-count
 instance gives the pipe it starts on ``r`` words more, and that pipe changes
 with each odd-count instance, so two shapes that take turns can leave one

@@ -131,8 +131,8 @@ Open (rows in `signoff/pending`, details in `runs/`):
   the specification states tells 101 and 90 from the design (their bench
   figures are in `signoff/pending`); the other three are argued equivalent.
 - The fan goal is read over the bench's window (8.009); over whole instances
-  the fan reads 7.998, the specification's steady bound for this shape. A
-  short even-count strip drawn many times (DR-23) has no bench run yet.
+  the fan reads 7.998, the specification's steady bound for this shape. The
+  short even-count strip of DR-23 reads 7.500, its bound.
 
 Targets and measured results
 ----------------------------
@@ -141,6 +141,7 @@ Targets and measured results
 |---|---|---|---|
 | strip references a cycle | at least 8.0 | 8.007 | bench `test=strip` (r12) |
 | fan references a cycle | at least 8.0 | 8.009 over the window, 7.998 over whole instances (7.874 before DR-13) | bench `test=fan`, `fan_instances` (r12) |
+| short even-count strip references a cycle (272 16-bit indices, 100 instances) | 7.50 within 0.02 | 7.500 | bench `test=short_strip` |
 | list references a cycle (no reuse) | at least 4.0 | 4.133 | bench `test=list` (r12) |
 | first triangle latency | at most 18 cycles | 14 | bench `test=latency` (r12) |
 | pipe setup WNS at 1.111 ns (SS, 5% OCV, 35 ps) | met | +6.86 ps after the ECO (-39.5 routed) | r12 sign-off |
