@@ -963,9 +963,9 @@ sends chunk 0's 126 records three a cycle, then catches up on chunk 1 at the
 same rate and follows pipe 1 at 4/3 records a cycle for the rest. The pace
 count gives 75.6 cycles at the first rate and 32.4 at the second, so the
 cycle in which a given record leaves strays from the steady line over a
-range of 15.1 cycles within an instance. Two window edges at different points of the pattern move the
-figure by at most 7.50 x 15.1 / 7,560 = 0.015. The run must therefore read
-7.50 within 0.02:
+range of 15.1 cycles within an instance. Two window edges at different
+points of the pattern move the figure by at most 7.50 x 15.1 / 7,560 =
+0.015. The run must therefore read 7.50 within 0.02:
 
 * below 7.48, pipe 1 has lost cycles that the bound does not allow for
 * above 7.52, the chunks were not cut as the model cuts them, because pipe 1
