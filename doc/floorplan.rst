@@ -211,6 +211,16 @@ pair, VDD and VSS.
      - 0.12
      - 1.08
      - taps on the SRAMs' M4 supply stripes
+   * - M6 over the draw queue SRAMs
+     - top
+     - 0.288
+     - 1.08
+     - carry the SRAMs' current from M5 to M7
+   * - M7 over the draw queue SRAMs
+     - top
+     - 0.544
+     - 3.0
+     - two pairs over each SRAM, up to the M8 mesh
    * - M6
      - both
      - 0.288
@@ -307,12 +317,20 @@ The grid was sized from sign-off's drop and current maps of the routed top
   the drop outside the two draw queue SRAMs fell to 6.5 mV (0.93%) at most,
   highest over the band's densest logic.
 * The rest sat at the draw queue SRAMs. Sign-off draws an SRAM's current
-  from the middle of one M4 supply stripe (0.096 um wide), which lay 2.7 um
-  from the nearest M5 strap, and that stripe alone dropped about 10 mV. The
-  draw queue SRAMs now carry M5 straps of their own every 1.08 um. The banks
+  from the middle of each M4 supply stripe (0.096 um wide), which lay 2.7 um
+  from the nearest M5 strap, and that alone dropped about 10 mV. The draw
+  queue SRAMs were given M5 straps of their own every 1.08 um. The banks
   keep the core's straps: a macro grid of their own also removes the core's
   M5 straps from their 2 um halo, which left the row above the east bank
   with no via to M5 and 15 mV on VDD.
+* With those straps each draw queue SRAM still read 11.3 mV on VSS and
+  8.7 mV on VDD, although a VDD pad stands right over it. Its 5.07 mA
+  (3.55 mW) climbed from M5 to M6 only where the core's M6 straps cross it,
+  through 18 V5 vias on VSS and 12 on VDD. Each has two cuts (5.9 ohm), and
+  the busiest carried 0.54 mA on VSS and 0.97 mA on VDD, which is 3.2 and
+  5.7 mV in the via alone. The draw queue SRAMs now get M6 straps of their own
+  every 1.08 um, which gives 66 V5 vias a rail under each SRAM, and two M7
+  pairs that take the current to the M8 mesh over the SRAM itself.
 * M7 also carries the top's signals over the pipes, so it keeps its pitch.
   The pipes' current does not enter the top's analysis (sign-off gives the
   pipe instances no power there), and their M6 pins take an M7 via array

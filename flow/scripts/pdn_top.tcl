@@ -34,20 +34,24 @@ define_pdn_grid -name pipes -macro -instances {u_pipe0 u_pipe1} -grid_over_bound
 add_pdn_connect -grid pipes -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 # SRAM GRIDS
-# Sign-off draws an SRAM's current from the middle of one of its M4 supply
-# stripes. Under the core's M5 straps, 5.4 um apart, that point of a draw
-# queue SRAM lay 2.7 um along a 0.096 um stripe from the nearest via, which
-# dropped about 10 mV alone (run r11), so the draw queue SRAMs get M5 straps
-# of their own every 1.08 um. The banks keep the core's straps, because a
-# grid of their own takes the core's M5 straps off their 2 um halo as well, and
-# the row above the east bank was then left without a via to M5.
+# Sign-off draws an SRAM's current from the middle of each of its M4 supply
+# stripes. A draw queue SRAM draws about 5 mA, which under the core's grid
+# climbed to M6 through the few V5 vias below two core M6 straps (5.7 mV in
+# the busiest), so these SRAMs get M5, M6 and M7 straps of their own. The banks
+# keep the core's straps, because a grid of their own takes the core's M5
+# straps off their 2 um halo as well, and the row above the east bank was then
+# left without a via to M5.
 define_pdn_grid -name srams -macro -cells [lsearch -all -inline -not $srams fakeram_32x46] -halo {2 2 2 2}
 add_pdn_connect -grid srams -layers {M4 M5}
 
 define_pdn_grid -name queues -macro -cells fakeram_32x46 -halo {2 2 2 2}
 add_pdn_stripe -grid queues -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_stripe -grid queues -layer M6 -width 0.288 -spacing 0.096 -pitch 1.08 -offset 0.3
+add_pdn_stripe -grid queues -layer M7 -width 0.544 -spacing 0.448 -pitch 3.0 -offset 0.5
 add_pdn_connect -grid queues -layers {M4 M5}
 add_pdn_connect -grid queues -layers {M5 M6}
+add_pdn_connect -grid queues -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid queues -layers {M7 M8}
 
 pdngen
 require_connected_supplies
