@@ -716,6 +716,20 @@ Each cycle the slot map serves one write or one read. The match stage writes
 each full word that it allocates, and the launcher reads each full word once,
 so a batch of ``n`` lanes costs 2 floor(n / 4) accesses.
 
+A write waits while the word queue holds a word. A read waits while the
+launcher's current batch has a full word that has been written and not yet
+read, and the launcher's output has room for its beat. The port owns its
+cycles in turn, counted from the end of the pipe's reset, which is cycle 0:
+
+* When a write and a read both wait, the write is served in even cycles and
+  the read in odd cycles.
+* When only one of them waits, it is served in that cycle, whichever side
+  owns it.
+* When neither waits, the port is idle.
+
+So neither side waits more than one cycle for the other, and two sides that
+keep waiting share the port equally, one access each in every two cycles.
+
 On a list without reuse each reference is a new lane and a batch takes
 floor(BATCH_LANES / 3) triangles. At 32 lanes a batch holds 10 triangles in
 30 lanes, which are seven full words and a partial word of two lanes. The
@@ -760,6 +774,53 @@ chunk of 43 triangles takes 60 accesses for 129 lanes).
 On strips and fans each triangle after the first of a batch brings about one
 new vertex. A 32-lane batch then covers 30 triangles, 90 references or 22.5
 cycles of matching, and costs 16 accesses, so the port is 71% busy.
+
+The bench's slot-schedule run checks both parts of the rule on a 16-bit list
+of 12 indices drawn 280 times. Every instance is one chunk of one word and
+one batch of four triangles in 12 lanes, which are three full words and no
+partial word, so an instance costs three writes and three reads and uses no
+close register. Chunks alternate between the pipes. Setup is always ready and
+does not wait for waves, and the L2 latency is 4 cycles, so the chunk entries
+allow one instance every (4 + 5) / 8 = 1.1 cycles, 10.7 references a cycle
+(see Short instanced draws), and bind nothing here.
+
+Shader dispatch first takes no beat. Once the launchers' output buffers are
+full, only writes wait, and each is served in its cycle. A pipe can then write
+a word a cycle, which is as fast as its match allocates words on a list
+without reuse (four misses a group). The slot map does not bound the rate,
+and the match bounds it at 8.0 references a cycle. If a write that waits
+alone had to wait for its own cycle, a pipe would write one word every second
+cycle, one instance every six cycles, and the block would run at 4.0. The
+matches stop when the batch descriptor memories are nearly full, and the
+bench then lets dispatch take every beat.
+
+From then on each pipe has about 60 closed batches to launch and words to
+write, so a write and a read wait in every cycle. They alternate, each pipe
+writes one instance every six cycles, and the block runs at exactly 4.0
+references a cycle. A port that served waiting reads first would starve the
+writes until the backlog has gone. The launcher then reads two words in three
+cycles, its limit against its output registers, and the block falls to 2.67.
+
+The run measures the records over 96 instances in each part, from instance
+16 while dispatch is stopped and from the eighth instance after it resumes.
+Both pipes count the same cycles, so the records leave in a pattern that
+repeats every two instances, which is every four cycles at 6.0 references a
+cycle and every six at 4.0. A window of 96 instances holds 48 whole
+patterns, and a record strays from the steady line by less than one pattern.
+Two window edges at different points of the pattern therefore move a rate of
+4.0 by at most 4.0 x 6 / 288 = 0.083 and a rate of 8.0 by at most 8.0 x 3 /
+144 = 0.17. The run fails:
+
+* when the shared rate is outside 4.0 within 0.1
+* when the rate with dispatch stopped is at or below 4.1, which a port that
+  holds a lone write for its own cycle would give
+* when the rate with dispatch stopped is above 8.2, past the match bound
+
+The present RTL reads 4.000 shared and 6.000 with dispatch stopped. The
+second figure is below 8.0 because an expander lane pushes triangles only
+while its group packer holds three entries or fewer. After the last push of
+a one-word chunk, three entries (two triangles and the end mark), the lane
+waits one cycle, so it gives three groups in four cycles.
 
 Record buffer
 ~~~~~~~~~~~~~
