@@ -696,6 +696,24 @@ def build_short_strip():
     return case
 
 
+def build_slot_schedule():
+    """A 16-bit list of 12 indices drawn 280 times. Each instance is one chunk of one word and one
+    batch of 12 lanes, three full slot-map words and no partial word, so the slot map carries
+    three writes and three reads an instance and no close register is used."""
+    case = Case("slot_schedule", 33)
+    case.phase()
+    instances = 280
+    indices = [600 + k for k in range(12)]
+    case.draw(indices, LIST, 2, base=0x9000, instances=instances, start=0x200)
+
+    _, result, _, _ = expected(case)
+    for pipe in (0, 1):
+        lanes = [len(batch["vertices"]) for batch in result.batches[pipe]]
+        if lanes != [12] * (instances // 2):
+            raise SystemExit(f"slot_schedule: pipe {pipe} has batches of {sorted(set(lanes))} lanes")
+    return case
+
+
 def build_dispatch_capacity():
     """A one-chunk strip on pipe 0, then one-triangle instances that each take a chunk."""
     case = Case("dispatch_capacity", 25)
@@ -742,7 +760,7 @@ def main():
              build_chunks(), build_instanced(), build_stall(), build_errors(), build_registers(),
              *build_core_reset(), build_register_reset(), build_chunk_context(),
              build_dispatch_capacity(), build_slot_reuse(), *build_draw_reset(), build_odd_counts(),
-             build_steering(), build_fan_instances(), build_short_strip()]
+             build_steering(), build_fan_instances(), build_short_strip(), build_slot_schedule()]
     for case in cases:
         write(case)
     total = sum(path.stat().st_size for path in CASES.iterdir())
