@@ -70,7 +70,7 @@
       "+test=workload",
       "+test=strip,short_strip",
       "+test=fan,fan_instances",
-      "+test=list",
+      "+test=list,slot_schedule",
       "+test=latency",
       "+test=chunks,chunk_context,odd_counts,steering",
       "+test=instanced,dispatch_capacity",

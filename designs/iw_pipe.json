@@ -58,7 +58,7 @@
       "+test=workload",
       "+test=strip",
       "+test=fan",
-      "+test=list",
+      "+test=list,slot_schedule",
       "+test=latency",
       "+test=chunks,chunk_context",
       "+test=instanced,dispatch_capacity",

@@ -24,6 +24,16 @@ module ironwork_pa_tb;
   localparam real SHORT_STRIP_BOUND = 7.50;
   localparam real SHORT_STRIP_TOLERANCE = 0.02;
 
+  // SLOT MAP SCHEDULE
+  localparam int SLOT_STOPPED_FIRST = 16;      // instances of four records
+  localparam int SLOT_WINDOW_INSTANCES = 96;
+  localparam int SLOT_SHARED_SKIP = 8;
+  localparam int SLOT_QUIET = 100;             // cycles without a record that end the stop
+  localparam real SLOT_STOPPED_FLOOR = 4.1;
+  localparam real SLOT_STOPPED_CEILING = 8.2;
+  localparam real SLOT_SHARED_RATE = 4.0;
+  localparam real SLOT_SHARED_TOLERANCE = 0.1;
+
   // REGISTER MAP
   localparam logic [7:0] ADDR_ID = 8'h00;
   localparam logic [7:0] ADDR_CONTROL = 8'h01;
@@ -1186,6 +1196,67 @@ module ironwork_pa_tb;
     check_idle();
   endtask
 
+  // Dispatch is stopped until the slot maps are full and records stop, then it takes every beat.
+  // Both windows are counted in whole instances of the case.
+  task automatic run_slot_schedule();
+    real stopped_rate;
+    real shared_rate;
+    int seen;
+    longint quiet_since;
+    load_case("slot_schedule");
+    measure_low = 4 * SLOT_STOPPED_FIRST;
+    measure_high = measure_low + 4 * SLOT_WINDOW_INSTANCES;
+    measure_low_cycle = -1;
+    measure_high_cycle = -1;
+    dispatch_stop_start = cycle;
+    dispatch_stop_length = 64'h7FFF_FFFF;
+    set_targets(0);
+
+    // WRITES ALONE
+    seen = -1;
+    quiet_since = cycle;
+    do begin
+      @(posedge clk);
+      if (record_index != seen) begin
+        seen = record_index;
+        quiet_since = cycle;
+      end
+    end while (cycle - quiet_since < SLOT_QUIET && record_index < target_records);
+    stopped_rate = window_rate();
+    $display("dispatch stopped for %0d cycles, %0d of %0d records and %0d wave beats out",
+             cycle - dispatch_stop_start, record_index, target_records,
+             beat_index[0] + beat_index[1]);
+
+    // WRITES AND READS
+    measure_low = 4 * (record_index / 4 + SLOT_SHARED_SKIP);
+    measure_high = measure_low + 4 * SLOT_WINDOW_INSTANCES;
+    measure_low_cycle = -1;
+    measure_high_cycle = -1;
+    if (measure_high > target_records) begin
+      fail($sformatf("slot_schedule: %0d records left after the stop, %0d needed",
+                     target_records - record_index, measure_high - record_index));
+    end
+    dispatch_stop_length = cycle - dispatch_stop_start;
+    wait_outputs();
+    wait_cycles(phase_gap);
+    shared_rate = window_rate();
+
+    $display("FIGURE slot_stopped_refs_per_cycle %0.3f", stopped_rate);
+    $display("FIGURE slot_shared_refs_per_cycle %0.3f", shared_rate);
+    if (stopped_rate <= SLOT_STOPPED_FLOOR || stopped_rate > SLOT_STOPPED_CEILING) begin
+      fail($sformatf("writes alone at %0.3f references a cycle, expected above %0.2f and at most %0.2f",
+                     stopped_rate, SLOT_STOPPED_FLOOR, SLOT_STOPPED_CEILING));
+    end
+    if (shared_rate < SLOT_SHARED_RATE - SLOT_SHARED_TOLERANCE
+        || shared_rate > SLOT_SHARED_RATE + SLOT_SHARED_TOLERANCE) begin
+      fail($sformatf("writes and reads sharing the slot map at %0.3f references a cycle, outside %0.2f +- %0.2f",
+                     shared_rate, SLOT_SHARED_RATE, SLOT_SHARED_TOLERANCE));
+    end
+    check_counters(-1, 0, "slot_schedule");
+    check_credit_stalls(0);
+    check_idle();
+  endtask
+
   // The L2 model returns each chunk's responses back to back once the chunk's last request is
   // in, first on the strip of two shared-tail chunks and then on the fan case.
   task automatic run_steering();
@@ -1722,6 +1793,10 @@ module ironwork_pa_tb;
         setup_waits_for_wave = 1'b0;
         l2_latency = 20;
       end
+      "slot_schedule": begin
+        setup_waits_for_wave = 1'b0;
+        l2_latency = 4;
+      end
       "steering": begin
         l2_latency = 20;
         l2_chunk_bursts = 1'b1;
@@ -1831,6 +1906,7 @@ module ironwork_pa_tb;
       "short_strip": run_short_strip();
       "steering": run_steering();
       "list": run_throughput("list", "list_refs_per_cycle");
+      "slot_schedule": run_slot_schedule();
       "latency": run_latency();
       "instanced": run_instanced();
       "stall": run_stall();
