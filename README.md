@@ -127,9 +127,10 @@ Open (rows in `signoff/pending`, details in `runs/`):
   --only slack -D period=1064`).
 - `make signoff` from a clean checkout has not been timed; it now runs the
   pipe's chain and sign-off beside the top's chain.
-- Mutants: survivors top 23, 101 and 104, pipe 90 and 96. No figure that
-  the specification states tells 101 and 90 from the design (their bench
-  figures are in `signoff/pending`); the other three are argued equivalent.
+- Mutants: survivors top 23 and 104 and pipe 96, argued equivalent in
+  `signoff/pending`. Top 101 and pipe 90, which change the slot map's access
+  schedule, are caught by the slot-schedule run since the specification
+  states that schedule.
 - The fan goal is read over the bench's window (8.009); over whole instances
   the fan reads 7.998, the specification's steady bound for this shape. The
   short even-count strip of DR-23 reads 7.500, its bound.
@@ -143,6 +144,7 @@ Targets and measured results
 | fan references a cycle | at least 8.0 | 8.009 over the window, 7.998 over whole instances (7.874 before DR-13) | bench `test=fan`, `fan_instances` (r12) |
 | short even-count strip references a cycle (272 16-bit indices, 100 instances) | 7.50 within 0.02 | 7.500 | bench `test=short_strip` |
 | list references a cycle (no reuse) | at least 4.0 | 4.133 | bench `test=list` (r12) |
+| slot-map schedule, 16-bit list of 12 indices drawn 280 times: writes and reads sharing the port / writes alone | 4.0 within 0.1 / above 4.1, at most 8.2 | 4.000 / 6.000 | bench `test=slot_schedule`, commit 0ad8818 |
 | first triangle latency | at most 18 cycles | 14 | bench `test=latency` (r12) |
 | pipe setup WNS at 1.111 ns (SS, 5% OCV, 35 ps) | met | +6.86 ps after the ECO (-39.5 routed) | r12 sign-off |
 | pipe hold WNS | met | +5.44 ps after the ECO (-9.5 routed) | r12 sign-off |
