@@ -1196,7 +1196,7 @@ module ironwork_pa_tb;
     check_idle();
   endtask
 
-  // Dispatch is stopped until the slot maps are full and records stop, then it takes every beat.
+  // Dispatch is stopped until the matches stall and records stop, then it takes every beat.
   // Both windows are counted in whole instances of the case.
   task automatic run_slot_schedule();
     real stopped_rate;
