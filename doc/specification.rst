@@ -1045,8 +1045,11 @@ against 5,750 groups, a bound of 6.74, the same as with 16-word chunks. The
 bound of such a stream is ``3 T / max(G0, G1)`` with ``T``, ``G0`` and
 ``G1`` summed over the stream.
 
-Lists without reuse are bound by the slot map of each pipe at 4.29 references
-a cycle (table above). Index fetch sets a second bound. A chunk's 16 requests
+Lists without reuse are bound by the slot map of each pipe at 4.50 references
+a cycle at ``BATCH_LANES`` = 27 (table above). A probe over a long 16-bit list
+read 4.43 in one window, below that bound, because the slot map's port is at
+times idle while the launcher's output is full. This is not a bench run and
+stays above the required 4.0. Index fetch sets a second bound. A chunk's 16 requests
 all go to one bank, so at one request every two cycles a bank the fetch
 delivers 0.5 words a cycle. That is 8 references a cycle with 16-bit indices
 but exactly 4.0 with 32-bit indices, which leaves no margin on a 32-bit list.
