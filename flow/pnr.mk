@@ -263,49 +263,45 @@ $(TOP_BUILD)/grt.odb: $(TOP_BUILD)/cts.odb $(TOP_BUILD)/grt.stamp
 $(TOP_BUILD)/route.stamp: FORCE
 	@scripts/stamp.sh $@ $(PNR_SCRIPTS)/drt.tcl $(PNR_SCRIPTS)/drt_top.tcl $(PNR_COMMON) -- $(TOP_ENV) $(TOP_ROUTE)
 
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/grt.odb $(TOP_BUILD)/route.stamp
-	$(TOP_ENV) $(TOP_ROUTE) IN_DB=$< OUT_DB=$@ OUT_DEF=$(TOP_BUILD)/final.def \
-	  OUT_VERILOG=$(TOP_BUILD)/final.v REPORT_DIR=$(TOP_BUILD)/reports \
+$(TOP_BUILD)/route.odb: $(TOP_BUILD)/grt.odb $(TOP_BUILD)/route.stamp
+	$(TOP_ENV) $(TOP_ROUTE) IN_DB=$< OUT_DB=$@ OUT_DEF=$(TOP_BUILD)/route.def \
+	  OUT_VERILOG=$(TOP_BUILD)/route.v REPORT_DIR=$(TOP_BUILD)/reports \
 	  $(PNR_OPENROAD) -log $(TOP_BUILD)/logs/route.log $(PNR_SCRIPTS)/drt_top.tcl
 
 $(TOP_BUILD)/extract.stamp: FORCE
 	@scripts/stamp.sh $@ $(PNR_SCRIPTS)/extract.tcl $(PNR_COMMON) $(TOP_SDC) -- $(TOP_ENV)
 
 # The routed top is timed against the routed pipe's views.
+$(TOP_BUILD)/route.spef: $(TOP_BUILD)/route.odb $(TOP_BUILD)/extract.stamp $(PIPE_VIEW_FILES)
+	$(TOP_ENV) BLOCK_LIBS=$(PIPE_VIEWS)/iw_pipe_CORNER.lib IN_DB=$< OUT_SPEF=$@ \
+	  $(PNR_OPENROAD) -log $(TOP_BUILD)/reports/route.rpt $(PNR_SCRIPTS)/extract.tcl
+
+# TIMING ECO OF THE ROUTED TOP
+# The pipe's round on the routed, extracted top, timed against the routed
+# pipe's views: hold, which the global-route stage leaves to it (run r09),
+# setup and slew. The fence groups take the new cells before legalization.
+TOP_ECO       = TOP_LAYER=M7 SCAN_FREE=1 SETUP_MARGIN=5 HOLD_MARGIN=5 ECO_PORT_BUFFERS=
+TOP_ECO_BUILD = $(TOP_BUILD)/eco
+$(TOP_BUILD)/eco.stamp: FORCE
+	@scripts/stamp.sh $@ $(PNR_SCRIPTS)/eco.tcl $(PNR_SCRIPTS)/hold.tcl $(PNR_SCRIPTS)/eco_route.tcl $(PNR_SCRIPTS)/fence.tcl $(PNR_COMMON) $(TOP_SDC) -- $(TOP_ENV) $(TOP_ECO)
+
+$(TOP_ECO_BUILD)/eco.odb: $(TOP_BUILD)/route.odb $(TOP_BUILD)/route.spef $(TOP_BUILD)/eco.stamp $(PIPE_VIEW_FILES)
+	mkdir -p $(TOP_ECO_BUILD)
+	$(TOP_ENV) $(TOP_ECO) BLOCK_LIBS=$(PIPE_VIEWS)/iw_pipe_CORNER.lib IN_DB=$< SPEF=$(TOP_BUILD)/route.spef \
+	  OUT_DB=$@ REPORT_DIR=$(TOP_ECO_BUILD) \
+	  $(PNR_OPENROAD) -log $(TOP_BUILD)/logs/eco.log $(PNR_SCRIPTS)/eco.tcl
+
+$(TOP_BUILD)/final.odb: $(TOP_ECO_BUILD)/eco.odb
+	$(call eco_route,$(TOP_ENV) $(TOP_ECO),$(TOP_ECO_BUILD),$(TOP_BUILD)/logs,$(TOP_BUILD))
+
+eco-top: $(TOP_BUILD)/final.spef
+
 $(TOP_BUILD)/final.spef: $(TOP_BUILD)/final.odb $(TOP_BUILD)/extract.stamp $(PIPE_VIEW_FILES)
 	$(TOP_ENV) BLOCK_LIBS=$(PIPE_VIEWS)/iw_pipe_CORNER.lib IN_DB=$< OUT_SPEF=$@ \
 	  $(PNR_OPENROAD) -log $(TOP_BUILD)/reports/final.rpt $(PNR_SCRIPTS)/extract.tcl
 
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(PIPE_BUILD)/final.gds
 	$(call stream,ironwork_pa,$(TOP_BUILD),$(abspath $(PIPE_BUILD)/abstract/iw_pipe.lef),$(abspath $(PIPE_BUILD)/final.gds))
-
-# TIMING ECO OF THE ROUTED TOP (not yet in the top's chain)
-# The same round as the pipe's on the routed, extracted top, timed against
-# the routed pipe's views: hold, which the global-route stage leaves to it
-# (run r09), setup and slew. The fence groups take the new cells before
-# legalization.
-TOP_ECO       = TOP_LAYER=M7 SCAN_FREE=1 SETUP_MARGIN=5 HOLD_MARGIN=5 ECO_PORT_BUFFERS=
-TOP_ECO_BUILD = $(TOP_BUILD)/eco
-$(TOP_BUILD)/eco.stamp: FORCE
-	@scripts/stamp.sh $@ $(PNR_SCRIPTS)/eco.tcl $(PNR_SCRIPTS)/hold.tcl $(PNR_SCRIPTS)/eco_route.tcl $(PNR_SCRIPTS)/fence.tcl $(PNR_COMMON) $(TOP_SDC) -- $(TOP_ENV) $(TOP_ECO)
-
-$(TOP_ECO_BUILD)/eco.odb: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef $(TOP_BUILD)/eco.stamp $(PIPE_VIEW_FILES)
-	mkdir -p $(TOP_ECO_BUILD)/logs
-	$(TOP_ENV) $(TOP_ECO) BLOCK_LIBS=$(PIPE_VIEWS)/iw_pipe_CORNER.lib IN_DB=$< SPEF=$(TOP_BUILD)/final.spef \
-	  OUT_DB=$@ REPORT_DIR=$(TOP_ECO_BUILD) \
-	  $(PNR_OPENROAD) -log $(TOP_BUILD)/logs/eco.log $(PNR_SCRIPTS)/eco.tcl
-
-$(TOP_ECO_BUILD)/final.odb: $(TOP_ECO_BUILD)/eco.odb
-	$(call eco_route,$(TOP_ENV) $(TOP_ECO),$(TOP_ECO_BUILD),$(TOP_BUILD)/logs,$(TOP_ECO_BUILD))
-
-$(TOP_ECO_BUILD)/final.spef: $(TOP_ECO_BUILD)/final.odb $(TOP_BUILD)/extract.stamp $(PIPE_VIEW_FILES)
-	$(TOP_ENV) BLOCK_LIBS=$(PIPE_VIEWS)/iw_pipe_CORNER.lib IN_DB=$< OUT_SPEF=$@ \
-	  $(PNR_OPENROAD) -log $(TOP_ECO_BUILD)/final.rpt $(PNR_SCRIPTS)/extract.tcl
-
-$(TOP_ECO_BUILD)/final.gds: $(TOP_ECO_BUILD)/final.odb $(PIPE_BUILD)/final.gds
-	$(call stream,ironwork_pa,$(TOP_ECO_BUILD),$(abspath $(PIPE_BUILD)/abstract/iw_pipe.lef),$(abspath $(PIPE_BUILD)/final.gds))
-
-eco-top: $(TOP_ECO_BUILD)/final.spef $(TOP_ECO_BUILD)/final.gds
 
 timing-top: $(TOP_BUILD)/place.odb
 	for period in $(PNR_PERIODS); do \

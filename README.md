@@ -212,8 +212,9 @@ rumur (`apt-get install rumur`).
   route-top`. A stage runs again only when its input database, or the content
   of its scripts, constraints or settings, changes. `make eco-pipe` runs the
   pipe's timing ECO on its routed database (`build/iw_pipe/route.odb`) into
-  its final database; `make eco-top` does the same for the routed top into
-  `build/ironwork_pa/eco/`, which nothing reads yet.
+  its final database; `make eco-top` does the same for the routed top
+  (`build/ironwork_pa/route.odb`), and both ECOs are part of `route-pipe` and
+  `route-top`.
 - `signoff run signoff/LEVEL.toml --only slack -D period=1064 --out DIR`
   times a level's database at the 940 MHz revision's period.
 - Diagnostics: `flow/scripts/grt_probe.tcl` (a short global route of a
