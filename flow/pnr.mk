@@ -122,13 +122,14 @@ $(PIPE_BUILD)/route.spef: $(PIPE_BUILD)/route.odb $(PIPE_BUILD)/extract.stamp
 	  $(PNR_OPENROAD) -log $(PIPE_BUILD)/reports/route.rpt $(PNR_SCRIPTS)/extract.tcl
 
 # TIMING ECO
-# One round on the routed, extracted pipe: port buffers, slew, setup and hold
+# Two rounds on the routed, extracted pipe: port buffers, slew, setup and hold
 # repair on the extracted wires, with only new and resized cells moving
-# (eco.tcl, into build/iw_pipe/eco/), then the route of what it left
-# unrouted, in sessions of their own (eco_route.tcl, see eco_route above),
-# which gives the pipe's final database. Run r10: setup -49.98 to +0.10 ps
-# and hold -7.68 to +4.62 ps extracted, no router violation.
-PIPE_ECO_BUILD = $(PIPE_BUILD)/eco
+# (eco.tcl), then the route of what it left unrouted, in sessions of their own
+# (eco_route.tcl, see eco_route above). The second round repairs what the
+# first one's route took back: in run r13 the first round's hold estimate of
+# +8.19 ps read -1.56 ps extracted, at one index queue SRAM input.
+PIPE_ECO_BUILD  = $(PIPE_BUILD)/eco
+PIPE_ECO2_BUILD = $(PIPE_BUILD)/eco2
 $(PIPE_BUILD)/eco.stamp: FORCE
 	@scripts/stamp.sh $@ $(PNR_SCRIPTS)/eco.tcl $(PNR_SCRIPTS)/hold.tcl $(PNR_SCRIPTS)/eco_route.tcl $(PNR_COMMON) $(PIPE_SDC) -- $(PIPE_ENV) $(PIPE_ECO)
 
@@ -137,8 +138,20 @@ $(PIPE_ECO_BUILD)/eco.odb: $(PIPE_BUILD)/route.odb $(PIPE_BUILD)/route.spef $(PI
 	$(PIPE_ENV) $(PIPE_ECO) IN_DB=$< SPEF=$(PIPE_BUILD)/route.spef OUT_DB=$@ REPORT_DIR=$(PIPE_ECO_BUILD) \
 	  $(PNR_OPENROAD) -log $(PIPE_BUILD)/logs/eco.log $(PNR_SCRIPTS)/eco.tcl
 
-$(PIPE_BUILD)/final.odb: $(PIPE_ECO_BUILD)/eco.odb
-	$(call eco_route,$(PIPE_ENV) $(PIPE_ECO),$(PIPE_ECO_BUILD),$(PIPE_BUILD)/logs,$(PIPE_BUILD))
+$(PIPE_ECO_BUILD)/final.odb: $(PIPE_ECO_BUILD)/eco.odb
+	$(call eco_route,$(PIPE_ENV) $(PIPE_ECO),$(PIPE_ECO_BUILD),$(PIPE_BUILD)/logs,$(PIPE_ECO_BUILD))
+
+$(PIPE_ECO_BUILD)/final.spef: $(PIPE_ECO_BUILD)/final.odb $(PIPE_BUILD)/extract.stamp
+	$(PIPE_ENV) IN_DB=$< OUT_SPEF=$@ \
+	  $(PNR_OPENROAD) -log $(PIPE_ECO_BUILD)/final.rpt $(PNR_SCRIPTS)/extract.tcl
+
+$(PIPE_ECO2_BUILD)/eco.odb: $(PIPE_ECO_BUILD)/final.odb $(PIPE_ECO_BUILD)/final.spef $(PIPE_BUILD)/eco.stamp
+	mkdir -p $(PIPE_ECO2_BUILD)
+	$(PIPE_ENV) $(PIPE_ECO) IN_DB=$< SPEF=$(PIPE_ECO_BUILD)/final.spef OUT_DB=$@ REPORT_DIR=$(PIPE_ECO2_BUILD) \
+	  $(PNR_OPENROAD) -log $(PIPE_ECO2_BUILD)/eco.log $(PNR_SCRIPTS)/eco.tcl
+
+$(PIPE_BUILD)/final.odb: $(PIPE_ECO2_BUILD)/eco.odb
+	$(call eco_route,$(PIPE_ENV) $(PIPE_ECO),$(PIPE_ECO2_BUILD),$(PIPE_ECO2_BUILD),$(PIPE_BUILD))
 
 eco-pipe: $(PIPE_BUILD)/final.spef
 
