@@ -13,6 +13,7 @@ FORCE:
 
 include flow/synth.mk
 include flow/pnr.mk
+include flow/eco940.mk
 
 .PHONY: help ci model cases selftest bench-top bench-pipe coverage-top coverage-pipe early-pipe early-top picture picture-route handoff \
         signoff signoff-pipe signoff-top check-power-sources
@@ -23,6 +24,7 @@ help:
 	@echo "make cases       regenerate tests/cases from the reference model"
 	@echo "make synth-pipe synth-top place-pipe place-top timing-pipe timing-top"
 	@echo "make signoff     every level from a clean build, then the sign-off runs"
+	@echo "make eco940-pipe eco940-top signoff940   the 940 MHz ECO rounds and their sign-off runs"
 
 # MODELS
 selftest:
@@ -173,6 +175,7 @@ signoff:
 	$(MAKE) -k -j 2 signoff-pipe route-top || status=1; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) signoff-top || status=1; \
+	$(MAKE) signoff940 || status=1; \
 	$(MAKE) -k -j 4 flat-timing || status=1; \
 	$(MAKE) check-targets || status=1; \
 	$(MAKE) scan-shift-pipe || status=1; \

@@ -1,0 +1,60 @@
+source $::env(FLOW_DIR)/scripts/common.tcl
+source $::env(FLOW_DIR)/scripts/hold.tcl
+source $::env(ECO_DIR)/round.tcl
+
+read_db $::env(IN_DB)
+
+# CONSTRAINTS AT 1064 PS
+# SLVT is open to this round (the 900 MHz stages bar it). CLK_PERIOD sets the
+# func SDC's clock.
+set_dont_use $dont_use
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
+
+# The scan controls are free, so that shift paths get hold repair, but the
+# scan enable's own paths are timed at the shift period by sign-off.
+set_false_path -from [get_ports {scan_en test_mode}]
+
+# PARASITICS
+# Every net keeps the frozen database's extracted parasitics. Nets that the
+# repairs make or change are judged without estimates (EST-0104 otherwise,
+# see flow/scripts/eco.tcl).
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
+foreach corner $corner_names {
+  read_spef -corner $corner $::env(SPEF)
+}
+
+puts "frozen database at $::env(CLK_PERIOD) ps, extracted"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_vt_share
+
+set held [hold_clock_tree]
+set before [cell_snapshot]
+remove_fillers
+global_route -start_incremental
+
+# SETUP
+# Sizing, Vt swaps and buffering only: no pin swaps, no gate clones and no
+# buffer removal, so that every change is an instance added or resized.
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_buffer_percent $::env(BUFFER_PERCENT) \
+  -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+
+# HOLD
+# Hold was met at freeze, so only what the setup repair broke is mended.
+repair_hold $dont_use -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN) \
+  -max_buffer_percent $::env(BUFFER_PERCENT)
+
+puts "after the repairs (the nets that they made or changed without wires)"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_vt_share
+
+finish_round $before
+release_clock_tree $held
+write_db $::env(OUT_DB)

@@ -1,0 +1,196 @@
+# CLOCK TREE AND REGISTERS
+# From each clock port down to the register clock pins, every buffer,
+# inverter, delay cell and clock gate and every net between them is made
+# dont_touch, and so is every register and clock gate, so that the tree keeps
+# its cells, places and loads. The flags are cleared again before the
+# database is written (release_clock_tree).
+proc hold_clock_tree {} {
+  set block [ord::get_db_block]
+  set held {}
+  set nets {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set bterm [$block findBTerm [get_full_name $source]]
+      if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+        lappend nets [$bterm getNet]
+      }
+    }
+  }
+  set tree_cells 0
+  set tree_nets 0
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[$net isDoNotTouch]} {
+      continue
+    }
+    $net setDoNotTouch 1
+    lappend held $net
+    incr tree_nets
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[string match ICG* $master] && $pin eq "CLK"} {
+        set output [$inst findITerm GCLK]
+      } elseif {[regexp {^(BUF|INV|HB)} $master] && $pin eq "A"} {
+        set output [$inst findITerm Y]
+      } else {
+        continue
+      }
+      if {![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend held $inst
+        incr tree_cells
+      }
+      if {[$output getNet] ne "NULL"} {
+        lappend nets [$output getNet]
+      }
+    }
+  }
+  set registers 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isSequential] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held $inst
+      incr registers
+    }
+  }
+  puts "clock tree held: $tree_cells cells, $tree_nets nets, $registers registers"
+  return $held
+}
+
+proc release_clock_tree {held} {
+  foreach object $held {
+    $object setDoNotTouch 0
+  }
+}
+
+# CELL SHARES
+proc report_vt_share {} {
+  set cells 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL}} {
+      continue
+    }
+    incr cells
+    if {[string match *_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  puts [format "SLVT share %.2f%% (%d of %d cells)" [expr {100.0 * $slvt / max($cells, 1)}] $slvt $cells]
+}
+
+# The master and place of every instance, by name
+proc cell_snapshot {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $cells
+}
+
+# LEGALIZATION, WIRES AND FILL
+# As in the 900 MHz ECO (flow/scripts/eco.tcl): unchanged cells are locked, so
+# that only new and resized cells move. The nets of every new, resized or
+# moved cell, and of the cells within 1 um of it, lose their wires, because
+# the router found no access point on an untouched pin next to a new cell in
+# run r09 (DRT-1231). The route follows in a session of its own.
+proc finish_round {before} {
+  set block [ord::get_db_block]
+  if {[llength [$block getRegions]] > 0} {
+    join_fence_groups
+  }
+
+  set unchanged {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] ni {LOCKED FIRM COVER}} {
+      lappend unchanged $inst
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst $unchanged {
+    $inst setPlacementStatus PLACED
+  }
+  if {[catch {check_placement -verbose} message]} {
+    fail "placement is not legal: $message"
+  }
+
+  set changed {}
+  set added 0
+  set resized 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+      continue
+    }
+    set now [list $master {*}[$inst getLocation]]
+    if {![dict exists $before $name]} {
+      incr added
+      lappend changed $inst
+    } elseif {[dict get $before $name] ne $now} {
+      if {[lindex [dict get $before $name] 0] ne $master} {
+        incr resized
+      }
+      lappend changed $inst
+    }
+  }
+
+  set reach [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
+  set boxes {}
+  foreach inst $changed {
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+      [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+  }
+  set touched {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set near [expr {[lsearch -exact $changed $inst] >= 0}]
+    if {!$near} {
+      foreach area $boxes {
+        lassign $area x0 y0 x1 y1
+        if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+          set near 1
+          break
+        }
+      }
+    }
+    if {!$near} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "round: $added cells added, $resized resized, [llength $changed] added, resized or moved, [dict size $touched] nets to route again"
+  global_route -end_incremental
+
+  set fill_cells {}
+  foreach flavour {L R SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+      lappend fill_cells ${cell}_ASAP7_75t_$flavour
+    }
+  }
+  filler_placement $fill_cells
+  global_connect
+  require_connected_supplies
+}

@@ -1,0 +1,106 @@
+# 940 MHZ REVISION
+# Timing ECO rounds on the frozen 900 MHz databases, each a script in eco/,
+# with the clock at 1064 ps. The 900 MHz chain and its outputs stay as they
+# are; a round writes its own level's folder under build/LEVEL_940/. After
+# each round, scripts/eco_count.py writes its changed instances to eco/ and
+# its counts to runs/, and fails above the touch or SLVT budget.
+ECO_DIR       = eco
+ECO940_ENV    = ECO_DIR=$(ECO_DIR) CLK_PERIOD=1064
+
+.PHONY: eco940-pipe eco940-top signoff940-pipe signoff940-top signoff940
+
+# PIPE
+PIPE940_BUILD = build/iw_pipe_940
+PIPE940_ROUND = $(ECO_DIR)/iw_pipe_r1.tcl
+PIPE940_ECO   = TOP_LAYER=M6 SCAN_FREE=1 SETUP_MARGIN=5 HOLD_MARGIN=2 BUFFER_PERCENT=1
+PIPE940_ENV   = $(PIPE_ENV) $(ECO940_ENV) $(PIPE940_ECO)
+PIPE940_VIEWS = $(PIPE940_BUILD)/views
+
+$(PIPE940_BUILD)/round.stamp: FORCE
+	@scripts/stamp.sh $@ $(PIPE940_ROUND) $(ECO_DIR)/round.tcl $(PNR_SCRIPTS)/hold.tcl $(PNR_SCRIPTS)/eco_route.tcl $(PNR_COMMON) $(PIPE_SDC) -- $(PIPE940_ENV)
+
+$(PIPE940_BUILD)/eco/eco.odb: $(PIPE_BUILD)/final.odb $(PIPE_BUILD)/final.spef $(PIPE940_BUILD)/round.stamp
+	mkdir -p $(PIPE940_BUILD)/eco $(PIPE940_BUILD)/logs $(PIPE940_BUILD)/reports
+	$(PIPE940_ENV) IN_DB=$< SPEF=$(PIPE_BUILD)/final.spef OUT_DB=$@ \
+	  $(PNR_OPENROAD) -log $(PIPE940_BUILD)/logs/round.log $(PIPE940_ROUND)
+
+$(PIPE940_BUILD)/final.odb: $(PIPE940_BUILD)/eco/eco.odb
+	$(call eco_route,$(PIPE940_ENV),$(PIPE940_BUILD)/eco,$(PIPE940_BUILD)/logs,$(PIPE940_BUILD))
+
+$(PIPE940_BUILD)/extract.stamp: FORCE
+	@scripts/stamp.sh $@ $(PNR_SCRIPTS)/extract.tcl $(PNR_COMMON) $(PIPE_SDC) -- $(PIPE_ENV) $(ECO940_ENV)
+
+$(PIPE940_BUILD)/final.spef: $(PIPE940_BUILD)/final.odb $(PIPE940_BUILD)/extract.stamp
+	$(PIPE_ENV) $(ECO940_ENV) IN_DB=$< OUT_SPEF=$@ \
+	  $(PNR_OPENROAD) -log $(PIPE940_BUILD)/reports/final.rpt $(PNR_SCRIPTS)/extract.tcl
+
+$(PIPE940_BUILD)/final.gds: $(PIPE940_BUILD)/final.odb
+	$(call stream,iw_pipe,$(PIPE940_BUILD),,)
+
+# Each timing view comes from a session of its own corner.
+$(PIPE940_BUILD)/views.stamp: FORCE
+	@scripts/stamp.sh $@ $(PNR_SCRIPTS)/views.tcl $(PNR_COMMON) -- $(PIPE_ENV)
+
+$(PIPE940_VIEWS)/iw_pipe_%.lib: $(PIPE940_BUILD)/final.spef $(PIPE940_BUILD)/views.stamp
+	mkdir -p $(PIPE940_VIEWS)
+	$(PIPE_ENV) CORNERS=$* IN_DB=$(PIPE940_BUILD)/final.odb SPEF=$< OUT_LIB=$@ \
+	  $(if $(filter slow,$*),OUT_LEF=$(PIPE940_VIEWS)/iw_pipe.lef) \
+	  $(PNR_OPENROAD) -log $(PIPE940_BUILD)/logs/views_$*.log $(PNR_SCRIPTS)/views.tcl
+
+$(PIPE940_VIEWS)/iw_pipe.lef: $(PIPE940_VIEWS)/iw_pipe_slow.lib
+
+PIPE940_VIEW_FILES = $(foreach corner,slow fast typical,$(PIPE940_VIEWS)/iw_pipe_$(corner).lib) $(PIPE940_VIEWS)/iw_pipe.lef
+
+# The pipe's count alone is held to the budgets as a share of its own
+# instances; the block's share is counted with the top's round.
+eco940-pipe: $(PIPE940_BUILD)/final.spef $(PIPE940_BUILD)/final.gds $(PIPE940_VIEW_FILES)
+	python3 scripts/eco_count.py --pipe $(PIPE_BUILD)/final.odb $(PIPE940_BUILD)/final.odb \
+	  --list iw_pipe=$(ECO_DIR)/iw_pipe_r1.changes --summary runs/eco940_iw_pipe_r1.txt
+
+signoff940-pipe: eco940-pipe
+	signoff run signoff/iw_pipe_940.toml -j $(SIGNOFF_CORES) --out build/signoff/iw_pipe_940
+
+# TOP
+# The round starts from the top after its own ECO and times the pipes by
+# their 940 MHz views.
+TOP940_BUILD  = build/ironwork_pa_940
+TOP940_ROUND  = $(ECO_DIR)/ironwork_pa_r1.tcl
+TOP940_ECO    = TOP_LAYER=M7 SCAN_FREE=1 SETUP_MARGIN=5 HOLD_MARGIN=2 BUFFER_PERCENT=1
+TOP940_ENV    = $(TOP_ENV) $(ECO940_ENV) $(TOP940_ECO) BLOCK_LIBS=$(PIPE940_VIEWS)/iw_pipe_CORNER.lib
+
+$(TOP940_BUILD)/round.stamp: FORCE
+	@scripts/stamp.sh $@ $(TOP940_ROUND) $(ECO_DIR)/round.tcl $(PNR_SCRIPTS)/hold.tcl $(PNR_SCRIPTS)/eco_route.tcl $(PNR_SCRIPTS)/fence.tcl $(PNR_COMMON) $(TOP_SDC) -- $(TOP940_ENV)
+
+$(TOP940_BUILD)/eco/eco.odb: $(TOP_ECO_BUILD)/final.odb $(TOP_ECO_BUILD)/final.spef $(TOP940_BUILD)/round.stamp $(PIPE940_VIEW_FILES)
+	mkdir -p $(TOP940_BUILD)/eco $(TOP940_BUILD)/logs $(TOP940_BUILD)/reports
+	$(TOP940_ENV) IN_DB=$< SPEF=$(TOP_ECO_BUILD)/final.spef OUT_DB=$@ \
+	  $(PNR_OPENROAD) -log $(TOP940_BUILD)/logs/round.log $(TOP940_ROUND)
+
+$(TOP940_BUILD)/final.odb: $(TOP940_BUILD)/eco/eco.odb
+	$(call eco_route,$(TOP940_ENV),$(TOP940_BUILD)/eco,$(TOP940_BUILD)/logs,$(TOP940_BUILD))
+
+$(TOP940_BUILD)/extract.stamp: FORCE
+	@scripts/stamp.sh $@ $(PNR_SCRIPTS)/extract.tcl $(PNR_COMMON) $(TOP_SDC) -- $(TOP_ENV) $(ECO940_ENV) BLOCK_LIBS=$(PIPE940_VIEWS)/iw_pipe_CORNER.lib
+
+$(TOP940_BUILD)/final.spef: $(TOP940_BUILD)/final.odb $(TOP940_BUILD)/extract.stamp $(PIPE940_VIEW_FILES)
+	$(TOP_ENV) $(ECO940_ENV) BLOCK_LIBS=$(PIPE940_VIEWS)/iw_pipe_CORNER.lib IN_DB=$< OUT_SPEF=$@ \
+	  $(PNR_OPENROAD) -log $(TOP940_BUILD)/reports/final.rpt $(PNR_SCRIPTS)/extract.tcl
+
+$(TOP940_BUILD)/final.gds: $(TOP940_BUILD)/final.odb $(PIPE940_BUILD)/final.gds
+	$(call stream,ironwork_pa,$(TOP940_BUILD),$(abspath $(PIPE_BUILD)/abstract/iw_pipe.lef),$(abspath $(PIPE940_BUILD)/final.gds))
+
+# The block's count: every change in the pipe counts for both copies.
+eco940-top: $(TOP940_BUILD)/final.spef $(TOP940_BUILD)/final.gds
+	python3 scripts/eco_count.py --pipe $(PIPE_BUILD)/final.odb $(PIPE940_BUILD)/final.odb \
+	  --top $(TOP_ECO_BUILD)/final.odb $(TOP940_BUILD)/final.odb \
+	  --list ironwork_pa=$(ECO_DIR)/ironwork_pa_r1.changes --summary runs/eco940_ironwork_pa_r1.txt
+
+signoff940-top: eco940-top check-power-sources
+	signoff run signoff/ironwork_pa_940.toml -j $(SIGNOFF_CORES) --out build/signoff/ironwork_pa_940
+
+# The top's run reads the pipe's report (the levels check), so the pipe goes first.
+signoff940:
+	status=0; \
+	$(MAKE) signoff940-pipe || status=1; \
+	$(MAKE) signoff940-top || status=1; \
+	exit $$status
