@@ -479,3 +479,58 @@ It runs as ``make check-floorplan-pipe`` and ``make check-floorplan-top``
 with its slot map turned to R0 fails "faces its pins to the core edge", and
 the unstitched floorplan database fails the scan chain items. Both placed
 levels of runs r05 and r06 pass it.
+
+940 MHz ECO rounds
+------------------
+
+The 940 MHz revision is reached by ECO rounds on the frozen databases: the
+pipe's ``build/iw_pipe/final.odb`` and the top's database after its own ECO,
+``build/ironwork_pa/eco/final.odb``. Each round is a script in ``eco/``
+(``iw_pipe_r1.tcl``, ``ironwork_pa_r1.tcl``), run by ``flow/eco940.mk`` into
+``build/iw_pipe_940/`` and ``build/ironwork_pa_940/``. The 900 MHz stages and
+their outputs are not touched, so make still rebuilds the frozen databases.
+
+A round reads the frozen database with its SPEF at every corner and times the
+func SDC at 1064 ps. It may:
+
+* resize cells and swap their threshold voltage, SLVT included;
+* insert buffers for setup, and delay cells where the setup repair broke hold;
+* move the cells that it adds or resizes, when they are legalized.
+
+It adds no flop, and it swaps no pins, clones no gates and removes no
+buffers, so that every change is an instance added or resized. During the
+repairs the clock tree from each clock port to the register clock pins is
+dont_touch, and so is every register and clock gate, so the tree keeps its
+cells, places and loads. Unchanged cells are locked through legalization.
+The route, extraction, GDS and the pipe's three timing views follow with the
+stage scripts of the 900 MHz ECO. The top's round times the pipes by the
+pipe's 940 MHz views.
+
+After each round ``scripts/eco_count.py`` compares the round's database with
+the frozen one by instance name. Fill, decap and tap cells are left out,
+because every round places them again. An instance is added, removed,
+resized (another master, a Vt swap included) or moved (the same master in
+another place or orientation), and a change inside the pipe counts for both
+copies. The script fails when:
+
+* the touched instances exceed 5% of the frozen instances of the block (both
+  pipes and the top);
+* SLVT cells, whose master ends in ``_SL``, exceed 28% of the cells of a
+  level or of the block.
+
+Every round is compared with the frozen database, not with the round before,
+so the count covers all rounds together. With the 127,529 cells of run r12
+(trees and hold buffers included) the budget is about 6,400 instances, and a
+change inside the pipe uses two of them. Until the top's round has run, the
+pipe is held to 5% of its own instances. The script writes the changed
+instances to ``eco/LEVEL_rN.changes`` and the counts to
+``runs/eco940_LEVEL_rN.txt``.
+
+Each level has its own sign-off configuration, ``signoff/iw_pipe_940.toml``
+and ``signoff/ironwork_pa_940.toml``. Its limits file repeats the locked
+limits with clk at 1.064 ns, since a configuration can only tighten the
+limits that it includes. Its ``[frozen]`` table keeps ports, pins, pin
+order, outline, logic and clock tree against the frozen database. Placement
+is not kept, because new and resized cells may move. The equivalence check
+compares the round's netlist with the synthesized netlist, as at 900 MHz,
+and the logic item holds it to the frozen database cell by cell.
