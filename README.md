@@ -214,6 +214,12 @@ rumur (`apt-get install rumur`).
   `build/ironwork_pa/eco/`, which nothing reads yet.
 - `signoff run signoff/LEVEL.toml --only slack -D period=1064 --out DIR`
   times a level's database at the 940 MHz revision's period.
+- `make eco940-pipe` and `make eco940-top` run the 940 MHz ECO rounds
+  (`eco/`) on the frozen databases into `build/iw_pipe_940/` and
+  `build/ironwork_pa_940/`, and count what they changed
+  (`scripts/eco_count.py`); `make signoff940` signs both off with
+  `signoff/iw_pipe_940.toml` and `signoff/ironwork_pa_940.toml`. The rounds
+  are described in `doc/floorplan.rst`.
 - Diagnostics: `flow/scripts/grt_probe.tcl` (a short global route of a
   placed database) with `scripts/congestion_map.py` (its overflow by layer
   and tile, and a heat map).
