@@ -499,9 +499,12 @@ func SDC at 1064 ps. It may:
 
 It adds no flop, and it swaps no pins, clones no gates and removes no
 buffers, so that every change is an instance added or resized. During the
-repairs the clock tree from each clock port to the register clock pins is
-dont_touch, and so is every register and clock gate, so the tree keeps its
-cells, places and loads. Unchanged cells are locked through legalization.
+repairs every net of the clock tree, from each clock port to the register
+clock pins, and every buffer and inverter on it are dont_touch. Registers,
+clock gates and SRAMs cannot be dont_touch, since their data inputs must
+still take hold buffers, so every sequential cell is barred instead, which
+keeps their sizes. Unchanged cells are locked through legalization, so the
+tree keeps its cells, places and loads.
 The route, extraction, GDS and the pipe's three timing views follow with the
 stage scripts of the 900 MHz ECO. The top's round times the pipes by the
 pipe's 940 MHz views.

@@ -1,9 +1,11 @@
 # CLOCK TREE AND REGISTERS
-# From each clock port down to the register clock pins, every buffer,
-# inverter, delay cell and clock gate and every net between them is made
-# dont_touch, and so is every register and clock gate, so that the tree keeps
-# its cells, places and loads. The flags are cleared again before the
-# database is written (release_clock_tree).
+# From each clock port down to the register clock pins, every net and every
+# buffer, inverter and delay cell is made dont_touch. Clock gates, registers
+# and SRAMs are not, because a dont_touch load takes no hold buffer (RSZ-3009
+# on an SRAM input in a trial on the pipe's global route). Their sizes are
+# kept instead by barring every sequential cell, and their places by the
+# locked legalization. The flags are cleared again before the database is
+# written (release_clock_tree).
 proc hold_clock_tree {} {
   set block [ord::get_db_block]
   set held {}
@@ -38,28 +40,30 @@ proc hold_clock_tree {} {
         set output [$inst findITerm GCLK]
       } elseif {[regexp {^(BUF|INV|HB)} $master] && $pin eq "A"} {
         set output [$inst findITerm Y]
+        if {![$inst isDoNotTouch]} {
+          $inst setDoNotTouch 1
+          lappend held $inst
+          incr tree_cells
+        }
       } else {
         continue
-      }
-      if {![$inst isDoNotTouch]} {
-        $inst setDoNotTouch 1
-        lappend held $inst
-        incr tree_cells
       }
       if {[$output getNet] ne "NULL"} {
         lappend nets [$output getNet]
       }
     }
   }
-  set registers 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isSequential] && ![$inst isDoNotTouch]} {
-      $inst setDoNotTouch 1
-      lappend held $inst
-      incr registers
+
+  set sequential {}
+  foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+      if {[$master isSequential] && ![$master isBlock]} {
+        lappend sequential [$master getName]
+      }
     }
   }
-  puts "clock tree held: $tree_cells cells, $tree_nets nets, $registers registers"
+  set_dont_use [get_lib_cells $sequential]
+  puts "clock tree held: $tree_cells buffers, $tree_nets nets; [llength $sequential] sequential cells barred"
   return $held
 }
 
