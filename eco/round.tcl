@@ -105,6 +105,16 @@ proc cell_snapshot {} {
 # moved cell, and of the cells within 1 um of it, lose their wires, because
 # the router found no access point on an untouched pin next to a new cell in
 # run r09 (DRT-1231). The route follows in a session of its own.
+#
+# A Vt swap counts as unchanged here. The L, R and SL LEFs of each cell differ
+# only in the FOREIGN name and the implant layers, so a swapped cell keeps its
+# place and its wires. The pipe's first 940 MHz round, with Vt swaps freed,
+# sent 3,269 nets back to the router for 90 swaps and one hold cell.
+proc footprint {master} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master {} base
+  return $base
+}
+
 proc finish_round {before} {
   set block [ord::get_db_block]
   if {[llength [$block getRegions]] > 0} {
@@ -114,7 +124,8 @@ proc finish_round {before} {
   set unchanged {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+    if {[dict exists $before $name]
+        && [footprint [lindex [dict get $before $name] 0]] eq [footprint [[$inst getMaster] getName]]
         && [$inst getPlacementStatus] ni {LOCKED FIRM COVER}} {
       lappend unchanged $inst
       $inst setPlacementStatus LOCKED
@@ -131,20 +142,26 @@ proc finish_round {before} {
   set changed {}
   set added 0
   set resized 0
+  set swapped 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
     if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
       continue
     }
-    set now [list $master {*}[$inst getLocation]]
     if {![dict exists $before $name]} {
       incr added
       lappend changed $inst
-    } elseif {[dict get $before $name] ne $now} {
-      if {[lindex [dict get $before $name] 0] ne $master} {
-        incr resized
-      }
+      continue
+    }
+    lassign [dict get $before $name] old_master old_x old_y
+    set place [list $old_x $old_y]
+    if {$old_master ne $master && [footprint $old_master] eq [footprint $master] && $place eq [$inst getLocation]} {
+      incr swapped
+    } elseif {$old_master ne $master} {
+      incr resized
+      lappend changed $inst
+    } elseif {$place ne [$inst getLocation]} {
       lappend changed $inst
     }
   }
@@ -185,7 +202,7 @@ proc finish_round {before} {
       odb::dbWire_destroy $wire
     }
   }
-  puts "round: $added cells added, $resized resized, [llength $changed] added, resized or moved, [dict size $touched] nets to route again"
+  puts "round: $added cells added, $resized resized, $swapped Vt swaps in place, [llength $changed] added, resized or moved, [dict size $touched] nets to route again"
   global_route -end_incremental
 
   set fill_cells {}
