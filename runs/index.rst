@@ -191,3 +191,12 @@ the clock tree. Hold, overflow and DRC are blank until a level is routed.
      - 0
      - not routed
      - 52,592 at global route, pipes as blocks
+   * - eco940 r1
+     - iw_pipe
+     - first 940 MHz round on the frozen pipe (88 Vt swaps, 2 resizes, 1 delay cell), ECO route, extraction, GDS, views; sign-off of slack and frozen
+     - +8.02 at 1.064 ns (-33.3 before the round)
+     - 0
+     - -1.80 at FF (1 endpoint, -1.56 in the frozen pipe)
+     -
+     - 0 router violations, route in one try
+     - 10,069 (extraction report)
