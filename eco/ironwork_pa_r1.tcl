@@ -48,7 +48,8 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_buffer_percent $::e
   -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 
 # HOLD
-# Hold was met at freeze, so only what the setup repair broke is mended.
+# A small margin, so that delay cells go only where the setup repair broke
+# hold or where the frozen database still misses it.
 repair_hold $dont_use -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN) \
   -max_buffer_percent $::env(BUFFER_PERCENT)
 
