@@ -98,7 +98,9 @@ Not run
 -------
 
 * The ``equiv``, ``rtl``, ``gatesim`` and layout checks of the 940 MHz
-  configuration, and its whole run.
+  configuration, and its whole run. A run of ``equiv``, ``electrical`` and
+  ``clocks`` was started and stopped after a minute, because the machine had
+  under 6 GB of memory left beside two routes.
 * The top's round (``make eco940-top``), which needs the routed top and its
   ECO. Only ``make -n eco940-top`` was checked.
 * The block's touched share and SLVT share over both levels, which need the
