@@ -485,7 +485,7 @@ levels of runs r05 and r06 pass it.
 
 The 940 MHz revision is reached by ECO rounds on the frozen databases: the
 pipe's ``build/iw_pipe/final.odb`` and the top's database after its own ECO,
-``build/ironwork_pa/eco/final.odb``. Each round is a script in ``eco/``
+``build/ironwork_pa/final.odb``. Each round is a script in ``eco/``
 (``iw_pipe_r1.tcl``, ``ironwork_pa_r1.tcl``), run by ``flow/eco940.mk`` into
 ``build/iw_pipe_940/`` and ``build/ironwork_pa_940/``. The 900 MHz stages and
 their outputs are not touched, so make still rebuilds the frozen databases.

@@ -73,9 +73,9 @@ TOP940_ENV    = $(TOP_ENV) $(ECO940_ENV) $(TOP940_ECO) BLOCK_LIBS=$(PIPE940_VIEW
 $(TOP940_BUILD)/round.stamp: FORCE
 	@scripts/stamp.sh $@ $(TOP940_ROUND) $(ECO_DIR)/round.tcl $(PNR_SCRIPTS)/hold.tcl $(PNR_SCRIPTS)/eco_route.tcl $(PNR_SCRIPTS)/fence.tcl $(PNR_COMMON) $(TOP_SDC) -- $(TOP940_ENV)
 
-$(TOP940_BUILD)/eco/eco.odb: $(TOP_ECO_BUILD)/final.odb $(TOP_ECO_BUILD)/final.spef $(TOP940_BUILD)/round.stamp $(PIPE940_VIEW_FILES)
+$(TOP940_BUILD)/eco/eco.odb: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef $(TOP940_BUILD)/round.stamp $(PIPE940_VIEW_FILES)
 	mkdir -p $(TOP940_BUILD)/eco $(TOP940_BUILD)/logs $(TOP940_BUILD)/reports
-	$(TOP940_ENV) IN_DB=$< SPEF=$(TOP_ECO_BUILD)/final.spef OUT_DB=$@ \
+	$(TOP940_ENV) IN_DB=$< SPEF=$(TOP_BUILD)/final.spef OUT_DB=$@ \
 	  $(PNR_OPENROAD) -log $(TOP940_BUILD)/logs/round.log $(TOP940_ROUND)
 
 $(TOP940_BUILD)/final.odb: $(TOP940_BUILD)/eco/eco.odb
@@ -94,7 +94,7 @@ $(TOP940_BUILD)/final.gds: $(TOP940_BUILD)/final.odb $(PIPE940_BUILD)/final.gds
 # The block's count: every change in the pipe counts for both copies.
 eco940-top: $(TOP940_BUILD)/final.spef $(TOP940_BUILD)/final.gds
 	python3 scripts/eco_count.py --pipe $(PIPE_BUILD)/final.odb $(PIPE940_BUILD)/final.odb \
-	  --top $(TOP_ECO_BUILD)/final.odb $(TOP940_BUILD)/final.odb \
+	  --top $(TOP_BUILD)/final.odb $(TOP940_BUILD)/final.odb \
 	  --list ironwork_pa=$(ECO_DIR)/ironwork_pa_r1.changes --summary runs/eco940_ironwork_pa_r1.txt
 
 signoff940-top: eco940-top check-power-sources

@@ -13,7 +13,7 @@ period = "1064"
 # The ECO rounds start from the 900 MHz top after its own ECO. Placement is
 # not kept, since resized and new cells are legalized in place and may move.
 [frozen]
-start = "build/ironwork_pa/eco/final.odb"
+start = "build/ironwork_pa/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree"]
 
 [[mode]]
