@@ -1,0 +1,106 @@
+Closure pass: both levels rebuilt from a clean build folder with the new trees, hold cells and grids
+====================================================================================================
+
+Both levels were rebuilt from synthesis in an empty build folder at commit
+9eed538 (the pipe) and 798ae8c (the top's chain from its detailed route on;
+the stages before it ran at 9eed538 with the same scripts), at eight threads
+a level on this machine, the two levels side by side. The changes since r12
+that this run is the first to route:
+
+- Placement places every clock gate copy as ICGx3 (r12's routed pipe had
+  84.2 ps of clock slew behind ICGx2 copies).
+- Hold is repaired with the HB delay cells (HB1xp67 to HB4xp67) and the
+  plain buffers barred (``flow/scripts/hold.tcl``), in the tree, global-route
+  and ECO stages of both levels.
+- The pipe's grid adds an M5 pair in front of each index queue bank.
+- The top's tree script gives registers on nets that also drive tree buffers
+  a leaf buffer of their own and balances them with the free leaves, and its
+  gate tolerance is half a stage (18 ps).
+- The top's draw queue SRAMs get M6 straps every 1.08 um and two M7 pairs of
+  their own up to the M8 mesh (their current had climbed from M5 to M6
+  through 12 to 18 two-cut V5 vias under the core's straps).
+- The top's ECO round is part of its chain (route, extraction, ECO, route of
+  what it changed, extraction, GDS), as the pipe's has been since r10.
+
+Pipe
+----
+
+The pipe's stages reproduce the trial of r12 (same commit scripts, eight
+threads) figure for figure up to the global route.
+
+Tree, late clock arrival at SS on the placed database with its tree
+(``reports/tree.txt``)::
+
+  figure                          r12 tree      r13 tree
+  registers, min to max (ps)      325 - 430     328.7 - 398.6
+  registers, mean (ps)            383.9         374.8
+  gated mean / free mean (ps)     384.5 / 367.6 375.0 / 370.3
+  SRAM clock pins (ps)            341 - 402     325.1 - 401.5
+  hold cells of the tree stage    1,219 BUFx2   699 HB
+  setup / hold after repair       +14.4 / +3.6  +2.12 / +4.50
+
+Global route: no overflow; setup -50.88 ps on route parasitics before
+repair, +2.58 ps after, hold +2.03 ps with 15 more hold cells.
+
+Detailed route: 7 passes, 14,624 -> 3,211 -> 2,461 -> 80 -> 2 -> 2 -> 0
+violations, 67.5 minutes, peak 17.4 GB (r12: 5 passes, 64 minutes).
+
+Extracted before the ECO: setup -52.28 ps (TNS -169.7 ps, 9 endpoints),
+hold -2.61 ps (47 endpoints). The ECO (setup margin 5 ps, hold margin 8 ps)
+resized 20 cells (18 of them Vt swaps) and added 40 (19 hold cells); its
+estimate after the repairs was +12.10 ps / +8.19 ps, and 1,758 nets were
+routed again (4,610 -> 0 in 7 passes, 37 minutes, one try). Extracted after
+it: setup +13.69 ps, hold -1.56 ps at FF, and sign-off's slack item failed on
+that one endpoint in both modes::
+
+  fail hold/func/FF: -0.001562 ns (at least 0), u_queue/input_group[54]$_DFF_P_/QN
+       to u_queue/g_bank[0].u_regfile/u_regfile/wdata_in[54]; 1 of 9281 endpoints miss
+
+The path is a placement buffer into the index queue register file's write
+data, whose 50 ps hold the SRAM's own clock (206 ps at FF, 40 ps after its
+writer) makes long. The round had judged it on the routed wires before its
+own route, and the route of 1,758 nets around the new cells took back
+9.7 ps of it. The pipe's ECO now runs a second round with the same script
+and settings on the first round's extracted database (commit cff6b98): 20
+hold endpoints, 16 hold cells, 814 nets routed again, 0 violations in
+34 minutes. Final extracted: setup +13.88 ps, hold +3.35 ps.
+
+Top
+---
+
+Placement: 55,961 cells, 11,987 flops, 990 clock gates and copies, 4,263
+buffers, no SLVT; setup +66.4 ps on placement parasitics.
+
+Tree, late clock arrival of the clk registers at SS on the placed database
+with its tree (``reports/tree.txt``)::
+
+  figure                          r12 tree (third)   r13 tree
+  registers, min to max (ps)      344.5 - 580.2      430.7 - 526.4
+  registers, p10 to p90 (ps)      490 - 540          451.4 - 501.7
+  registers, mean (ps)            about 510          480.8
+  gated mean / free mean (ps)     513 / 523          481.3 / 466.1
+  SRAM clock pins (ps)            -                  216.9 - 531.9
+  hold endpoints after the tree   2,252              1,759 (worst -90.4 ps)
+  hold cells of the tree stage    4,573 BUFx2        2,183 HB
+  setup / hold after repair       +4.7 / +5.7        +11.69 / +6.79
+
+The spread of 95.7 ps meets the specification's 150 ps; r12's 235.7 ps came
+from registers on nets that also drove tree buffers, which now get a leaf
+buffer of their own and join the free-leaf balancing.
+
+Global route: no overflow (M2 43.1%, M6 29.3%, M7 0.9%). On route
+parasitics, setup -90.04 ps before repair and -28.78 ps after it (TNS
+-39.8 ps), hold -42.36 ps, left to the ECO on the routed top as before; 190
+hold cells before the route. The worst setup path, read on the global-route
+database with placement parasitics (-19.5 ps there), runs from the core reset
+synchronizer's last stage (``u_core_reset/stage2``, clocked at 478 ps behind
+two balancing buffers) through the placement's reset fan-out buffers (BUFx2
+and BUFx3 with 24 and 33 loads, 122 to 160 ps of slew) to the enable of a
+clock gate copy of ``u_fetch/g_pipe[1].u_chunks/u_head_gate`` (clocked at
+335 ps, with 73 ps of gate setup). The ECO resizes that fan-out on the
+routed database.
+
+Detailed route (``drt_top.tcl``, the pass bound of 20 not reached): 8 passes,
+23,905 -> 4,187 -> 3,303 -> 155 -> 48 -> 11 -> 11 -> 0 violations, 1 h 52 min,
+peak 26.8 GB (r11: 28,495 -> 21 in 21 passes, 3 h 53 min). The banks' pin
+corners, cleared of rows in r12, routed clean.
