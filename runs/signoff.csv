@@ -5,19 +5,21 @@ iw_pipe,bench_first_triangle_latency_cycles,14
 iw_pipe,bench_instanced_strip_cycles_per_instance,3.125
 iw_pipe,bench_instanced_strip_refs_per_cycle,1.92
 iw_pipe,bench_list_refs_per_cycle,4.133
+iw_pipe,bench_slot_shared_refs_per_cycle,4
+iw_pipe,bench_slot_stopped_refs_per_cycle,6
 iw_pipe,bench_strip_refs_per_cycle,8.007
 iw_pipe,bench_workload_begin_ns,315
 iw_pipe,bench_workload_end_ns,1793
 iw_pipe,bench_workload_refs_per_cycle,7.831
-iw_pipe,cell_area_um2,4553.12
+iw_pipe,cell_area_um2,4541.95
 iw_pipe,core_area_um2,19747.8
 iw_pipe,die_area_um2,20059.1
 iw_pipe,excepted_endpoints,0
 iw_pipe,exceptions,4
-iw_pipe,hold_slack_ns,0.005444
+iw_pipe,hold_slack_ns,0.003346
 iw_pipe,period_ns,1.111
-iw_pipe,power_mw,43.6476
-iw_pipe,setup_slack_ns,0.006862
+iw_pipe,power_mw,43.6114
+iw_pipe,setup_slack_ns,0.013883
 iw_pipe,synth_cells,31187
 iw_pipe,timed_endpoints,19114
-iw_pipe,wire_length_um,344240
+iw_pipe,wire_length_um,342718
