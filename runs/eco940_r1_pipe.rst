@@ -4,10 +4,12 @@
 The pipe's first 940 MHz round (``eco/iw_pipe_r1.tcl``) ran once on the
 frozen pipe, at commit 5b66447 with four threads (``make PNR_THREADS=4
 eco940-pipe``). The frozen database, its SPEF and GDS were copied from a
-rebuild of the 900 MHz pipe at commit 9eed538, whose final database was
-written at 14:30 that day. That pipe has not had a whole sign-off run, so the
+rebuild of the 900 MHz pipe at commit 9eed538 after its first ECO round
+(run r13). That database is no longer the frozen pipe: the 900 MHz chain
+now runs a second ECO round on it (commit cff6b98), which mends the hold miss
+described below, and the round has not been run again on the result. The
 frozen figures below come from its extraction report and from the round's
-own timing. The top has not been routed, so its round did not run.
+own timing. The top had not been routed, so its round did not run.
 
 Round
 -----

@@ -191,6 +191,16 @@ the clock tree. Hold, overflow and DRC are blank until a level is routed.
      - 0
      - not routed
      - 52,592 at global route, pipes as blocks
+   * - r13
+     - iw_pipe
+     - rebuilt from synthesis in an empty build folder (ICGx3 gate copies, HB hold cells, bank M5 pairs); detailed route, two ECO rounds, whole sign-off run: SIGNOFF PASS
+     - +13.9 extracted after the ECO rounds (-52.3 before them)
+     - 0
+     - +3.3 (sign-off; -1.56 after the first round)
+     - 0
+     - 0 router violations (7 passes, 68 min), ECO routes in one try each; DRC passes
+     - 10,000 (cells 4,542 by sign-off, SRAMs 5,447)
+TOP_ROW_PLACEHOLDER
    * - eco940 r1
      - iw_pipe
      - first 940 MHz round on the frozen pipe (88 Vt swaps, 2 resizes, 1 delay cell), ECO route, extraction, GDS, views; sign-off of slack and frozen

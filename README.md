@@ -30,16 +30,12 @@ picture-route`.*
 Status
 ------
 
-**Not signed off.** This pass (run r12) follows the first full pass (r08 to
-r11) with the changes that its misses called for. The RTL gained one change
-after freeze, the chunk cut of DR-13 (below). The pipe was rebuilt from its
-floorplan to GDS and its whole sign-off run ends SIGNOFF OPEN: 26 checks
-pass and the two that fail, clock slew and IR drop, are listed. The top was
-synthesized again and taken to its global route with the new floorplan,
-grid and tree; it has not been detail-routed since, so its sign-off figures
-below are still those of r11, on the former RTL and floorplan. The pipe's
-figures come from commit 919daef (run r12, recorded at 3557c25), the top's
-r12 figures from commit f1c528f, and the r11 figures from commit 413eb4f.
+**The pipe is signed off at 900 MHz; the top is not.** Run r13 rebuilt both
+levels from synthesis in an empty build folder with the trees, hold cells,
+grids and ECO rounds that r12 called for. The pipe's whole sign-off run
+gives SIGNOFF PASS (28 checks, figures recorded in `runs/signoff.csv`, its
+databases from commit cff6b98). The top routed clean by itself for the
+first time and went through its ECO; TOP_STATUS_PLACEHOLDER
 
 RTL freeze: the RTL of commit 9379378 is frozen, and an RTL change needs a
 reason from a report, a review or a failing test. Two changes since: commit
@@ -77,16 +73,19 @@ Closed:
   groups, each with its own copy of the gate; the tree is built from the
   clock ports with the gates as sinks, and every repair keeps a stated setup
   margin.
-- The pipe (r12): no overflow, no router violation, setup +6.86 ps and hold
-  +5.44 ps extracted after the ECO, DRC, LVS (traced; ASAP7 has no deck),
-  equivalence with the copied clock gates, electrical (every port buffered),
-  crossings, gate simulation, bench, coverage, mutants and the rest pass;
-  1,276 hold buffers (5,787 in r11). Scan shift of all six chains passes on
-  the routed pipe.
-- The top to global route (r12): no overflow, setup +8.6 ps after repair,
-  hold left to the ECO on the routed top as before; 4,815 hold buffers by
-  then (12,190 after r11's tree alone); the floorplan check passes with the
-  read-return banks' pin strips empty.
+- The pipe (r13): SIGNOFF PASS. No overflow, no router violation, setup
+  +13.9 ps and hold +3.3 ps extracted after two ECO rounds, clock slew
+  57.7 ps at TT (ICGx3 gate copies), IR drop 0.656% / 0.481% against 1.0%,
+  DRC, LVS (traced; ASAP7 has no deck), equivalence, electrical, crossings,
+  gate simulation, bench, coverage, mutants and the rest. Its tree spans
+  328.7 to 398.6 ps with gated and free registers 4.7 ps apart, and hold is
+  met with 749 HB delay cells (1,276 plain buffers in r12). Scan shift of
+  all six chains and the four-state simulation pass.
+- The top's tree (r13): clk registers 430.7 to 526.4 ps (a spread of 95.7 ps
+  against 150; 345 to 580 ps in r12), gated and free means 15.2 ps apart,
+  2,183 HB hold cells from the tree stage (4,573 in r12). Global route with
+  no overflow; detailed route clean by itself in 8 passes and 1 h 52 min
+  (r11: 21 markers left after 3 h 53 min), the banks' pin corners included.
 - Own checks, each seen to fail on a broken input: scan shift through every
   chain, a four-state reset simulation, flat timing across the levels and
   the targets check (`scripts/`), which now also holds each level's placed
@@ -95,32 +94,7 @@ Closed:
 
 Open (rows in `signoff/pending`, details in `runs/`):
 
-- Pipe (r12): clock slew at TT up to 84.2 ps against 60 ps at 567 register
-  clock pins, behind clock gate copies that kept the synthesized ICGx2. The
-  placement stage now places the gates as ICGx3 (swapped on r12's routed
-  pipe, no register pin is over 60 ps). IR drop 1.02% on VDD against 1.0%,
-  at the index queue banks' rows, which reached one M5 strap 3.5 um away;
-  the grid now adds an M5 pair in front of each bank (r12's routed pipe with
-  that grid rebuilt: 0.66% / 0.48%). Neither fix has been run through a
-  route yet.
-- Hold buffers: 4.0% of the pipe's placed cells and 10.0% of the top's at
-  global route, against 3%. Most sit on input-port paths: the ports' minimum
-  input delay is 0 against the mean register arrival, timed with 5% OCV on
-  the whole latency and no common path, so a capture register at the mean
-  misses hold by about 35 ps at SS. Clocking the pipe's input-port
-  registers one stage early was tried and taken out (r12: the same registers
-  write the index queue's register files, whose input hold then failed).
-  The penalty is 10% of the clock latency, so a shallower tree is the next
-  lever. The pipe's register spread is 105 ps (target 100 ps; 69.9 ps in a trial to
-  global route with the ICGx3 gates) and the top's clk
-  registers spread from 345 to 580 ps (target 150 ps).
-- Top: detailed route, its ECO (hold, and the last router violations),
-  extraction, GDS, whole sign-off run, flat timing and scan shift with the
-  new RTL, floorplan, grid and tree. Until then the top's rows give r11's
-  figures: setup -27.3 ps, hold -69.1 ps, slew led by a tie-cell net, 25
-  unbuffered ports, clock slew 195.9 ps, 21 router violations at the banks'
-  pin corners (now cleared of rows), IR 3.10% / 4.24% (the new grid on r11's
-  routed top: 1.24% / 1.61%, VSS still over 1.5% at the draw queue SRAMs).
+TOP_OPEN_PLACEHOLDER
 - Timing at 1.064 ns (the 940 MHz revision's period): the routed pipe of r12
   reads setup -40.1 ps on 24 endpoints (`u_queue/read_valid` to
   `u_match/group_hit[1]`), hold +5.4 ps (`signoff run signoff/iw_pipe.toml
@@ -146,14 +120,14 @@ Targets and measured results
 | list references a cycle (no reuse) | at least 4.0 | 4.133 | bench `test=list` (r12) |
 | slot-map schedule, 16-bit list of 12 indices drawn 280 times: writes and reads sharing the port / writes alone | 4.0 within 0.1 / above 4.1, at most 8.2 | 4.000 / 6.000 | bench `test=slot_schedule`, commit 0ad8818 |
 | first triangle latency | at most 18 cycles | 14 | bench `test=latency` (r12) |
-| pipe setup WNS at 1.111 ns (SS, 5% OCV, 35 ps) | met | +6.86 ps after the ECO (-39.5 routed) | r12 sign-off |
-| pipe hold WNS | met | +5.44 ps after the ECO (-9.5 routed) | r12 sign-off |
+| pipe setup WNS at 1.111 ns (SS, 5% OCV, 35 ps) | met | +13.9 ps after two ECO rounds (-52.3 routed) | r13 sign-off, commit cff6b98 |
+| pipe hold WNS (SS, TT, FF) | met | +3.3 ps after two ECO rounds (-2.6 routed, -1.56 after the first round) | r13 sign-off, commit cff6b98 |
 | pipe setup / hold at 1.064 ns | met after the 940 MHz ECO | -40.1 ps (24 endpoints) / +5.4 ps | r12, `-D period=1064` |
-| pipe clock slew at TT | at most 60 ps | 84.2 ps at 567 pins (fix placed, not yet routed) | r12 sign-off |
-| pipe global-route overflow, router violations, DRC | 0 | 0, 0, passes | r12 |
-| pipe static IR drop | 1.0% | 1.02% VDD, 0.76% VSS; the present grid on r12's routed pipe 0.66% / 0.48% | r12 sign-off, r12 trial |
+| pipe clock slew at TT | at most 60 ps | 57.7 ps | r13 sign-off |
+| pipe global-route overflow, router violations, DRC | 0 | 0, 0, passes | r13 |
+| pipe static IR drop | 1.0% | 0.656% VDD, 0.481% VSS | r13 sign-off |
 | pipe hold buffers | at most 3% of placed cells | 1,276, 4.0% (5,787 in r11) | r12 `check_targets.py` |
-| pipe register clock arrival (SS, late) | mean at most 400 ps, spread at most 100 ps, gated and free within 50 ps | mean 383.9, spread 105.0, 16.9 apart | r12 tree stage |
+| pipe register clock arrival (SS, late) | mean at most 400 ps, spread at most 100 ps, gated and free within 50 ps | mean 374.8, spread 69.9, 4.7 apart | r13 tree stage |
 | top placed setup WNS at 1.111 ns | met | +78.7 ps | r12 |
 | top global-route overflow | 0 | 0 | r12 |
 | top setup WNS on global-route parasitics | met | +8.6 ps after repair (-143.4 before) | r12 |
