@@ -200,7 +200,15 @@ the clock tree. Hold, overflow and DRC are blank until a level is routed.
      - 0
      - 0 router violations (7 passes, 68 min), ECO routes in one try each; DRC passes
      - 10,000 (cells 4,542 by sign-off, SRAMs 5,447)
-TOP_ROW_PLACEHOLDER
+   * - r13
+     - ironwork_pa
+     - new tree (nested free leaves), HB hold cells, draw queue SRAM straps; placement, tree, global route, detailed route clean by itself, ECO round
+     - -28.8 on global-route parasitics after repair; -25.4 extracted before the ECO
+     -
+     - -28.2 extracted before the ECO
+     - 0
+     - 0 router violations (8 passes, 1 h 52 min)
+     - 52,473 at global route, pipes as blocks
    * - eco940 r1
      - iw_pipe
      - first 940 MHz round on the frozen pipe (88 Vt swaps, 2 resizes, 1 delay cell), ECO route, extraction, GDS, views; sign-off of slack and frozen

@@ -35,7 +35,8 @@ levels from synthesis in an empty build folder with the trees, hold cells,
 grids and ECO rounds that r12 called for. The pipe's whole sign-off run
 gives SIGNOFF PASS (28 checks, figures recorded in `runs/signoff.csv`, its
 databases from commit cff6b98). The top routed clean by itself for the
-first time and went through its ECO; TOP_STATUS_PLACEHOLDER
+first time and is in its ECO round; it has no sign-off run of r13 yet, so its
+rows in `signoff/pending` still give r11's figures.
 
 RTL freeze: the RTL of commit 9379378 is frozen, and an RTL change needs a
 reason from a report, a review or a failing test. Two changes since: commit
@@ -94,7 +95,12 @@ Closed:
 
 Open (rows in `signoff/pending`, details in `runs/`):
 
-TOP_OPEN_PLACEHOLDER
+- Top (r13): the ECO round on the routed top (extracted before it: setup
+  -25.4 ps, hold -28.2 ps), its extraction, GDS, whole sign-off run, flat
+  timing, scan shift and targets check. Until then the top's rows in
+  `signoff/pending` give r11's figures.
+- Hold cells at the top: 2,183 from its tree stage and 190 before its global
+  route, 4.2% of its placed cells against 3%.
 - Timing at 1.064 ns (the 940 MHz revision's period): the routed pipe of r12
   reads setup -40.1 ps on 24 endpoints (`u_queue/read_valid` to
   `u_match/group_hit[1]`), hold +5.4 ps (`signoff run signoff/iw_pipe.toml
