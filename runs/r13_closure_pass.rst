@@ -104,3 +104,51 @@ Detailed route (``drt_top.tcl``, the pass bound of 20 not reached): 8 passes,
 23,905 -> 4,187 -> 3,303 -> 155 -> 48 -> 11 -> 11 -> 0 violations, 1 h 52 min,
 peak 26.8 GB (r11: 28,495 -> 21 in 21 passes, 3 h 53 min). The banks' pin
 corners, cleared of rows in r12, routed clean.
+
+Extracted, before the ECO (``reports/route.rpt``): setup -25.37 ps, hold
+-28.22 ps, TNS -62.5 ps (r11: -27.3 ps and -69.1 ps on 834 endpoints). The
+ECO round (``eco.tcl``, setup and hold margins 5 ps, timed against the pipe's
+views of its first ECO round, which differ from the final ones by about
+0.1 ps on the port arcs) added 74 cells (63 hold cells, 11 buffers) and
+resized 4; its estimate after the repairs was +5.06 ps / +5.16 ps, and 2,705
+nets lost their wires.
+
+The ECO's route did not finish. Its first try stopped after 23 minutes in
+its first pass::
+
+  [ERROR DRT-1231] Pin u_fetch/g_pipe\[0\].u_bank/word_data\[178\]$_DFF_P_/SE does not have access point
+
+and its second, with that pin's net (``scan_enable_tree_1_213_net``) freed,
+after an hour in its third pass (8,815 -> 574 violations)::
+
+  [ERROR DRT-1231] Pin g_lane\[1\].u_expander/current_word\[17\]$_DFF_P_/SE does not have access point
+
+Both are SE pins of scan flops on scan-enable tree nets that the round did
+not touch, as in the pipe's ECO of r10. The third try, with both nets freed,
+was still running when the session closed, so the top has no final database
+of r13. Each try routes from the ECO's database again and costs about an
+hour at this size, so freeing one net a try does not scale to the top: the
+next step is to find why untouched SE pins lose their access points and to
+free such nets in the first try. The first flop stands at (130.46, 20.79) um
+in front of the west read-return bank, with 19 HB4xp67 hold cells of the
+bank's SRAM inputs within 4 um; its SE net kept its wire through the round.
+The round's 1 um neighbour reach in ``eco.tcl`` frees the nets of cells
+beside a new cell, but not the nets whose old wires pass over the place
+where a new cell lands.
+
+What failed or was not run
+--------------------------
+
+- The top's ECO route (above), and with it the top's extraction after the
+  ECO, GDS, whole sign-off run, flat timing, scan shift and targets check.
+  The top's rows in ``signoff/pending`` say where each stands.
+- ``make signoff`` from a clean checkout was not run as one command; the
+  stages ran as separate make calls in the order it uses, so its wall time
+  is not known. The pipe's chain to its sign-off took from 12:01 to 16:59
+  with the top's chain beside it on the same machine.
+- The top's extraction and ECO were started with the pipe's first-round
+  views held as up to date (``make -o``), so that they need not wait for
+  the pipe's second round; a clean build runs them against the final views.
+- A probe of the top's IR drop on its placed database failed: sign-off's IR
+  item extracts the routed wires and found none. The new draw queue SRAM
+  straps are judged on the routed top instead (below, if the probe ended).
