@@ -125,7 +125,7 @@ after an hour in its third pass (8,815 -> 574 violations)::
 
 Both are SE pins of scan flops on scan-enable tree nets that the round did
 not touch, as in the pipe's ECO of r10. The third try, with both nets freed,
-was still running when the session closed, so the top has no final database
+was still running when this run was recorded, so the top has no final database
 of r13. Each try routes from the ECO's database again and costs about an
 hour at this size, so freeing one net a try does not scale to the top: the
 next step is to find why untouched SE pins lose their access points and to

@@ -35,8 +35,10 @@ levels from synthesis in an empty build folder with the trees, hold cells,
 grids and ECO rounds that r12 called for. The pipe's whole sign-off run
 gives SIGNOFF PASS (28 checks, figures recorded in `runs/signoff.csv`, its
 databases from commit cff6b98). The top routed clean by itself for the
-first time and is in its ECO round; it has no sign-off run of r13 yet, so its
-rows in `signoff/pending` still give r11's figures.
+first time (8 passes, 1 h 52 min), but the route of its ECO round stopped
+twice on pins without access points and had not finished when this run was
+recorded, so the top has no final database and no sign-off run of r13. The
+netlist freeze of the 900 MHz revision is not declared.
 
 RTL freeze: the RTL of commit 9379378 is frozen, and an RTL change needs a
 reason from a report, a review or a failing test. Two changes since: commit
@@ -95,12 +97,18 @@ Closed:
 
 Open (rows in `signoff/pending`, details in `runs/`):
 
-- Top (r13): the ECO round on the routed top (extracted before it: setup
-  -25.4 ps, hold -28.2 ps), its extraction, GDS, whole sign-off run, flat
-  timing, scan shift and targets check. Until then the top's rows in
-  `signoff/pending` give r11's figures.
-- Hold cells at the top: 2,183 from its tree stage and 190 before its global
-  route, 4.2% of its placed cells against 3%.
+- Top (r13): the routed top read setup -25.4 ps and hold -28.2 ps extracted
+  before its ECO (r11: -27.3 ps and -69.1 ps on 834 endpoints). The ECO
+  round repaired both on its estimate, but its route stopped twice on
+  DRT-1231 at SE pins of scan flops on scan-enable nets that it had not
+  touched, at about an hour a try, and the third try had not ended when this
+  run was recorded. So the top has no final database of r13: its extraction
+  after the ECO, GDS, whole sign-off run, flat timing, scan shift and
+  targets check are open, and its IR, electrical and clock rows in
+  `signoff/pending` still give r11's figures.
+- Hold cells at the top: 2,373 after its tree and global route (4.2% of its
+  55,961 placed cells) and 63 more from its ECO, against 3%. The pipe's 770
+  are 2.5%.
 - Timing at 1.064 ns (the 940 MHz revision's period): the routed pipe of r12
   reads setup -40.1 ps on 24 endpoints (`u_queue/read_valid` to
   `u_match/group_hit[1]`), hold +5.4 ps (`signoff run signoff/iw_pipe.toml
@@ -128,27 +136,27 @@ Targets and measured results
 | first triangle latency | at most 18 cycles | 14 | bench `test=latency` (r12) |
 | pipe setup WNS at 1.111 ns (SS, 5% OCV, 35 ps) | met | +13.9 ps after two ECO rounds (-52.3 routed) | r13 sign-off, commit cff6b98 |
 | pipe hold WNS (SS, TT, FF) | met | +3.3 ps after two ECO rounds (-2.6 routed, -1.56 after the first round) | r13 sign-off, commit cff6b98 |
-| pipe setup / hold at 1.064 ns | met after the 940 MHz ECO | -40.1 ps (24 endpoints) / +5.4 ps | r12, `-D period=1064` |
+| pipe setup / hold at 1.064 ns | met after the 940 MHz ECO | -33.3 ps (99 endpoints) on the first-round database, +8.02 ps / -1.80 ps after a first 940 MHz round on it | runs/eco940_r1_pipe.rst |
 | pipe clock slew at TT | at most 60 ps | 57.7 ps | r13 sign-off |
 | pipe global-route overflow, router violations, DRC | 0 | 0, 0, passes | r13 |
 | pipe static IR drop | 1.0% | 0.656% VDD, 0.481% VSS | r13 sign-off |
-| pipe hold buffers | at most 3% of placed cells | 1,276, 4.0% (5,787 in r11) | r12 `check_targets.py` |
+| pipe hold cells | at most 3% of placed cells | 770 HB4xp67, 2.5% (1,276 BUFx2 in r12) | r13 final netlist |
 | pipe register clock arrival (SS, late) | mean at most 400 ps, spread at most 100 ps, gated and free within 50 ps | mean 374.8, spread 69.9, 4.7 apart | r13 tree stage |
-| top placed setup WNS at 1.111 ns | met | +78.7 ps | r12 |
-| top global-route overflow | 0 | 0 | r12 |
-| top setup WNS on global-route parasitics | met | +8.6 ps after repair (-143.4 before) | r12 |
-| top hold WNS on global-route parasitics | met | -40.4 ps, left to the ECO on the routed top | r12 |
-| top hold buffers at global route | at most 3% of placed cells | 5,493, 10.0% | r12 `check_targets.py` |
-| top clk register arrival (SS, late) | spread at most 150 ps, gated and free within 50 ps | 344.5 to 580.2 ps, 9.2 apart; pipes' flops at 518 ps against the median 509 ps | r12 tree stage |
-| top router violations | 0 | 21 (former floorplan) | r11 |
-| top setup / hold WNS, extracted | met | -27.3 ps / -69.1 ps (former RTL and floorplan) | r11 sign-off |
+| top placed setup WNS at 1.111 ns | met | +66.4 ps | r13 |
+| top global-route overflow | 0 | 0 | r13 |
+| top setup WNS on global-route parasitics | met | -28.8 ps after repair (-90.0 before), reset fan-out into a clock gate enable | r13 |
+| top hold WNS on global-route parasitics | met | -42.4 ps, left to the ECO on the routed top | r13 |
+| top hold cells at global route | at most 3% of placed cells | 2,373 HB4xp67, 4.2% (5,493 plain buffers, 10.0%, in r12) | r13 routed netlist |
+| top clk register arrival (SS, late) | spread at most 150 ps, gated and free within 50 ps | 430.7 to 526.4 ps (95.7), 15.2 apart | r13 tree stage |
+| top router violations | 0 | 0 before the ECO (8 passes); the ECO's route unfinished | r13 |
+| top setup / hold WNS, extracted | met | -25.4 ps / -28.2 ps before the ECO; after it not measured | r13 extraction report |
 | flat timing across levels (func, SS / FF) | met | setup -27.3 / +244.0 ps, hold -58.6 / -69.1 ps | r11 `make flat-timing` |
-| scan shift through all 16 chains | passes | pipe's 6 chains pass on r12; top's 16 passed on r11 | r12, r11 |
-| SLVT share of cells | at most 28% | 0.0% at both levels | r12 `check_targets.py` |
+| scan shift through all 16 chains | passes | pipe's 6 chains pass on r13's final pipe; top's 16 passed on r11 | r13, r11 |
+| SLVT share of cells | at most 28% | pipe 0.13% (41 of 32,320 cells, Vt swaps of its ECO), top 0.0% before its ECO | r13 netlists (fill, decap and tap cells left out) |
 | placed cells | about 113,000 (corrected plan) | 117,377 at global route (pipe 31,141 twice, top 55,095), 1.04 times the plan; 127,529 with trees and hold buffers | r12 `check_targets.py --stage grt` |
 | SRAMs | 18 | 18 | netlists |
 | top static IR drop | 1.5% | 3.10% VDD, 4.24% VSS (r11); the new grid on r11's routed top 1.24% / 1.61% | r11 sign-off, r12 trial |
-| sign-off | SIGNOFF PASS at both levels | pipe: SIGNOFF OPEN, 26 checks pass, clocks and ir open. Top: SIGNOFF FAIL on r11 (20 checks pass) | r12 (3557c25), r11 (413eb4f) |
+| sign-off | SIGNOFF PASS at both levels | pipe: SIGNOFF PASS (28 checks). Top: no run of r13; SIGNOFF FAIL on r11 (20 checks pass) | r13 (cff6b98, recorded at 618c595), r11 (413eb4f) |
 
 Repository
 ----------
