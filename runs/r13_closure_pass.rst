@@ -151,4 +151,23 @@ What failed or was not run
   the pipe's second round; a clean build runs them against the final views.
 - A probe of the top's IR drop on its placed database failed: sign-off's IR
   item extracts the routed wires and found none. The new draw queue SRAM
-  straps are judged on the routed top instead (below, if the probe ended).
+  straps were judged on the routed top instead (below).
+
+The routed top before its ECO
+-----------------------------
+
+``signoff run`` with the top's configuration pointed at ``route.odb``
+(``--only ir,clocks,electrical,slack``, a scratch copy of the configuration
+that differs only in ``files.odb``)::
+
+  OPEN  slack       setup/func/SS: -26.6 ps, rdrsp_valid to u_fetch/u_steer/u_input_gate/u_icg_22/ENA; 21 endpoints
+                    hold/func/SS: -28.2 ps, u_merge/u_rec1_skid/spare_valid to out_data[101]; 6 endpoints (TT -13.8, FF -8.1)
+  OPEN  electrical  slew/func/SS: 81 pins over 0.32 ns, worst u_regs/_2031_/Y 0.3615 ns (r11: 1,117 to 1,143 a corner)
+  OPEN  ir          drop/VDD: 1.7167 % (at most 1.5), 12 mV at u_pipe0 (88.098, 118.845); VSS passes
+
+The VSS drop is 10.0 mV (1.43%) at the draw queue SRAM, 11.3 mV before its
+own M6 and M7 straps. The VDD figure sits at the point where the analysis
+draws the whole current of ``u_pipe0`` (43.6 mW, the pipe's own sign-off
+figure, 62 mA); the top's own cells drop at most 3.7 mV. Whether one point
+stands for the pipe's 21 M6 supply pin shapes is not yet checked. The
+clocks item had not ended when this run was recorded.

@@ -104,8 +104,12 @@ Open (rows in `signoff/pending`, details in `runs/`):
   touched, at about an hour a try, and the third try had not ended when this
   run was recorded. So the top has no final database of r13: its extraction
   after the ECO, GDS, whole sign-off run, flat timing, scan shift and
-  targets check are open, and its IR, electrical and clock rows in
-  `signoff/pending` still give r11's figures.
+  targets check are open. Sign-off's items on the routed top before its
+  ECO: setup -26.6 ps (21 endpoints), hold -28.2 ps at SS, slew over
+  0.32 ns at 81 pins (1,117 in r11), IR on VSS 1.43% (passes, with the
+  draw queue SRAMs' own straps) and on VDD 1.72% against 1.5%, at the single
+  point where the analysis draws the whole current of a pipe; the top's own
+  cells drop at most 3.7 mV.
 - Hold cells at the top: 2,373 after its tree and global route (4.2% of its
   55,961 placed cells) and 63 more from its ECO, against 3%. The pipe's 770
   are 2.5%.
@@ -155,7 +159,7 @@ Targets and measured results
 | SLVT share of cells | at most 28% | pipe 0.13% (41 of 32,320 cells, Vt swaps of its ECO), top 0.0% before its ECO | r13 netlists (fill, decap and tap cells left out) |
 | placed cells | about 113,000 (corrected plan) | 117,377 at global route (pipe 31,141 twice, top 55,095), 1.04 times the plan; 127,529 with trees and hold buffers | r12 `check_targets.py --stage grt` |
 | SRAMs | 18 | 18 | netlists |
-| top static IR drop | 1.5% | 3.10% VDD, 4.24% VSS (r11); the new grid on r11's routed top 1.24% / 1.61% | r11 sign-off, r12 trial |
+| top static IR drop | 1.5% | 1.72% VDD at a pipe's current point, 1.43% VSS, on the routed top before its ECO | r13 `signoff run --only ir` on route.odb |
 | sign-off | SIGNOFF PASS at both levels | pipe: SIGNOFF PASS (28 checks). Top: no run of r13; SIGNOFF FAIL on r11 (20 checks pass) | r13 (cff6b98, recorded at 618c595), r11 (413eb4f) |
 
 Repository
