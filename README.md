@@ -22,10 +22,11 @@ Made by `make picture`.*
 
 ![Routed top](doc/images/ironwork_pa_route.png)
 
-*The routed top of run r11 (former RTL and floorplan), layers M1 to M4: the
-pipes as blocks, the channel's and the band's routing, and the read-return
-banks; the route's 21 markers lie at the banks' south pin corners. Made by `make
-picture-route`.*
+*The routed top of run r13 before its ECO round, layers M1 to M4: the pipes
+as blocks, the clock and register channel between them, the south band's
+routing and the read-return banks, routed with no violation. Drawn by
+`scripts/layout_picture.py` from `build/ironwork_pa/route.def`; `make
+picture-route` draws the final database once the ECO round has written it.*
 
 Status
 ------
