@@ -171,3 +171,8 @@ draws the whole current of ``u_pipe0`` (43.6 mW, the pipe's own sign-off
 figure, 62 mA); the top's own cells drop at most 3.7 mV. Whether one point
 stands for the pipe's 21 M6 supply pin shapes is not yet checked. The
 clocks item had not ended when this run was recorded.
+
+CI (``.ci/run`` in a fresh clone with an empty HOME) passed at commit
+054658e in 38 minutes, beside the top's ECO route and a sign-off probe on
+this machine; the later commits of this run change only records, documents,
+the pending rows' text and the routed picture.
