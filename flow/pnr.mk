@@ -6,6 +6,7 @@
 PNR_THREADS   = 8
 PNR_SCRIPTS   = flow/scripts
 PNR_OPENROAD  = openroad -no_init -no_splash -exit
+PNR_PYTHON    = openroad -python -no_splash
 PNR_ENV       = FLOW_DIR=flow THREADS=$(PNR_THREADS)
 PNR_PERIODS   = 1111 1064
 PNR_COMMON    = $(PNR_SCRIPTS)/common.tcl $(PNR_SCRIPTS)/scan.tcl
@@ -31,8 +32,13 @@ endef
 # (eco_route.tcl's status 3) frees that pin's net and runs again from the
 # ECO's database, four tries at most.
 #   1: environment, 2: ECO folder, 3: log folder, 4: folder of the final database
+#   5: optional, the routed database that the ECO started from: eco_free.py
+#      then lists the nets that lose their wires in the first try
 define eco_route
 	rm -f $(2)/free_nets.txt
+	$(if $(5),BEFORE_DB=$(5) IN_DB=$(2)/eco.odb OUT_LIST=$(2)/free_nets.txt \
+	  $(PNR_PYTHON) $(PNR_SCRIPTS)/eco_free.py > $(3)/eco_free.log 2>&1 || { cat $(3)/eco_free.log; exit 1; }; \
+	  tail -1 $(3)/eco_free.log)
 	for try in 1 2 3 4; do \
 	  $(1) IN_DB=$(2)/eco.odb FREE_NETS=$(2)/free_nets.txt OUT_DB=$(4)/final.odb \
 	    OUT_DEF=$(4)/final.def OUT_VERILOG=$(4)/final.v REPORT_DIR=$(2) \
@@ -304,8 +310,10 @@ $(TOP_ECO_BUILD)/eco.odb: $(TOP_BUILD)/route.odb $(TOP_BUILD)/route.spef $(TOP_B
 	  OUT_DB=$@ REPORT_DIR=$(TOP_ECO_BUILD) \
 	  $(PNR_OPENROAD) -log $(TOP_BUILD)/logs/eco.log $(PNR_SCRIPTS)/eco.tcl
 
-$(TOP_BUILD)/final.odb: $(TOP_ECO_BUILD)/eco.odb
-	$(call eco_route,$(TOP_ENV) $(TOP_ECO),$(TOP_ECO_BUILD),$(TOP_BUILD)/logs,$(TOP_BUILD))
+# The route's first try routes afresh the nets that eco_free.py lists (run
+# r13: two tries stopped on DRT-1231 at scan-enable pins of kept nets).
+$(TOP_BUILD)/final.odb: $(TOP_ECO_BUILD)/eco.odb $(PNR_SCRIPTS)/eco_free.py
+	$(call eco_route,$(TOP_ENV) $(TOP_ECO),$(TOP_ECO_BUILD),$(TOP_BUILD)/logs,$(TOP_BUILD),$(TOP_BUILD)/route.odb)
 
 eco-top: $(TOP_BUILD)/final.spef
 
