@@ -78,8 +78,8 @@ $(TOP940_BUILD)/eco/eco.odb: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef $(TO
 	$(TOP940_ENV) IN_DB=$< SPEF=$(TOP_BUILD)/final.spef OUT_DB=$@ \
 	  $(PNR_OPENROAD) -log $(TOP940_BUILD)/logs/round.log $(TOP940_ROUND)
 
-$(TOP940_BUILD)/final.odb: $(TOP940_BUILD)/eco/eco.odb
-	$(call eco_route,$(TOP940_ENV),$(TOP940_BUILD)/eco,$(TOP940_BUILD)/logs,$(TOP940_BUILD))
+$(TOP940_BUILD)/final.odb: $(TOP940_BUILD)/eco/eco.odb $(PNR_SCRIPTS)/eco_free.py
+	$(call eco_route,$(TOP940_ENV),$(TOP940_BUILD)/eco,$(TOP940_BUILD)/logs,$(TOP940_BUILD),$(TOP_BUILD)/final.odb)
 
 $(TOP940_BUILD)/extract.stamp: FORCE
 	@scripts/stamp.sh $@ $(PNR_SCRIPTS)/extract.tcl $(PNR_COMMON) $(TOP_SDC) -- $(TOP_ENV) $(ECO940_ENV) BLOCK_LIBS=$(PIPE940_VIEWS)/iw_pipe_CORNER.lib
