@@ -145,6 +145,27 @@ scan-shift-top: $(SCAN_TOP_DB) $(SCAN_PIPE_DB)
 four-state: $(TOP_BUILD)/synth.v $(PIPE_BUILD)/synth.v
 	python3 scripts/four_state.py $(TOP_BUILD)/synth.v --pipe $(PIPE_BUILD)/synth.v --work build/four_state
 
+# The top's static drop with each pipe's current spread along its M6 supply
+# stripes, at the instance powers of a sign-off run's IR scripts. The nets run
+# one after the other to bound memory, and both run even if the first fails.
+# Each takes about two minutes and 1.4 GB.
+IR_SPREAD_DB    ?= $(TOP_BUILD)/final.odb
+IR_SPREAD_POWER ?= build/signoff/ironwork_pa/ir
+IR_SPREAD_OUT   ?= build/ir_spread
+
+.PHONY: ir-spread-top
+ir-spread-top:
+	mkdir -p $(IR_SPREAD_OUT)
+	status=0; \
+	for net in VDD VSS; do \
+	  rm -f $(IR_SPREAD_OUT)/$$net.txt; \
+	  NET=$$net IN_DB=$(IR_SPREAD_DB) POWER_RUN=$(IR_SPREAD_POWER) OUT_DIR=$(IR_SPREAD_OUT) THREADS=4 \
+	    timeout 30m openroad -no_init -no_splash -threads 4 -exit scripts/ir_spread.tcl > $(IR_SPREAD_OUT)/$$net.log 2>&1 \
+	    || { grep -E '^(ERROR|Error)' $(IR_SPREAD_OUT)/$$net.log || tail -5 $(IR_SPREAD_OUT)/$$net.log; status=1; }; \
+	  grep -E '^(worst_drop|pipe_stripes_worst|result)' $(IR_SPREAD_OUT)/$$net.txt 2>/dev/null | sed "s/^/$$net /"; \
+	done; \
+	exit $$status
+
 # Targets that the sign-off command does not measure.
 check-targets:
 	python3 scripts/check_targets.py --pipe $(PIPE_BUILD) --top $(TOP_BUILD) \
@@ -175,6 +196,7 @@ signoff:
 	$(MAKE) -k -j 2 signoff-pipe route-top || status=1; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) signoff-top || status=1; \
+	$(MAKE) ir-spread-top || status=1; \
 	$(MAKE) signoff940 || status=1; \
 	$(MAKE) -k -j 4 flat-timing || status=1; \
 	$(MAKE) check-targets || status=1; \
