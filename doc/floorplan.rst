@@ -361,6 +361,58 @@ pads of the south-west corner stand 24.5 um east and 53.5 um north of it, the
 cells beside the SRAMs see 6.4 mV, and the SRAMs' own connection adds about
 5 mV.
 
+Sign-off gives each pipe instance its own sign-off power, 43.6 mW or 62.3 mA
+at 0.7 V. The solver (OpenROAD PSM) gives an instance one node per net, which
+a write_pg_spice netlist of the routed top shows tied through 1 mOhm to the
+middle of each of the instance's pin shapes, and draws the whole current at
+that node. A pipe's 21 VDD and 22 VSS stripes therefore meet in one node and
+take their current only at their middles (x 88.098 um in ``u_pipe0`` and
+273.606 um in ``u_pipe1``), from 2.0 to 5.6 mA each. In ``u_pipe0`` that point
+lies 8.4 um and 2.4 um from the nearest M7 straps, so the middle VDD stripe
+alone carries 0.71 and 2.09 mA there, and the worst VDD drop of the top sits
+at that point.
+
+Inside the pipe the rows draw their current all along the stripes, about
+17 uA per um of stripe. ``make ir-spread-top`` repeats sign-off's analysis of
+the top with that distribution. It takes the layer resistances, supply and
+instance powers of a sign-off run's IR scripts (``IR_SPREAD_POWER``, the run's
+``ir`` folder) and the feed points of the power grid stage. Each pipe's supply
+stripes become plain wires, the pipe leaves the net, and every stripe is cut
+into 129 segments of 1.34 um, each a load cell of its own with an equal share
+of the pipe's power. Cutting the pipe's own pin shapes would not spread the
+draw, because the solver would still tie them to one node. A trial run of that
+kind drew the current where the M7 straps land and read 0.7 mV at the pipes
+on VDD. The check fails when a net's drop exceeds the top's 1.5%, when an
+input is missing or cannot be parsed, or when the solver reports fewer load
+nodes than were made.
+
+.. list-table:: Static IR drop of the routed top of run r13 before its ECO
+   (route.odb, with the instance powers of signoff run --only ir on it), by
+   the pipes' current model
+   :header-rows: 1
+
+   * - pipe current
+     - VDD
+     - VSS
+     - worst place
+   * - at the stripe middles (sign-off)
+     - 12.0 mV, 1.72%
+     - 10.0 mV, 1.43%
+     - ``u_pipe0`` (88.1, 118.8 um) on VDD, draw queue SRAM
+       ``u_intake/u_queue_high/u_sram`` on VSS
+   * - along the stripes (``make ir-spread-top``)
+     - 3.72 mV, 0.53%
+     - 10.06 mV, 1.44%
+     - draw queue SRAMs ``u_intake/u_queue_low/u_sram`` on VDD and
+       ``u_intake/u_queue_high/u_sram`` on VSS; the pipes' stripes read
+       2.84 mV and 2.56 mV at the ends of ``u_pipe1``'s stripes
+
+With the pipes left whole, the same session reads sign-off's 12.02 mV and
+10.04 mV, so the two rows differ only in the pipes' current. Segments of
+0.67 um changed the pipes' worst VDD drop by 0.01 mV. The top's worst VDD
+drop is now its own draw queue SRAM's 3.7 mV. The check takes about two
+minutes and 1.4 GB per net. The final top (final.odb) has not been analysed.
+
 Placement and scan
 ------------------
 
