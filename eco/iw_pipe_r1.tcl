@@ -9,12 +9,6 @@ read_db $::env(IN_DB)
 # func SDC's clock.
 set_dont_use $dont_use
 set ::clock_tree_built 1
-read_constraints $::env(SDC)
-set_propagated_clock [all_clocks]
-
-# The scan controls are free, so that shift paths get hold repair, but the
-# scan enable's own paths are timed at the shift period by sign-off.
-set_false_path -from [get_ports {scan_en test_mode}]
 
 # PARASITICS
 # Every net keeps the frozen database's extracted parasitics. Nets that the
@@ -26,6 +20,17 @@ set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
 foreach corner $corner_names {
   read_spef -corner $corner $::env(SPEF)
 }
+
+# The SDC budgets the ports from the registers' mean clock arrival, which it
+# measures as it is read, so it is read once the extracted wires are in. Read
+# before them, the top's 900 MHz round of run r14 saw the ports' clock 432 ps
+# late against 472 ps extracted.
+read_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
+
+# The scan controls are free, so that shift paths get hold repair, but the
+# scan enable's own paths are timed at the shift period by sign-off.
+set_false_path -from [get_ports {scan_en test_mode}]
 
 puts "frozen database at $::env(CLK_PERIOD) ps, extracted"
 report_worst_slack -max
