@@ -14,8 +14,9 @@ FORCE:
 include flow/synth.mk
 include flow/pnr.mk
 include flow/eco940.mk
+include flow/handoff.mk
 
-.PHONY: help ci model cases selftest bench-top bench-pipe coverage-top coverage-pipe early-pipe early-top picture picture-route handoff \
+.PHONY: help ci model cases selftest bench-top bench-pipe coverage-top coverage-pipe early-pipe early-top picture picture-route \
         signoff signoff-pipe signoff-top check-power-sources
 
 help:
@@ -25,6 +26,7 @@ help:
 	@echo "make synth-pipe synth-top place-pipe place-top timing-pipe timing-top"
 	@echo "make signoff     every level from a clean build, then the sign-off runs"
 	@echo "make eco940-pipe eco940-top signoff940   the 940 MHz ECO rounds and their sign-off runs"
+	@echo "make handoff     the hand-off of both revisions from the final databases (handoff-900, handoff-940)"
 
 # MODELS
 selftest:
@@ -82,37 +84,6 @@ picture: build/ironwork_pa/place.odb
 picture-route: build/ironwork_pa/final.odb
 	klayout -zz -r scripts/layout_picture.py -rd def=build/ironwork_pa/final.def \
 	  -rd lefs=build/iw_pipe/abstract/iw_pipe.lef -rd out=doc/images/ironwork_pa_route.png
-
-# TOP VIEWS
-# As for the pipe, each timing view comes from a session of its own corner.
-TOP_VIEWS = $(TOP_BUILD)/views
-
-$(TOP_BUILD)/views.stamp: FORCE
-	@scripts/stamp.sh $@ $(PNR_SCRIPTS)/views.tcl $(PNR_COMMON) -- $(TOP_ENV)
-
-$(TOP_VIEWS)/ironwork_pa_%.lib: $(TOP_BUILD)/final.spef $(TOP_BUILD)/views.stamp $(PIPE_VIEW_FILES)
-	mkdir -p $(TOP_VIEWS)
-	$(TOP_ENV) BLOCK_LIBS=$(PIPE_VIEWS)/iw_pipe_CORNER.lib CORNERS=$* IN_DB=$(TOP_BUILD)/final.odb SPEF=$< OUT_LIB=$@ \
-	  $(if $(filter slow,$*),OUT_LEF=$(TOP_VIEWS)/ironwork_pa.lef) \
-	  $(PNR_OPENROAD) -log $(TOP_BUILD)/logs/views_$*.log $(PNR_SCRIPTS)/views.tcl
-
-$(TOP_VIEWS)/ironwork_pa.lef: $(TOP_VIEWS)/ironwork_pa_slow.lib
-
-# HAND-OFF
-# The block as the cluster takes it: layout, abstract, timing views, netlists
-# and parasitics of both levels, and the sign-off constraints.
-HANDOFF = build/handoff
-handoff: $(foreach corner,slow fast typical,$(TOP_VIEWS)/ironwork_pa_$(corner).lib) \
-         $(TOP_BUILD)/final.gds $(PIPE_VIEW_FILES)
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)
-	cp $(TOP_BUILD)/final.gds $(HANDOFF)/ironwork_pa.gds
-	cp $(TOP_VIEWS)/ironwork_pa.lef $(TOP_VIEWS)/ironwork_pa_*.lib $(HANDOFF)/
-	cp $(TOP_BUILD)/final.v $(HANDOFF)/ironwork_pa.v
-	cp $(TOP_BUILD)/final.spef $(HANDOFF)/ironwork_pa.spef
-	cp $(PIPE_BUILD)/final.v $(HANDOFF)/iw_pipe.v
-	cp $(PIPE_BUILD)/final.spef $(HANDOFF)/iw_pipe.spef
-	cp sdc/ironwork_pa_func.sdc sdc/ironwork_pa_shift.sdc $(HANDOFF)/
 
 # OWN CHECKS
 # Flat timing across both levels, one run a mode and corner.
@@ -173,9 +144,9 @@ signoff-top: route-top views-pipe check-power-sources
 signoff:
 	status=0; \
 	$(MAKE) -k -j 2 signoff-pipe route-top || status=1; \
-	$(MAKE) handoff || status=1; \
 	$(MAKE) signoff-top || status=1; \
 	$(MAKE) signoff940 || status=1; \
+	$(MAKE) handoff || status=1; \
 	$(MAKE) -k -j 4 flat-timing || status=1; \
 	$(MAKE) check-targets || status=1; \
 	$(MAKE) scan-shift-pipe || status=1; \

@@ -84,7 +84,7 @@ if {[llength $warnings] > 0} {
 }
 
 # SUMMARY
-set period [get_property [get_clocks clk] period]
+set period [format %.1f [get_property [get_clocks clk] period]]
 set figures [list design $design mode $mode corner $corner period_ps $period]
 foreach {side check} {max setup min hold} {
   lappend figures ${check}_worst_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd $side]]] \
