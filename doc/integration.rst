@@ -123,7 +123,9 @@ The outside delay of each link is given in *Ironwork-PA specification*,
 Clocks and timing. It applies to all signals of the link in both directions
 and is counted from the mean clock arrival at the block's port registers, so
 any skew between the cluster's flops and those registers comes out of the
-cluster's share. The same figures hold at 900 MHz and 940 MHz.
+cluster's share. The same figures hold at 900 MHz and 940 MHz. The clocks
+and their periods in each mode are in the same section, and the SDCs of each
+revision's hand-off carry all of these figures resolved.
 
 In functional operation ``scan_en`` and ``test_mode`` are tied to 0. In shift
 both are 1, both clocks run at 100 MHz, the reset synchronizers are bypassed,
@@ -164,6 +166,22 @@ In the sustained workload of the testbench the block draws 117.7 mW at TT
 the top's own cells and SRAMs take about 42 mA a rail (29.4 mW in sign-off's
 IR analysis) and the two pipes the rest.
 
+Registers
+---------
+
+The register map is in *Ironwork-PA interface*, Registers, and the resets
+that act on it in the same document's Resets. Three registers describe the
+cluster to the block. Each is written at bring-up, while ``STATUS.idle`` is
+set, where the cluster differs from its reset value:
+
+* ``SETUP_SLOTS``, the number of record slots in setup (see Setup credits)
+* ``LIVE_BATCHES``, half the batches that shader dispatch keeps (see Shader
+  dispatch)
+* ``CONTROL``, the provoking vertex and whether the event counters count
+
+All other registers are the identity, the status and the event counters,
+which are only read or cleared.
+
 Revisions
 ---------
 
@@ -175,37 +193,107 @@ Two revisions are delivered:
 
 Both have the same outline, pins, macro placement, power grid and clock tree,
 and the same function. They differ only in cell sizes, threshold voltages and
-buffering, so one LEF serves both.
+buffering. Each revision's LEF is written from its own database.
 
 Hand-off views
 --------------
 
-The repository's Makefile builds all views from a clean checkout.
+``make handoff`` writes both revisions from their final databases, the 900
+MHz one into ``build/handoff/900`` and the 940 MHz one into
+``build/handoff/940`` (``make handoff-900`` and ``make handoff-940`` build
+one). It runs no stage of the flow, so the databases must exist first, as
+they do after ``make signoff``. Each folder holds:
 
 .. list-table::
    :header-rows: 1
 
-   * - view
+   * - file
      - content
-     - revisions
-   * - GDS
+   * - ``ironwork_pa.gds``
      - layout of the block with both pipes
-     - each
-   * - LEF
+   * - ``ironwork_pa.lef``
      - outline, pins and obstructions
-     - one for both
-   * - Liberty
-     - timing model at the slow, typical and fast corners
-     - each
-   * - netlist
-     - gate-level Verilog
-     - each
-   * - SPEF
-     - parasitics at each corner
-     - each
-   * - SDC
-     - constraints for the ``func`` and ``shift`` modes
-     - each
+   * - ``ironwork_pa_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - timing model at SS, TT and FF, with ``clk`` at the revision's period
+   * - ``ironwork_pa.v``, ``iw_pipe.v``
+     - gate-level netlists of the top and of the pipe, which the top
+       instantiates twice (``u_pipe0``, ``u_pipe1``)
+   * - ``ironwork_pa.spef``, ``iw_pipe.spef``
+     - parasitics of each level, for every corner
+   * - ``ironwork_pa_func.sdc``, ``ironwork_pa_shift.sdc``
+     - constraints by mode, resolved
+   * - ``timing/MODE_CORNER.rpt``
+     - the five worst setup and hold paths of each path group, clock skew
+       and slew, capacitance and fanout violators, for each mode at SS, TT
+       and FF
+   * - ``timing/MODE_CORNER.txt``, ``timing/summary.txt``
+     - worst and total slack and failing endpoints, for each mode and corner
+   * - ``eco/``
+     - the ECO round scripts and their lists of changed instances (940 MHz
+       only)
+   * - ``SHA256SUMS``
+     - checksums of the files above
 
-The timing reports of both revisions and the ECO scripts are handed over with
-the views.
+``scripts/check_handoff.py`` then checks the folder: every file is there and
+names its design, the netlists have no filler, decap or tap cell, the SDCs
+read no other file and name no path, each reads alone in sta on the two
+netlists with ``clk`` at the revision's period, and every report has its
+figures. ``make handoff`` fails if either revision fails.
+
+The netlists are written with ``write_verilog -remove_cells`` for the masters
+whose LEF class is a core spacer or a well tap, which in ASAP7 includes the
+decaps. We hand over no power-aware netlist, because the cluster takes the
+block as a GDS cell with its LEF, and the block's own LVS is part of its
+sign-off.
+
+ASAP7 has one set of extraction rules with a single process corner, so the
+extracted wire resistance and capacitance are the same at SS, TT and FF. One
+SPEF per level therefore serves every corner, and only the cell libraries
+change between corners.
+
+The timing models come from ``write_timing_model``, one session a corner,
+with the pipes by their views of the same revision. The period does not enter
+such a model: the pipe's SS model written at 1111 ps and at 1064 ps from the
+900 MHz pipe of run r13 were identical. The hand-off still writes each
+revision's models at its own period.
+
+The committed SDCs count each port delay from the mean clock arrival at the
+port registers through a helper that is installed with the sign-off command
+and is not handed over. The hand-off therefore writes them out resolved. The
+committed SDC is read in sta on the handed-over netlists and SPEFs, with SS,
+TT and FF loaded and the clocks propagated, and written back with
+``write_sdc``. Each port delay then names as its ``-reference_pin`` the
+register clock pin nearest the mean arrival at all three corners. Case
+analysis, derates and exceptions are written as they were read, and the
+pipes' SRAMs get the same 10% derate as the top's, because they also have only
+a typical view. The reason for each exception is given in the committed SDC.
+
+The timing reports time the flat block, both netlists with their SPEFs, from
+the handed-over SDC as it stands, in one sta session for each mode and
+corner. They are the project's own reports. Sign-off times the top with the
+pipes by their Liberty views, and only its slack check counts.
+
+Not signed off
+--------------
+
+The open items of each level stand in ``signoff/pending``, each with its
+figure and cause. At run r13 they are:
+
+* 900 MHz: the pipe is signed off. The top is not, because its ECO round's
+  route had not written a final database, so it has had no sign-off run. Its
+  routed database before that round missed setup by 26.6 ps and hold by 28.2
+  ps, and had 81 pins over the slew limit and a VDD drop of 1.72% against
+  1.5%. The flat timing across both levels (run r11) and the top's share of
+  hold cells (4.2% against 3%) miss as well.
+* 940 MHz: neither level has been signed off on the frozen databases of run
+  r13. The pipe's first round (run eco940 r1) ran on an earlier pipe and
+  missed hold by 1.80 ps at FF on one index queue SRAM input, and the top's
+  round has not been run.
+
+No hand-off has been built from the top's final database yet, since it does
+not exist at run r13.
+
+Every SRAM is an abstract view with a typical timing model and no layout, so
+its cells in the GDS are empty, and every timing figure at an SRAM pin is an
+estimate. The hand-off's own reports and checks are no sign-off of either
+revision.

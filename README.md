@@ -174,7 +174,7 @@ Repository
 | `tb/`, `tests/` | top-level testbench, generated cases (`tests/gen_cases.py`) |
 | `model/` | reference model, its self-test, Murphi models (`model/murphi/`) |
 | `sdc/` | constraints by level and mode |
-| `flow/` | synthesis configuration and our own OpenROAD stages |
+| `flow/` | synthesis configuration, our own OpenROAD stages and the hand-off (`flow/handoff/`) |
 | `signoff/` | sign-off configurations, locked limits and open items |
 | `runs/` | the run table and a record of each run that decided something |
 | `scripts/` | own checks, content stamps and the layout picture |
@@ -192,12 +192,17 @@ rumur (`apt-get install rumur`).
   of both levels, the pipe through placement, `signoff run --early` on both
   levels, the floorplan check, the pipe's scan shift on its placed netlist and
   the four-state reset simulation. `.ci/run` calls it.
-- `make signoff` builds every level from a clean checkout to GDS and the
-  hand-off views (`make handoff`: GDS, LEF, Liberty per corner, netlists,
-  SPEF, SDC under `build/handoff/`), then runs `signoff run` at both levels,
-  flat timing (`make flat-timing`), the targets check (`make check-targets`),
-  scan shift through every chain at both levels and the four-state
-  simulation. It fails if any of them does.
+- `make signoff` builds every level from a clean checkout to GDS, runs
+  `signoff run` at both levels, the 940 MHz rounds and their sign-off runs,
+  the hand-off of both revisions, flat timing (`make flat-timing`), the
+  targets check (`make check-targets`), scan shift through every chain at
+  both levels and the four-state simulation. It fails if any of them does.
+- `make handoff` writes each revision's hand-off (GDS, LEF, Liberty per
+  corner, netlists, SPEF, resolved SDC by mode and timing reports, with the
+  ECO scripts for 940 MHz) into `build/handoff/900/` and
+  `build/handoff/940/` from the final databases, without running a stage,
+  and checks each folder (`scripts/check_handoff.py`). The contents are
+  described in `doc/integration.rst`.
 - `make model` runs the Murphi models (outside CI).
 - `make cases` regenerates `tests/cases/` from the reference model.
 - Stage by stage under `build/`: `make synth-pipe place-pipe cts-pipe
