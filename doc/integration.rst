@@ -253,9 +253,10 @@ change between corners.
 
 The timing models come from ``write_timing_model``, one session a corner,
 with the pipes by their views of the same revision. The period does not enter
-such a model: the pipe's SS model written at 1111 ps and at 1064 ps from the
-900 MHz pipe of run r13 were identical. The hand-off still writes each
-revision's models at its own period.
+such a model. The pipe's SS model written at 1111 ps and at 1064 ps from the
+900 MHz pipe of run r13 were identical, and so were the top's models at all
+three corners, written from its routed database of run r13 before its ECO.
+The hand-off still writes each revision's models at its own period.
 
 The committed SDCs count each port delay from the mean clock arrival at the
 port registers through a helper that is installed with the sign-off command
