@@ -312,8 +312,32 @@ $(TOP_ECO_BUILD)/eco.odb: $(TOP_BUILD)/route.odb $(TOP_BUILD)/route.spef $(TOP_B
 
 # The route's first try routes afresh the nets that eco_free.py lists (run
 # r13: two tries stopped on DRT-1231 at scan-enable pins of kept nets).
-$(TOP_BUILD)/final.odb: $(TOP_ECO_BUILD)/eco.odb $(PNR_SCRIPTS)/eco_free.py
-	$(call eco_route,$(TOP_ENV) $(TOP_ECO),$(TOP_ECO_BUILD),$(TOP_BUILD)/logs,$(TOP_BUILD),$(TOP_BUILD)/route.odb)
+$(TOP_ECO_BUILD)/final.odb: $(TOP_ECO_BUILD)/eco.odb $(PNR_SCRIPTS)/eco_free.py
+	$(call eco_route,$(TOP_ENV) $(TOP_ECO),$(TOP_ECO_BUILD),$(TOP_BUILD)/logs,$(TOP_ECO_BUILD),$(TOP_BUILD)/route.odb)
+
+$(TOP_ECO_BUILD)/final.spef: $(TOP_ECO_BUILD)/final.odb $(TOP_BUILD)/extract.stamp $(PIPE_VIEW_FILES)
+	$(TOP_ENV) BLOCK_LIBS=$(PIPE_VIEWS)/iw_pipe_CORNER.lib IN_DB=$< OUT_SPEF=$@ \
+	  $(PNR_OPENROAD) -log $(TOP_ECO_BUILD)/final.rpt $(PNR_SCRIPTS)/extract.tcl
+
+# A second round on the first one's extracted database, as in the pipe. In
+# run r14 the first round's setup estimate of +5.06 ps read -25.58 ps
+# extracted, unchanged from the routed top, on the paths from rdrsp_valid to
+# the clock gate copies of u_fetch/u_steer/u_input_gate: it had read the SDC,
+# whose port budgets follow the registers' mean clock arrival, before the
+# SPEF. The second round reads it again after (eco_top.tcl).
+TOP_ECO2       = TOP_LAYER=M7 SCAN_FREE=1 SETUP_MARGIN=10 HOLD_MARGIN=5 ECO_PORT_BUFFERS=
+TOP_ECO2_BUILD = $(TOP_BUILD)/eco2
+$(TOP_BUILD)/eco2.stamp: FORCE
+	@scripts/stamp.sh $@ $(PNR_SCRIPTS)/eco_top.tcl $(PNR_SCRIPTS)/eco.tcl $(PNR_SCRIPTS)/hold.tcl $(PNR_SCRIPTS)/eco_route.tcl $(PNR_SCRIPTS)/fence.tcl $(PNR_COMMON) $(TOP_SDC) -- $(TOP_ENV) $(TOP_ECO2)
+
+$(TOP_ECO2_BUILD)/eco.odb: $(TOP_ECO_BUILD)/final.odb $(TOP_ECO_BUILD)/final.spef $(TOP_BUILD)/eco2.stamp $(PIPE_VIEW_FILES)
+	mkdir -p $(TOP_ECO2_BUILD)
+	$(TOP_ENV) $(TOP_ECO2) BLOCK_LIBS=$(PIPE_VIEWS)/iw_pipe_CORNER.lib IN_DB=$< SPEF=$(TOP_ECO_BUILD)/final.spef \
+	  OUT_DB=$@ REPORT_DIR=$(TOP_ECO2_BUILD) \
+	  $(PNR_OPENROAD) -log $(TOP_ECO2_BUILD)/eco.log $(PNR_SCRIPTS)/eco_top.tcl
+
+$(TOP_BUILD)/final.odb: $(TOP_ECO2_BUILD)/eco.odb $(PNR_SCRIPTS)/eco_free.py
+	$(call eco_route,$(TOP_ENV) $(TOP_ECO2),$(TOP_ECO2_BUILD),$(TOP_ECO2_BUILD),$(TOP_BUILD),$(TOP_ECO_BUILD)/final.odb)
 
 eco-top: $(TOP_BUILD)/final.spef
 
