@@ -10,7 +10,9 @@ proc ::read_spef {args} {
   if {[lindex $args 0] eq "-corner" && [lindex $args 1] eq [lindex $::corner_names end]} {
     read_constraints $::env(SDC)
     set_propagated_clock [all_clocks]
-    set_false_path -from [get_ports {scan_en test_mode}]
+    # OpenSTA's exception commands read the caller's frames for the SDC line
+    # and stop on this procedure's, so the path is set from the top level.
+    uplevel #0 {set_false_path -from [get_ports {scan_en test_mode}]}
     puts "SDC read again after the SPEF of every corner"
   }
 }
