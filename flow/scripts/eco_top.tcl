@@ -17,4 +17,28 @@ proc ::read_spef {args} {
   }
 }
 
+# CLOCK DRIVERS
+# The first round left 30 clock pins over sign-off's 60 ps slew at TT (up to
+# 62.5 ps) behind two drivers: treesplit_0, a BUFx4 with 24 flops up to
+# 21.6 um away, and an ICGx3 with 19 in u_launch. Each is sized up just
+# before the repairs, so that they see its new delay and the legalization
+# and the route take it as a changed cell.
+set clock_driver_sizes {
+  treesplit_0 BUFx8_ASAP7_75t_R
+  {u_launch/g_pipe\[1\].g_entry\[1\].u_lower_gate/u_icg_4} ICGx4_ASAP7_75t_L
+}
+rename ::repair_design ::eco_stock_repair_design
+proc ::repair_design {args} {
+  foreach {name master_name} $::clock_driver_sizes {
+    set inst [[ord::get_db_block] findInst $name]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$inst eq "NULL" || $master eq "NULL"} {
+      fail "no instance $name or master $master_name"
+    }
+    puts "ECO: clock driver $name [[$inst getMaster] getName] -> $master_name"
+    $inst swapMaster $master
+  }
+  ::eco_stock_repair_design {*}$args
+}
+
 source $::env(FLOW_DIR)/scripts/eco.tcl
