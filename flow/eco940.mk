@@ -88,8 +88,10 @@ $(TOP940_BUILD)/final.spef: $(TOP940_BUILD)/final.odb $(TOP940_BUILD)/extract.st
 	$(TOP_ENV) $(ECO940_ENV) BLOCK_LIBS=$(PIPE940_VIEWS)/iw_pipe_CORNER.lib IN_DB=$< OUT_SPEF=$@ \
 	  $(PNR_OPENROAD) -log $(TOP940_BUILD)/reports/final.rpt $(PNR_SCRIPTS)/extract.tcl
 
-$(TOP940_BUILD)/final.gds: $(TOP940_BUILD)/final.odb $(PIPE940_BUILD)/final.gds
-	$(call stream,ironwork_pa,$(TOP940_BUILD),$(abspath $(PIPE_BUILD)/abstract/iw_pipe.lef),$(abspath $(PIPE940_BUILD)/final.gds))
+$(TOP940_BUILD)/final.gds: $(TOP940_BUILD)/final.odb $(PIPE940_BUILD)/final.gds scripts/prefix_vias.py
+	klayout -zz -rd in_file=$(PIPE940_BUILD)/final.gds -rd out_file=$(TOP940_BUILD)/iw_pipe_merge.gds \
+	  -rd prefix=iw_pipe_ -r scripts/prefix_vias.py
+	$(call stream,ironwork_pa,$(TOP940_BUILD),$(abspath $(PIPE_BUILD)/abstract/iw_pipe.lef),$(abspath $(TOP940_BUILD)/iw_pipe_merge.gds))
 
 # The block's count: every change in the pipe counts for both copies.
 eco940-top: $(TOP940_BUILD)/final.spef $(TOP940_BUILD)/final.gds

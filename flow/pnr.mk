@@ -345,8 +345,11 @@ $(TOP_BUILD)/final.spef: $(TOP_BUILD)/final.odb $(TOP_BUILD)/extract.stamp $(PIP
 	$(TOP_ENV) BLOCK_LIBS=$(PIPE_VIEWS)/iw_pipe_CORNER.lib IN_DB=$< OUT_SPEF=$@ \
 	  $(PNR_OPENROAD) -log $(TOP_BUILD)/reports/final.rpt $(PNR_SCRIPTS)/extract.tcl
 
-$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(PIPE_BUILD)/final.gds
-	$(call stream,ironwork_pa,$(TOP_BUILD),$(abspath $(PIPE_BUILD)/abstract/iw_pipe.lef),$(abspath $(PIPE_BUILD)/final.gds))
+# The pipe's via cells are renamed before the merge (scripts/prefix_vias.py).
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(PIPE_BUILD)/final.gds scripts/prefix_vias.py
+	klayout -zz -rd in_file=$(PIPE_BUILD)/final.gds -rd out_file=$(TOP_BUILD)/iw_pipe_merge.gds \
+	  -rd prefix=iw_pipe_ -r scripts/prefix_vias.py
+	$(call stream,ironwork_pa,$(TOP_BUILD),$(abspath $(PIPE_BUILD)/abstract/iw_pipe.lef),$(abspath $(TOP_BUILD)/iw_pipe_merge.gds))
 
 timing-top: $(TOP_BUILD)/place.odb
 	for period in $(PNR_PERIODS); do \
