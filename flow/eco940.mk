@@ -78,7 +78,7 @@ $(TOP940_BUILD)/eco/eco.odb: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef $(TO
 	$(TOP940_ENV) IN_DB=$< SPEF=$(TOP_BUILD)/final.spef OUT_DB=$@ \
 	  $(PNR_OPENROAD) -log $(TOP940_BUILD)/logs/round.log $(TOP940_ROUND)
 
-$(TOP940_BUILD)/final.odb: $(TOP940_BUILD)/eco/eco.odb $(PNR_SCRIPTS)/eco_free.py
+$(TOP940_BUILD)/final.odb: $(TOP940_BUILD)/eco/eco.odb $(TOP_BUILD)/eco_route.stamp
 	$(call eco_route,$(TOP940_ENV),$(TOP940_BUILD)/eco,$(TOP940_BUILD)/logs,$(TOP940_BUILD),$(TOP_BUILD)/final.odb)
 
 $(TOP940_BUILD)/extract.stamp: FORCE
@@ -88,7 +88,7 @@ $(TOP940_BUILD)/final.spef: $(TOP940_BUILD)/final.odb $(TOP940_BUILD)/extract.st
 	$(TOP_ENV) $(ECO940_ENV) BLOCK_LIBS=$(PIPE940_VIEWS)/iw_pipe_CORNER.lib IN_DB=$< OUT_SPEF=$@ \
 	  $(PNR_OPENROAD) -log $(TOP940_BUILD)/reports/final.rpt $(PNR_SCRIPTS)/extract.tcl
 
-$(TOP940_BUILD)/final.gds: $(TOP940_BUILD)/final.odb $(PIPE940_BUILD)/final.gds scripts/prefix_vias.py
+$(TOP940_BUILD)/final.gds: $(TOP940_BUILD)/final.odb $(PIPE940_BUILD)/final.gds $(TOP_BUILD)/gds.stamp
 	klayout -zz -rd in_file=$(PIPE940_BUILD)/final.gds -rd out_file=$(TOP940_BUILD)/iw_pipe_merge.gds \
 	  -rd prefix=iw_pipe_ -r scripts/prefix_vias.py
 	$(call stream,ironwork_pa,$(TOP940_BUILD),$(abspath $(PIPE_BUILD)/abstract/iw_pipe.lef),$(abspath $(TOP940_BUILD)/iw_pipe_merge.gds))

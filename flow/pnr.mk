@@ -312,7 +312,10 @@ $(TOP_ECO_BUILD)/eco.odb: $(TOP_BUILD)/route.odb $(TOP_BUILD)/route.spef $(TOP_B
 
 # The route's first try routes afresh the nets that eco_free.py lists (run
 # r13: two tries stopped on DRT-1231 at scan-enable pins of kept nets).
-$(TOP_ECO_BUILD)/final.odb: $(TOP_ECO_BUILD)/eco.odb $(PNR_SCRIPTS)/eco_free.py
+$(TOP_BUILD)/eco_route.stamp: FORCE
+	@scripts/stamp.sh $@ $(PNR_SCRIPTS)/eco_free.py
+
+$(TOP_ECO_BUILD)/final.odb: $(TOP_ECO_BUILD)/eco.odb $(TOP_BUILD)/eco_route.stamp
 	$(call eco_route,$(TOP_ENV) $(TOP_ECO),$(TOP_ECO_BUILD),$(TOP_BUILD)/logs,$(TOP_ECO_BUILD),$(TOP_BUILD)/route.odb)
 
 $(TOP_ECO_BUILD)/final.spef: $(TOP_ECO_BUILD)/final.odb $(TOP_BUILD)/extract.stamp $(PIPE_VIEW_FILES)
@@ -336,7 +339,7 @@ $(TOP_ECO2_BUILD)/eco.odb: $(TOP_ECO_BUILD)/final.odb $(TOP_ECO_BUILD)/final.spe
 	  OUT_DB=$@ REPORT_DIR=$(TOP_ECO2_BUILD) \
 	  $(PNR_OPENROAD) -log $(TOP_ECO2_BUILD)/eco.log $(PNR_SCRIPTS)/eco_top.tcl
 
-$(TOP_BUILD)/final.odb: $(TOP_ECO2_BUILD)/eco.odb $(PNR_SCRIPTS)/eco_free.py
+$(TOP_BUILD)/final.odb: $(TOP_ECO2_BUILD)/eco.odb $(TOP_BUILD)/eco_route.stamp
 	$(call eco_route,$(TOP_ENV) $(TOP_ECO2),$(TOP_ECO2_BUILD),$(TOP_ECO2_BUILD),$(TOP_BUILD),$(TOP_ECO_BUILD)/final.odb)
 
 eco-top: $(TOP_BUILD)/final.spef
@@ -346,7 +349,10 @@ $(TOP_BUILD)/final.spef: $(TOP_BUILD)/final.odb $(TOP_BUILD)/extract.stamp $(PIP
 	  $(PNR_OPENROAD) -log $(TOP_BUILD)/reports/final.rpt $(PNR_SCRIPTS)/extract.tcl
 
 # The pipe's via cells are renamed before the merge (scripts/prefix_vias.py).
-$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(PIPE_BUILD)/final.gds scripts/prefix_vias.py
+$(TOP_BUILD)/gds.stamp: FORCE
+	@scripts/stamp.sh $@ scripts/prefix_vias.py
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(PIPE_BUILD)/final.gds $(TOP_BUILD)/gds.stamp
 	klayout -zz -rd in_file=$(PIPE_BUILD)/final.gds -rd out_file=$(TOP_BUILD)/iw_pipe_merge.gds \
 	  -rd prefix=iw_pipe_ -r scripts/prefix_vias.py
 	$(call stream,ironwork_pa,$(TOP_BUILD),$(abspath $(PIPE_BUILD)/abstract/iw_pipe.lef),$(abspath $(TOP_BUILD)/iw_pipe_merge.gds))
