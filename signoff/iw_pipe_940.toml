@@ -10,6 +10,11 @@ gds = "build/iw_pipe_940/final.gds"
 [vars]
 period = "1064"
 
+# The workload runs the bench's clock at this revision's period, since power
+# and IR are judged at the period that the func mode signs off.
+[power]
+workload = "test=workload +period_ns=1.064"
+
 # The ECO rounds start from the 900 MHz pipe. Placement is not kept, since
 # resized and new cells are legalized in place and may move.
 [frozen]
