@@ -23,3 +23,27 @@ iw_pipe,setup_slack_ns,0.013883
 iw_pipe,synth_cells,31187
 iw_pipe,timed_endpoints,19114
 iw_pipe,wire_length_um,342718
+iw_pipe_940,bench_cycles,2261
+iw_pipe_940,bench_fan_refs_per_cycle,8.009
+iw_pipe_940,bench_first_triangle_latency_cycles,14
+iw_pipe_940,bench_instanced_strip_cycles_per_instance,3.125
+iw_pipe_940,bench_instanced_strip_refs_per_cycle,1.92
+iw_pipe_940,bench_list_refs_per_cycle,4.133
+iw_pipe_940,bench_slot_shared_refs_per_cycle,4
+iw_pipe_940,bench_slot_stopped_refs_per_cycle,6
+iw_pipe_940,bench_strip_refs_per_cycle,8.007
+iw_pipe_940,bench_workload_begin_ns,315
+iw_pipe_940,bench_workload_end_ns,1793
+iw_pipe_940,bench_workload_refs_per_cycle,7.831
+iw_pipe_940,cell_area_um2,4542.02
+iw_pipe_940,core_area_um2,19747.8
+iw_pipe_940,die_area_um2,20059.1
+iw_pipe_940,excepted_endpoints,0
+iw_pipe_940,exceptions,4
+iw_pipe_940,hold_slack_ns,0.003793
+iw_pipe_940,period_ns,1.064
+iw_pipe_940,power_mw,45.0112
+iw_pipe_940,setup_slack_ns,0.008553
+iw_pipe_940,synth_cells,31187
+iw_pipe_940,timed_endpoints,19114
+iw_pipe_940,wire_length_um,342731
