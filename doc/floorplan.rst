@@ -543,7 +543,9 @@ pipe's ``build/iw_pipe/final.odb`` and the top's database after its own ECO,
 their outputs are not touched, so make still rebuilds the frozen databases.
 
 A round reads the frozen database with its SPEF at every corner and times the
-func SDC at 1064 ps. It may:
+func SDC at 1064 ps. The SDC is read after the SPEF, because it budgets the
+ports from the registers' mean clock arrival as it is read: read before the
+wires, it put the top's register clock 40 ps early (run r14). It may:
 
 * resize cells and swap their threshold voltage, SLVT included;
 * insert buffers for setup, and delay cells where the setup repair broke hold;
@@ -558,7 +560,8 @@ still take hold buffers, so every sequential cell is barred instead, which
 keeps their sizes. Unchanged cells are locked through legalization, so the
 tree keeps its cells, places and loads.
 The route, extraction, GDS and the pipe's three timing views follow with the
-stage scripts of the 900 MHz ECO. The top's round times the pipes by the
+stage scripts of the 900 MHz ECO. The route's first try at the top frees the
+nets that ``flow/scripts/eco_free.py`` lists, as in the top's own ECO. The top's round times the pipes by the
 pipe's 940 MHz views.
 
 After each round ``scripts/eco_count.py`` compares the round's database with

@@ -218,3 +218,21 @@ the clock tree. Hold, overflow and DRC are blank until a level is routed.
      -
      - 0 router violations, route in one try
      - 10,069 (extraction report)
+   * - r14
+     - ironwork_pa
+     - two ECO rounds on the routed top of r13 (the second with the SDC read after the SPEF and two clock drivers sized up), each routed clean; GDS with the pipe's vias renamed; whole sign-off run
+     - +3.9 extracted after the rounds (-25.6 after the first)
+     - 0
+     - +2.6 extracted (sign-off's slack item passes at SS, TT and FF)
+     - 0
+     - 0 router violations: first route 1 h 03 min in one try, second 50 min in its second try
+     - 52,481 (extraction report)
+   * - r14 eco940 r1
+     - iw_pipe
+     - 940 MHz round on the signed-off pipe, SDC read after the SPEF (78 Vt swaps, 2 resizes); whole sign-off run: SIGNOFF PASS
+     - +8.55 at 1.064 ns (-33.1 before the round)
+     - 0
+     - +3.79 (sign-off)
+     - 0
+     - 0 router violations, route in one try
+     - 10,000 (cells 4,542 by sign-off, SRAMs 5,447)

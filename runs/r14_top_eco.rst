@@ -129,4 +129,79 @@ round was run again on the signed-off pipe::
   extracted                          setup +8.55 ps, hold +3.79 ps
   touched                            80 instances, 0.25% counting both copies; SLVT 0.29%
 
-RESULTS_940
+The top's whole sign-off run
+----------------------------
+
+``signoff run signoff/ironwork_pa.toml -j 6 --record`` on the final top
+(commit 3a05d6d's databases, the pending rows renewed beforehand)::
+
+  PASS  lock placement size grid structure design crossings equiv parasitics
+        corners slack coverage power lvs macros bench exceptions constrained
+        clocks sdc routing gatesim rtl mutants drc levels goals
+  OPEN  electrical   slew/func/SS: 2 pins over; worst u_regs/_2018_/Y 0.3226 ns
+                     slew/func/FF: 13 pins over; worst g_lane[1].u_expander/u_pack/_11906_/A2 0.3237 ns
+                     (the same in shift)
+  OPEN  ir           drop/VDD: 1.7167 % (at most 1.5), 12 mV at u_pipe0 (88.098, 118.845); VSS passes
+  SIGNOFF OPEN ironwork_pa (not signed off): 27 passed; open: ir, electrical
+
+Figures: setup +8.27 ps, hold +2.61 ps, clock slew at TT at most 59.3 ps,
+power 116.7 mW, wire length 559,380 um; DRC on 134 of the die's 666 windows
+(the deck's sample), 70 minutes of the run's 77. The figures are recorded in
+``runs/signoff.csv`` as the top's baseline.
+
+Own checks on the final databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``make scan-shift-top``
+     - SCAN SHIFT PASS: 16 chains, 20,145 flops, 8,014 shift cycles (compile 53 s, simulation 794 s)
+   * - ``make flat-timing``
+     - func SS setup -11.1 ps, hold +3.8 ps; func FF setup +209.4 ps, hold -7.7 ps; shift SS and FF setup +852.3 and +923.4 ps, hold as func
+   * - ``make check-targets``
+     - 15 met, 2 missed: top hold cells 2,441 (4.4% against 3%), pipe port registers' clk arrival 71.5 ps from their mean (55.6 ps)
+   * - ``make ir-spread-top``
+     - VDD 0.53% (3.72 mV), VSS 1.44% (10.06 mV), both pass
+
+Flat timing takes the ports' budgets from the mean clock arrival of every
+register, the pipes' included, 14 ps later than the top's own, so the
+``rdrsp_valid`` paths that the second round repaired to +3.9 ps read
+-11.1 ps there. Its hold miss runs from a pipe output register to a top skid
+register at FF.
+
+The 940 MHz top round
+---------------------
+
+``eco/ironwork_pa_r1.tcl`` on the final top, timed against the 940 MHz
+pipe's views::
+
+  frozen database at 1064 ps         setup -43.10 ps, hold +2.71 ps
+  after the repairs                  setup +10.19 ps (30 Vt swaps, 8 resized, 2 cells added)
+  changed                            10 added, resized or moved, 541 nets without wires
+
+  route                              one try, 8,197 -> 699 -> ... -> 10 -> 1 -> 1 -> 0 violations
+  extracted                          setup +6.24 ps, hold +2.62 ps at 1.064 ns
+  touched                            top 40 (2 added, 38 resized); block 0.16% counting the pipe twice
+  SLVT                               top 0.08%, block 0.19%
+
+The round repairs setup and hold only, so the slew of the 15 pins above is
+unchanged (323.8 ps at most in its extraction report). Its sign-off run
+(``signoff/ironwork_pa_940.toml --record``) was started after these figures
+and had not ended when this record was written.
+
+What failed or was not run
+--------------------------
+
+- The top's slew at 15 pins (above) was left by the second round and no
+  third round of the 900 MHz revision was run.
+- ``make signoff`` from a clean checkout was not run as one command.
+- The drc item on the first round's database was stopped unfinished to free
+  memory for the routes.
+- Why the ECO routes' kept nets lose pin access at scan flops' SE and SI pins
+  was not found; the routes free such nets up front or in a later try.
+
+CI (``.ci/run`` in a fresh clone with an empty HOME) passed at commit
+9b52106 in 30 min 46 s, beside the top's second ECO route and the pipe's
+940 MHz sign-off run.

@@ -1,4 +1,32 @@
 name,figure,value
+ironwork_pa,bench_cycles,2261
+ironwork_pa,bench_fan_instances_whole_refs_per_cycle,7.998
+ironwork_pa,bench_fan_instances_window_refs_per_cycle,8.001
+ironwork_pa,bench_fan_refs_per_cycle,8.009
+ironwork_pa,bench_first_triangle_latency_cycles,14
+ironwork_pa,bench_instanced_strip_cycles_per_instance,3.125
+ironwork_pa,bench_instanced_strip_refs_per_cycle,1.92
+ironwork_pa,bench_list_refs_per_cycle,4.133
+ironwork_pa,bench_short_strip_refs_per_cycle,7.5
+ironwork_pa,bench_slot_shared_refs_per_cycle,4
+ironwork_pa,bench_slot_stopped_refs_per_cycle,6
+ironwork_pa,bench_strip_refs_per_cycle,8.007
+ironwork_pa,bench_workload_begin_ns,315
+ironwork_pa,bench_workload_end_ns,1793
+ironwork_pa,bench_workload_refs_per_cycle,7.831
+ironwork_pa,cell_area_um2,9020.51
+ironwork_pa,core_area_um2,63874.5
+ironwork_pa,die_area_um2,65039.5
+ironwork_pa,excepted_endpoints,232
+ironwork_pa,exceptions,15
+ironwork_pa,hold_slack_ns,0.002606
+ironwork_pa,max_delays_ns,1
+ironwork_pa,period_ns,1.111
+ironwork_pa,power_mw,116.736
+ironwork_pa,setup_slack_ns,0.008273
+ironwork_pa,synth_cells,54429
+ironwork_pa,timed_endpoints,52694
+ironwork_pa,wire_length_um,559385
 iw_pipe,bench_cycles,2261
 iw_pipe,bench_fan_refs_per_cycle,8.009
 iw_pipe,bench_first_triangle_latency_cycles,14

@@ -22,24 +22,31 @@ Made by `make picture`.*
 
 ![Routed top](doc/images/ironwork_pa_route.png)
 
-*The routed top of run r13 before its ECO round, layers M1 to M4: the pipes
-as blocks, the clock and register channel between them, the south band's
-routing and the read-return banks, routed with no violation. Drawn by
-`scripts/layout_picture.py` from `build/ironwork_pa/route.def`; `make
-picture-route` draws the final database once the ECO round has written it.*
+*The final top of run r14 after its two ECO rounds, layers M1 to M4: the
+pipes as blocks, the clock and register channel between them, the south
+band's routing and the read-return banks, routed with no violation. Made by
+`make picture-route` from `build/ironwork_pa/final.def`.*
 
 Status
 ------
 
-**The pipe is signed off at 900 MHz; the top is not.** Run r13 rebuilt both
-levels from synthesis in an empty build folder with the trees, hold cells,
-grids and ECO rounds that r12 called for. The pipe's whole sign-off run
-gives SIGNOFF PASS (28 checks, figures recorded in `runs/signoff.csv`, its
-databases from commit cff6b98). The top routed clean by itself for the
-first time (8 passes, 1 h 52 min), but the route of its ECO round stopped
-twice on pins without access points and had not finished when this run was
-recorded, so the top has no final database and no sign-off run of r13. The
-netlist freeze of the 900 MHz revision is not declared.
+**The pipe is signed off at both clocks; the top is not signed off.** The
+figures below come from runs r13 and r14 (`runs/`). The pipe's databases of
+the 900 MHz revision are those of commit cff6b98 (SIGNOFF PASS, recorded at
+618c595), its 940 MHz round is that of commit 2f9695a (SIGNOFF PASS, recorded
+at b67476a), and the top's final database is that of commit 3a05d6d.
+
+The top's whole sign-off run of r14 ends SIGNOFF OPEN: every check passes
+except ir and electrical, both on the pending list. The ir item is a fault of
+the tool at the pipes' supply pins, and our own check stands in and passes;
+the electrical item is the slew of 15 pins, up to 3.7 ps over 0.32 ns. The
+940 MHz round of the top is routed and extracted, and its sign-off run had
+not ended when these figures were recorded.
+
+Netlist freeze: the 900 MHz revision is frozen at those databases. Outline,
+pins, macro placement, power grid and clock tree are fixed from them, and
+the 940 MHz revision is made from them by timing ECO alone (`eco/`). The
+frozen top still has the open items below.
 
 RTL freeze: the RTL of commit 9379378 is frozen, and an RTL change needs a
 reason from a report, a review or a failing test. Two changes since: commit
@@ -60,108 +67,126 @@ Closed:
 - Specification with the corrected planned size (30,300 placed cells a
   pipe, 52,400 at the top, 113,000 in all, by unit with reasons), the
   clock tree targets and their reasons, interface, pipe ports, floorplan and
-  integration notes (pad pattern and current per rail), chunk-protocol note
-  and the design review (DR-1 to DR-28) in `doc/`.
+  integration notes (pad pattern and current per rail, what each revision
+  hands over), chunk-protocol note and the design review (DR-1 to DR-28) in
+  `doc/`.
 - Reference model and self-test; Murphi models of the chunk protocol with the
   new cut (`make model`: 20 configurations pass, the planted faults show
   their counterexamples). Self-checking testbench with 12 runs; the chunk
   edges of its cases come from the model's cut, and counterexamples 6 and 7
-  and a five-instance fan are runs of their own. `signoff run --only
-  lock,design,bench` passes at the top with all runs; mutants pass their bar
-  at both levels (survivors argued in `signoff/pending`); coverage 100% of
-  lines at both levels and part of CI.
+  and a five-instance fan are runs of their own. Bench, coverage (100% of
+  lines at both levels) and mutants pass at both levels.
 - Our own floorplan, grid, scan, placement, tree, routing, extraction, ECO,
-  GDS and view stages at both levels (`flow/`). Placement now gives every
-  pin of a tie cell its own tie cell, every port a buffer and the scan
-  enable a buffer tree, and cuts each clock gate's registers into compact
-  groups, each with its own copy of the gate; the tree is built from the
-  clock ports with the gates as sinks, and every repair keeps a stated setup
-  margin.
-- The pipe (r13): SIGNOFF PASS. No overflow, no router violation, setup
-  +13.9 ps and hold +3.3 ps extracted after two ECO rounds, clock slew
-  57.7 ps at TT (ICGx3 gate copies), IR drop 0.656% / 0.481% against 1.0%,
-  DRC, LVS (traced; ASAP7 has no deck), equivalence, electrical, crossings,
-  gate simulation, bench, coverage, mutants and the rest. Its tree spans
-  328.7 to 398.6 ps with gated and free registers 4.7 ps apart, and hold is
-  met with 749 HB delay cells (1,276 plain buffers in r12). Scan shift of
-  all six chains and the four-state simulation pass.
-- The top's tree (r13): clk registers 430.7 to 526.4 ps (a spread of 95.7 ps
-  against 150; 345 to 580 ps in r12), gated and free means 15.2 ps apart,
-  2,183 HB hold cells from the tree stage (4,573 in r12). Global route with
-  no overflow; detailed route clean by itself in 8 passes and 1 h 52 min
-  (r11: 21 markers left after 3 h 53 min), the banks' pin corners included.
-- Own checks, each seen to fail on a broken input: scan shift through every
-  chain, a four-state reset simulation, flat timing across the levels and
-  the targets check (`scripts/`), which now also holds each level's placed
-  cells to the corrected size, its hold buffers to 3% and its tree to the
-  specification's targets.
+  GDS, view and hand-off stages at both levels (`flow/`).
+- The pipe at 900 MHz (r13): SIGNOFF PASS, 28 checks. Setup +13.9 ps and
+  hold +3.3 ps extracted after two ECO rounds, clock slew 57.7 ps at TT, IR
+  drop 0.656% / 0.481% against 1.0%, DRC, LVS (traced; ASAP7 has no deck),
+  equivalence, electrical, crossings, gate simulation and the rest. Tree
+  328.7 to 398.6 ps, hold met with 770 HB delay cells (2.5%).
+- The pipe at 940 MHz (r14): SIGNOFF PASS of `signoff/iw_pipe_940.toml`, 29
+  checks, the frozen items kept. One round of 78 Vt swaps and 2 resized
+  cells: setup +8.55 ps at 1.064 ns, hold +3.79 ps, 0.25% of instances
+  touched counting both copies, SLVT 0.29%.
+- The top's route and ECO (r14): two ECO rounds, each routed clean; the
+  routes' first tries free the nets that stopped r13's tries
+  (`flow/scripts/eco_free.py`). Sign-off's slack item passes in both modes
+  at every corner (setup +8.3 ps, hold +2.6 ps); clocks (59.3 ps at TT),
+  DRC and LVS pass.
+  LVS passes once the pipe's via cells are renamed before the stream merges
+  them (`scripts/prefix_vias.py`).
+- The top's tree (r13): clk registers 430.7 to 526.4 ps (95.7 ps against
+  150), gated and free means 15.2 ps apart.
+- Scan shift through all 16 chains of the final top with the final pipes
+  (20,145 flops) and through the pipe's 6 chains; the four-state reset
+  simulation.
+- Own checks, each seen to fail on a broken input: scan shift, four-state
+  simulation, flat timing, the targets check, the hand-off check
+  (`scripts/check_handoff.py`) and the top's IR drop with the pipes' current
+  spread along their supply stripes (`make ir-spread-top`).
 
 Open (rows in `signoff/pending`, details in `runs/`):
 
-- Top (r13): the routed top read setup -25.4 ps and hold -28.2 ps extracted
-  before its ECO (r11: -27.3 ps and -69.1 ps on 834 endpoints). The ECO
-  round repaired both on its estimate, but its route stopped twice on
-  DRT-1231 at SE pins of scan flops on scan-enable nets that it had not
-  touched, at about an hour a try, and the third try had not ended when this
-  run was recorded. So the top has no final database of r13: its extraction
-  after the ECO, GDS, whole sign-off run, flat timing, scan shift and
-  targets check are open. Sign-off's items on the routed top before its
-  ECO: setup -26.6 ps (21 endpoints), hold -28.2 ps at SS, slew over
-  0.32 ns at 81 pins (1,117 in r11), IR on VSS 1.43% (passes, with the
-  draw queue SRAMs' own straps) and on VDD 1.72% against 1.5%, at the single
-  point where the analysis draws the whole current of a pipe; the top's own
-  cells drop at most 3.7 mV.
-- Hold cells at the top: 2,373 after its tree and global route (4.2% of its
-  55,961 placed cells) and 63 more from its ECO, against 3%. The pipe's 770
-  are 2.5%.
-- Timing at 1.064 ns (the 940 MHz revision's period): the routed pipe of r12
-  reads setup -40.1 ps on 24 endpoints (`u_queue/read_valid` to
-  `u_match/group_hit[1]`), hold +5.4 ps (`signoff run signoff/iw_pipe.toml
-  --only slack -D period=1064`).
-- `make signoff` from a clean checkout has not been timed; it now runs the
-  pipe's chain and sign-off beside the top's chain.
+- Top IR drop: sign-off's analysis draws each pipe's whole 62 mA at one node
+  tied to the middle of each of its supply stripes and reads VDD 1.72%
+  against 1.5% there. This is listed as a fault of the tool; our own check
+  with the current spread along the stripes stands in and reads VDD 0.53%
+  and VSS 1.44% (r13's routed top, `doc/floorplan.rst`).
+- Top slew: 2 pins at SS (up to 322.6 ps) and 13 loads of one net at FF (up
+  to 323.7 ps) over 0.32 ns, left by the second ECO round.
+- Flat timing across both levels, which budgets the ports from the mean
+  arrival of all registers: func SS setup -11.1 ps on the same `rdrsp_valid`
+  paths, FF hold -7.7 ps on a pipe output into a top register. Sign-off's
+  slack item at the top passes.
+- Top hold cells 2,441, 4.4% of its placed cells against 3%; the pipe port
+  registers' clk arrival up to 71.5 ps from their mean against 55.6 ps.
+- The top's 940 MHz round: setup -43.1 ps at 1.064 ns on the frozen top,
+  +6.24 ps extracted after 30 Vt swaps, 8 resized and 2 added cells (hold
+  +2.62 ps), routed clean in one try; 0.16% of the block's instances
+  touched, SLVT 0.19% over the block. It keeps the 900 MHz top's slew
+  misses, and its sign-off run had not ended when these figures were
+  recorded, so the 940 MHz top and its hand-off are open.
+- `make signoff` from a clean checkout has not been timed as one command.
 - Mutants: survivors top 23 and 104 and pipe 96, argued equivalent in
-  `signoff/pending`. Top 101 and pipe 90, which change the slot map's access
-  schedule, are caught by the slot-schedule run since the specification
-  states that schedule.
+  `signoff/pending`.
 - The fan goal is read over the bench's window (8.009); over whole instances
-  the fan reads 7.998, the specification's steady bound for this shape. The
-  short even-count strip of DR-23 reads 7.500, its bound.
+  the fan reads 7.998, the specification's steady bound for this shape.
 
 Targets and measured results
 ----------------------------
 
 | target | specification | measured | source |
 |---|---|---|---|
-| strip references a cycle | at least 8.0 | 8.007 | bench `test=strip` (r12) |
+| strip references a cycle | at least 8.0 | 8.007 | bench `test=strip` (r12, recorded again in r14) |
 | fan references a cycle | at least 8.0 | 8.009 over the window, 7.998 over whole instances (7.874 before DR-13) | bench `test=fan`, `fan_instances` (r12) |
 | short even-count strip references a cycle (272 16-bit indices, 100 instances) | 7.50 within 0.02 | 7.500 | bench `test=short_strip` |
-| list references a cycle (no reuse) | at least 4.0 | 4.133 | bench `test=list` (r12) |
-| slot-map schedule, 16-bit list of 12 indices drawn 280 times: writes and reads sharing the port / writes alone | 4.0 within 0.1 / above 4.1, at most 8.2 | 4.000 / 6.000 | bench `test=slot_schedule`, commit 0ad8818 |
-| first triangle latency | at most 18 cycles | 14 | bench `test=latency` (r12) |
-| pipe setup WNS at 1.111 ns (SS, 5% OCV, 35 ps) | met | +13.9 ps after two ECO rounds (-52.3 routed) | r13 sign-off, commit cff6b98 |
-| pipe hold WNS (SS, TT, FF) | met | +3.3 ps after two ECO rounds (-2.6 routed, -1.56 after the first round) | r13 sign-off, commit cff6b98 |
-| pipe setup / hold at 1.064 ns | met after the 940 MHz ECO | -33.3 ps (99 endpoints) on the first-round database, +8.02 ps / -1.80 ps after a first 940 MHz round on it | runs/eco940_r1_pipe.rst |
+| list references a cycle (no reuse) | at least 4.0 | 4.133 | bench `test=list` (r14 record) |
+| slot-map schedule, writes and reads sharing the port / writes alone | 4.0 within 0.1 / above 4.1, at most 8.2 | 4.000 / 6.000 | bench `test=slot_schedule` (r14 record) |
+| first triangle latency | at most 18 cycles | 14 | bench `test=latency` (r14 record) |
+| pipe setup / hold WNS at 1.111 ns (SS; SS, TT, FF) | met | +13.9 / +3.3 ps | r13 sign-off, commit cff6b98 |
+| pipe setup / hold WNS at 1.064 ns | met | +8.55 / +3.79 ps | r14 `signoff/iw_pipe_940.toml`, commit 2f9695a |
+| pipe instances touched by the 940 MHz rounds (both copies) | at most 5% | 0.25% (80 a copy: 78 Vt swaps, 2 resized) | `runs/eco940_iw_pipe_r1.txt` |
 | pipe clock slew at TT | at most 60 ps | 57.7 ps | r13 sign-off |
-| pipe global-route overflow, router violations, DRC | 0 | 0, 0, passes | r13 |
 | pipe static IR drop | 1.0% | 0.656% VDD, 0.481% VSS | r13 sign-off |
-| pipe hold cells | at most 3% of placed cells | 770 HB4xp67, 2.5% (1,276 BUFx2 in r12) | r13 final netlist |
+| pipe hold cells | at most 3% of placed cells | 770, 2.5% | r14 `make check-targets` |
 | pipe register clock arrival (SS, late) | mean at most 400 ps, spread at most 100 ps, gated and free within 50 ps | mean 374.8, spread 69.9, 4.7 apart | r13 tree stage |
-| top placed setup WNS at 1.111 ns | met | +66.4 ps | r13 |
-| top global-route overflow | 0 | 0 | r13 |
-| top setup WNS on global-route parasitics | met | -28.8 ps after repair (-90.0 before), reset fan-out into a clock gate enable | r13 |
-| top hold WNS on global-route parasitics | met | -42.4 ps, left to the ECO on the routed top | r13 |
-| top hold cells at global route | at most 3% of placed cells | 2,373 HB4xp67, 4.2% (5,493 plain buffers, 10.0%, in r12) | r13 routed netlist |
+| top setup / hold WNS at 1.111 ns | met | sign-off +8.3 / +2.6 ps (+3.9 / +2.6 ps in the extraction report) | r14 sign-off, commit 3a05d6d |
+| top router violations | 0 | 0 (both ECO routes) | r14 |
+| top clock slew at TT | at most 60 ps | 59.3 ps (passes) | r14 sign-off |
+| top slew at every pin | at most 0.32 ns | 2 pins at SS up to 322.6 ps, 13 at FF up to 323.7 ps | r14 sign-off |
+| top static IR drop | 1.5% | sign-off VDD 1.72% at a pipe's draw node, VSS 1.43%; spread along the pipes' stripes 0.53% / 1.44% (r13 route) | r14 sign-off, `make ir-spread-top` |
+| top hold cells | at most 3% of placed cells | 2,441, 4.4% | r14 `make check-targets` |
 | top clk register arrival (SS, late) | spread at most 150 ps, gated and free within 50 ps | 430.7 to 526.4 ps (95.7), 15.2 apart | r13 tree stage |
-| top router violations | 0 | 0 before the ECO (8 passes); the ECO's route unfinished | r13 |
-| top setup / hold WNS, extracted | met | -25.4 ps / -28.2 ps before the ECO; after it not measured | r13 extraction report |
-| flat timing across levels (func, SS / FF) | met | setup -27.3 / +244.0 ps, hold -58.6 / -69.1 ps | r11 `make flat-timing` |
-| scan shift through all 16 chains | passes | pipe's 6 chains pass on r13's final pipe; top's 16 passed on r11 | r13, r11 |
-| SLVT share of cells | at most 28% | pipe 0.13% (41 of 32,320 cells, Vt swaps of its ECO), top 0.0% before its ECO | r13 netlists (fill, decap and tap cells left out) |
-| placed cells | about 113,000 (corrected plan) | 117,377 at global route (pipe 31,141 twice, top 55,095), 1.04 times the plan; 127,529 with trees and hold buffers | r12 `check_targets.py --stage grt` |
+| clk insertion across levels | means within 55.6 ps | 32.9 ps (top 436, pipes 467 and 468, SRAMs 454 ps) | r14 `make check-targets` |
+| pipe port registers' clk arrival | within 55.6 ps of the mean | 71.5 ps | r14 `make check-targets` |
+| flat timing across levels (func SS / FF) | met | setup -11.1 / +209.4 ps, hold +3.8 / -7.7 ps | r14 `make flat-timing` |
+| scan shift through all chains | passes | top's 16 chains with the pipes (20,145 flops) and the pipe's 6 pass | r14, r13 |
+| SLVT share of cells | at most 28% | 900 MHz: pipe 0.13%, top 0.0%; 940 MHz: pipe 0.29%, top 0.08%, block 0.19% | r14 netlists (fill, decap and tap cells left out) |
+| placed cells | about 113,000 (corrected plan) | 117,422 (pipe 31,142 twice, top 55,138), 1.04 times the plan; 123,751 with trees and hold cells | r14 `make check-targets` |
 | SRAMs | 18 | 18 | netlists |
-| top static IR drop | 1.5% | 1.72% VDD at a pipe's current point, 1.43% VSS, on the routed top before its ECO | r13 `signoff run --only ir` on route.odb |
-| sign-off | SIGNOFF PASS at both levels | pipe: SIGNOFF PASS (28 checks). Top: no run of r13; SIGNOFF FAIL on r11 (20 checks pass) | r13 (cff6b98, recorded at 618c595), r11 (413eb4f) |
+| sign-off, 900 MHz | SIGNOFF PASS at both levels | pipe: SIGNOFF PASS (28 checks); top: SIGNOFF OPEN (ir a tool row, electrical 15 slew pins) | r13 (cff6b98), r14 |
+| top setup / hold WNS at 1.064 ns | met | +6.24 / +2.62 ps extracted | r14 940 MHz round, `reports/final.rpt` |
+| block instances touched by the 940 MHz rounds | at most 5% | 0.16% (pipe 80 a copy, top 40) | `runs/eco940_ironwork_pa_r1.txt` |
+| sign-off, 940 MHz | SIGNOFF PASS at both levels | pipe: SIGNOFF PASS (29 checks); top: run not ended when recorded | r14 |
+
+Release 1.0
+-----------
+
+Release 1.0 is the commit that adds this section, RELEASE_COMMIT. It is not
+signed off, since the top's sign-off runs are not SIGNOFF PASS at either
+clock.
+
+| revision | `iw_pipe` | `ironwork_pa` |
+|---|---|---|
+| 900 MHz (1.111 ns), ships with the first stepping | SIGNOFF PASS (r13, databases of commit cff6b98) | SIGNOFF OPEN (r14, databases of commit 3a05d6d): ir (tool row; own check VDD 0.53%, VSS 1.44%), slew at 15 pins up to 323.7 ps |
+| 940 MHz (1.064 ns), ECO of the 900 MHz databases | SIGNOFF PASS (r14, round of commit 2f9695a, 0.25% touched, SLVT 0.29%) | round routed and extracted (setup +6.24 ps, hold +2.62 ps, slew misses kept), sign-off run not ended |
+
+The other open items are listed under Status with their figures: flat
+timing across the levels (setup -11.1 ps, hold -7.7 ps), the top's hold
+cells (4.4% against 3%), the pipe port registers' clk arrival (71.5 ps
+against 55.6 ps), the untimed `make signoff` and the argued mutant
+survivors. `make handoff-900` built the 900 MHz hand-off
+(`build/handoff/900/`) from the final databases, and its check passed (67
+items); the 940 MHz hand-off was not built.
 
 Repository
 ----------
@@ -209,10 +234,13 @@ rumur (`apt-get install rumur`).
   grt-pipe route-pipe views-pipe`, then `make place-top cts-top grt-top
   route-top`. A stage runs again only when its input database, or the content
   of its scripts, constraints or settings, changes. `make eco-pipe` runs the
-  pipe's timing ECO on its routed database (`build/iw_pipe/route.odb`) into
-  its final database; `make eco-top` does the same for the routed top
-  (`build/ironwork_pa/route.odb`), and both ECOs are part of `route-pipe` and
-  `route-top`.
+  pipe's timing ECO, two rounds on its routed database
+  (`build/iw_pipe/route.odb`), into its final database; `make eco-top` does
+  the same for the routed top (`build/ironwork_pa/route.odb`, the second
+  round by `flow/scripts/eco_top.tcl`), and both ECOs are part of
+  `route-pipe` and `route-top`.
+- `make ir-spread-top` repeats sign-off's IR analysis of the final top with
+  each pipe's current spread along its supply stripes (see Status).
 - `signoff run signoff/LEVEL.toml --only slack -D period=1064 --out DIR`
   times a level's database at the 940 MHz revision's period.
 - `make eco940-pipe` and `make eco940-top` run the 940 MHz ECO rounds
