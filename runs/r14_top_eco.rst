@@ -187,9 +187,23 @@ pipe's views::
   SLVT                               top 0.08%, block 0.19%
 
 The round repairs setup and hold only, so the slew of the 15 pins above is
-unchanged (323.8 ps at most in its extraction report). Its sign-off run
-(``signoff/ironwork_pa_940.toml --record``) was started after these figures
-and had not ended when this record was written.
+unchanged (323.8 ps at most in its extraction report). Its whole sign-off
+run (``signoff/ironwork_pa_940.toml -j 8 --record``, 54 minutes)::
+
+  PASS  lock placement size grid structure design equiv parasitics slack
+        corners crossings frozen bench coverage macros lvs exceptions clocks
+        constrained sdc routing power gatesim rtl mutants drc levels goals
+  OPEN  electrical   slew/func/SS: 3 pins over; worst u_regs/_2018_/Y 0.3228 ns
+                     slew/func/FF: 13 pins over; worst g_lane[1].u_expander/u_pack/_11906_/A2 0.3238 ns
+  OPEN  ir           drop/VDD: 1.7719 % (at most 1.5), 12.4 mV at u_pipe0 (88.098, 118.845)
+  SIGNOFF OPEN ironwork_pa_940 (not signed off): 28 passed; open: ir, electrical
+
+``make ir-spread-top`` on the same database with that run's powers reads
+VDD 0.55% (3.84 mV) and VSS 1.48% (10.37 mV). ``make handoff-900`` and
+``make handoff-940`` built both hand-off folders from the final databases
+and their checks passed (67 and 73 items); the hand-off's own timing
+reports, read flat across both netlists, show the flat-timing hold miss at
+FF (-7.6 ps at 1.064 ns).
 
 What failed or was not run
 --------------------------

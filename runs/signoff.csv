@@ -27,6 +27,34 @@ ironwork_pa,setup_slack_ns,0.008273
 ironwork_pa,synth_cells,54429
 ironwork_pa,timed_endpoints,52694
 ironwork_pa,wire_length_um,559385
+ironwork_pa_940,bench_cycles,2261
+ironwork_pa_940,bench_fan_instances_whole_refs_per_cycle,7.998
+ironwork_pa_940,bench_fan_instances_window_refs_per_cycle,8.001
+ironwork_pa_940,bench_fan_refs_per_cycle,8.009
+ironwork_pa_940,bench_first_triangle_latency_cycles,14
+ironwork_pa_940,bench_instanced_strip_cycles_per_instance,3.125
+ironwork_pa_940,bench_instanced_strip_refs_per_cycle,1.92
+ironwork_pa_940,bench_list_refs_per_cycle,4.133
+ironwork_pa_940,bench_short_strip_refs_per_cycle,7.5
+ironwork_pa_940,bench_slot_shared_refs_per_cycle,4
+ironwork_pa_940,bench_slot_stopped_refs_per_cycle,6
+ironwork_pa_940,bench_strip_refs_per_cycle,8.007
+ironwork_pa_940,bench_workload_begin_ns,315
+ironwork_pa_940,bench_workload_end_ns,1793
+ironwork_pa_940,bench_workload_refs_per_cycle,7.831
+ironwork_pa_940,cell_area_um2,9020.78
+ironwork_pa_940,core_area_um2,63874.5
+ironwork_pa_940,die_area_um2,65039.5
+ironwork_pa_940,excepted_endpoints,232
+ironwork_pa_940,exceptions,15
+ironwork_pa_940,hold_slack_ns,0.00262
+ironwork_pa_940,max_delays_ns,1
+ironwork_pa_940,period_ns,1.064
+ironwork_pa_940,power_mw,120.481
+ironwork_pa_940,setup_slack_ns,0.006243
+ironwork_pa_940,synth_cells,54429
+ironwork_pa_940,timed_endpoints,52694
+ironwork_pa_940,wire_length_um,559433
 iw_pipe,bench_cycles,2261
 iw_pipe,bench_fan_refs_per_cycle,8.009
 iw_pipe,bench_first_triangle_latency_cycles,14

@@ -40,8 +40,8 @@ The top's whole sign-off run of r14 ends SIGNOFF OPEN: every check passes
 except ir and electrical, both on the pending list. The ir item is a fault of
 the tool at the pipes' supply pins, and our own check stands in and passes;
 the electrical item is the slew of 15 pins, up to 3.7 ps over 0.32 ns. The
-940 MHz round of the top is routed and extracted, and its sign-off run had
-not ended when these figures were recorded.
+940 MHz top ends SIGNOFF OPEN the same way (28 checks pass; its slack and
+frozen items pass at 1.064 ns).
 
 Netlist freeze: the 900 MHz revision is frozen at those databases. Outline,
 pins, macro placement, power grid and clock tree are fixed from them, and
@@ -122,9 +122,9 @@ Open (rows in `signoff/pending`, details in `runs/`):
 - The top's 940 MHz round: setup -43.1 ps at 1.064 ns on the frozen top,
   +6.24 ps extracted after 30 Vt swaps, 8 resized and 2 added cells (hold
   +2.62 ps), routed clean in one try; 0.16% of the block's instances
-  touched, SLVT 0.19% over the block. It keeps the 900 MHz top's slew
-  misses, and its sign-off run had not ended when these figures were
-  recorded, so the 940 MHz top and its hand-off are open.
+  touched, SLVT 0.19% over the block. Its sign-off run ends SIGNOFF OPEN
+  with the 900 MHz top's two open items (VDD 1.77% at the pipe's draw node,
+  0.55% spread; slew at 16 pins up to 323.8 ps).
 - `make signoff` from a clean checkout has not been timed as one command.
 - Mutants: survivors top 23 and 104 and pipe 96, argued equivalent in
   `signoff/pending`.
@@ -166,7 +166,7 @@ Targets and measured results
 | sign-off, 900 MHz | SIGNOFF PASS at both levels | pipe: SIGNOFF PASS (28 checks); top: SIGNOFF OPEN (ir a tool row, electrical 15 slew pins) | r13 (cff6b98), r14 |
 | top setup / hold WNS at 1.064 ns | met | +6.24 / +2.62 ps extracted | r14 940 MHz round, `reports/final.rpt` |
 | block instances touched by the 940 MHz rounds | at most 5% | 0.16% (pipe 80 a copy, top 40) | `runs/eco940_ironwork_pa_r1.txt` |
-| sign-off, 940 MHz | SIGNOFF PASS at both levels | pipe: SIGNOFF PASS (29 checks); top: run not ended when recorded | r14 |
+| sign-off, 940 MHz | SIGNOFF PASS at both levels | pipe: SIGNOFF PASS (29 checks); top: SIGNOFF OPEN (28 checks pass; ir a tool row, electrical 16 slew pins) | r14 |
 
 Release 1.0
 -----------
@@ -178,15 +178,15 @@ clock.
 | revision | `iw_pipe` | `ironwork_pa` |
 |---|---|---|
 | 900 MHz (1.111 ns), ships with the first stepping | SIGNOFF PASS (r13, databases of commit cff6b98) | SIGNOFF OPEN (r14, databases of commit 3a05d6d): ir (tool row; own check VDD 0.53%, VSS 1.44%), slew at 15 pins up to 323.7 ps |
-| 940 MHz (1.064 ns), ECO of the 900 MHz databases | SIGNOFF PASS (r14, round of commit 2f9695a, 0.25% touched, SLVT 0.29%) | round routed and extracted (setup +6.24 ps, hold +2.62 ps, slew misses kept), sign-off run not ended |
+| 940 MHz (1.064 ns), ECO of the 900 MHz databases | SIGNOFF PASS (r14, round of commit 2f9695a, 0.25% touched, SLVT 0.29%) | SIGNOFF OPEN (r14, round of commit 2f9695a on the top of 3a05d6d, 0.16% of the block touched): ir (tool row; own check VDD 0.55%, VSS 1.48%), slew at 16 pins up to 323.8 ps |
 
 The other open items are listed under Status with their figures: flat
 timing across the levels (setup -11.1 ps, hold -7.7 ps), the top's hold
 cells (4.4% against 3%), the pipe port registers' clk arrival (71.5 ps
 against 55.6 ps), the untimed `make signoff` and the argued mutant
-survivors. `make handoff-900` built the 900 MHz hand-off
-(`build/handoff/900/`) from the final databases, and its check passed (67
-items); the 940 MHz hand-off was not built.
+survivors. `make handoff` built both hand-off folders (`build/handoff/900/`,
+`build/handoff/940/`) from the final databases, and their checks passed (67
+and 73 items).
 
 Repository
 ----------
