@@ -34,7 +34,7 @@ Status
 figures below come from runs r13 and r14 (`runs/`). The pipe's databases of
 the 900 MHz revision are those of commit cff6b98 (SIGNOFF PASS, recorded at
 618c595), its 940 MHz round is that of commit 2f9695a (SIGNOFF PASS, recorded
-at b67476a), and the top's final database is that of commit 3a05d6d (its sign-off figures recorded at e7d7b4e).
+at b67476a), and the top's final database is that of commit 3a05d6d (its sign-off figures recorded at e7d7b4e, the 940 MHz top's at f067f50).
 
 The top's whole sign-off run of r14 ends SIGNOFF OPEN: every check passes
 except ir and electrical, both on the pending list. The ir item is a fault of
@@ -171,7 +171,7 @@ Targets and measured results
 Release 1.0
 -----------
 
-Release 1.0 is commit e7d7b4e, whose figures this README gives. It is not
+Release 1.0 is commit f067f50, whose figures this README gives. It is not
 signed off, since the top's sign-off runs are not SIGNOFF PASS at either
 clock.
 
