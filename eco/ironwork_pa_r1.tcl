@@ -2,6 +2,7 @@ source $::env(FLOW_DIR)/scripts/common.tcl
 source $::env(FLOW_DIR)/scripts/hold.tcl
 source $::env(FLOW_DIR)/scripts/fence.tcl
 source $::env(ECO_DIR)/round.tcl
+source $::env(FLOW_DIR)/scripts/eco_margins.tcl
 
 # The pipes are timed by their 940 MHz views (BLOCK_LIBS), and new cells
 # join the fences' groups before legalization.
@@ -35,6 +36,10 @@ set_propagated_clock [all_clocks]
 # scan enable's own paths are timed at the shift period by sign-off.
 set_false_path -from [get_ports {scan_en test_mode}]
 
+# More hold margin on the paths that the pipes launch, where flat timing reads
+# hold about 11 ps worse than the pipes' views (eco_margins.tcl).
+hold_pipe_outputs_flat
+
 puts "frozen database at $::env(CLK_PERIOD) ps, extracted"
 report_worst_slack -max
 report_worst_slack -min
@@ -45,6 +50,12 @@ set held [hold_clock_tree]
 set before [cell_snapshot]
 remove_fillers
 global_route -start_incremental
+
+# SLEW
+# Slew and capacitance to a margin below the limits (eco_margins.tcl): the
+# first try of this round, on the second 900 MHz round's database, kept that
+# round's slew misses and added one at output6564/A (320.9 ps at SS).
+repair_slew_with_margin repair_design
 
 # SETUP
 # Sizing, Vt swaps and buffering only: no pin swaps, no gate clones and no

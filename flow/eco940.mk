@@ -67,11 +67,13 @@ signoff940-pipe: eco940-pipe
 # their 940 MHz views.
 TOP940_BUILD  = build/ironwork_pa_940
 TOP940_ROUND  = $(ECO_DIR)/ironwork_pa_r1.tcl
-TOP940_ECO    = TOP_LAYER=M7 SCAN_FREE=1 SETUP_MARGIN=10 HOLD_MARGIN=2 BUFFER_PERCENT=1
+TOP940_ECO    = TOP_LAYER=M7 SCAN_FREE=1 SETUP_MARGIN=10 HOLD_MARGIN=2 BUFFER_PERCENT=1 \
+                SLEW_MARGIN=8 EXTRACTED_SLEW_MARGIN=3 SLEW_LIMIT=320 FANOUT_GROUP=24 FANOUT_SPAN=40 \
+                PIPE_EARLY_DERATE=0.89 ECO_STEM=eco940_slew
 TOP940_ENV    = $(TOP_ENV) $(ECO940_ENV) $(TOP940_ECO) BLOCK_LIBS=$(PIPE940_VIEWS)/iw_pipe_CORNER.lib
 
 $(TOP940_BUILD)/round.stamp: FORCE
-	@scripts/stamp.sh $@ $(TOP940_ROUND) $(ECO_DIR)/round.tcl $(PNR_SCRIPTS)/hold.tcl $(PNR_SCRIPTS)/eco_route.tcl $(PNR_SCRIPTS)/fence.tcl $(PNR_COMMON) $(TOP_SDC) -- $(TOP940_ENV)
+	@scripts/stamp.sh $@ $(TOP940_ROUND) $(ECO_DIR)/round.tcl $(PNR_SCRIPTS)/eco_margins.tcl $(PNR_SCRIPTS)/hold.tcl $(PNR_SCRIPTS)/eco_route.tcl $(PNR_SCRIPTS)/fence.tcl $(PNR_COMMON) $(TOP_SDC) -- $(TOP940_ENV)
 
 $(TOP940_BUILD)/eco/eco.odb: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef $(TOP940_BUILD)/round.stamp $(PIPE940_VIEW_FILES)
 	mkdir -p $(TOP940_BUILD)/eco $(TOP940_BUILD)/logs $(TOP940_BUILD)/reports

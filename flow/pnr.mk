@@ -339,8 +339,33 @@ $(TOP_ECO2_BUILD)/eco.odb: $(TOP_ECO_BUILD)/final.odb $(TOP_ECO_BUILD)/final.spe
 	  OUT_DB=$@ REPORT_DIR=$(TOP_ECO2_BUILD) \
 	  $(PNR_OPENROAD) -log $(TOP_ECO2_BUILD)/eco.log $(PNR_SCRIPTS)/eco_top.tcl
 
-$(TOP_BUILD)/final.odb: $(TOP_ECO2_BUILD)/eco.odb $(TOP_BUILD)/eco_route.stamp
-	$(call eco_route,$(TOP_ENV) $(TOP_ECO2),$(TOP_ECO2_BUILD),$(TOP_ECO2_BUILD),$(TOP_BUILD),$(TOP_ECO_BUILD)/final.odb)
+$(TOP_ECO2_BUILD)/final.odb: $(TOP_ECO2_BUILD)/eco.odb $(TOP_BUILD)/eco_route.stamp
+	$(call eco_route,$(TOP_ENV) $(TOP_ECO2),$(TOP_ECO2_BUILD),$(TOP_ECO2_BUILD),$(TOP_ECO2_BUILD),$(TOP_ECO_BUILD)/final.odb)
+
+$(TOP_ECO2_BUILD)/final.spef: $(TOP_ECO2_BUILD)/final.odb $(TOP_BUILD)/extract.stamp $(PIPE_VIEW_FILES)
+	$(TOP_ENV) BLOCK_LIBS=$(PIPE_VIEWS)/iw_pipe_CORNER.lib IN_DB=$< OUT_SPEF=$@ \
+	  $(PNR_OPENROAD) -log $(TOP_ECO2_BUILD)/final.rpt $(PNR_SCRIPTS)/extract.tcl
+
+# A third round on the second one's extracted database (eco_top3.tcl): slew
+# repaired to a margin below the limit, since the second round's estimate of
+# a net that it buffered read 3.7 ps over the limit routed, and more hold
+# margin on the paths that the pipes launch, where flat timing reads hold
+# about 11 ps worse than the pipes' views (run r14). See eco_margins.tcl.
+TOP_ECO3       = TOP_LAYER=M7 SCAN_FREE=1 SETUP_MARGIN=10 HOLD_MARGIN=5 ECO_PORT_BUFFERS= \
+                 SLEW_MARGIN=8 EXTRACTED_SLEW_MARGIN=3 SLEW_LIMIT=320 FANOUT_GROUP=24 FANOUT_SPAN=40 \
+                 PIPE_EARLY_DERATE=0.89 ECO_STEM=eco3_slew
+TOP_ECO3_BUILD = $(TOP_BUILD)/eco3
+$(TOP_BUILD)/eco3.stamp: FORCE
+	@scripts/stamp.sh $@ $(PNR_SCRIPTS)/eco_top3.tcl $(PNR_SCRIPTS)/eco_margins.tcl $(PNR_SCRIPTS)/eco.tcl $(PNR_SCRIPTS)/hold.tcl $(PNR_SCRIPTS)/eco_route.tcl $(PNR_SCRIPTS)/fence.tcl $(PNR_COMMON) $(TOP_SDC) -- $(TOP_ENV) $(TOP_ECO3)
+
+$(TOP_ECO3_BUILD)/eco.odb: $(TOP_ECO2_BUILD)/final.odb $(TOP_ECO2_BUILD)/final.spef $(TOP_BUILD)/eco3.stamp $(PIPE_VIEW_FILES)
+	mkdir -p $(TOP_ECO3_BUILD)
+	$(TOP_ENV) $(TOP_ECO3) BLOCK_LIBS=$(PIPE_VIEWS)/iw_pipe_CORNER.lib IN_DB=$< SPEF=$(TOP_ECO2_BUILD)/final.spef \
+	  OUT_DB=$@ REPORT_DIR=$(TOP_ECO3_BUILD) \
+	  $(PNR_OPENROAD) -log $(TOP_ECO3_BUILD)/eco.log $(PNR_SCRIPTS)/eco_top3.tcl
+
+$(TOP_BUILD)/final.odb: $(TOP_ECO3_BUILD)/eco.odb $(TOP_BUILD)/eco_route.stamp
+	$(call eco_route,$(TOP_ENV) $(TOP_ECO3),$(TOP_ECO3_BUILD),$(TOP_ECO3_BUILD),$(TOP_BUILD),$(TOP_ECO2_BUILD)/final.odb)
 
 eco-top: $(TOP_BUILD)/final.spef
 
