@@ -3,9 +3,7 @@
 #
 # 1. The SDC is read again once the SPEF of every corner is in, since its
 #    port budgets follow the registers' mean clock arrival as it is read (see
-#    eco_top.tcl, the second round, which does the same; its wrapper is
-#    repeated here rather than shared, since eco_top.tcl's content is part of
-#    the second round's stamp and a change to it would route that round again).
+#    eco_top.tcl, the second round, which does the same).
 #
 # 2. Slew and capacitance repaired to SLEW_MARGIN percent below the limits,
 #    and 3. more hold margin on the paths that the pipes launch, where flat
