@@ -52,10 +52,11 @@ remove_fillers
 global_route -start_incremental
 
 # SLEW
-# Slew and capacitance to a margin below the limits (eco_margins.tcl): the
-# first try of this round, on the second 900 MHz round's database, kept that
-# round's slew misses and added one at output6564/A (320.9 ps at SS).
-repair_slew_with_margin repair_design
+# Slew to a margin below the limit, judged by the timer on the extracted nets
+# (eco_margins.tcl): the first try of this round, on the second 900 MHz
+# round's database, kept that round's slew misses and added one at
+# output6564/A (320.9 ps at SS).
+repair_extracted_slew $::env(SLEW_LIMIT)
 
 # SETUP
 # Sizing, Vt swaps and buffering only: no pin swaps, no gate clones and no

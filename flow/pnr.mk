@@ -352,7 +352,7 @@ $(TOP_ECO2_BUILD)/final.spef: $(TOP_ECO2_BUILD)/final.odb $(TOP_BUILD)/extract.s
 # margin on the paths that the pipes launch, where flat timing reads hold
 # about 11 ps worse than the pipes' views (run r14). See eco_margins.tcl.
 TOP_ECO3       = TOP_LAYER=M7 SCAN_FREE=1 SETUP_MARGIN=10 HOLD_MARGIN=5 ECO_PORT_BUFFERS= \
-                 SLEW_MARGIN=8 EXTRACTED_SLEW_MARGIN=3 SLEW_LIMIT=320 FANOUT_GROUP=24 FANOUT_SPAN=40 \
+                 EXTRACTED_SLEW_MARGIN=3 SLEW_LIMIT=320 FANOUT_GROUP=24 FANOUT_SPAN=40 \
                  PIPE_EARLY_DERATE=0.89 ECO_STEM=eco3_slew
 TOP_ECO3_BUILD = $(TOP_BUILD)/eco3
 $(TOP_BUILD)/eco3.stamp: FORCE

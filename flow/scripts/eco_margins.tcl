@@ -21,8 +21,11 @@
 # SLEW. The second 900 MHz round's repair_design judged the nets that it
 # buffered by wire load models (EST-0027), and one of them (the u_pack net in
 # g_lane[1].u_expander, 334 ps before) routed at 323.7 ps against 320 ps.
-# The repairs here hold slew and capacitance SLEW_MARGIN percent below the
-# limits.
+# The extracted nets are judged here by the timer instead (below), and
+# repair_design is not run: in a routed trial of the third round it judged every
+# net by wire load models, extracted ones included, buffered 26 nets that the
+# timer passed, and one of its buffers (a BUFx2 at x 86 um for eight clock
+# gate enables at x 166 to 179 um) routed to 446 ps.
 
 proc hold_pipe_outputs_flat {} {
   set pipes [get_cells {u_pipe0 u_pipe1}]
@@ -34,17 +37,11 @@ proc hold_pipe_outputs_flat {} {
   catch {report_checks -path_delay min -to {u_launch/u_lane1_skid/spare_data[40]$_DFF_P_/D} -corner fast}
 }
 
-proc repair_slew_with_margin {repair} {
-  $repair -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
-  puts "after repair_design with a slew and capacitance margin of $::env(SLEW_MARGIN)%"
-  report_check_types -max_slew -max_capacitance -violators
-  repair_extracted_slew $::env(SLEW_LIMIT)
-}
 
 # repair_design judges every net by wire load models here (EST-0027), the
 # extracted ones too: in the third 900 MHz round's first try it buffered 26
 # nets and left the 15 pins that sign-off failed as they were. So the nets
-# with extracted wires are judged again by the timer, with the limit lowered
+# with extracted wires are judged by the timer, with the limit lowered
 # by EXTRACTED_SLEW_MARGIN percent (their wires are sign-off's own, so a few
 # percent serve) for the rest of the session. A net over it first has its
 # driving cell sized up to the next drive of its function and threshold

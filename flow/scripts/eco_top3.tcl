@@ -3,12 +3,14 @@
 #
 # 1. The SDC is read again once the SPEF of every corner is in, since its
 #    port budgets follow the registers' mean clock arrival as it is read (see
-#    eco_top.tcl, the second round, which does the same).
+#    eco_top.tcl, the second round, which does the same; the wrapper is
+#    repeated here rather than shared, since eco_top.tcl's content is part of
+#    the second round's stamp and a change to it would route that round again).
 #
-# 2. Slew and capacitance repaired to SLEW_MARGIN percent below the limits,
-#    and 3. more hold margin on the paths that the pipes launch, where flat
-#    timing reads hold about 11 ps worse than the pipes' views: see
-#    eco_margins.tcl for both and their causes.
+# 2. Slew judged by the timer on the extracted nets, to a margin below the
+#    limit, in place of repair_design, and 3. more hold margin on the paths
+#    that the pipes launch, where flat timing reads hold about 11 ps worse
+#    than the pipes' views: see eco_margins.tcl for both and their causes.
 rename ::read_spef ::eco_stock_read_spef
 proc ::read_spef {args} {
   ::eco_stock_read_spef {*}$args
@@ -30,7 +32,7 @@ proc ::repair_design {args} {
     fail "repair_design: unexpected arguments $args"
   }
   hold_pipe_outputs_flat
-  repair_slew_with_margin ::eco_stock_repair_design
+  repair_extracted_slew $::env(SLEW_LIMIT)
 }
 
 source $::env(FLOW_DIR)/scripts/eco.tcl
