@@ -536,8 +536,8 @@ levels of runs r05 and r06 pass it.
 ------------------
 
 The 940 MHz revision is reached by ECO rounds on the frozen databases: the
-pipe's ``build/iw_pipe/final.odb`` and the top's database after its own ECO,
-``build/ironwork_pa/final.odb``. Each round is a script in ``eco/``
+pipe's ``build/iw_pipe/final.odb`` and the top's database after its own three
+ECO rounds, ``build/ironwork_pa/final.odb``. Each round is a script in ``eco/``
 (``iw_pipe_r1.tcl``, ``ironwork_pa_r1.tcl``), run by ``flow/eco940.mk`` into
 ``build/iw_pipe_940/`` and ``build/ironwork_pa_940/``. The 900 MHz stages and
 their outputs are not touched, so make still rebuilds the frozen databases.
@@ -549,7 +549,15 @@ wires, it put the top's register clock 40 ps early (run r14). It may:
 
 * resize cells and swap their threshold voltage, SLVT included;
 * insert buffers for setup, and delay cells where the setup repair broke hold;
+* at the top, size up the driver of a net whose extracted slew is within 3%
+  of the limit, or give its loads a buffer tree, as the third 900 MHz round
+  does (``flow/scripts/eco_margins.tcl``);
 * move the cells that it adds or resizes, when they are legalized.
+
+At the top, hold repair times the pipes' launch arcs with an early derate of
+0.89 in place of the SDC's 0.95, since flat timing reads the paths that a
+pipe launches about 11 ps worse at FF than the pipes' views do (run r14);
+the SDC is unchanged.
 
 It adds no flop, and it swaps no pins, clones no gates and removes no
 buffers, so that every change is an instance added or resized. During the

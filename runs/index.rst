@@ -236,3 +236,21 @@ the clock tree. Hold, overflow and DRC are blank until a level is routed.
      - 0
      - 0 router violations, route in one try
      - 10,000 (cells 4,542 by sign-off, SRAMs 5,447)
+   * - r15
+     - ironwork_pa
+     - third ECO round on the top of r14 (slew judged by the timer on the extracted nets, hold margin on the pipes' launch arcs), routed clean; whole sign-off run: SIGNOFF OPEN, ir alone (tool row)
+     - +0.7 extracted; +2.4 by sign-off
+     - 0
+     - +5.1 (sign-off); flat +3.7 at FF (-7.7 in r14)
+     - 0
+     - 0 router violations, route in one try (58 min)
+     - 52,486 (extraction report)
+   * - r15 eco940 r1
+     - ironwork_pa
+     - 940 MHz round again on the top of r15 with the same margins (31 Vt swaps, 10 resized, 2 added), routed in one try; whole sign-off run
+     - +6.18 at 1.064 ns (-46.3 before the round)
+     - 0
+     - +5.18 extracted
+     - 0
+     - 0 router violations, route in one try (56.5 min)
+     - 52,487 (extraction report)

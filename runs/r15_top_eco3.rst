@@ -92,3 +92,130 @@ change to it would route that round again.
 
 The 940 MHz round (``eco/ironwork_pa_r1.tcl``) takes the same margins
 (``eco_margins.tcl``) and runs again from the new 900 MHz database.
+
+Route and extraction
+--------------------
+
+The route's first try, with 1,315 nets freed by ``eco_free.py`` (70 cells
+changed in the trial; the same list rule in the final round), routed clean::
+
+  passes      10,955 -> 1,022 -> 577 -> 56 -> 1 -> 1 -> 0 violations
+  time        about 58 min, peak 26.3 GB
+
+The routed trial before it took 12,206 -> 0 in seven passes, 58 min, also in
+one try. Extracted (``reports/final.rpt``): setup +0.71 ps, hold +5.13 ps at
+1.111 ns, no pin over the slew limit; design area 52,486 um2.
+
+The top's whole sign-off run
+----------------------------
+
+``signoff run signoff/ironwork_pa.toml -j 6 --record`` on the final top (the
+``ironwork_pa:electrical`` pending row removed beforehand), 1 h 10 min wall,
+9.4 GB at most, beside the 940 MHz round's route::
+
+  PASS  lock placement size grid structure design crossings equiv parasitics
+        electrical slack corners lvs macros bench coverage power routing
+        exceptions clocks constrained sdc gatesim rtl mutants drc levels goals
+  OPEN  ir           drop/VDD: 1.7167 % (at most 1.5), 12 mV at u_pipe0 (88.098, 118.845); VSS passes
+  SIGNOFF OPEN ironwork_pa (not signed off): 28 passed; open: ir
+
+Figures recorded in ``runs/signoff.csv``: setup +2.37 ps (+8.27 ps in r14),
+hold +5.13 ps (+2.61 ps), power 116.75 mW, wire length 560,258 um, cell
+area 9,025 um2. Slew, capacitance and port buffers pass at SS, TT and FF in
+both modes (electrical, 13 items). The ir item is the tool row of r14: the
+analysis draws each pipe's whole current at one node tied to the middles of
+its M6 supply stripes.
+
+Own checks on the final databases
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``make flat-timing``
+     - func SS setup -10.4 ps (the ``rdrsp_valid`` paths, port budgets from the mean of all registers; -11.1 ps in r14), hold +9.5 ps; func FF setup +206.4 ps, hold +3.7 ps (+8.5 ps across the pipe boundary, -7.7 ps in r14); shift SS and FF setup +852.3 and +923.6 ps, hold as func
+   * - ``make check-targets``
+     - 15 met, 2 missed: top hold cells 2,480 (4.5% against 3%), pipe port registers' clk arrival 71.9 ps from their mean (55.6 ps)
+   * - ``make ir-spread-top``
+     - VDD 0.53%, VSS 1.44% (10.06 mV at the draw queue SRAM), both pass
+   * - ``make scan-shift-top``
+     - SCAN SHIFT PASS: 16 chains, 20,145 flops, 8,014 shift cycles (compile 51 s, simulation 786 s)
+
+The flat setup miss is the one of r14: the third round times the ports as
+sign-off does, from the mean of the top's own registers, and flat timing
+takes the mean of all registers, the pipes' included, 14 ps later. The hold
+margin on the pipes' launch arcs closed the flat hold miss (-7.7 -> +3.7 ps
+at FF) with 39 delay cells.
+
+The 940 MHz top round again
+---------------------------
+
+``eco/ironwork_pa_r1.tcl`` with the margins of ``eco_margins.tcl``, on the
+top after its third round, timed against the 940 MHz pipe's views::
+
+  frozen database at 1064 ps         setup -46.29 ps, hold +5.13 ps
+  extracted nets over 310.4 ps       2 drivers sized (u_fetch/u_steer/_532_ INVx2 -> INVx3,
+                                       u_fetch/g_pipe[0].u_chunks/_2494_ INVx1 -> INVx2); the 8 clock gate
+                                       enables of r15's third round left at 313.0 ps (an OR2x6)
+  after the repairs                  setup +10.12 ps (31 Vt swaps, 10 resized, 2 buffers added)
+  changed                            12 added, resized or moved, 686 nets without wires
+  route                              one try, 9,040 -> 760 -> 346 -> 6 -> 5 -> 5 -> 0 violations, 56.5 min, 26.2 GB
+  extracted                          setup +6.18 ps, hold +5.18 ps at 1.064 ns, no pin over the slew limit
+  touched                            top 43 (2 added, 41 resized); block 0.16% counting the pipe twice
+  SLVT                               top 0.08%, block 0.19%
+
+The counts against the frozen database are in ``runs/eco940_ironwork_pa_r1.txt``
+and the changed instances in ``eco/ironwork_pa_r1.changes`` (both written by
+``scripts/eco_count.py``). Against the third round's database, since the
+900 MHz revision's netlist freeze was declared on r14's databases, the 56
+instances of the third round come on top when counted from r14's: 0.21% of
+the block.
+
+``make signoff`` from a clean checkout, estimated
+-------------------------------------------------
+
+``make signoff`` was not run as one command from a clean checkout. From the
+stage logs of runs r12 to r15 on this machine (8 threads a stage), its
+critical path is the top's chain, which waits for the pipe's tree and views
+(about 40 min after synthesis) and then runs in series:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - minutes
+   * - top tree and global route
+     - 20
+   * - top detailed route
+     - 124
+   * - first ECO round, route, extraction
+     - 75
+   * - second ECO round, route (its first try stops on DRT-1231, the second routes), extraction
+     - 135
+   * - third ECO round, route, extraction, GDS
+     - 75
+   * - top whole sign-off run
+     - 70
+   * - 940 MHz top round, route, extraction, GDS, sign-off run
+     - 130
+   * - hand-off, flat timing, targets, scan shift of both levels, four-state simulation
+     - 40
+
+About 11.8 hours after synthesis (whose time was not taken here), against
+a six-hour bar. The pipe's chain and its sign-off runs fit beside it. The
+bar is missed by the top's routes in series (a detailed route and four ECO
+routes of about an hour each) and its two sign-off runs; meeting it would
+need the ECO rounds folded into fewer routes, which this run did not try.
+
+What failed or was not run
+--------------------------
+
+- The ir item at both clocks, a tool row (above).
+- Flat func SS setup -10.4 ps on the ``rdrsp_valid`` paths (above).
+- Top hold cells 4.5% against 3% and the pipe port registers' clk arrival
+  71.9 ps against 55.6 ps, both set by the frozen tree.
+- ``make signoff`` from a clean checkout (estimated above, not run).
+- The routed trial of the third round (with ``repair_design``) was not
+  kept; its probe and extraction report are quoted above.
