@@ -278,21 +278,24 @@ Not signed off
 --------------
 
 The open items of each level stand in ``signoff/pending``, each with its
-figure and cause. At run r13 they are:
+figure and cause. At run r15 they are:
 
-* 900 MHz: the pipe is signed off. The top is not, because its ECO round's
-  route had not written a final database, so it has had no sign-off run. Its
-  routed database before that round missed setup by 26.6 ps and hold by 28.2
-  ps, and had 81 pins over the slew limit and a VDD drop of 1.72% against
-  1.5%. The flat timing across both levels (run r11) and the top's share of
-  hold cells (4.2% against 3%) miss as well.
-* 940 MHz: neither level has been signed off on the frozen databases of run
-  r13. The pipe's first round (run eco940 r1) ran on an earlier pipe and
-  missed hold by 1.80 ps at FF on one index queue SRAM input, and the top's
-  round has not been run.
-
-No hand-off has been built from the top's final database yet, since it does
-not exist at run r13.
+* 900 MHz: the pipe is signed off (SIGNOFF PASS). The top's sign-off run
+  ends SIGNOFF OPEN with one open item, ir: the analysis draws each pipe's
+  whole current at one node tied to the middles of its M6 supply stripes and
+  reads VDD 1.72% against 1.5% there. It is listed as a fault of the tool,
+  and the project's own analysis with that current spread along the stripes
+  reads VDD 0.53% and VSS 1.44%. Every other check passes, slack, electrical,
+  clocks, DRC and LVS among them.
+* 940 MHz: the pipe is signed off (SIGNOFF PASS). The top's sign-off run
+  ends SIGNOFF OPEN with ir alone (VDD 1.77% at the same node; 0.55% and
+  1.48% with the current spread), its slack and frozen items passing at
+  1.064 ns.
+* Both: flat timing across both netlists, which takes the ports' budgets from
+  the mean clock arrival of all registers, the pipes' included, misses
+  setup by 10.4 ps at SS on the ``rdrsp_valid`` paths; the top's share of
+  hold cells (4.5% against 3%) and the pipe port registers' clock arrival
+  (71.9 ps from their mean against 55.6 ps) miss their targets.
 
 Every SRAM is an abstract view with a typical timing model and no layout, so
 its cells in the GDS are empty, and every timing figure at an SRAM pin is an

@@ -173,6 +173,22 @@ and the changed instances in ``eco/ironwork_pa_r1.changes`` (both written by
 instances of the third round come on top when counted from r14's: 0.21% of
 the block.
 
+Its whole sign-off run (``signoff/ironwork_pa_940.toml -j 8 --record``, the
+``ironwork_pa_940:electrical`` pending row removed beforehand, 53 min 38 s,
+beside the 900 MHz top's hand-off and CI)::
+
+  PASS  lock placement size grid structure design crossings electrical
+        parasitics slack corners frozen equiv coverage macros bench power lvs
+        gatesim exceptions constrained clocks sdc routing rtl mutants drc
+        levels goals
+  OPEN  ir           drop/VDD: 1.7719 % (at most 1.5), 12.4 mV at u_pipe0 (88.098, 118.845); VSS 1.478 % passes
+  SIGNOFF OPEN ironwork_pa_940 (not signed off): 29 passed; open: ir
+
+Figures recorded in ``runs/signoff.csv``: setup +6.18 ps, hold +5.18 ps at
+1.064 ns, power 120.49 mW. ``make ir-spread-top`` on the same database with
+that run's powers reads VDD 0.55% (3.84 mV) and VSS 1.48% (10.37 mV), both
+within 1.5%.
+
 ``make signoff`` from a clean checkout, estimated
 -------------------------------------------------
 
