@@ -189,6 +189,11 @@ Figures recorded in ``runs/signoff.csv``: setup +6.18 ps, hold +5.18 ps at
 that run's powers reads VDD 0.55% (3.84 mV) and VSS 1.48% (10.37 mV), both
 within 1.5%.
 
+``make handoff`` built both hand-off folders from the final databases of
+this run, and their checks passed (67 and 73 items). CI (``.ci/run`` in a
+fresh clone with an empty HOME) passed at commit a47a2fb in 26 min 40 s,
+beside the 940 MHz top's sign-off run and the hand-off.
+
 ``make signoff`` from a clean checkout, estimated
 -------------------------------------------------
 

@@ -22,7 +22,7 @@ Made by `make picture`.*
 
 ![Routed top](doc/images/ironwork_pa_route.png)
 
-*The final top of run r14 after its two ECO rounds, layers M1 to M4: the
+*The final top of run r15 after its three ECO rounds, layers M1 to M4: the
 pipes as blocks, the clock and register channel between them, the south
 band's routing and the read-return banks, routed with no violation. Made by
 `make picture-route` from `build/ironwork_pa/final.def`.*
@@ -31,22 +31,30 @@ Status
 ------
 
 **The pipe is signed off at both clocks; the top is not signed off.** The
-figures below come from runs r13 and r14 (`runs/`). The pipe's databases of
-the 900 MHz revision are those of commit cff6b98 (SIGNOFF PASS, recorded at
-618c595), its 940 MHz round is that of commit 2f9695a (SIGNOFF PASS, recorded
-at b67476a), and the top's final database is that of commit 3a05d6d (its sign-off figures recorded at e7d7b4e, the 940 MHz top's at f067f50).
+figures below come from runs r13, r14 and r15 (`runs/`). The pipe's
+databases of the 900 MHz revision are those of commit cff6b98 (SIGNOFF PASS,
+recorded at 618c595), its 940 MHz round is that of commit 2f9695a (SIGNOFF
+PASS, recorded at b67476a), and the top's final database is that of commit
+94fe0cf, after its third ECO round (sign-off figures recorded at a47a2fb).
 
-The top's whole sign-off run of r14 ends SIGNOFF OPEN: every check passes
-except ir and electrical, both on the pending list. The ir item is a fault of
-the tool at the pipes' supply pins, and our own check stands in and passes;
-the electrical item is the slew of 15 pins, up to 3.7 ps over 0.32 ns. The
-940 MHz top ends SIGNOFF OPEN the same way (28 checks pass; its slack and
-frozen items pass at 1.064 ns).
+The top's whole sign-off run of r15 ends SIGNOFF OPEN: 28 checks pass, the
+slack, electrical, clocks, DRC and LVS items among them, and only ir is open.
+The ir item is a fault of the tool at the pipes' supply pins (it draws each
+pipe's whole current at one node), listed in `signoff/pending` with a
+reason that starts with 'tool:'; our own check, which spreads that current
+along the pipes' supply stripes, stands in and passes. The 940 MHz top,
+made from it by one ECO round, ends SIGNOFF OPEN the same way: 29 checks
+pass, slack and frozen at 1.064 ns among them, and only ir is open
+(recorded at 38482e1).
 
-Netlist freeze: the 900 MHz revision is frozen at those databases. Outline,
-pins, macro placement, power grid and clock tree are fixed from them, and
-the 940 MHz revision is made from them by timing ECO alone (`eco/`). The
-frozen top still has the open items below.
+Netlist freeze: the 900 MHz revision was frozen at the databases of commit
+3a05d6d (run r14). Outline, pins, macro placement, power grid and clock tree
+are fixed from them. The third ECO round of run r15 changes the netlist by
+sizing, buffering and delay cells only (56 instances added or resized, two
+scan flops sized up, no flop added and no clock tree cell among them) to
+close the slew and flat hold misses that
+r14 left; the 940 MHz revision is made from its result by timing ECO alone
+(`eco/`).
 
 RTL freeze: the RTL of commit 9379378 is frozen, and an RTL change needs a
 reason from a report, a review or a failing test. Two changes since: commit
@@ -87,11 +95,14 @@ Closed:
   checks, the frozen items kept. One round of 78 Vt swaps and 2 resized
   cells: setup +8.55 ps at 1.064 ns, hold +3.79 ps, 0.25% of instances
   touched counting both copies, SLVT 0.29%.
-- The top's route and ECO (r14): two ECO rounds, each routed clean; the
-  routes' first tries free the nets that stopped r13's tries
+- The top's route and ECO (r14, r15): three ECO rounds, each routed clean;
+  the routes' first tries free the nets that stopped r13's tries
   (`flow/scripts/eco_free.py`). Sign-off's slack item passes in both modes
-  at every corner (setup +8.3 ps, hold +2.6 ps); clocks (59.3 ps at TT),
-  DRC and LVS pass.
+  at every corner (setup +2.4 ps, hold +5.1 ps); electrical (slew,
+  capacitance, port buffers at SS, TT and FF), clocks, DRC and LVS pass.
+  The third round judges the extracted nets' slew by the timer, since
+  `repair_design` judges them by wire load models, and gives hold repair a
+  margin on the paths that the pipes launch (`flow/scripts/eco_margins.tcl`).
   LVS passes once the pipe's via cells are renamed before the stream merges
   them (`scripts/prefix_vias.py`).
 - The top's tree (r13): clk registers 430.7 to 526.4 ps (95.7 ps against
@@ -110,22 +121,26 @@ Open (rows in `signoff/pending`, details in `runs/`):
   tied to the middle of each of its supply stripes and reads VDD 1.72%
   against 1.5% there. This is listed as a fault of the tool; our own check
   with the current spread along the stripes stands in and reads VDD 0.53%
-  and VSS 1.44% (r13's routed top, `doc/floorplan.rst`).
-- Top slew: 2 pins at SS (up to 322.6 ps) and 13 loads of one net at FF (up
-  to 323.7 ps) over 0.32 ns, left by the second ECO round.
+  and VSS 1.44% on the final top of r15 (`make ir-spread-top`,
+  `doc/floorplan.rst`).
 - Flat timing across both levels, which budgets the ports from the mean
-  arrival of all registers: func SS setup -11.1 ps on the same `rdrsp_valid`
-  paths, FF hold -7.7 ps on a pipe output into a top register. Sign-off's
-  slack item at the top passes.
-- Top hold cells 2,441, 4.4% of its placed cells against 3%; the pipe port
-  registers' clk arrival up to 71.5 ps from their mean against 55.6 ps.
-- The top's 940 MHz round: setup -43.1 ps at 1.064 ns on the frozen top,
-  +6.24 ps extracted after 30 Vt swaps, 8 resized and 2 added cells (hold
-  +2.62 ps), routed clean in one try; 0.16% of the block's instances
-  touched, SLVT 0.19% over the block. Its sign-off run ends SIGNOFF OPEN
-  with the 900 MHz top's two open items (VDD 1.77% at the pipe's draw node,
-  0.55% spread; slew at 16 pins up to 323.8 ps).
-- `make signoff` from a clean checkout has not been timed as one command.
+  arrival of all registers: func SS setup -10.4 ps on the `rdrsp_valid`
+  paths (the pipes' registers put that mean 14 ps later than the top's
+  own). Hold passes flat in both modes (+3.7 ps at FF; -7.7 ps in r14).
+  Sign-off's slack item at the top passes.
+- Top hold cells 2,480, 4.5% of its placed cells against 3%; the pipe port
+  registers' clk arrival up to 71.9 ps from their mean against 55.6 ps.
+- The top's 940 MHz round (r15, on the top after its third round): setup
+  -46.3 ps at 1.064 ns before the round, +6.18 ps extracted after 31 Vt
+  swaps, 10 resized and 2 added cells (hold +5.18 ps), routed clean in one
+  try; 0.16% of the block's instances touched, SLVT 0.19% over the block.
+  Its sign-off run ends SIGNOFF OPEN with ir alone (VDD 1.77% at the pipe's
+  draw node; own spread check 0.55% / 1.48%).
+- `make signoff` from a clean checkout has not been run as one command. From
+  the stage times of runs r12 to r15 it would take about 12 hours after
+  synthesis, against a six-hour bar: the top's detailed route and four ECO
+  routes of about an hour each, and its two sign-off runs, lie in series
+  (`runs/r15_top_eco3.rst`).
 - Mutants: survivors top 23 and 104 and pipe 96, argued equivalent in
   `signoff/pending`.
 - The fan goal is read over the bench's window (8.009); over whole instances
@@ -149,44 +164,45 @@ Targets and measured results
 | pipe static IR drop | 1.0% | 0.656% VDD, 0.481% VSS | r13 sign-off |
 | pipe hold cells | at most 3% of placed cells | 770, 2.5% | r14 `make check-targets` |
 | pipe register clock arrival (SS, late) | mean at most 400 ps, spread at most 100 ps, gated and free within 50 ps | mean 374.8, spread 69.9, 4.7 apart | r13 tree stage |
-| top setup / hold WNS at 1.111 ns | met | sign-off +8.3 / +2.6 ps (+3.9 / +2.6 ps in the extraction report) | r14 sign-off, commit 3a05d6d |
-| top router violations | 0 | 0 (both ECO routes) | r14 |
-| top clock slew at TT | at most 60 ps | 59.3 ps (passes) | r14 sign-off |
-| top slew at every pin | at most 0.32 ns | 2 pins at SS up to 322.6 ps, 13 at FF up to 323.7 ps | r14 sign-off |
-| top static IR drop | 1.5% | sign-off VDD 1.72% at a pipe's draw node, VSS 1.43%; spread along the pipes' stripes 0.53% / 1.44% (r13 route) | r14 sign-off, `make ir-spread-top` |
-| top hold cells | at most 3% of placed cells | 2,441, 4.4% | r14 `make check-targets` |
+| top setup / hold WNS at 1.111 ns | met | sign-off +2.4 / +5.1 ps (+0.7 / +5.1 ps in the extraction report) | r15 sign-off, commit 94fe0cf |
+| top router violations | 0 | 0 (all three ECO routes) | r14, r15 |
+| top clock slew at TT | at most 60 ps | passes | r15 sign-off (59.3 ps in r14) |
+| top slew at every pin | at most 0.32 ns | passes at SS, TT and FF (15 pins up to 323.7 ps in r14) | r15 sign-off |
+| top static IR drop | 1.5% | sign-off VDD 1.72% at a pipe's draw node, VSS passes; spread along the pipes' stripes 0.53% / 1.44% | r15 sign-off, `make ir-spread-top` |
+| top hold cells | at most 3% of placed cells | 2,480, 4.5% | r15 `make check-targets` |
 | top clk register arrival (SS, late) | spread at most 150 ps, gated and free within 50 ps | 430.7 to 526.4 ps (95.7), 15.2 apart | r13 tree stage |
-| clk insertion across levels | means within 55.6 ps | 32.9 ps (top 436, pipes 467 and 468, SRAMs 454 ps) | r14 `make check-targets` |
-| pipe port registers' clk arrival | within 55.6 ps of the mean | 71.5 ps | r14 `make check-targets` |
-| flat timing across levels (func SS / FF) | met | setup -11.1 / +209.4 ps, hold +3.8 / -7.7 ps | r14 `make flat-timing` |
-| scan shift through all chains | passes | top's 16 chains with the pipes (20,145 flops) and the pipe's 6 pass | r14, r13 |
-| SLVT share of cells | at most 28% | 900 MHz: pipe 0.13%, top 0.0%; 940 MHz: pipe 0.29%, top 0.08%, block 0.19% | r14 netlists (fill, decap and tap cells left out) |
-| placed cells | about 113,000 (corrected plan) | 117,422 (pipe 31,142 twice, top 55,138), 1.04 times the plan; 123,751 with trees and hold cells | r14 `make check-targets` |
+| clk insertion across levels | means within 55.6 ps | 32.8 ps (top 436, pipes 467 and 468, SRAMs 454 ps) | r15 `make check-targets` |
+| pipe port registers' clk arrival | within 55.6 ps of the mean | 71.9 ps | r15 `make check-targets` |
+| flat timing across levels (func SS / FF) | met | setup -10.4 / +206.4 ps, hold +9.5 / +3.7 ps | r15 `make flat-timing` |
+| scan shift through all chains | passes | top's 16 chains with the pipes (20,145 flops) and the pipe's 6 pass | r15, r13 |
+| SLVT share of cells | at most 28% | 900 MHz: pipe 0.13%, top 0.0%; 940 MHz: pipe 0.29%, top 0.08%, block 0.19% | r14, r15 netlists (fill, decap and tap cells left out) |
+| placed cells | about 113,000 (corrected plan) | 117,426 (pipe 31,142 twice, top 55,142), 1.04 times the plan; 123,794 with trees and hold cells | r15 `make check-targets` |
 | SRAMs | 18 | 18 | netlists |
-| sign-off, 900 MHz | SIGNOFF PASS at both levels | pipe: SIGNOFF PASS (28 checks); top: SIGNOFF OPEN (ir a tool row, electrical 15 slew pins) | r13 (cff6b98), r14 |
-| top setup / hold WNS at 1.064 ns | met | +6.24 / +2.62 ps extracted | r14 940 MHz round, `reports/final.rpt` |
-| block instances touched by the 940 MHz rounds | at most 5% | 0.16% (pipe 80 a copy, top 40) | `runs/eco940_ironwork_pa_r1.txt` |
-| sign-off, 940 MHz | SIGNOFF PASS at both levels | pipe: SIGNOFF PASS (29 checks); top: SIGNOFF OPEN (28 checks pass; ir a tool row, electrical 16 slew pins) | r14 |
+| sign-off, 900 MHz | SIGNOFF PASS at both levels | pipe: SIGNOFF PASS (28 checks); top: SIGNOFF OPEN (28 checks pass; ir open, a tool row) | r13 (cff6b98), r15 (94fe0cf) |
+| top setup / hold WNS at 1.064 ns | met | sign-off +6.2 / +5.2 ps (extraction +6.18 / +5.18 ps) | r15 940 MHz round |
+| block instances touched by the 940 MHz rounds | at most 5% | 0.16% (pipe 80 a copy, top 43); 0.21% counting the third 900 MHz round from the databases of the netlist freeze | `runs/eco940_ironwork_pa_r1.txt`, r15 |
+| sign-off, 940 MHz | SIGNOFF PASS at both levels | pipe: SIGNOFF PASS (29 checks); top: SIGNOFF OPEN (29 checks pass; ir open, a tool row) | r14, r15 |
 
 Release 1.0
 -----------
 
-Release 1.0 is commit f067f50, whose figures this README gives. It is not
-signed off, since the top's sign-off runs are not SIGNOFF PASS at either
-clock.
+Release 1.0 is commit 38482e1, which records the sign-off figures of run
+r15, with this README, which gives them, in the commit that follows. It is not
+signed off: the top's sign-off runs end SIGNOFF OPEN at both clocks, with
+one open item, ir, which is listed as a fault of the tool.
 
 | revision | `iw_pipe` | `ironwork_pa` |
 |---|---|---|
-| 900 MHz (1.111 ns), ships with the first stepping | SIGNOFF PASS (r13, databases of commit cff6b98) | SIGNOFF OPEN (r14, databases of commit 3a05d6d): ir (tool row; own check VDD 0.53%, VSS 1.44%), slew at 15 pins up to 323.7 ps |
-| 940 MHz (1.064 ns), ECO of the 900 MHz databases | SIGNOFF PASS (r14, round of commit 2f9695a, 0.25% touched, SLVT 0.29%) | SIGNOFF OPEN (r14, round of commit 2f9695a on the top of 3a05d6d, 0.16% of the block touched): ir (tool row; own check VDD 0.55%, VSS 1.48%), slew at 16 pins up to 323.8 ps |
+| 900 MHz (1.111 ns), ships with the first stepping | SIGNOFF PASS (r13, databases of commit cff6b98) | SIGNOFF OPEN (r15, databases of commit 94fe0cf after three ECO rounds, recorded at a47a2fb): 28 checks pass; ir open (tool row; own check VDD 0.53%, VSS 1.44%) |
+| 940 MHz (1.064 ns), ECO of the 900 MHz databases | SIGNOFF PASS (r14, round of commit 2f9695a, 0.25% touched, SLVT 0.29%) | SIGNOFF OPEN (r15, round of commit 94fe0cf on the 900 MHz top, 0.16% of the block touched, SLVT 0.19%, recorded at 38482e1): 29 checks pass; ir open (tool row; own check VDD 0.55%, VSS 1.48%) |
 
 The other open items are listed under Status with their figures: flat
-timing across the levels (setup -11.1 ps, hold -7.7 ps), the top's hold
-cells (4.4% against 3%), the pipe port registers' clk arrival (71.5 ps
-against 55.6 ps), the untimed `make signoff` and the argued mutant
-survivors. `make handoff` built both hand-off folders (`build/handoff/900/`,
-`build/handoff/940/`) from the final databases, and their checks passed (67
-and 73 items).
+timing across the levels (setup -10.4 ps at SS on the `rdrsp_valid` paths),
+the top's hold cells (4.5% against 3%), the pipe port registers' clk arrival
+(71.9 ps against 55.6 ps), `make signoff` not run as one command (about 12
+hours estimated) and the argued mutant survivors. `make handoff` built both
+hand-off folders (`build/handoff/900/`, `build/handoff/940/`) from the final
+databases of r15, and their checks passed (67 and 73 items).
 
 Repository
 ----------
