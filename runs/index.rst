@@ -254,3 +254,12 @@ the clock tree. Hold, overflow and DRC are blank until a level is routed.
      - 0
      - 0 router violations, route in one try (56.5 min)
      - 52,487 (extraction report)
+   * - r16
+     - both
+     - rebuild from an empty build folder on a replaced machine, committed flow unchanged: pipe chain and whole sign-off run (SIGNOFF PASS, figures equal to the record), top to its extracted route
+     - top -25.37 extracted before its ECO (as r13); pipe +13.9 (sign-off)
+     - 0
+     - top -28.22 extracted before its ECO; pipe +3.3 (sign-off)
+     - 0
+     - top 0 router violations, same eight passes as r13, 51 min
+     - as r13

@@ -141,6 +141,11 @@ Open (rows in `signoff/pending`, details in `runs/`):
   synthesis, against a six-hour bar: the top's detailed route and four ECO
   routes of about an hour each, and its two sign-off runs, lie in series
   (`runs/r15_top_eco3.rst`).
+  Run r16 rebuilt the pipe's whole chain and sign-off run (SIGNOFF PASS,
+  figures equal to the record) and the top up to its extracted route from
+  an empty build folder in 1 h 31 min on a replaced machine, the top's
+  detailed route in 51 min with the same passes as r13; the top's ECO
+  rounds and sign-off runs were not run again (`runs/r16_clean_rebuild.rst`).
 - Mutants: survivors top 23 and 104 and pipe 96, argued equivalent in
   `signoff/pending`.
 - The fan goal is read over the bench's window (8.009); over whole instances
