@@ -24,8 +24,8 @@ help:
 	@echo "make model       Murphi model check of the chunk protocol (needs rumur)"
 	@echo "make cases       regenerate tests/cases from the reference model"
 	@echo "make synth-pipe synth-top place-pipe place-top timing-pipe timing-top"
-	@echo "make signoff     every level from a clean build, then the sign-off runs and the own checks"
-	@echo "make release     the 940 MHz rounds and their sign-off runs, then the hand-off of both revisions"
+	@echo "make signoff     both revisions from a clean build: sign-off runs, own checks, hand-off"
+	@echo "make release     the 940 MHz rounds, their sign-off runs and the hand-off, on a 900 MHz build"
 	@echo "make eco940-pipe eco940-top signoff940   the 940 MHz ECO rounds and their sign-off runs"
 	@echo "make handoff     the hand-off of both revisions from the final databases (handoff-900, handoff-940)"
 
@@ -161,22 +161,26 @@ check-power-sources: $(TOP_BUILD)/pdn.odb
 signoff-top: route-top views-pipe check-power-sources
 	signoff run signoff/ironwork_pa.toml -j $(SIGNOFF_CORES) --out build/signoff/ironwork_pa
 
-# The pipe's chain, its sign-off run, its scan shift and the four-state
-# simulation beside the top's chain, which needs only the pipe's tree until its
-# extraction. The 940 MHz rounds and the hand-off are `make release`, on the
-# databases that this target signs off.
+# Both revisions. The pipe's chain, its sign-off run, its scan shift, the
+# four-state simulation and the pipe's 940 MHz round with its sign-off run go
+# beside the top's chain, which needs only the pipe's tree until its
+# extraction. The top's 940 MHz round and its sign-off run go beside the
+# 900 MHz top's sign-off run. Each top run reads its pipe's report (the
+# levels check), so the pipe's runs go first. Two jobs at a time keep the
+# top's route (about 26 GB) beside one smaller job within the memory.
 signoff:
 	status=0; \
-	$(MAKE) -k -j 2 signoff-pipe route-top scan-shift-pipe four-state || status=1; \
-	$(MAKE) signoff-top || status=1; \
+	$(MAKE) -k -j 2 signoff-pipe route-top scan-shift-pipe four-state signoff940-pipe || status=1; \
+	$(MAKE) -k -j 2 signoff-top signoff940-top || status=1; \
 	$(MAKE) ir-spread-top || status=1; \
 	$(MAKE) -k -j 4 flat-timing || status=1; \
 	$(MAKE) check-targets || status=1; \
 	$(MAKE) scan-shift-top || status=1; \
+	$(MAKE) handoff || status=1; \
 	exit $$status
 
-# The 940 MHz revision by timing ECO on the signed-off databases, and the
-# hand-off of both revisions.
+# The 940 MHz revision by timing ECO on the signed-off 900 MHz databases, and
+# the hand-off of both revisions, on their own.
 .PHONY: release
 release:
 	status=0; \
