@@ -165,18 +165,26 @@ signoff-top: route-top views-pipe check-power-sources
 # four-state simulation and the pipe's 940 MHz round with its sign-off run go
 # beside the top's chain, which needs only the pipe's tree until its
 # extraction. The top's 940 MHz round and its sign-off run go beside the
-# 900 MHz top's sign-off run. Each top run reads its pipe's report (the
-# levels check), so the pipe's runs go first. Two jobs at a time keep the
-# top's route (about 26 GB) beside one smaller job within the memory.
+# 900 MHz top's sign-off run and the own checks. Each top run reads its
+# pipe's report (the levels check), so the pipe's runs go first. Two jobs at
+# a time keep the top's route (about 26 GB) beside one smaller job within the
+# memory. This is the order of run r17.
+.PHONY: signoff-checks-900
 signoff:
 	status=0; \
 	$(MAKE) -k -j 2 signoff-pipe route-top scan-shift-pipe four-state signoff940-pipe || status=1; \
-	$(MAKE) -k -j 2 signoff-top signoff940-top || status=1; \
+	$(MAKE) -k -j 2 signoff-checks-900 signoff940-top || status=1; \
+	$(MAKE) handoff || status=1; \
+	exit $$status
+
+# The 900 MHz top's sign-off run and the own checks on the final databases.
+signoff-checks-900:
+	status=0; \
+	$(MAKE) signoff-top || status=1; \
 	$(MAKE) ir-spread-top || status=1; \
 	$(MAKE) -k -j 4 flat-timing || status=1; \
 	$(MAKE) check-targets || status=1; \
 	$(MAKE) scan-shift-top || status=1; \
-	$(MAKE) handoff || status=1; \
 	exit $$status
 
 # The 940 MHz revision by timing ECO on the signed-off 900 MHz databases, and
