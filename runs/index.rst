@@ -263,3 +263,12 @@ the clock tree. Hold, overflow and DRC are blank until a level is routed.
      - 0
      - top 0 router violations, same eight passes as r13, 51 min
      - as r13
+   * - r17
+     - both
+     - ``make signoff`` as one command from an empty build folder (3 h 52 min), with both 940 MHz rounds, their sign-off runs and the hand-off started by hand beside it; every figure equal to the record
+     - top +2.374, pipe +13.883 (sign-off); at 1.064 ns top +6.176, pipe +8.553
+     - 0
+     - top +5.128, pipe +3.346 (sign-off); flat +3.7 at FF
+     - 0
+     - 0 router violations; top route 49 min, its three ECO rounds 1 h 56 min
+     - as r15

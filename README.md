@@ -36,6 +36,8 @@ databases of the 900 MHz revision are those of commit cff6b98 (SIGNOFF PASS,
 recorded at 618c595), its 940 MHz round is that of commit 2f9695a (SIGNOFF
 PASS, recorded at b67476a), and the top's final database is that of commit
 94fe0cf, after its third ECO round (sign-off figures recorded at a47a2fb).
+Run r17 rebuilt all of them from an empty build folder at commit a4910aa,
+and every figure came out equal to the record (`runs/r17_make_signoff.rst`).
 
 The top's whole sign-off run of r15 ends SIGNOFF OPEN: 28 checks pass, the
 slack, electrical, clocks, DRC and LVS items among them, and only ir is open.
@@ -136,16 +138,15 @@ Open (rows in `signoff/pending`, details in `runs/`):
   try; 0.16% of the block's instances touched, SLVT 0.19% over the block.
   Its sign-off run ends SIGNOFF OPEN with ir alone (VDD 1.77% at the pipe's
   draw node; own spread check 0.55% / 1.48%).
-- `make signoff` from a clean checkout has not been run as one command. From
-  the stage times of runs r12 to r15 it would take about 12 hours after
-  synthesis, against a six-hour bar: the top's detailed route and four ECO
-  routes of about an hour each, and its two sign-off runs, lie in series
-  (`runs/r15_top_eco3.rst`).
-  Run r16 rebuilt the pipe's whole chain and sign-off run (SIGNOFF PASS,
-  figures equal to the record) and the top up to its extracted route from
-  an empty build folder in 1 h 31 min on a replaced machine, the top's
-  detailed route in 51 min with the same passes as r13; the top's ECO
-  rounds and sign-off runs were not run again (`runs/r16_clean_rebuild.rst`).
+- `make signoff` in its present form, which joins the 940 MHz revision and
+  the hand-off to the 900 MHz one, has not been run as one command. Run r17
+  ran its parts from an empty build folder on this machine: `make signoff`
+  of commit a4910aa (the 900 MHz revision of both levels with the own
+  checks) as one command in 3 h 52 min, with `make signoff940-pipe`,
+  `make signoff940-top` and `make handoff` started by hand beside and after
+  it in the order that the joined target now runs them; all ended 4 h 44 min
+  after the start, within the six-hour bar. Every figure equalled the
+  recorded one (`runs/r17_make_signoff.rst`).
 - Mutants: survivors top 23 and 104 and pipe 96, argued equivalent in
   `signoff/pending`.
 - The fan goal is read over the bench's window (8.009); over whole instances
@@ -187,6 +188,7 @@ Targets and measured results
 | top setup / hold WNS at 1.064 ns | met | sign-off +6.2 / +5.2 ps (extraction +6.18 / +5.18 ps) | r15 940 MHz round |
 | block instances touched by the 940 MHz rounds | at most 5% | 0.16% (pipe 80 a copy, top 43); 0.21% counting the third 900 MHz round from the databases of the netlist freeze | `runs/eco940_ironwork_pa_r1.txt`, r15 |
 | sign-off, 940 MHz | SIGNOFF PASS at both levels | pipe: SIGNOFF PASS (29 checks); top: SIGNOFF OPEN (29 checks pass; ir open, a tool row) | r14, r15 |
+| `make signoff` from a clean checkout, both revisions with hand-off | within 6 hours on this machine | 4 h 44 min for its parts, in the joined target's order (3 h 52 min for the 900 MHz part as one command); the joined target not run as one command | r17, commits a4910aa and the next |
 
 Release 1.0
 -----------
@@ -204,10 +206,12 @@ one open item, ir, which is listed as a fault of the tool.
 The other open items are listed under Status with their figures: flat
 timing across the levels (setup -10.4 ps at SS on the `rdrsp_valid` paths),
 the top's hold cells (4.5% against 3%), the pipe port registers' clk arrival
-(71.9 ps against 55.6 ps), `make signoff` not run as one command (about 12
-hours estimated) and the argued mutant survivors. `make handoff` built both
-hand-off folders (`build/handoff/900/`, `build/handoff/940/`) from the final
-databases of r15, and their checks passed (67 and 73 items).
+(71.9 ps against 55.6 ps), `make signoff` in its joined form not run as one
+command (its parts took 4 h 44 min in r17) and the argued mutant survivors.
+`make handoff` built both hand-off folders (`build/handoff/900/`,
+`build/handoff/940/`) from the final databases of r15, and again in r17
+from those rebuilt from an empty build folder; their checks passed (67 and
+73 items).
 
 Repository
 ----------
@@ -238,11 +242,19 @@ rumur (`apt-get install rumur`).
   of both levels, the pipe through placement, `signoff run --early` on both
   levels, the floorplan check, the pipe's scan shift on its placed netlist and
   the four-state reset simulation. `.ci/run` calls it.
-- `make signoff` builds every level from a clean checkout to GDS, runs
-  `signoff run` at both levels, the 940 MHz rounds and their sign-off runs,
-  the hand-off of both revisions, flat timing (`make flat-timing`), the
-  targets check (`make check-targets`), scan shift through every chain at
-  both levels and the four-state simulation. It fails if any of them does.
+- `make signoff` builds both revisions from a clean checkout: both levels of
+  the 900 MHz revision to GDS, the top's three ECO rounds included, and the
+  940 MHz rounds on them; it runs `signoff run` on all four configurations
+  (both levels, both revisions), `make ir-spread-top`, flat timing
+  (`make flat-timing`), the targets check (`make check-targets`), scan shift
+  through every chain at both levels, the four-state simulation and the
+  hand-off (`make handoff`). The pipe's chain and runs go beside the top's
+  chain, and the top's two sign-off runs side by side. It fails if any of
+  them does; a SIGNOFF OPEN verdict ends `signoff run` with status 0, so the
+  verdicts are read from its reports.
+- `make release` runs the 940 MHz rounds and their sign-off runs
+  (`make signoff940`) and then the hand-off of both revisions on a build
+  folder that holds the 900 MHz databases.
 - `make handoff` writes each revision's hand-off (GDS, LEF, Liberty per
   corner, netlists, SPEF, resolved SDC by mode and timing reports, with the
   ECO scripts for 940 MHz) into `build/handoff/900/` and
