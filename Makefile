@@ -91,17 +91,28 @@ picture-route: build/ironwork_pa/final.odb
 FLAT_BUILD      = build/flat
 FLAT_RUNS       = func_slow func_fast shift_slow shift_fast
 
-.PHONY: flat-timing check-targets $(addprefix flat-,$(FLAT_RUNS))
-flat-timing: $(addprefix flat-,$(FLAT_RUNS))
+# $(call flat_timing,PREFIX,FOLDER,TOP_FOLDER,PIPE_FOLDER,CLK_PERIOD)
+define flat_timing
+.PHONY: $(addprefix $(1)-,$(FLAT_RUNS))
+$(addprefix $(1)-,$(FLAT_RUNS)): $(1)-%:
+	mkdir -p $(2)
+	rm -f $(2)/$$*.txt
+	MODE=$$(firstword $$(subst _, ,$$*)) CORNER=$$(lastword $$(subst _, ,$$*)) THREADS=2 CLK_PERIOD=$(5) \
+	  TOP_NETLIST=$(3)/final.v TOP_SPEF=$(3)/final.spef \
+	  PIPE_NETLIST=$(4)/final.v PIPE_SPEF=$(4)/final.spef SUMMARY=$(2)/$$*.txt \
+	  sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(2)/$$*.rpt 2>&1 \
+	  || { grep ^ERROR $(2)/$$*.rpt; exit 1; }
+endef
 
-$(addprefix flat-,$(FLAT_RUNS)): flat-%:
-	mkdir -p $(FLAT_BUILD)
-	rm -f $(FLAT_BUILD)/$*.txt
-	MODE=$(firstword $(subst _, ,$*)) CORNER=$(lastword $(subst _, ,$*)) THREADS=2 \
-	  TOP_NETLIST=$(TOP_BUILD)/final.v TOP_SPEF=$(TOP_BUILD)/final.spef \
-	  PIPE_NETLIST=$(PIPE_BUILD)/final.v PIPE_SPEF=$(PIPE_BUILD)/final.spef SUMMARY=$(FLAT_BUILD)/$*.txt \
-	  sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(FLAT_BUILD)/$*.rpt 2>&1 \
-	  || { grep ^ERROR $(FLAT_BUILD)/$*.rpt; exit 1; }
+.PHONY: flat-timing check-targets
+flat-timing: $(addprefix flat-,$(FLAT_RUNS))
+$(eval $(call flat_timing,flat,$(FLAT_BUILD),$(TOP_BUILD),$(PIPE_BUILD),1111))
+
+# The 940 MHz revision's final databases at 1064 ps.
+FLAT940_BUILD   = build/flat_940
+.PHONY: flat-timing-940
+flat-timing-940: $(addprefix flat940-,$(FLAT_RUNS))
+$(eval $(call flat_timing,flat940,$(FLAT940_BUILD),$(TOP940_BUILD),$(PIPE940_BUILD),1064))
 
 # Scan shift through every chain, and a four-state simulation of both resets.
 SCAN_PIPE_DB ?= $(PIPE_BUILD)/final.odb
@@ -173,7 +184,7 @@ signoff-top: route-top views-pipe check-power-sources
 signoff:
 	status=0; \
 	$(MAKE) -k -j 2 signoff-pipe route-top scan-shift-pipe four-state signoff940-pipe || status=1; \
-	$(MAKE) -k -j 2 signoff-checks-900 signoff940-top || status=1; \
+	$(MAKE) -k -j 2 signoff-checks-900 signoff940-checks || status=1; \
 	$(MAKE) handoff || status=1; \
 	exit $$status
 

@@ -291,11 +291,15 @@ figure and cause. At run r15 they are:
   ends SIGNOFF OPEN with ir alone (VDD 1.77% at the same node; 0.55% and
   1.48% with the current spread), its slack and frozen items passing at
   1.064 ns.
-* Both: flat timing across both netlists, which takes the ports' budgets from
-  the mean clock arrival of all registers, the pipes' included, misses
-  setup by 10.4 ps at SS on the ``rdrsp_valid`` paths; the top's share of
-  hold cells (4.5% against 3%) and the pipe port registers' clock arrival
-  (71.9 ps from their mean against 55.6 ps) miss their targets.
+* 900 MHz: flat timing across both netlists, which takes the ports' budgets
+  from the mean clock arrival of all registers, the pipes' included, misses
+  setup by 10.4 ps at SS on the ``rdrsp_valid`` paths (``make flat-timing``).
+  At 940 MHz the round's Vt swaps on those paths leave flat timing met in
+  both modes at SS and FF (``make flat-timing-940``: setup +2.0 ps at SS,
+  hold +4.2 ps at FF).
+* Both: the top's share of hold cells (4.5% against 3%) and the pipe port
+  registers' clock arrival (71.9 ps from their mean against 55.6 ps) miss
+  their targets; the 940 MHz round keeps the clock tree.
 
 Every SRAM is an abstract view with a typical timing model and no layout, so
 its cells in the GDS are empty, and every timing figure at an SRAM pin is an

@@ -104,9 +104,18 @@ eco940-top: $(TOP940_BUILD)/final.spef $(TOP940_BUILD)/final.gds
 signoff940-top: eco940-top check-power-sources
 	signoff run signoff/ironwork_pa_940.toml -j $(SIGNOFF_CORES) --out build/signoff/ironwork_pa_940
 
+# The top's sign-off run, then the flat timing on its databases (make
+# flat-timing-940, in the Makefile's own checks).
+.PHONY: signoff940-checks
+signoff940-checks:
+	status=0; \
+	$(MAKE) signoff940-top || status=1; \
+	$(MAKE) -k -j 4 flat-timing-940 || status=1; \
+	exit $$status
+
 # The top's run reads the pipe's report (the levels check), so the pipe goes first.
 signoff940:
 	status=0; \
 	$(MAKE) signoff940-pipe || status=1; \
-	$(MAKE) signoff940-top || status=1; \
+	$(MAKE) signoff940-checks || status=1; \
 	exit $$status
