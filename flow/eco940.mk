@@ -63,8 +63,9 @@ signoff940-pipe: eco940-pipe
 	signoff run signoff/iw_pipe_940.toml -j $(SIGNOFF_CORES) --out build/signoff/iw_pipe_940
 
 # TOP
-# The round starts from the top after its own ECO and times the pipes by
-# their 940 MHz views.
+# The round starts from the top after its third 900 MHz ECO round and times
+# the pipes by their 940 MHz views. The fourth 900 MHz round (Vt swaps for
+# flat timing, flow/pnr.mk) came later and is not under it.
 TOP940_BUILD  = build/ironwork_pa_940
 TOP940_ROUND  = $(ECO_DIR)/ironwork_pa_r1.tcl
 TOP940_ECO    = TOP_LAYER=M7 SCAN_FREE=1 SETUP_MARGIN=10 HOLD_MARGIN=2 BUFFER_PERCENT=1 \
@@ -75,13 +76,13 @@ TOP940_ENV    = $(TOP_ENV) $(ECO940_ENV) $(TOP940_ECO) BLOCK_LIBS=$(PIPE940_VIEW
 $(TOP940_BUILD)/round.stamp: FORCE
 	@scripts/stamp.sh $@ $(TOP940_ROUND) $(ECO_DIR)/round.tcl $(PNR_SCRIPTS)/eco_margins.tcl $(PNR_SCRIPTS)/hold.tcl $(PNR_SCRIPTS)/eco_route.tcl $(PNR_SCRIPTS)/fence.tcl $(PNR_COMMON) $(TOP_SDC) -- $(TOP940_ENV)
 
-$(TOP940_BUILD)/eco/eco.odb: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef $(TOP940_BUILD)/round.stamp $(PIPE940_VIEW_FILES)
+$(TOP940_BUILD)/eco/eco.odb: $(TOP_ECO3_BUILD)/final.odb $(TOP_ECO3_BUILD)/final.spef $(TOP940_BUILD)/round.stamp $(PIPE940_VIEW_FILES)
 	mkdir -p $(TOP940_BUILD)/eco $(TOP940_BUILD)/logs $(TOP940_BUILD)/reports
-	$(TOP940_ENV) IN_DB=$< SPEF=$(TOP_BUILD)/final.spef OUT_DB=$@ \
+	$(TOP940_ENV) IN_DB=$< SPEF=$(TOP_ECO3_BUILD)/final.spef OUT_DB=$@ \
 	  $(PNR_OPENROAD) -log $(TOP940_BUILD)/logs/round.log $(TOP940_ROUND)
 
 $(TOP940_BUILD)/final.odb: $(TOP940_BUILD)/eco/eco.odb $(TOP_BUILD)/eco_route.stamp
-	$(call eco_route,$(TOP940_ENV),$(TOP940_BUILD)/eco,$(TOP940_BUILD)/logs,$(TOP940_BUILD),$(TOP_BUILD)/final.odb)
+	$(call eco_route,$(TOP940_ENV),$(TOP940_BUILD)/eco,$(TOP940_BUILD)/logs,$(TOP940_BUILD),$(TOP_ECO3_BUILD)/final.odb)
 
 $(TOP940_BUILD)/extract.stamp: FORCE
 	@scripts/stamp.sh $@ $(PNR_SCRIPTS)/extract.tcl $(PNR_COMMON) $(TOP_SDC) -- $(TOP_ENV) $(ECO940_ENV) BLOCK_LIBS=$(PIPE940_VIEWS)/iw_pipe_CORNER.lib
@@ -95,11 +96,14 @@ $(TOP940_BUILD)/final.gds: $(TOP940_BUILD)/final.odb $(PIPE940_BUILD)/final.gds 
 	  -rd prefix=iw_pipe_ -r scripts/prefix_vias.py
 	$(call stream,ironwork_pa,$(TOP940_BUILD),$(abspath $(PIPE_BUILD)/abstract/iw_pipe.lef),$(abspath $(TOP940_BUILD)/iw_pipe_merge.gds))
 
-# The block's count: every change in the pipe counts for both copies.
-eco940-top: $(TOP940_BUILD)/final.spef $(TOP940_BUILD)/final.gds
+# The block's count: every change in the pipe counts for both copies. The
+# round must also hold the fourth 900 MHz round's Vt swaps, which came after
+# its start.
+eco940-top: $(TOP940_BUILD)/final.spef $(TOP940_BUILD)/final.gds $(TOP_ECO4_BUILD)/swaps.txt
 	python3 scripts/eco_count.py --pipe $(PIPE_BUILD)/final.odb $(PIPE940_BUILD)/final.odb \
-	  --top $(TOP_BUILD)/final.odb $(TOP940_BUILD)/final.odb \
-	  --list ironwork_pa=$(ECO_DIR)/ironwork_pa_r1.changes --summary runs/eco940_ironwork_pa_r1.txt
+	  --top $(TOP_ECO3_BUILD)/final.odb $(TOP940_BUILD)/final.odb \
+	  --list ironwork_pa=$(ECO_DIR)/ironwork_pa_r1.changes --summary runs/eco940_ironwork_pa_r1.txt \
+	  --holds $(TOP_ECO4_BUILD)/swaps.txt
 
 signoff940-top: eco940-top check-power-sources
 	signoff run signoff/ironwork_pa_940.toml -j $(SIGNOFF_CORES) --out build/signoff/ironwork_pa_940

@@ -364,8 +364,43 @@ $(TOP_ECO3_BUILD)/eco.odb: $(TOP_ECO2_BUILD)/final.odb $(TOP_ECO2_BUILD)/final.s
 	  OUT_DB=$@ REPORT_DIR=$(TOP_ECO3_BUILD) \
 	  $(PNR_OPENROAD) -log $(TOP_ECO3_BUILD)/eco.log $(PNR_SCRIPTS)/eco_top3.tcl
 
-$(TOP_BUILD)/final.odb: $(TOP_ECO3_BUILD)/eco.odb $(TOP_BUILD)/eco_route.stamp
-	$(call eco_route,$(TOP_ENV) $(TOP_ECO3),$(TOP_ECO3_BUILD),$(TOP_ECO3_BUILD),$(TOP_BUILD),$(TOP_ECO2_BUILD)/final.odb)
+$(TOP_ECO3_BUILD)/final.odb: $(TOP_ECO3_BUILD)/eco.odb $(TOP_BUILD)/eco_route.stamp
+	$(call eco_route,$(TOP_ENV) $(TOP_ECO3),$(TOP_ECO3_BUILD),$(TOP_ECO3_BUILD),$(TOP_ECO3_BUILD),$(TOP_ECO2_BUILD)/final.odb)
+
+$(TOP_ECO3_BUILD)/final.spef: $(TOP_ECO3_BUILD)/final.odb $(TOP_BUILD)/extract.stamp $(PIPE_VIEW_FILES)
+	$(TOP_ENV) BLOCK_LIBS=$(PIPE_VIEWS)/iw_pipe_CORNER.lib IN_DB=$< OUT_SPEF=$@ \
+	  $(PNR_OPENROAD) -log $(TOP_ECO3_BUILD)/final.rpt $(PNR_SCRIPTS)/extract.tcl
+
+# A fourth round on the third one's extracted database, with the pipes'
+# final netlists and SPEFs: Vt swaps on the top's own cells of the paths that
+# flat timing reads below a setup margin at SS (eco_top4.tcl, in OpenSTA, on
+# the flat session of scripts/flat_load.tcl), applied to the routed database
+# without a new route (eco_swap.tcl). After the third round, flat timing
+# missed setup by 10.4 ps on the rdrsp_valid paths (runs r15, r17), where the
+# top's own timing, which reads the pipes by their views, passes. The list is
+# copied to runs/ as a record. The 940 MHz round starts from the third
+# round's database, as before this round.
+TOP_ECO4       = MODE=func CORNER=slow CLK_PERIOD=1111 THREADS=4 SETUP_MARGIN=3 HOLD_GUARD=20 MAX_SWAPS=20
+TOP_ECO4_BUILD = $(TOP_BUILD)/eco4
+TOP_ECO4_LIST  = runs/eco_top4_swaps.txt
+$(TOP_BUILD)/eco4.stamp: FORCE
+	@scripts/stamp.sh $@ $(PNR_SCRIPTS)/eco_top4.tcl $(PNR_SCRIPTS)/eco_swap.tcl scripts/flat_load.tcl $(TOP_SDC) -- $(TOP_ECO4)
+
+$(TOP_ECO4_BUILD)/swaps.txt: $(TOP_ECO3_BUILD)/final.odb $(TOP_ECO3_BUILD)/final.spef $(PIPE_BUILD)/final.v $(PIPE_BUILD)/final.spef $(TOP_BUILD)/eco4.stamp
+	mkdir -p $(TOP_ECO4_BUILD)
+	rm -f $@
+	$(TOP_ECO4) TOP_NETLIST=$(TOP_ECO3_BUILD)/final.v TOP_SPEF=$(TOP_ECO3_BUILD)/final.spef \
+	  PIPE_NETLIST=$(PIPE_BUILD)/final.v PIPE_SPEF=$(PIPE_BUILD)/final.spef SWAPS=$(TOP_ECO4_BUILD)/swaps.tmp \
+	  sta -no_init -no_splash -exit $(PNR_SCRIPTS)/eco_top4.tcl > $(TOP_ECO4_BUILD)/eco.log 2>&1 \
+	  || { grep -E '^(ERROR|fourth round)' $(TOP_ECO4_BUILD)/eco.log; exit 1; }
+	grep '^fourth round' $(TOP_ECO4_BUILD)/eco.log
+	mv $(TOP_ECO4_BUILD)/swaps.tmp $@
+	cp $@ $(TOP_ECO4_LIST)
+
+$(TOP_BUILD)/final.odb: $(TOP_ECO4_BUILD)/swaps.txt $(TOP_ECO3_BUILD)/final.odb
+	$(TOP_ENV) IN_DB=$(TOP_ECO3_BUILD)/final.odb SWAPS=$< OUT_DB=$@ \
+	  OUT_DEF=$(TOP_BUILD)/final.def OUT_VERILOG=$(TOP_BUILD)/final.v \
+	  $(PNR_OPENROAD) -log $(TOP_ECO4_BUILD)/swap.log $(PNR_SCRIPTS)/eco_swap.tcl
 
 eco-top: $(TOP_BUILD)/final.spef
 

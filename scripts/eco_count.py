@@ -74,7 +74,12 @@ def main():
     parser.add_argument("--list", action="append", default=[], metavar="LEVEL=FILE",
                         help="write the level's changed instances to FILE")
     parser.add_argument("--summary", required=True, help="file for the counts by kind")
+    parser.add_argument("--holds", metavar="FILE",
+                        help="Vt swaps (instance, cell before, cell after) made on the top's frozen database "
+                             "after the round's start, which the top's round database must hold as well")
     args = parser.parse_args()
+    if args.holds and not args.top:
+        parser.error("--holds needs --top")
 
     paths = {"iw_pipe": args.pipe}
     if args.top:
@@ -107,6 +112,8 @@ def main():
         counted += copies * len(changes)
         frozen_total += copies * len(frozen)
         rows.append((level, copies, len(frozen), kinds, len(changes)))
+        if level == "ironwork_pa":
+            top_round = instances(round_block)
 
         slvt_cells, cells = slvt(round_block)
         shares[level] = (slvt_cells, cells)
@@ -144,6 +151,26 @@ def main():
     lines.append("")
     for target, figure, passed, limit in verdicts:
         lines.append(f"{'PASS' if passed else 'FAIL'}  {target:<34} {figure:<52} at most {limit:.0%}")
+
+    # The 900 MHz revision's later swaps, which the round must make too.
+    if args.holds:
+        if not os.path.exists(args.holds):
+            print(f"FAIL {args.holds} is missing")
+            return 1
+        swaps = []
+        with open(args.holds) as handle:
+            for number, line in enumerate(handle, 1):
+                if not line.strip() or line.startswith("#"):
+                    continue
+                fields = line.split()
+                if len(fields) != 3:
+                    print(f"FAIL {args.holds} line {number} is not: instance, cell before, cell after")
+                    return 1
+                swaps.append(fields)
+        missing = [name for name, _, after in swaps if top_round.get(name, (None,))[0] != after]
+        figure = f"{len(swaps) - len(missing)} of {len(swaps)}" + (f", not {', '.join(missing[:3])}" if missing else "")
+        lines.append(f"{'PASS' if not missing else 'FAIL'}  {'later 900 MHz swaps in the round':<34} {figure:<52} all")
+        verdicts.append(("later 900 MHz swaps in the round", figure, not missing, 0))
 
     with open(args.summary, "w") as handle:
         handle.write("\n".join(lines) + "\n")
