@@ -532,12 +532,43 @@ with its slot map turned to R0 fails "faces its pins to the core edge", and
 the unstitched floorplan database fails the scan chain items. Both placed
 levels of runs r05 and r06 pass it.
 
+Fourth 900 MHz round at the top
+-------------------------------
+
+The top's own timing reads the pipes by their views, and after the third
+round it passes (setup +0.71 ps extracted, +2.4 ps in sign-off). Flat
+timing across both final netlists (``make flat-timing``) budgets the ports
+from the mean clock arrival of all registers, the pipes' included, which
+sits later than the top's own, and read setup -10.4 ps at SS on the
+``rdrsp_valid`` paths into the clock gate copies of
+``u_fetch/u_steer/u_input_gate`` (runs r15, r17).
+
+The fourth round (``flow/scripts/eco_top4.tcl``) opens the flat session of
+that check (``scripts/flat_load.tcl``, func mode, SS) on the third round's
+extracted database, and while the worst setup path misses 3 ps it swaps one
+of the top's own combinational cells on that path to its SLVT twin: of the
+cells on the path, the one whose swap gives the path's endpoint the most
+slack, provided the hold slack at its outputs stays at 20 ps or more. Hold
+cells, clock gates, registers and SRAMs are never swapped, nor cells inside
+the pipes. A Vt twin has the same footprint and pins, so
+``flow/scripts/eco_swap.tcl`` applies the list to the routed database
+without a route; extraction and the GDS follow. The list is written to
+``runs/eco_top4_swaps.txt``.
+
+On the third round's database it makes one swap, the slew buffer
+``load_slew9257`` (BUFx12f, RVT to SLVT) that drives the enables of the
+gate copies: flat setup -10.4 -> +4.2 ps at SS, flat hold unchanged (+9.5 ps
+at SS, +3.7 ps at FF), and the top's own extracted setup +0.71 -> +15.04 ps.
+
 940 MHz ECO rounds
 ------------------
 
 The 940 MHz revision is reached by ECO rounds on the frozen databases: the
 pipe's ``build/iw_pipe/final.odb`` and the top's database after its own three
-ECO rounds, ``build/ironwork_pa/final.odb``. Each round is a script in ``eco/``
+ECO rounds, ``build/ironwork_pa/eco3/final.odb``. The fourth 900 MHz round
+came later and is not under the top's round, which makes the same swap
+itself; ``scripts/eco_count.py --holds`` fails if the round's database
+lacks any swap of ``runs/eco_top4_swaps.txt``. Each round is a script in ``eco/``
 (``iw_pipe_r1.tcl``, ``ironwork_pa_r1.tcl``), run by ``flow/eco940.mk`` into
 ``build/iw_pipe_940/`` and ``build/ironwork_pa_940/``. The 900 MHz stages and
 their outputs are not touched, so make still rebuilds the frozen databases.
@@ -596,7 +627,8 @@ Each level has its own sign-off configuration, ``signoff/iw_pipe_940.toml``
 and ``signoff/ironwork_pa_940.toml``. Its limits file repeats the locked
 limits with clk at 1.064 ns, since a configuration can only tighten the
 limits that it includes. Its ``[frozen]`` table keeps ports, pins, pin
-order, outline, logic and clock tree against the frozen database. Placement
+order, outline, logic and clock tree against the frozen database (at the
+top, the 900 MHz revision's final database, after its fourth round). Placement
 is not kept, because new and resized cells may move. The equivalence check
 compares the round's netlist with the synthesized netlist, as at 900 MHz,
 and the logic item holds it to the frozen database cell by cell.

@@ -187,9 +187,12 @@ Revisions
 
 Two revisions are delivered:
 
-* 900 MHz (1.111 ns), the frozen design, which ships with the first stepping
-* 940 MHz (1.064 ns), reached by timing ECO on the frozen routed database for
-  the faster product bin, pending shader dispatch's own closure there
+* 900 MHz (1.111 ns), the frozen design, which ships with the first
+  stepping; its top has four ECO rounds, the last a single Vt swap
+* 940 MHz (1.064 ns), reached by timing ECO on the frozen routed databases
+  (the top after its third round; its round makes the fourth round's swap
+  too) for the faster product bin, pending shader dispatch's own closure
+  there
 
 Both have the same outline, pins, macro placement, power grid and clock tree,
 and the same function. They differ only in cell sizes, threshold voltages and
@@ -278,7 +281,7 @@ Not signed off
 --------------
 
 The open items of each level stand in ``signoff/pending``, each with its
-figure and cause. At run r15 they are:
+figure and cause. At run r19 they are:
 
 * 900 MHz: the pipe is signed off (SIGNOFF PASS). The top's sign-off run
   ends SIGNOFF OPEN with one open item, ir: the analysis draws each pipe's
@@ -291,12 +294,13 @@ figure and cause. At run r15 they are:
   ends SIGNOFF OPEN with ir alone (VDD 1.77% at the same node; 0.55% and
   1.48% with the current spread), its slack and frozen items passing at
   1.064 ns.
-* 900 MHz: flat timing across both netlists, which takes the ports' budgets
-  from the mean clock arrival of all registers, the pipes' included, misses
-  setup by 10.4 ps at SS on the ``rdrsp_valid`` paths (``make flat-timing``).
-  At 940 MHz the round's Vt swaps on those paths leave flat timing met in
-  both modes at SS and FF (``make flat-timing-940``: setup +2.0 ps at SS,
-  hold +4.2 ps at FF).
+* Both: flat timing across both netlists, which takes the ports' budgets
+  from the mean clock arrival of all registers, the pipes' included, is met
+  in both modes at SS and FF: 900 MHz setup +4.2 ps at SS and hold +3.7 ps
+  at FF after the top's fourth round (``make flat-timing``; -10.4 ps at SS
+  on the ``rdrsp_valid`` paths before it), 940 MHz setup +2.0 ps and hold
+  +4.2 ps (``make flat-timing-940``). It is the project's own check, not a
+  sign-off item.
 * Both: the top's share of hold cells (4.5% against 3%) and the pipe port
   registers' clock arrival (71.9 ps from their mean against 55.6 ps) miss
   their targets; the 940 MHz round keeps the clock tree.

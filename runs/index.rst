@@ -272,3 +272,21 @@ the clock tree. Hold, overflow and DRC are blank until a level is routed.
      - 0
      - 0 router violations; top route 49 min, its three ECO rounds 1 h 56 min
      - as r15
+   * - r18
+     - both
+     - ``make signoff`` joined, from an empty build folder at cbd196e: stopped after the top's detailed route was killed for memory, with r19's runs beside it; no figure used
+     -
+     -
+     -
+     -
+     -
+     -
+   * - r19
+     - ironwork_pa
+     - fourth 900 MHz round on r17's databases: one Vt swap from flat timing, no route; whole sign-off runs of both revisions (--record), flat timing of both, own checks, hand-off
+     - sign-off +15.036 (+2.374 before); flat +4.2 at SS (-10.4 before); at 1.064 ns +6.176, flat +2.0
+     - 0
+     - sign-off +5.128; flat +3.7 at FF; at 1.064 ns +5.182, flat +4.2
+     - 0
+     - no route; sign-off routing and DRC items pass
+     - as r15

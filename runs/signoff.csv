@@ -23,7 +23,7 @@ ironwork_pa,hold_slack_ns,0.005128
 ironwork_pa,max_delays_ns,1
 ironwork_pa,period_ns,1.111
 ironwork_pa,power_mw,116.747
-ironwork_pa,setup_slack_ns,0.002374
+ironwork_pa,setup_slack_ns,0.015036
 ironwork_pa,synth_cells,54429
 ironwork_pa,timed_endpoints,52694
 ironwork_pa,wire_length_um,560258

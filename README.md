@@ -22,7 +22,8 @@ Made by `make picture`.*
 
 ![Routed top](doc/images/ironwork_pa_route.png)
 
-*The final top of run r15 after its three ECO rounds, layers M1 to M4: the
+*The final top of run r15 after its three ECO rounds (the fourth, r19,
+changes one cell's threshold and no wire), layers M1 to M4: the
 pipes as blocks, the clock and register channel between them, the south
 band's routing and the read-return banks, routed with no violation. Made by
 `make picture-route` from `build/ironwork_pa/final.def`.*
@@ -31,15 +32,21 @@ Status
 ------
 
 **The pipe is signed off at both clocks; the top is not signed off.** The
-figures below come from runs r13, r14 and r15 (`runs/`). The pipe's
+figures below come from runs r13, r14, r15 and r19 (`runs/`). The pipe's
 databases of the 900 MHz revision are those of commit cff6b98 (SIGNOFF PASS,
 recorded at 618c595), its 940 MHz round is that of commit 2f9695a (SIGNOFF
-PASS, recorded at b67476a), and the top's final database is that of commit
-94fe0cf, after its third ECO round (sign-off figures recorded at a47a2fb).
-Run r17 rebuilt all of them from an empty build folder at commit a4910aa,
-and every figure came out equal to the record (`runs/r17_make_signoff.rst`).
+PASS, recorded at b67476a). The top's final 900 MHz database is that of
+commit ca30518, after its fourth ECO round (run r19, sign-off figures
+recorded in `runs/signoff.csv` by that run), and its 940 MHz round that of
+commit 94fe0cf on the top after its third round (recorded at 38482e1; run
+r19 read every figure the same). Run r17 rebuilt the databases of the third
+round from an empty build folder at commit a4910aa, and every figure came
+out equal to the record (`runs/r17_make_signoff.rst`); r19 ran on that
+build folder. Run r18, the joined `make signoff` from an empty build folder,
+was stopped when the top's detailed route was killed for memory
+(`runs/r18_make_signoff.rst`).
 
-The top's whole sign-off run of r15 ends SIGNOFF OPEN: 28 checks pass, the
+The top's whole sign-off run of r19 ends SIGNOFF OPEN: 28 checks pass, the
 slack, electrical, clocks, DRC and LVS items among them, and only ir is open.
 The ir item is a fault of the tool at the pipes' supply pins (it draws each
 pipe's whole current at one node), listed in `signoff/pending` with a
@@ -56,7 +63,9 @@ sizing, buffering and delay cells only (56 instances added or resized, two
 scan flops sized up, no flop added and no clock tree cell among them) to
 close the slew and flat hold misses that
 r14 left; the 940 MHz revision is made from its result by timing ECO alone
-(`eco/`).
+(`eco/`). The fourth round (run r19) swaps one slew buffer's threshold
+(`load_slew9257`, BUFx12f RVT to SLVT, without a route) to close flat setup
+at 900 MHz; the 940 MHz round makes the same swap.
 
 RTL freeze: the RTL of commit 9379378 is frozen, and an RTL change needs a
 reason from a report, a review or a failing test. Two changes since: commit
@@ -109,6 +118,15 @@ Closed:
   them (`scripts/prefix_vias.py`).
 - The top's tree (r13): clk registers 430.7 to 526.4 ps (95.7 ps against
   150), gated and free means 15.2 ps apart.
+- The top's fourth ECO round (r19): flat timing across both final netlists
+  (`make flat-timing`) read setup -10.4 ps at SS on the `rdrsp_valid`
+  paths after the third round, since it budgets the ports from the mean
+  clock arrival of all registers, the pipes' included. The round reads the
+  same flat session and swaps one cell on the worst path to SLVT
+  (`flow/scripts/eco_top4.tcl`): flat setup +4.2 ps at SS, hold +9.5 ps at
+  SS and +3.7 ps at FF, all four flat runs met; sign-off setup +2.4 ->
+  +15.0 ps, hold +5.1 ps. At 940 MHz flat timing is met too
+  (`make flat-timing-940`: setup +2.0 ps at SS, hold +4.2 ps at FF).
 - Scan shift through all 16 chains of the final top with the final pipes
   (20,145 flops) and through the pipe's 6 chains; the four-state reset
   simulation.
@@ -125,11 +143,6 @@ Open (rows in `signoff/pending`, details in `runs/`):
   with the current spread along the stripes stands in and reads VDD 0.53%
   and VSS 1.44% on the final top of r15 (`make ir-spread-top`,
   `doc/floorplan.rst`).
-- Flat timing across both levels, which budgets the ports from the mean
-  arrival of all registers: func SS setup -10.4 ps on the `rdrsp_valid`
-  paths (the pipes' registers put that mean 14 ps later than the top's
-  own). Hold passes flat in both modes (+3.7 ps at FF; -7.7 ps in r14).
-  Sign-off's slack item at the top passes.
 - Top hold cells 2,480, 4.5% of its placed cells against 3%; the pipe port
   registers' clk arrival up to 71.9 ps from their mean against 55.6 ps.
 - The top's 940 MHz round (r15, on the top after its third round): setup
@@ -139,7 +152,13 @@ Open (rows in `signoff/pending`, details in `runs/`):
   Its sign-off run ends SIGNOFF OPEN with ir alone (VDD 1.77% at the pipe's
   draw node; own spread check 0.55% / 1.48%).
 - `make signoff` in its present form, which joins the 940 MHz revision and
-  the hand-off to the 900 MHz one, has not been run as one command. Run r17
+  the hand-off to the 900 MHz one, has not been run as one command from an
+  empty build folder: run r18 tried it at commit cbd196e and was stopped
+  after the top's detailed route was killed for memory, while r19's flat
+  timing and sign-off runs went beside the two detailed routes. Its first
+  step runs the pipe's and the top's detailed routes side by side, whose
+  peaks add to about 42 GB of the machine's 47 GB (from r17's peaks; not
+  measured together), so it needs the machine to itself. Run r17
   ran its parts from an empty build folder on this machine: `make signoff`
   of commit a4910aa (the 900 MHz revision of both levels with the own
   checks) as one command in 3 h 52 min, with `make signoff940-pipe`,
@@ -170,7 +189,7 @@ Targets and measured results
 | pipe static IR drop | 1.0% | 0.656% VDD, 0.481% VSS | r13 sign-off |
 | pipe hold cells | at most 3% of placed cells | 770, 2.5% | r14 `make check-targets` |
 | pipe register clock arrival (SS, late) | mean at most 400 ps, spread at most 100 ps, gated and free within 50 ps | mean 374.8, spread 69.9, 4.7 apart | r13 tree stage |
-| top setup / hold WNS at 1.111 ns | met | sign-off +2.4 / +5.1 ps (+0.7 / +5.1 ps in the extraction report) | r15 sign-off, commit 94fe0cf |
+| top setup / hold WNS at 1.111 ns | met | sign-off +15.0 / +5.1 ps (+15.04 / +5.13 ps in the extraction report; +2.4 / +5.1 ps after the third round) | r19 sign-off, commit ca30518 |
 | top router violations | 0 | 0 (all three ECO routes) | r14, r15 |
 | top clock slew at TT | at most 60 ps | passes | r15 sign-off (59.3 ps in r14) |
 | top slew at every pin | at most 0.32 ns | passes at SS, TT and FF (15 pins up to 323.7 ps in r14) | r15 sign-off |
@@ -179,16 +198,16 @@ Targets and measured results
 | top clk register arrival (SS, late) | spread at most 150 ps, gated and free within 50 ps | 430.7 to 526.4 ps (95.7), 15.2 apart | r13 tree stage |
 | clk insertion across levels | means within 55.6 ps | 32.8 ps (top 436, pipes 467 and 468, SRAMs 454 ps) | r15 `make check-targets` |
 | pipe port registers' clk arrival | within 55.6 ps of the mean | 71.9 ps | r15 `make check-targets` |
-| flat timing across levels (func SS / FF) | met | setup -10.4 / +206.4 ps, hold +9.5 / +3.7 ps | r15 `make flat-timing` |
+| flat timing across levels (func SS / FF) | met | 900 MHz: setup +4.2 / +213.8 ps, hold +9.5 / +3.7 ps (setup -10.4 ps at SS after the third round); 940 MHz: setup +2.0 / +204.5 ps, hold +9.1 / +4.2 ps | r19 `make flat-timing`, `make flat-timing-940` |
 | scan shift through all chains | passes | top's 16 chains with the pipes (20,145 flops) and the pipe's 6 pass | r15, r13 |
 | SLVT share of cells | at most 28% | 900 MHz: pipe 0.13%, top 0.0%; 940 MHz: pipe 0.29%, top 0.08%, block 0.19% | r14, r15 netlists (fill, decap and tap cells left out) |
 | placed cells | about 113,000 (corrected plan) | 117,426 (pipe 31,142 twice, top 55,142), 1.04 times the plan; 123,794 with trees and hold cells | r15 `make check-targets` |
 | SRAMs | 18 | 18 | netlists |
-| sign-off, 900 MHz | SIGNOFF PASS at both levels | pipe: SIGNOFF PASS (28 checks); top: SIGNOFF OPEN (28 checks pass; ir open, a tool row) | r13 (cff6b98), r15 (94fe0cf) |
+| sign-off, 900 MHz | SIGNOFF PASS at both levels | pipe: SIGNOFF PASS (28 checks); top: SIGNOFF OPEN (28 checks pass; ir open, a tool row) | r13 (cff6b98), r19 (ca30518) |
 | top setup / hold WNS at 1.064 ns | met | sign-off +6.2 / +5.2 ps (extraction +6.18 / +5.18 ps) | r15 940 MHz round |
 | block instances touched by the 940 MHz rounds | at most 5% | 0.16% (pipe 80 a copy, top 43); 0.21% counting the third 900 MHz round from the databases of the netlist freeze | `runs/eco940_ironwork_pa_r1.txt`, r15 |
 | sign-off, 940 MHz | SIGNOFF PASS at both levels | pipe: SIGNOFF PASS (29 checks); top: SIGNOFF OPEN (29 checks pass; ir open, a tool row) | r14, r15 |
-| `make signoff` from a clean checkout, both revisions with hand-off | within 6 hours on this machine | 4 h 44 min for its parts, in the joined target's order (3 h 52 min for the 900 MHz part as one command); the joined target not run as one command | r17, commits a4910aa and the next |
+| `make signoff` from a clean checkout, both revisions with hand-off | within 6 hours on this machine | 4 h 44 min for its parts, in the joined target's order (3 h 52 min for the 900 MHz part as one command); the joined target not run as one command from an empty build folder (r18's try stopped: the top's route killed for memory with r19's runs beside it) | r17, r18, commits a4910aa and the next |
 
 Release 1.0
 -----------
@@ -203,9 +222,14 @@ one open item, ir, which is listed as a fault of the tool.
 | 900 MHz (1.111 ns), ships with the first stepping | SIGNOFF PASS (r13, databases of commit cff6b98) | SIGNOFF OPEN (r15, databases of commit 94fe0cf after three ECO rounds, recorded at a47a2fb): 28 checks pass; ir open (tool row; own check VDD 0.53%, VSS 1.44%) |
 | 940 MHz (1.064 ns), ECO of the 900 MHz databases | SIGNOFF PASS (r14, round of commit 2f9695a, 0.25% touched, SLVT 0.29%) | SIGNOFF OPEN (r15, round of commit 94fe0cf on the 900 MHz top, 0.16% of the block touched, SLVT 0.19%, recorded at 38482e1): 29 checks pass; ir open (tool row; own check VDD 0.55%, VSS 1.48%) |
 
-The other open items are listed under Status with their figures: flat
-timing across the levels (setup -10.4 ps at SS on the `rdrsp_valid` paths),
-the top's hold cells (4.5% against 3%), the pipe port registers' clk arrival
+Since the release, the top's fourth 900 MHz round (commit ca30518, run r19)
+closes flat timing across the levels at 900 MHz (setup -10.4 -> +4.2 ps at
+SS by one Vt swap; sign-off setup +2.4 -> +15.0 ps), and flat timing of the
+940 MHz revision is met (+2.0 ps); the verdicts are unchanged (the top's
+sign-off runs end SIGNOFF OPEN with ir alone at both clocks, r19).
+
+The other open items are listed under Status with their figures: the top's
+hold cells (4.5% against 3%), the pipe port registers' clk arrival
 (71.9 ps against 55.6 ps), `make signoff` in its joined form not run as one
 command (its parts took 4 h 44 min in r17) and the argued mutant survivors.
 `make handoff` built both hand-off folders (`build/handoff/900/`,
@@ -243,10 +267,10 @@ rumur (`apt-get install rumur`).
   levels, the floorplan check, the pipe's scan shift on its placed netlist and
   the four-state reset simulation. `.ci/run` calls it.
 - `make signoff` builds both revisions from a clean checkout: both levels of
-  the 900 MHz revision to GDS, the top's three ECO rounds included, and the
+  the 900 MHz revision to GDS, the top's four ECO rounds included, and the
   940 MHz rounds on them; it runs `signoff run` on all four configurations
-  (both levels, both revisions), `make ir-spread-top`, flat timing
-  (`make flat-timing`), the targets check (`make check-targets`), scan shift
+  (both levels, both revisions), `make ir-spread-top`, flat timing of both
+  revisions (`make flat-timing`, `make flat-timing-940`), the targets check (`make check-targets`), scan shift
   through every chain at both levels, the four-state simulation and the
   hand-off (`make handoff`). The pipe's chain and runs go beside the top's
   chain, and the top's two sign-off runs side by side. It fails if any of
@@ -268,10 +292,11 @@ rumur (`apt-get install rumur`).
   route-top`. A stage runs again only when its input database, or the content
   of its scripts, constraints or settings, changes. `make eco-pipe` runs the
   pipe's timing ECO, two rounds on its routed database
-  (`build/iw_pipe/route.odb`), into its final database; `make eco-top` does
-  the same for the routed top (`build/ironwork_pa/route.odb`, the second
-  round by `flow/scripts/eco_top.tcl`), and both ECOs are part of
-  `route-pipe` and `route-top`.
+  (`build/iw_pipe/route.odb`), into its final database; `make eco-top` runs
+  the top's four rounds on its routed database (`build/ironwork_pa/route.odb`;
+  the second to fourth by `flow/scripts/eco_top.tcl`, `eco_top3.tcl` and
+  `eco_top4.tcl`, the fourth a Vt swap list from flat timing applied without
+  a route), and both ECOs are part of `route-pipe` and `route-top`.
 - `make ir-spread-top` repeats sign-off's IR analysis of the final top with
   each pipe's current spread along its supply stripes (see Status).
 - `signoff run signoff/LEVEL.toml --only slack -D period=1064 --out DIR`
