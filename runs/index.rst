@@ -290,3 +290,12 @@ the clock tree. Hold, overflow and DRC are blank until a level is routed.
      - 0
      - no route; sign-off routing and DRC items pass
      - as r15
+   * - r20
+     - both
+     - ``make signoff`` joined, as one command at d195979 on the full build folder of r17 and r19 (51 min, no stage rebuilt): pipe SIGNOFF PASS at both clocks, top SIGNOFF OPEN with ir alone at both, every record item passing; exit 2 through the targets check alone
+     - as r19
+     - 0
+     - as r19
+     - 0
+     - as r19
+     - as r15

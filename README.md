@@ -158,7 +158,12 @@ Open (rows in `signoff/pending`, details in `runs/`):
   timing and sign-off runs went beside the two detailed routes. Its first
   step runs the pipe's and the top's detailed routes side by side, whose
   peaks add to about 42 GB of the machine's 47 GB (from r17's peaks; not
-  measured together), so it needs the machine to itself. Run r17
+  measured together), so it needs the machine to itself. Run r20 ran the
+  joined target as one command at commit d195979 on the full build folder
+  of r17 and r19: no stage ran again, all four sign-off runs, both
+  revisions' flat timing and the other own checks and the hand-off ran in
+  51 min, with the verdicts and figures of r19 and exit status 2 through the
+  targets check alone (`runs/r20_make_signoff_built.rst`). Run r17
   ran its parts from an empty build folder on this machine: `make signoff`
   of commit a4910aa (the 900 MHz revision of both levels with the own
   checks) as one command in 3 h 52 min, with `make signoff940-pipe`,
