@@ -52,9 +52,13 @@ The ir item is a fault of the tool at the pipes' supply pins (it draws each
 pipe's whole current at one node), listed in `signoff/pending` with a
 reason that starts with 'tool:'; our own check, which spreads that current
 along the pipes' supply stripes, stands in and passes. The 940 MHz top,
-made from it by one ECO round, ends SIGNOFF OPEN the same way: 29 checks
+made by one ECO round from the top after its third round (the round makes
+the fourth round's swap as well), ends SIGNOFF OPEN the same way: 29 checks
 pass, slack and frozen at 1.064 ns among them, and only ir is open
-(recorded at 38482e1).
+(recorded at 38482e1; again in r19 against the fourth round's database).
+Run r20 ran the joined `make signoff` at commit d195979 on the build folder
+of r17 and r19 (no stage ran again) and read every recorded figure the
+same.
 
 Netlist freeze: the 900 MHz revision was frozen at the databases of commit
 3a05d6d (run r14). Outline, pins, macro placement, power grid and clock tree
