@@ -147,8 +147,23 @@ Open (rows in `signoff/pending`, details in `runs/`):
   with the current spread along the stripes stands in and reads VDD 0.53%
   and VSS 1.44% on the final top of r15 (`make ir-spread-top`,
   `doc/floorplan.rst`).
-- Top hold cells 2,480, 4.5% of its placed cells against 3%; the pipe port
-  registers' clk arrival up to 71.9 ps from their mean against 55.6 ps.
+- Top hold cells 2,480, 4.5% of its placed cells against 3%. Attempts:
+  r12's three trees on one placement (10,835, then 4,573 hold buffers at
+  the tree stage, against 12,190 at r11's tree) and r13's tree, with nested
+  free leaves in the balancing and HB delay cells (2,183 at the tree stage;
+  2,480 after the three ECO rounds of r14 and r15). The cause that stays is
+  the input ports: about 2,200 of r12's hold buffers at global route sat on
+  input-port paths, whose minimum input delay of 0 is counted from the mean
+  register arrival while sign-off times the capture with 5% OCV on the whole
+  latency. An earlier clock for the port registers, tried on the pipe in
+  r12, broke the hold of their own register-file writes and was taken out.
+  The tree is fixed by the netlist freeze since r14.
+- The pipe port registers' clk arrival up to 71.9 ps from their mean
+  against 55.6 ps (flat timing at SS, 2,298 registers). Two tree builds read
+  72.0 ps (r11) and 71.5 ps (r13's tree on r14's database); no attempt aimed
+  at this figure alone was made before the netlist freeze fixed the tree,
+  and none since, as the ECO rounds may not touch it. It is listed with
+  fewer than three attempts.
 - The top's 940 MHz round (r15, on the top after its third round): setup
   -46.3 ps at 1.064 ns before the round, +6.18 ps extracted after 31 Vt
   swaps, 10 resized and 2 added cells (hold +5.18 ps), routed clean in one
