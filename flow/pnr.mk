@@ -386,7 +386,8 @@ TOP_ECO4_LIST  = runs/eco_top4_swaps.txt
 $(TOP_BUILD)/eco4.stamp: FORCE
 	@scripts/stamp.sh $@ $(PNR_SCRIPTS)/eco_top4.tcl $(PNR_SCRIPTS)/eco_swap.tcl scripts/flat_load.tcl $(TOP_SDC) -- $(TOP_ECO4)
 
-$(TOP_ECO4_BUILD)/swaps.txt: $(TOP_ECO3_BUILD)/final.odb $(TOP_ECO3_BUILD)/final.spef $(PIPE_BUILD)/final.v $(PIPE_BUILD)/final.spef $(TOP_BUILD)/eco4.stamp
+# The pipe's final.v has no rule of its own: the rule of its final.odb writes it.
+$(TOP_ECO4_BUILD)/swaps.txt: $(TOP_ECO3_BUILD)/final.odb $(TOP_ECO3_BUILD)/final.spef $(PIPE_BUILD)/final.odb $(PIPE_BUILD)/final.spef $(TOP_BUILD)/eco4.stamp
 	mkdir -p $(TOP_ECO4_BUILD)
 	rm -f $@
 	$(TOP_ECO4) TOP_NETLIST=$(TOP_ECO3_BUILD)/final.v TOP_SPEF=$(TOP_ECO3_BUILD)/final.spef \
