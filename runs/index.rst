@@ -299,3 +299,12 @@ the clock tree. Hold, overflow and DRC are blank until a level is routed.
      - 0
      - as r19
      - as r15
+   * - r21
+     - both
+     - ``make signoff`` joined, as one command from an empty build folder at 4db61f6: 5 h 0 min (18,032 s), peak 43.5 GB; pipe SIGNOFF PASS at both clocks, top SIGNOFF OPEN with ir alone at both, every record item passing, both flat timings met, hand-off 67 and 73 items; exit 2 through the targets check and a missing make rule for the fourth round (fixed in ae45ffd)
+     - as r19
+     - 0
+     - as r19
+     - 0
+     - 0 router violations; passes as r17
+     - as r15

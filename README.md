@@ -42,8 +42,12 @@ commit 94fe0cf on the top after its third round (recorded at 38482e1; run
 r19 read every figure the same). Run r17 rebuilt the databases of the third
 round from an empty build folder at commit a4910aa, and every figure came
 out equal to the record (`runs/r17_make_signoff.rst`); r19 ran on that
-build folder. Run r18, the joined `make signoff` from an empty build folder,
-was stopped when the top's detailed route was killed for memory
+build folder. Run r21 ran the joined `make signoff` as one command from an
+empty build folder at commit 4db61f6 (both revisions with all four ECO
+rounds of the top, all four sign-off runs, the own checks and the
+hand-off) in 5 h 0 min, and every verdict and recorded figure came out the same
+(`runs/r21_make_signoff_clean.rst`). Run r18, an earlier try, was stopped
+when the top's detailed route was killed for memory
 (`runs/r18_make_signoff.rst`).
 
 The top's whole sign-off run of r19 ends SIGNOFF OPEN: 28 checks pass, the
@@ -170,26 +174,25 @@ Open (rows in `signoff/pending`, details in `runs/`):
   try; 0.16% of the block's instances touched, SLVT 0.19% over the block.
   Its sign-off run ends SIGNOFF OPEN with ir alone (VDD 1.77% at the pipe's
   draw node; own spread check 0.55% / 1.48%).
-- `make signoff` in its present form, which joins the 940 MHz revision and
-  the hand-off to the 900 MHz one, has not been run as one command from an
-  empty build folder: run r18 tried it at commit cbd196e and was stopped
-  after the top's detailed route was killed for memory, while r19's flat
-  timing and sign-off runs went beside the two detailed routes. Its first
-  step runs the pipe's and the top's detailed routes side by side, whose
-  peaks add to about 42 GB of the machine's 47 GB (from r17's peaks; not
-  measured together), so it needs the machine to itself. Run r20 ran the
-  joined target as one command at commit d195979 on the full build folder
-  of r17 and r19: no stage ran again, all four sign-off runs, both
-  revisions' flat timing and the other own checks and the hand-off ran in
-  51 min, with the verdicts and figures of r19 and exit status 2 through the
-  targets check alone (`runs/r20_make_signoff_built.rst`). Run r17
-  ran its parts from an empty build folder on this machine: `make signoff`
-  of commit a4910aa (the 900 MHz revision of both levels with the own
-  checks) as one command in 3 h 52 min, with `make signoff940-pipe`,
-  `make signoff940-top` and `make handoff` started by hand beside and after
-  it in the order that the joined target now runs them; all ended 4 h 44 min
-  after the start, within the six-hour bar. Every figure equalled the
-  recorded one (`runs/r17_make_signoff.rst`).
+- `make signoff` from an empty build folder (run r21, commit 4db61f6, one
+  command, the machine otherwise idle): 5 h 0 min (18,032 s), within the six-hour bar,
+  exit status 2. Every sign-off run's record item passed (the figures of
+  r19 and of the 940 MHz record), flat timing of both revisions met, the
+  IR spread check, scan shift, the four-state simulation, the 940 MHz counts
+  and both hand-off checks passed; the targets check failed on its two
+  listed misses. Two weaknesses, listed: (1) the first step printed `No rule
+  to make target 'build/iw_pipe/final.v'` for the fourth round, whose rule
+  named a side output of the pipe's final database; the second step then ran
+  the round without delay, but the first step ended with status 1. Commit
+  ae45ffd depends on the pipe's `final.odb` instead; that form has been
+  tried with `make -n` in an empty clone, not in a whole run. (2) Memory:
+  the first step ran the top's detailed route (27.1 GB) beside the pipe's
+  first ECO route (16.6 GB), 43.5 GB in use of 48.3 GB at the peak, so the
+  target needs the machine to itself for its first 1 h 20 min (r18 was
+  killed there with other runs beside it). A 16 GB swap file was switched
+  on during r21 as a guard and was never used. Run r20 ran the same target
+  on a full build folder in 51 min, no stage running again
+  (`runs/r20_make_signoff_built.rst`).
 - Mutants: survivors top 23 and 104 and pipe 96, argued equivalent in
   `signoff/pending`.
 - The fan goal is read over the bench's window (8.009); over whole instances
@@ -231,7 +234,7 @@ Targets and measured results
 | top setup / hold WNS at 1.064 ns | met | sign-off +6.2 / +5.2 ps (extraction +6.18 / +5.18 ps) | r15 940 MHz round |
 | block instances touched by the 940 MHz rounds | at most 5% | 0.16% (pipe 80 a copy, top 43); 0.21% counting the third 900 MHz round from the databases of the netlist freeze | `runs/eco940_ironwork_pa_r1.txt`, r15 |
 | sign-off, 940 MHz | SIGNOFF PASS at both levels | pipe: SIGNOFF PASS (29 checks); top: SIGNOFF OPEN (29 checks pass; ir open, a tool row) | r14, r15 |
-| `make signoff` from a clean checkout, both revisions with hand-off | within 6 hours on this machine | 4 h 44 min for its parts, in the joined target's order (3 h 52 min for the 900 MHz part as one command); the joined target not run as one command from an empty build folder (r18's try stopped: the top's route killed for memory with r19's runs beside it) | r17, r18, commits a4910aa and the next |
+| `make signoff` from a clean checkout, both revisions with hand-off | within 6 hours on this machine | 5 h 0 min as one command from an empty build folder, peak memory 43.5 GB of 48.3 GB (r17: 4 h 44 min for its parts in the same order; r18 stopped) | r21, commit 4db61f6 |
 
 Release 1.0
 -----------
@@ -254,8 +257,9 @@ sign-off runs end SIGNOFF OPEN with ir alone at both clocks, r19).
 
 The other open items are listed under Status with their figures: the top's
 hold cells (4.5% against 3%), the pipe port registers' clk arrival
-(71.9 ps against 55.6 ps), `make signoff` in its joined form not run as one
-command (its parts took 4 h 44 min in r17) and the argued mutant survivors.
+(71.9 ps against 55.6 ps) and the argued mutant survivors. `make signoff`
+in its joined form ran as one command from an empty build folder in 5 h 0 min
+(r21, commit 4db61f6), with the verdicts and figures above.
 `make handoff` built both hand-off folders (`build/handoff/900/`,
 `build/handoff/940/`) from the final databases of r15, and again in r17
 from those rebuilt from an empty build folder; their checks passed (67 and
