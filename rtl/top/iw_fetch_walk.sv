@@ -165,7 +165,7 @@ module iw_fetch_walk (
       if (issue & chunk_start) begin
         next_pipe <= !next_pipe;
       end
-      evt_request <= issue;
+      evt_request <= rdreq_valid & rdreq_ready;
     end
   end
 

@@ -94,11 +94,13 @@ module iw_regs (
 
   // Request fields
   // Sampled while the port is free and frozen once the request goes to the core, so they are
-  // stable whenever the core samples them.
+  // stable whenever the core samples them. They have no reset, so their gate stays shut in
+  // reset: after a request falls, in reset or not, they change no sooner than one reg_clk
+  // period later, after the core side's synchronizer has seen the request fall.
   iw_clock_gate u_hold_gate (
     .clk       (reg_clk),
     .enable    (port_free),
-    .in_reset  (!port_rst_n),
+    .in_reset  (1'b0),
     .scan_en   (scan_en),
     .gated_clk (hold_clk)
   );
@@ -263,15 +265,21 @@ module iw_regs (
   end
 
   // CONFIGURATION
+  // CONTROL, SETUP_SLOTS and LIVE_BATCHES describe the cluster, so they keep their values
+  // through a reset of one domain alone and return to their reset values only while both
+  // resets are asserted together, as at power-up.
+  logic config_rst_n;
   logic control_clk;
   logic slots_clk;
   logic live_clk;
   logic live_allowed;
 
+  assign config_rst_n = rst_n | port_core_rst_n;
+
   iw_clock_gate u_control_gate (
     .clk       (clk),
     .enable    (write_made & selected[CONTROL]),
-    .in_reset  (!rst_n),
+    .in_reset  (!config_rst_n),
     .scan_en   (scan_en),
     .gated_clk (control_clk)
   );
@@ -279,7 +287,7 @@ module iw_regs (
   iw_clock_gate u_slots_gate (
     .clk       (clk),
     .enable    (write_made & selected[SETUP_SLOTS]),
-    .in_reset  (!rst_n),
+    .in_reset  (!config_rst_n),
     .scan_en   (scan_en),
     .gated_clk (slots_clk)
   );
@@ -291,13 +299,13 @@ module iw_regs (
   iw_clock_gate u_live_gate (
     .clk       (clk),
     .enable    (write_made & selected[LIVE_BATCHES] & live_allowed),
-    .in_reset  (!rst_n),
+    .in_reset  (!config_rst_n),
     .scan_en   (scan_en),
     .gated_clk (live_clk)
   );
 
   always_ff @(posedge control_clk) begin
-    if (!rst_n) begin
+    if (!config_rst_n) begin
       cfg_provoking_last <= 1'b1;
       cfg_count_enable   <= 1'b1;
     end else begin
@@ -307,7 +315,7 @@ module iw_regs (
   end
 
   always_ff @(posedge slots_clk) begin
-    if (!rst_n) begin
+    if (!config_rst_n) begin
       cfg_setup_slots <= 9'h040;
     end else begin
       cfg_setup_slots <= access_wdata[8:0];
@@ -315,7 +323,7 @@ module iw_regs (
   end
 
   always_ff @(posedge live_clk) begin
-    if (!rst_n) begin
+    if (!config_rst_n) begin
       cfg_live_batches <= 6'd36;
     end else begin
       cfg_live_batches <= access_wdata[5:0];
