@@ -80,12 +80,14 @@ or model that covers the finding.
      - ``test=core_reset`` (core reset in mid-traffic with the peer models reset
        too, and an access in the first cycle after it)
    * - DR-7
-     - Write a configuration register, then hold ``rst_n`` for 20 cycles. The
-       gated clock never ticks and the register keeps its value.
+     - Write a configuration register, then hold ``rst_n`` and ``reg_rst_n``
+       together for 20 cycles. The gated clock never ticks and the register
+       keeps its value.
      - serious
-     - The clock gate wrapper opens while its domain is in reset.
-     - ``test=core_reset`` and ``test=reg_reset`` (every configuration default after each reset alone),
-       the four-state reset simulation from random contents
+     - The clock gate wrapper opens while the reset of its registers is
+       asserted.
+     - ``test=core_reset`` (every counter after ``rst_n``), the four-state
+       reset simulation from random contents
    * - DR-8
      - 16-bit list with a restart at index 10. Chunk 1 starts at index 256 and
        its first triangle is (254, 255, 256), but an expander that counts from

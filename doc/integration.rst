@@ -36,16 +36,17 @@ Setup credits
 The block counts the free record slots in setup. The count starts at
 ``SETUP_SLOTS`` when ``rst_n`` is released, and setup sends no initial credits.
 ``SETUP_SLOTS`` resets to 64 and must equal the number of record slots in
-setup. If it differs, the register is written while the block is idle and the
-new value takes effect at the next ``rst_n``. Setup returns 0 to 3 slots a
-cycle on ``credit_count``.
+setup. If it differs, the register is written while the block is idle and
+setup holds no record, and the write sets the credit count. Setup returns 0
+to 3 slots a cycle on ``credit_count``.
 
 Setup must return the credits in the order in which it received the
 records, one credit for each record, and it must not hold back a credit once
-it has used the record. The block counts the returned credits to learn which
-of its batches setup no longer reads, and it reuses a batch's slots only
-after that. A setup with fewer than 64 slots is therefore described by
-writing ``SETUP_SLOTS``, not by keeping credits.
+it has used the record. Setup may credit a record before its batch's wave
+has left, and the block still launches that wave whole. The block counts the
+returned credits to learn which of its batches setup no longer reads, and it
+reuses a batch's slots only after that. A setup with fewer than 64 slots is
+therefore described by writing ``SETUP_SLOTS``, not by keeping credits.
 
 L2
 --
@@ -178,6 +179,10 @@ set, where the cluster differs from its reset value:
 * ``LIVE_BATCHES``, half the batches that shader dispatch keeps (see Shader
   dispatch)
 * ``CONTROL``, the provoking vertex and whether the event counters count
+
+A reset of one domain alone, ``rst_n`` or ``reg_rst_n``, keeps these three.
+They return to their reset values only while ``rst_n`` and ``reg_rst_n`` are
+asserted together, as at power-up, and must then be written again.
 
 All other registers are the identity, the status and the event counters,
 which are only read or cleared.

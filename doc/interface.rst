@@ -168,8 +168,12 @@ held A is kept. When the B arrives the draw is complete, and it is checked:
   an error and produces nothing;
 * every other draw is queued and counted in ``DRAWS``.
 
-The draw queue holds 16 draws. ``draw_ready`` is low while the queue
-cannot take a whole draw, and while ``rst_n`` is asserted.
+A draw that fails both checks is counted once, in ``PACKET_ERRORS``.
+
+The draw queue holds 16 draws. Draws that index fetch has taken from the
+queue do not count among them, and one more draw can wait in the queue's
+output register until index fetch takes it. ``draw_ready`` is low while the
+queue cannot take a whole draw, and while ``rst_n`` is asserted.
 
 Draw processing
 ---------------
@@ -325,6 +329,7 @@ Every triangle leaves as one 34-bit record on ``tri_``. Records leave in API
 order: the records of chunk ``k`` in triangle order, then those of chunk
 ``k+1``, and so on. A record may leave before its batch's wave. How records
 are packed into beats is free; a beat holds one to three records.
+Within a beat, record 0 is the first in API order.
 
 .. list-table:: ``tri_data``
    :header-rows: 1
@@ -367,9 +372,10 @@ are packed into beats is free; a beat holds one to three records.
      - winding flip (odd strip triangles)
 
 Setup credits
-   The block keeps a count of free record slots in setup. It starts at
-   ``SETUP_SLOTS`` when ``rst_n`` is released, grows by ``credit_count``
-   every cycle, and falls by the number of records in every beat that leaves.
+   The block keeps a count of free record slots in setup. It starts at the
+   ``SETUP_SLOTS`` in force when ``rst_n`` is released, grows by
+   ``credit_count`` every cycle, and falls by the number of records in every
+   beat that leaves.
    A beat of ``r`` records is offered only while the count is at least ``r``,
    and a beat never waits for more credits than its own records need, so a
    count of 1 or 2 still lets records leave. Setup sends no credits for
@@ -416,10 +422,11 @@ Registers
 
 The register port uses a four-phase handshake on ``reg_clk``. The requester
 raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata``
-stable, and only while ``reg_ack`` is low. The block makes the access in the
-``clk`` domain and raises ``reg_ack``; on a read, ``reg_rdata`` is valid
-while ``reg_ack`` is high. The requester then lowers ``reg_req``, and the
-block lowers ``reg_ack``. ``reg_addr`` is a word address.
+stable, and only while ``reg_ack`` is low. The block makes the access at a
+``clk`` edge between ``reg_req`` rising and ``reg_ack`` rising, and then
+raises ``reg_ack``. On a read, ``reg_rdata`` is valid while ``reg_ack`` is
+high. The requester then lowers ``reg_req``, and the block lowers
+``reg_ack``. ``reg_addr`` is a word address.
 
 .. list-table::
    :header-rows: 1
@@ -448,8 +455,10 @@ block lowers ``reg_ack``. ``reg_addr`` is a word address.
      - ``STATUS``
      - RO
      -
-     - [0] idle: no draw queued or in flight, no wave or record waiting;
-       [1] draw queue empty
+     - [0] ``idle``, no draw queued or in flight and no wave or record
+       waiting. A packet A waiting for its B does not clear it.
+
+       [1] draw queue empty, no draw waiting that index fetch has not taken.
    * - 8'h04
      - ``PACKET_ERRORS``
      - RC
@@ -469,7 +478,7 @@ block lowers ``reg_ack``. ``reg_addr`` is a word address.
      - ``REQUESTS``
      - RC
      - 0
-     - read requests sent
+     - read requests taken by L2, counted at their transfer on ``rdreq_``
    * - 8'h0A
      - ``TRIANGLES``
      - RC
@@ -498,46 +507,56 @@ block lowers ``reg_ack``. ``reg_addr`` is a word address.
 
 RO registers ignore writes. RC registers are 32-bit event counters that
 wrap, count only while ``count_enable`` is set, and are cleared by any write
-(a write and an event in the same cycle leave 0). Reading an address not
-listed returns 0, and writing it has no effect. ``CONTROL``,
-``SETUP_SLOTS`` and ``LIVE_BATCHES`` may be written only while
+and never by a read (a write and an event in the same cycle leave 0).
+``DRAWS``, ``PACKET_ERRORS``, ``REQUESTS``, ``TRIANGLES`` and ``WAVE_BEATS``
+count an event at most three ``clk`` cycles after its transfer at the port.
+Reading an address not listed returns 0, and writing it has no effect.
+``CONTROL``, ``SETUP_SLOTS`` and ``LIVE_BATCHES`` may be written only while
 ``STATUS.idle`` is set, and ``SETUP_SLOTS`` only while setup also holds no
 record: a write to it sets the credit count to the written value.
 
 A write to ``LIVE_BATCHES`` takes bits [5:0] of the data. A value from 2 to
 36 replaces the limit and takes effect at once. A value of 0, 1 or above 36
 is ignored and the register keeps its value. The limit has no setting of 1,
-because a pipe cuts a batch and opens the next one in the same cycle, so it
-always needs a second live batch while setup waits for the first one's
-vertices. ``STATUS.idle`` does not wait for retirements, so batches can still
-be live while it is set. A write that lowers the limit below the number of a
-pipe's live batches retires none of them, and the pipe opens no batch until
-its live batches are fewer than the new limit.
+because a pipe opens the next batch in the cycle in which it cuts one, and
+the block retires the closed batch only after the first record of the next
+one has left. ``STATUS.idle`` does not wait for retirements, so batches can
+still be live while it is set. A write that lowers the limit below the
+number of a pipe's live batches retires none of them, and the pipe opens no
+batch until its live batches are fewer than the new limit.
 
 Resets
 ------
 
 Each domain has its own reset, asserted asynchronously and released
-synchronously to its clock.
+synchronously to its clock. Either reset acts in full, however short its
+pulse.
+
+``CONTROL``, ``SETUP_SLOTS`` and ``LIVE_BATCHES`` keep their values through
+a reset of one domain alone (``rst_n`` alone or ``reg_rst_n`` alone). They
+return to their reset values only while ``rst_n`` and ``reg_rst_n`` are
+asserted together, as at power-up. For this rule each reset still counts as
+asserted at the first two ``clk`` edges after its release.
 
 ``rst_n`` (core)
-   Clears every draw, request, chunk, batch, wave and record in flight,
-   returns ``CONTROL``, ``SETUP_SLOTS`` and ``LIVE_BATCHES`` to their reset
-   values, and clears every counter. No batch is live after it. While it is
-   asserted and for two ``clk`` cycles after its release, ``draw_ready`` and
+   Clears every draw, request, chunk, batch, wave and record in flight, and
+   clears every counter. No batch is live after it. While it is asserted and
+   for two ``clk`` cycles after its release, ``draw_ready`` and
    ``rdrsp_ready`` are low and ``rdreq_valid``, ``wave_valid`` and
-   ``tri_valid`` are low. L2, shader dispatch and setup
-   are reset with it: no response or credit from before the reset may
-   arrive after it. A register request made while ``rst_n`` is asserted is
-   held unacknowledged and is served after the release.
+   ``tri_valid`` are low. ``draw_ready`` rises at the third ``clk`` edge
+   after ``rst_n`` rises. L2, shader dispatch and setup are reset with it,
+   and no response or credit from before the reset may arrive after it. A
+   register request made while ``rst_n`` is asserted is held unacknowledged
+   and is served after the release.
 
 ``reg_rst_n`` (register port)
-   Returns the register port to idle: ``reg_ack`` low from the first
-   ``reg_clk`` edge of the reset, and any access not yet acknowledged
-   abandoned. ``reg_ack`` comes from a register, so no path runs from
-   ``reg_rst_n`` to it without a ``reg_clk`` edge. The configuration and counters keep their
-   values. A request raised in the first ``reg_clk`` cycle after the release
-   is served.
+   Returns the register port to idle. ``reg_ack`` is low from the first
+   ``reg_clk`` edge after ``reg_rst_n`` falls, also when the pulse has ended
+   before it. An access not yet acknowledged is abandoned and may or may not
+   be made, and the reset makes no access that was not requested.
+   ``reg_ack`` comes from a register, so no path runs from ``reg_rst_n`` to
+   it without a ``reg_clk`` edge. The counters keep their values. A request
+   raised in the first ``reg_clk`` cycle after the release is served.
 
 Ordering where requests meet
 ----------------------------

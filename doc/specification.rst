@@ -670,9 +670,9 @@ batch under it. Both bounds are upper bounds, so the pipe can wait when its
 group would not have opened a batch, but only until the next retirement.
 
 The limit has no setting of 1. A cut closes a batch and opens the next in
-the same cycle, and setup cannot credit the closed batch's last record
-before that batch's wave, which leaves only after the cut. A pipe with one
-live batch would wait for a retirement that needs its own cut.
+the same cycle, and the merge pushes the closed batch's mark only when the
+flagged first record of the next batch leaves. A pipe with one live batch
+would wait for a retirement that needs its own cut.
 
 Nothing deadlocks, provided setup and dispatch keep the integration rules:
 
@@ -851,7 +851,9 @@ are (DR-10):
 * Each bank has a two-word write buffer, and a response is written in the
   first cycle without a read, oldest first.
 * Index fetch issues at most one request every two cycles to each bank, so on
-  average a bank is written at most every second cycle.
+  average a bank is written at most every second cycle. After
+  ``rdreq_ready`` has been low, requests of one bank can leave on
+  consecutive cycles.
 * ``rdrsp_ready`` is registered, so it falls one word early. It is low for a
   cycle when the words already accepted could fill the write buffer of the
   bank that the next response goes to.
@@ -913,7 +915,9 @@ Latency
 
 From a read response accepted to its first triangle record leaving takes at
 most 18 cycles without contention (setup ready with credits, the pipe idle,
-the merge waiting for this chunk). The budget is:
+the merge waiting for this chunk). The 18 cycles count from a response whose
+word finds its expander lane idle. Earlier words of the chunk still in the
+lane are contention. The budget is:
 
 .. list-table::
    :header-rows: 1
@@ -1221,11 +1225,14 @@ Clock gating
 ~~~~~~~~~~~~
 
 Every register bank with an enable is gated through the clock gate wrapper,
-whose test enable is ``scan_en``. The wrapper opens while its domain is in
-reset, so a synchronous reset reaches the gated flops too (DR-7). Gating is
-coarse. The match entries in particular are not gated one by one, because a
-gate per entry would put its enable setup and the gated clock's lag, about
-100 ps, inside the loop (DR-9). The per-entry write select is a mux at D, and
+whose test enable is ``scan_en``. The wrapper opens while the reset of its
+registers is asserted, so a synchronous reset reaches the gated flops too
+(DR-7). The register port's request fields and its read data in ``clk`` have
+no reset, and their gates stay shut in reset, because the other clock domain
+may still sample them after the reset. Gating is coarse. The match entries
+in particular are not gated one by one, because a gate per entry would put
+its enable setup and the gated clock's lag, about 100 ps, inside the loop
+(DR-9). The per-entry write select is a mux at D, and
 the whole array is gated by one enable (a group is valid) that is known a
 cycle early.
 
