@@ -328,10 +328,11 @@ $(TOP_ECO_BUILD)/final.spef: $(TOP_ECO_BUILD)/final.odb $(TOP_BUILD)/extract.sta
 # the clock gate copies of u_fetch/u_steer/u_input_gate: it had read the SDC,
 # whose port budgets follow the registers' mean clock arrival, before the
 # SPEF. The second round reads it again after (eco_top.tcl).
-TOP_ECO2       = TOP_LAYER=M7 SCAN_FREE=1 SETUP_MARGIN=10 HOLD_MARGIN=5 ECO_PORT_BUFFERS=
+TOP_ECO2       = TOP_LAYER=M7 SCAN_FREE=1 SETUP_MARGIN=10 HOLD_MARGIN=5 ECO_PORT_BUFFERS= \
+                 CORNERS='slow fast typical' CLOCK_SLEW_LIMIT=60 EXTRACTED_SLEW_MARGIN=3
 TOP_ECO2_BUILD = $(TOP_BUILD)/eco2
 $(TOP_BUILD)/eco2.stamp: FORCE
-	@scripts/stamp.sh $@ $(PNR_SCRIPTS)/eco_top.tcl $(PNR_SCRIPTS)/eco.tcl $(PNR_SCRIPTS)/hold.tcl $(PNR_SCRIPTS)/eco_route.tcl $(PNR_SCRIPTS)/fence.tcl $(PNR_COMMON) $(TOP_SDC) -- $(TOP_ENV) $(TOP_ECO2)
+	@scripts/stamp.sh $@ $(PNR_SCRIPTS)/eco_top.tcl $(PNR_SCRIPTS)/eco_margins.tcl $(PNR_SCRIPTS)/eco.tcl $(PNR_SCRIPTS)/hold.tcl $(PNR_SCRIPTS)/eco_route.tcl $(PNR_SCRIPTS)/fence.tcl $(PNR_COMMON) $(TOP_SDC) -- $(TOP_ENV) $(TOP_ECO2)
 
 $(TOP_ECO2_BUILD)/eco.odb: $(TOP_ECO_BUILD)/final.odb $(TOP_ECO_BUILD)/final.spef $(TOP_BUILD)/eco2.stamp $(PIPE_VIEW_FILES)
 	mkdir -p $(TOP_ECO2_BUILD)

@@ -208,7 +208,7 @@ Targets and measured results
 | short even-count strip references a cycle (272 16-bit indices, 100 instances) | 7.50 within 0.02 | 7.500 | bench `test=short_strip` |
 | list references a cycle (no reuse) | at least 4.0 | 4.133 | bench `test=list` (r14 record) |
 | slot-map schedule, writes and reads sharing the port / writes alone | 4.0 within 0.1 / above 4.1, at most 8.2 | 4.000 / 6.000 | bench `test=slot_schedule` (r14 record) |
-| first triangle latency | at most 18 cycles | 14 | bench `test=latency` (r14 record) |
+| first triangle latency | at most 18 cycles from a response whose word finds its expander lane idle | 14 | bench `test=latency` (r14 record) |
 | pipe setup / hold WNS at 1.111 ns (SS; SS, TT, FF) | met | +13.9 / +3.3 ps | r13 sign-off, commit cff6b98 |
 | pipe setup / hold WNS at 1.064 ns | met | +8.55 / +3.79 ps | r14 `signoff/iw_pipe_940.toml`, commit 2f9695a |
 | pipe instances touched by the 940 MHz rounds (both copies) | at most 5% | 0.25% (80 a copy: 78 Vt swaps, 2 resized) | `runs/eco940_iw_pipe_r1.txt` |
