@@ -73,12 +73,12 @@
       "+test=list,slot_schedule",
       "+test=latency",
       "+test=chunks,chunk_context,odd_counts,steering",
-      "+test=instanced,dispatch_capacity",
+      "+test=instanced,dispatch_capacity,live_batches_reset",
       "+test=stall,slot_reuse",
       "+test=errors,draw_reset",
-      "+test=registers",
-      "+test=core_reset",
-      "+test=reg_reset"
+      "+test=registers,requests_taken",
+      "+test=core_reset,setup_slots_reset,control_reset,configuration_reset",
+      "+test=reg_reset,short_register_reset"
     ]
   },
   "spec": "doc/specification.rst",

@@ -40,6 +40,7 @@ module ironwork_pa_tb;
   localparam logic [7:0] ADDR_SETUP_SLOTS = 8'h02;
   localparam logic [7:0] ADDR_STATUS = 8'h03;
   localparam logic [7:0] ADDR_LIVE_BATCHES = 8'h05;
+  localparam logic [7:0] ADDR_REQUESTS = 8'h09;
   localparam logic [7:0] ADDR_TRIANGLES = 8'h0A;
   localparam logic [7:0] ADDR_CREDIT_STALLS = 8'h10;
   localparam logic [31:0] ID_VALUE = 32'h4957_5041;
@@ -47,6 +48,12 @@ module ironwork_pa_tb;
   localparam logic [31:0] SETUP_SLOTS_RESET = 32'h0000_0040;
   localparam logic [31:0] LIVE_BATCHES_RESET = 32'h0000_0024;
   localparam int SLOTS = 1024;
+
+  // SHORT REGISTER PORT RESET
+  localparam int SHORT_RESET_POINTS = 50;
+  localparam real SHORT_RESET_STEP_NS = 0.2;
+  localparam int SHORT_RESET_WIDTHS = 4;
+  localparam logic [31:0] SHORT_RESET_WDATA = 32'h0000_0005;
 
   // Counters in the order of the case files
   localparam logic [7:0] COUNTER_ADDRESS [COUNTERS] = '{
@@ -193,6 +200,7 @@ module ironwork_pa_tb;
   logic setup_waits_for_wave;
   logic setup_checks_slots;
   int setup_delay;
+  int setup_delay_spread;
   int setup_retire_every;
   int setup_credit_max;
   logic setup_credit_random;
@@ -660,6 +668,10 @@ module ironwork_pa_tb;
       held.pipe = int'(record[30]);
       held.wave = held.index < record_count ? record_wave[held.index] : -1;
       held.due = cycle + longint'(setup_delay);
+      if (setup_delay_spread > 0) begin
+        setup_random = next_random(setup_random);
+        held.due = held.due + longint'(setup_random % 32'(setup_delay_spread + 1));
+      end
       setup_queue.push_back(held);
       if (held.index < record_count && record_batch[held.index] >= records_started[held.pipe]) begin
         records_started[held.pipe] = record_batch[held.index] + 1;
@@ -730,7 +742,6 @@ module ironwork_pa_tb;
       tri_ready <= 1'b0;
       credit_count <= 2'd0;
       record_index = 0;
-      setup_capacity = SETUP_CAPACITY;
       setup_held = 0;
       setup_queue.delete();
       records_started[0] = 0;
@@ -739,8 +750,14 @@ module ironwork_pa_tb;
       retired[1] = 0;
       live_reported[0] = 1'b0;
       live_reported[1] = 1'b0;
-      live_limit = int'(LIVE_BATCHES_RESET);
       foreach (credit_history[i]) credit_history[i] = 0;
+
+      // SETUP_SLOTS and LIVE_BATCHES return to their reset values only with both resets, so
+      // setup's size and the limit do too.
+      if (!reg_rst_n) begin
+        setup_capacity = SETUP_CAPACITY;
+        live_limit = int'(LIVE_BATCHES_RESET);
+      end
     end else begin
       if (tri_valid && tri_ready) begin
         if (first_record_cycle < 0) begin
@@ -1547,7 +1564,8 @@ module ironwork_pa_tb;
     check_idle();
   endtask
 
-  // The peers share rst_n, so their own state goes with the block's.
+  // The peers share rst_n, so their own state goes with the block's. The configuration stays,
+  // so the draws after the reset keep the provoking vertex first and setup's 32 slots.
   task automatic run_core_reset();
     logic [31:0] held_value;
     logic held_done;
@@ -1597,11 +1615,11 @@ module ironwork_pa_tb;
     rst_n = 1'b1;
     wait (held_done);
     request_in_core_reset = 1'b0;
-    if (held_value != CONTROL_RESET) begin
-      fail($sformatf("CONTROL read across rst_n is %h, expected %h", held_value, CONTROL_RESET));
+    if (held_value != 32'h0000_0002) begin
+      fail($sformatf("CONTROL read across rst_n is %h, expected 00000002", held_value));
     end
-    register_expect(ADDR_SETUP_SLOTS, 32'hFFFF_FFFF, SETUP_SLOTS_RESET, "SETUP_SLOTS after rst_n");
-    register_expect(ADDR_LIVE_BATCHES, 32'hFFFF_FFFF, LIVE_BATCHES_RESET, "LIVE_BATCHES after rst_n");
+    register_expect(ADDR_SETUP_SLOTS, 32'hFFFF_FFFF, 32'h0000_0020, "SETUP_SLOTS after rst_n");
+    register_expect(ADDR_LIVE_BATCHES, 32'hFFFF_FFFF, 32'h0000_0005, "LIVE_BATCHES after rst_n");
     wait_outputs();
     wait_cycles(phase_gap);
     check_counters(-1, 0, "after rst_n");
@@ -1750,6 +1768,271 @@ module ironwork_pa_tb;
     check_idle();
   endtask
 
+  // CONFIGURATION THROUGH RESETS
+  // rst_n alone for a number of clk edges. The command processor offers the next case's packet
+  // A through the reset and from the release on, since no register write may come first.
+  task automatic core_reset_with_draw(input string name, input int edges);
+    int edges_after;
+    wait_cycles(1);
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    load_case(name);
+    set_targets(0);
+    cp_offers_in_reset = 1'b1;
+    possible_stalls = 0;
+    wait_cycles(edges);
+    #(period_ns * 0.45);
+    rst_n = 1'b1;
+    edges_after = 0;
+    do begin
+      @(posedge clk);
+      #(period_ns * 0.1);
+      edges_after = edges_after + 1;
+    end while (packet_next == 0 && edges_after < STALL_LIMIT);
+    cp_offers_in_reset = 1'b0;
+    $display("rst_n asserted for %0d edges, packet A taken at edge %0d after the release", edges,
+             edges_after);
+  endtask
+
+  // Setup has 16 slots and uses every record 40 cycles after it arrives. SETUP_SLOTS is written
+  // once, at bring-up, so after each core reset the credit count must start again from 16.
+  task automatic run_setup_slots_reset();
+    register_write(ADDR_SETUP_SLOTS, 32'h0000_0010);
+    load_case("setup_slots_reset");
+    play_phase(0);
+    for (int edges = 1; edges <= 8; edges++) begin
+      core_reset_with_draw("setup_slots_reset", edges);
+      play_phase(0);
+    end
+    if (full_cycles == 0) begin
+      fail("setup never held 16 records");
+    end
+    check_counters(-1, 0, "setup_slots_reset after rst_n");
+    register_expect(ADDR_SETUP_SLOTS, 32'hFFFF_FFFF, 32'h0000_0010, "SETUP_SLOTS after rst_n");
+    check_credit_stalls(0);
+    check_idle();
+  endtask
+
+  // Dispatch keeps 8 batches until setup has used their last records, so LIVE_BATCHES is 4,
+  // written once at bring-up. Setup uses each record 40 to 160 cycles after it arrives and never
+  // before its wave. A pipe that opened more batches after the core reset would fill dispatch
+  // with waves that setup does not need yet, and the block would hang.
+  task automatic run_live_batches_reset();
+    check_setup_empty("before LIVE_BATCHES is written");
+    register_write(ADDR_LIVE_BATCHES, 32'h0000_0004);
+    load_case("live_batches_reset_a");
+    play_phase(0);
+    check_counters(-1, 0, "live_batches_reset_a");
+    core_reset_with_draw("live_batches_reset_b", 8);
+    wait_outputs();
+    wait_setup_used();
+    $display("dispatch kept at most %0d of %0d batches", dispatch_held_most, dispatch_capacity);
+    check_counters(-1, 0, "live_batches_reset_b after rst_n");
+    register_expect(ADDR_LIVE_BATCHES, 32'hFFFF_FFFF, 32'h0000_0004, "LIVE_BATCHES after rst_n");
+    check_credit_stalls(0);
+    check_idle();
+  endtask
+
+  // CONTROL written 0 at bring-up: provoking vertex first and counting off, for the draws before
+  // a core reset and for those offered from its release.
+  task automatic run_control_reset();
+    register_write(ADDR_CONTROL, 32'h0000_0000);
+    load_case("control_reset");
+    play_phase(0);
+    core_reset_with_draw("control_reset", 1);
+    play_phase(0);
+    for (int i = 0; i < COUNTERS; i++) begin
+      register_expect(COUNTER_ADDRESS[i], 32'hFFFF_FFFF, '0,
+                      {"count disabled after rst_n ", COUNTER_NAME[i]});
+    end
+    register_expect(ADDR_CREDIT_STALLS, 32'hFFFF_FFFF, '0, "count disabled after rst_n CREDIT_STALLS");
+    register_expect(ADDR_CONTROL, 32'hFFFF_FFFF, 32'h0000_0000, "CONTROL after rst_n");
+    check_idle();
+  endtask
+
+  task automatic check_configuration(input logic [31:0] control, input logic [31:0] slots,
+                                     input logic [31:0] live, input string what);
+    register_expect(ADDR_CONTROL, 32'hFFFF_FFFF, control, {"CONTROL ", what});
+    register_expect(ADDR_SETUP_SLOTS, 32'hFFFF_FFFF, slots, {"SETUP_SLOTS ", what});
+    register_expect(ADDR_LIVE_BATCHES, 32'hFFFF_FFFF, live, {"LIVE_BATCHES ", what});
+  endtask
+
+  // Either reset alone keeps the three registers, read from the first cycle after it ends. Both
+  // together return them to their reset values, and the next draw then runs with those.
+  task automatic run_configuration_reset();
+    logic [31:0] held_value;
+    logic held_done;
+    register_write(ADDR_CONTROL, 32'h0000_0001);
+    register_write(ADDR_SETUP_SLOTS, 32'h0000_0064);
+    register_write(ADDR_LIVE_BATCHES, 32'h0000_0014);
+
+    // REGISTER PORT RESET ALONE
+    register_edge();
+    reg_rst_n = 1'b0;
+    repeat (4) @(posedge reg_clk);
+    #1.7;
+    reg_rst_n = 1'b1;
+    check_configuration(32'h0000_0001, 32'h0000_0064, 32'h0000_0014, "after reg_rst_n alone");
+
+    // CORE RESET ALONE
+    wait_cycles(1);
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    request_in_core_reset = 1'b1;
+    held_done = 1'b0;
+    fork
+      begin
+        register_access(1'b0, ADDR_SETUP_SLOTS, '0, held_value);
+        held_done = 1'b1;
+      end
+    join_none
+    wait_cycles(8);
+    #(period_ns * 0.45);
+    rst_n = 1'b1;
+    wait (held_done);
+    request_in_core_reset = 1'b0;
+    if (held_value != 32'h0000_0064) begin
+      fail($sformatf("SETUP_SLOTS read across rst_n alone is %h, expected 00000064", held_value));
+    end
+    check_configuration(32'h0000_0001, 32'h0000_0064, 32'h0000_0014, "after rst_n alone");
+
+    // BOTH RESETS
+    // They overlap for three clk edges and are released one after the other.
+    wait_cycles(1);
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    wait_cycles(3);
+    reg_rst_n = 1'b0;
+    wait_cycles(3);
+    #(period_ns * 0.45);
+    rst_n = 1'b1;
+    repeat (3) @(posedge reg_clk);
+    #1.7;
+    reg_rst_n = 1'b1;
+    check_configuration(CONTROL_RESET, SETUP_SLOTS_RESET, LIVE_BATCHES_RESET,
+                        "after rst_n and reg_rst_n together");
+    load_case("setup_slots_reset");
+    play_phase(0);
+    check_counters(-1, 0, "setup_slots_reset after both resets");
+    check_idle();
+  endtask
+
+  // SHORT REGISTER PORT RESET
+  // A read of STATUS is under way when reg_rst_n falls for a short pulse, anywhere from the
+  // reg_clk edge that passes the request to the core side to about two edges later. With the
+  // fall the requester drops the request and leaves on the fields a write that it never
+  // requests.
+  task automatic short_register_reset(input real offset_ns, input real width_ns,
+                                      input logic [7:0] address);
+    register_edge();
+    reg_req = 1'b1;
+    reg_write = 1'b0;
+    reg_addr = ADDR_STATUS;
+    reg_wdata = '0;
+    repeat (2) @(posedge reg_clk);
+    #(offset_ns);
+    reg_rst_n = 1'b0;
+    reg_req = 1'b0;
+    reg_write = 1'b1;
+    reg_addr = address;
+    reg_wdata = SHORT_RESET_WDATA;
+    #(width_ns);
+    reg_rst_n = 1'b1;
+    repeat (3) register_edge();
+    reg_write = 1'b0;
+    reg_addr = '0;
+    reg_wdata = '0;
+  endtask
+
+  task automatic run_short_register_reset();
+    real widths [SHORT_RESET_WIDTHS] = '{0.02, 0.4, 1.0, 2.0};
+    logic [7:0] addresses [3] = '{ADDR_SETUP_SLOTS, ADDR_LIVE_BATCHES, ADDR_CONTROL};
+    logic [31:0] kept [3] = '{32'h0000_0064, 32'h0000_0014, CONTROL_RESET};
+    logic [31:0] value;
+    int changed;
+    real first_offset;
+    logic [31:0] first_value;
+    register_write(ADDR_SETUP_SLOTS, kept[0]);
+    register_write(ADDR_LIVE_BATCHES, kept[1]);
+    foreach (addresses[a]) begin
+      foreach (widths[w]) begin
+        changed = 0;
+        for (int k = 0; k < SHORT_RESET_POINTS; k++) begin
+          short_register_reset(SHORT_RESET_STEP_NS * (real'(k) + 0.5), widths[w], addresses[a]);
+          register_access(1'b0, addresses[a], '0, value);
+          if (value != kept[a]) begin
+            if (changed == 0) begin
+              first_offset = SHORT_RESET_STEP_NS * (real'(k) + 0.5);
+              first_value = value;
+            end
+            changed = changed + 1;
+            register_write(addresses[a], kept[a]);
+          end
+        end
+        if (changed > 0) begin
+          fail($sformatf("register %h changed without a write request at %0d of %0d points of a %0.0f ps reg_rst_n, first %h at %0.0f ps after the edge that passed a read of STATUS to the core, expected %h",
+                         addresses[a], changed, SHORT_RESET_POINTS, widths[w] * 1000.0,
+                         first_value, first_offset * 1000.0, kept[a]));
+        end
+      end
+    end
+    check_configuration(kept[2], kept[0], kept[1], "after the short reg_rst_n pulses");
+    check_idle();
+  endtask
+
+  // REQUESTS COUNT TRANSFERS
+  // L2 takes no request, then exactly one, so the requests that the block holds but L2 has not
+  // taken must not be counted, neither before a clear nor after it.
+  task automatic l2_take_one_request();
+    @(posedge clk);
+    #(period_ns * 0.3);
+    l2_request_ready_pct = 100;
+    @(posedge clk);
+    #(period_ns * 0.3);
+    l2_request_ready_pct = 0;
+  endtask
+
+  task automatic run_requests_taken();
+    int taken;
+    load_case("requests_taken");
+    l2_request_ready_pct = 0;
+    set_targets(0);
+    wait (packet_next == packet_limit);
+    wait_cycles(300);
+    if (request_index != 0 || rdreq_valid !== 1'b1) begin
+      fail($sformatf("L2 took %0d requests with rdreq_ready low, rdreq_valid %b", request_index,
+                     rdreq_valid));
+    end
+    register_expect(ADDR_REQUESTS, 32'hFFFF_FFFF, 32'h0000_0000, "REQUESTS with none taken");
+    l2_take_one_request();
+    wait_cycles(20);
+    if (request_index != 1) begin
+      fail($sformatf("rdreq_ready high for one cycle gave %0d transfers", request_index));
+    end
+    register_expect(ADDR_REQUESTS, 32'hFFFF_FFFF, 32'h0000_0001, "REQUESTS with one taken");
+
+    // CLEAR WHILE L2 WAITS
+    register_write(ADDR_REQUESTS, 32'h0000_0000);
+    register_expect(ADDR_REQUESTS, 32'hFFFF_FFFF, 32'h0000_0000, "REQUESTS cleared");
+    taken = request_index;
+    l2_take_one_request();
+    wait_cycles(20);
+    register_expect(ADDR_REQUESTS, 32'hFFFF_FFFF, 32'h0000_0001, "REQUESTS with one taken after the clear");
+    l2_request_ready_pct = 100;
+    wait_outputs();
+    wait_cycles(phase_gap);
+    for (int i = 0; i < COUNTERS; i++) begin
+      if (COUNTER_ADDRESS[i] == ADDR_REQUESTS) begin
+        register_expect(ADDR_REQUESTS, 32'hFFFF_FFFF, 32'(target_requests - taken),
+                        "REQUESTS since the clear");
+      end else begin
+        register_expect(COUNTER_ADDRESS[i], 32'hFFFF_FFFF, phase_counter(0, i),
+                        {"requests_taken ", COUNTER_NAME[i]});
+      end
+    end
+    check_idle();
+  endtask
+
   // SETTINGS PER RUN
   task automatic configure();
     max_cycles = 60000;
@@ -1767,6 +2050,7 @@ module ironwork_pa_tb;
     setup_waits_for_wave = 1'b1;
     setup_checks_slots = 1'b0;
     setup_delay = 4;
+    setup_delay_spread = 0;
     setup_retire_every = 1;
     setup_credit_max = 3;
     setup_credit_random = 1'b0;
@@ -1848,6 +2132,25 @@ module ironwork_pa_tb;
         l2_latency = 20;
         setup_checks_slots = 1'b1;
       end
+      "setup_slots_reset": begin
+        l2_latency = 16;
+        setup_delay = 40;
+      end
+      "live_batches_reset": begin
+        l2_latency = 16;
+        l2_jitter = 8;
+        dispatch_capacity = 8;
+        setup_checks_slots = 1'b1;
+        setup_delay = 40;
+        setup_delay_spread = 120;
+        output_bound = 4000;
+      end
+      "control_reset", "configuration_reset", "short_register_reset", "requests_taken": begin
+        cp_gap_max = 2;
+        l2_latency = 16;
+        l2_jitter = 8;
+        dispatch_ready_pct = 80;
+      end
       default: begin
         fail($sformatf("unknown run +test=%s", current_test));
         $finish;
@@ -1884,16 +2187,19 @@ module ironwork_pa_tb;
     end
   endtask
 
-  // Runs listed together in one +test are separated by a core reset, which resets the bench's
-  // peers too.
+  // Runs listed together in one +test are separated by both resets, as at power-up, so that
+  // each starts from the registers' reset values. The core reset resets the bench's peers too.
   task automatic restart_core(input string name);
     wait_cycles(1);
     #(period_ns * 0.3);
     rst_n = 1'b0;
+    reg_rst_n = 1'b0;
     wait_cycles(8);
     current_test = name;
     clear_run_state();
     configure();
+    reg_rst_n = 1'b1;
+    #(period_ns * 1.85);
     release_core();
   endtask
 
@@ -1920,6 +2226,12 @@ module ironwork_pa_tb;
       "dispatch_capacity": run_dispatch_capacity();
       "slot_reuse": run_slot_reuse();
       "draw_reset": run_draw_reset();
+      "setup_slots_reset": run_setup_slots_reset();
+      "live_batches_reset": run_live_batches_reset();
+      "control_reset": run_control_reset();
+      "configuration_reset": run_configuration_reset();
+      "short_register_reset": run_short_register_reset();
+      "requests_taken": run_requests_taken();
       default: fail("no sequence for this run");
     endcase
   endtask

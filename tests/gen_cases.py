@@ -24,6 +24,7 @@ LIST, STRIP, FAN = model.LIST, model.STRIP, model.FAN
 WORD_MASK = (1 << 43) - 1
 CHUNK_WORDS = 16
 BATCH_LANES = 27
+LIVE_RESET_DRAWS = 12
 COUNTER_NAMES = ("PACKET_ERRORS", "DRAWS", "REQUESTS", "TRIANGLES", "WAVE_BEATS",
                  "LANES0", "LANES1", "BATCHES0", "BATCHES1")
 
@@ -581,8 +582,9 @@ def build_core_reset():
     first.draw([3000 + k for k in range(450)], LIST, 2)
     first.draw([500 + k for k in range(400)], FAN, 2)
 
+    # CONTROL keeps provoking first through the reset
     second = Case("core_reset_b", 22)
-    second.phase()
+    second.phase(provoking_last=False)
     second.draw([7 + k for k in range(300)], STRIP, 2)
     for _ in range(3):
         second.random_draw(length=150)
@@ -750,6 +752,60 @@ def build_draw_reset():
     return [first, second]
 
 
+def build_setup_slots_reset():
+    """A 16-bit strip of 400 indices, played before a core reset and after each of several."""
+    case = Case("setup_slots_reset", 34)
+    case.phase()
+    case.draw([1300 + k for k in range(400)], STRIP, 2, base=0x2000)
+    return case
+
+
+def mixed_draws(case, count):
+    """Draws of 200 to 800 indices in every topology and size, with one or two instances."""
+    rng = case.random
+    for k in range(count):
+        topology = (LIST, STRIP, FAN)[k % 3]
+        size = rng.choice([2, 4])
+        restart = int(rng.random() < 0.3)
+        length = rng.randrange(200, 801)
+        indices = vertex_pattern(rng, topology, length, size, restart)
+        case.draw(indices, topology, size, restart, base=rng.getrandbits(32),
+                  instances=rng.choice([1, 2]), start=rng.getrandbits(16))
+
+
+def build_live_batches_reset():
+    """Four draws before a core reset, then the draws offered from its release."""
+    first = Case("live_batches_reset_a", 35)
+    first.triangles = True
+    first.phase()
+    mixed_draws(first, 4)
+
+    second = Case("live_batches_reset_b", 36)
+    second.triangles = True
+    second.phase()
+    mixed_draws(second, LIVE_RESET_DRAWS)
+    return [first, second]
+
+
+def build_control_reset():
+    """Short draws of every topology with the provoking vertex first, before and after a core
+    reset."""
+    case = Case("control_reset", 37)
+    case.phase(provoking_last=False)
+    case.draw([200 + k for k in range(90)], STRIP, 2)
+    case.draw([400 + k for k in range(60)], FAN, 4, base=0x100)
+    case.draw([600 + k for k in range(75)], LIST, 2, instances=2, start=9)
+    return case
+
+
+def build_requests_taken():
+    """One strip of two chunks, whose requests L2 first holds back."""
+    case = Case("requests_taken", 38)
+    case.phase()
+    case.draw([2500 + k for k in range(260)], STRIP, 2)
+    return case
+
+
 def main():
     CASES.mkdir(parents=True, exist_ok=True)
     for old in CASES.iterdir():
@@ -760,7 +816,9 @@ def main():
              build_chunks(), build_instanced(), build_stall(), build_errors(), build_registers(),
              *build_core_reset(), build_register_reset(), build_chunk_context(),
              build_dispatch_capacity(), build_slot_reuse(), *build_draw_reset(), build_odd_counts(),
-             build_steering(), build_fan_instances(), build_short_strip(), build_slot_schedule()]
+             build_steering(), build_fan_instances(), build_short_strip(), build_slot_schedule(),
+             build_setup_slots_reset(), *build_live_batches_reset(), build_control_reset(),
+             build_requests_taken()]
     for case in cases:
         write(case)
     total = sum(path.stat().st_size for path in CASES.iterdir())
