@@ -86,8 +86,9 @@ or model that covers the finding.
      - serious
      - The clock gate wrapper opens while the reset of its registers is
        asserted.
-     - ``test=core_reset`` (every counter after ``rst_n``), the four-state
-       reset simulation from random contents
+     - ``test=core_reset`` (every counter after ``rst_n``),
+       ``test=configuration_reset`` (the reset values after both resets
+       together), the four-state reset simulation from random contents
    * - DR-8
      - 16-bit list with a restart at index 10. Chunk 1 starts at index 256 and
        its first triangle is (254, 255, 256), but an expander that counts from
