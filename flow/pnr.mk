@@ -328,15 +328,18 @@ $(TOP_ECO_BUILD)/final.spef: $(TOP_ECO_BUILD)/final.odb $(TOP_BUILD)/extract.sta
 # the clock gate copies of u_fetch/u_steer/u_input_gate: it had read the SDC,
 # whose port budgets follow the registers' mean clock arrival, before the
 # SPEF. The second round reads it again after (eco_top.tcl).
+# Both rounds' edits judge the clock pins' slew at TT (eco_clock.tcl); their
+# routes, which read the pipes' early views, load the stage corners alone.
+TOP_CLOCK_EDIT = CORNERS='slow fast typical' CLOCK_SLEW_LIMIT=60
 TOP_ECO2       = TOP_LAYER=M7 SCAN_FREE=1 SETUP_MARGIN=10 HOLD_MARGIN=5 ECO_PORT_BUFFERS= \
-                 CORNERS='slow fast typical' CLOCK_SLEW_LIMIT=60 EXTRACTED_SLEW_MARGIN=3
+                 CLOCK_SLEW_MARGIN=8 CLOCK_SPLIT_LOADS=8
 TOP_ECO2_BUILD = $(TOP_BUILD)/eco2
 $(TOP_BUILD)/eco2.stamp: FORCE
-	@scripts/stamp.sh $@ $(PNR_SCRIPTS)/eco_top.tcl $(PNR_SCRIPTS)/eco_margins.tcl $(PNR_SCRIPTS)/eco.tcl $(PNR_SCRIPTS)/hold.tcl $(PNR_SCRIPTS)/eco_route.tcl $(PNR_SCRIPTS)/fence.tcl $(PNR_COMMON) $(TOP_SDC) -- $(TOP_ENV) $(TOP_ECO2)
+	@scripts/stamp.sh $@ $(PNR_SCRIPTS)/eco_top.tcl $(PNR_SCRIPTS)/eco_clock.tcl $(PNR_SCRIPTS)/eco_margins.tcl $(PNR_SCRIPTS)/eco.tcl $(PNR_SCRIPTS)/hold.tcl $(PNR_SCRIPTS)/eco_route.tcl $(PNR_SCRIPTS)/fence.tcl $(PNR_COMMON) $(TOP_SDC) -- $(TOP_ENV) $(TOP_ECO2) $(TOP_CLOCK_EDIT)
 
 $(TOP_ECO2_BUILD)/eco.odb: $(TOP_ECO_BUILD)/final.odb $(TOP_ECO_BUILD)/final.spef $(TOP_BUILD)/eco2.stamp $(PIPE_VIEW_FILES)
 	mkdir -p $(TOP_ECO2_BUILD)
-	$(TOP_ENV) $(TOP_ECO2) BLOCK_LIBS=$(PIPE_VIEWS)/iw_pipe_CORNER.lib IN_DB=$< SPEF=$(TOP_ECO_BUILD)/final.spef \
+	$(TOP_ENV) $(TOP_ECO2) $(TOP_CLOCK_EDIT) BLOCK_LIBS=$(PIPE_VIEWS)/iw_pipe_CORNER.lib IN_DB=$< SPEF=$(TOP_ECO_BUILD)/final.spef \
 	  OUT_DB=$@ REPORT_DIR=$(TOP_ECO2_BUILD) \
 	  $(PNR_OPENROAD) -log $(TOP_ECO2_BUILD)/eco.log $(PNR_SCRIPTS)/eco_top.tcl
 
@@ -354,14 +357,14 @@ $(TOP_ECO2_BUILD)/final.spef: $(TOP_ECO2_BUILD)/final.odb $(TOP_BUILD)/extract.s
 # about 11 ps worse than the pipes' views (run r14). See eco_margins.tcl.
 TOP_ECO3       = TOP_LAYER=M7 SCAN_FREE=1 SETUP_MARGIN=10 HOLD_MARGIN=5 ECO_PORT_BUFFERS= \
                  EXTRACTED_SLEW_MARGIN=3 SLEW_LIMIT=320 FANOUT_GROUP=24 FANOUT_SPAN=40 \
-                 PIPE_EARLY_DERATE=0.89 ECO_STEM=eco3_slew
+                 PIPE_EARLY_DERATE=0.89 ECO_STEM=eco3_slew CLOCK_SLEW_MARGIN=3
 TOP_ECO3_BUILD = $(TOP_BUILD)/eco3
 $(TOP_BUILD)/eco3.stamp: FORCE
-	@scripts/stamp.sh $@ $(PNR_SCRIPTS)/eco_top3.tcl $(PNR_SCRIPTS)/eco_margins.tcl $(PNR_SCRIPTS)/eco.tcl $(PNR_SCRIPTS)/hold.tcl $(PNR_SCRIPTS)/eco_route.tcl $(PNR_SCRIPTS)/fence.tcl $(PNR_COMMON) $(TOP_SDC) -- $(TOP_ENV) $(TOP_ECO3)
+	@scripts/stamp.sh $@ $(PNR_SCRIPTS)/eco_top3.tcl $(PNR_SCRIPTS)/eco_clock.tcl $(PNR_SCRIPTS)/eco_margins.tcl $(PNR_SCRIPTS)/eco.tcl $(PNR_SCRIPTS)/hold.tcl $(PNR_SCRIPTS)/eco_route.tcl $(PNR_SCRIPTS)/fence.tcl $(PNR_COMMON) $(TOP_SDC) -- $(TOP_ENV) $(TOP_ECO3) $(TOP_CLOCK_EDIT)
 
 $(TOP_ECO3_BUILD)/eco.odb: $(TOP_ECO2_BUILD)/final.odb $(TOP_ECO2_BUILD)/final.spef $(TOP_BUILD)/eco3.stamp $(PIPE_VIEW_FILES)
 	mkdir -p $(TOP_ECO3_BUILD)
-	$(TOP_ENV) $(TOP_ECO3) BLOCK_LIBS=$(PIPE_VIEWS)/iw_pipe_CORNER.lib IN_DB=$< SPEF=$(TOP_ECO2_BUILD)/final.spef \
+	$(TOP_ENV) $(TOP_ECO3) $(TOP_CLOCK_EDIT) BLOCK_LIBS=$(PIPE_VIEWS)/iw_pipe_CORNER.lib IN_DB=$< SPEF=$(TOP_ECO2_BUILD)/final.spef \
 	  OUT_DB=$@ REPORT_DIR=$(TOP_ECO3_BUILD) \
 	  $(PNR_OPENROAD) -log $(TOP_ECO3_BUILD)/eco.log $(PNR_SCRIPTS)/eco_top3.tcl
 

@@ -11,6 +11,10 @@
 #    limit, in place of repair_design, and 3. more hold margin on the paths
 #    that the pipes launch, where flat timing reads hold about 11 ps worse
 #    than the pipes' views: see eco_margins.tcl for both and their causes.
+#
+# 4. Clock drivers sized up for the clock pins over the limit at TT on the
+#    second round's extracted result (eco_clock.tcl), whose new clock leaves
+#    were judged without wires.
 rename ::read_spef ::eco_stock_read_spef
 proc ::read_spef {args} {
   ::eco_stock_read_spef {*}$args
@@ -25,6 +29,7 @@ proc ::read_spef {args} {
 }
 
 source $::env(FLOW_DIR)/scripts/eco_margins.tcl
+source $::env(FLOW_DIR)/scripts/eco_clock.tcl
 
 rename ::repair_design ::eco_stock_repair_design
 proc ::repair_design {args} {
@@ -32,6 +37,7 @@ proc ::repair_design {args} {
     fail "repair_design: unexpected arguments $args"
   }
   hold_pipe_outputs_flat
+  size_clock_drivers $::env(CLOCK_SLEW_LIMIT)
   repair_extracted_slew $::env(SLEW_LIMIT)
 }
 
