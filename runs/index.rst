@@ -308,3 +308,12 @@ the clock tree. Hold, overflow and DRC are blank until a level is routed.
      - 0
      - 0 router violations; passes as r17
      - as r15
+   * - r22
+     - both
+     - new layout for the RTL repairs of d9f3cfb from an empty build folder (steps at d9f3cfb, ce0e23a, 19446b0): pipe SIGNOFF PASS at both clocks, as before; top through its second ECO round (45 clock leaves split), stopped at its third round's global route (GRT-0116); the top not signed off on this RTL
+     - top -21.08 extracted after the second round
+     - -51.62
+     - top -67.51 ps
+     - 0 (global route); GRT-0116 in the third round
+     - 0 router violations through the second round
+     - not read

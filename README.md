@@ -31,8 +31,19 @@ band's routing and the read-return banks, routed with no violation. Made by
 Status
 ------
 
-**The pipe is signed off at both clocks; the top is not signed off.** The
-figures below come from runs r13, r14, r15 and r19 (`runs/`). The pipe's
+**The RTL of commit d9f3cfb has no finished layout of the top.** That
+commit repairs three faults of the top's RTL (see RTL freeze below). Run r22
+built both levels from synthesis on it in an empty build folder
+(`runs/r22_rtl_repairs_layout.rst`): the pipe, whose RTL is unchanged, is
+SIGNOFF PASS at both clocks with its recorded figures; the top went through
+its second ECO round and stopped at its third, whose global route ended with
+congestion, with clock leaves over the 60 ps limit at TT still to repair. So
+neither revision of the top is signed off on the repaired RTL, and every
+figure of the top below comes from the layout of commit 4d5347e, whose RTL
+precedes the repairs.
+
+**On the layout of commit 4d5347e the pipe is signed off at both clocks and
+the top is not signed off.** The figures below come from runs r13, r14, r15 and r19 (`runs/`). The pipe's
 databases of the 900 MHz revision are those of commit cff6b98 (SIGNOFF PASS,
 recorded at 618c595), its 940 MHz round is that of commit 2f9695a (SIGNOFF
 PASS, recorded at b67476a). The top's final 900 MHz database is that of
@@ -76,11 +87,16 @@ r14 left; the 940 MHz revision is made from its result by timing ECO alone
 at 900 MHz; the 940 MHz round makes the same swap.
 
 RTL freeze: the RTL of commit 9379378 is frozen, and an RTL change needs a
-reason from a report, a review or a failing test. Two changes since: commit
-387c61a drives `reg_ack` from its register alone (run r08), and commit
+reason from a report, a review or a failing test. Three changes since:
+commit 387c61a drives `reg_ack` from its register alone (run r08), commit
 9bcbf1a cuts the tail of an instance with an even chunk count into two
 chunks of equal words (DR-13: the fan read 7.874 references a cycle against
-8.0). That rule was worked through by cases, independently of its author,
+8.0), and commit d9f3cfb keeps `CONTROL`, `SETUP_SLOTS` and `LIVE_BATCHES`
+through a reset of one domain alone, keeps the register port's request
+fields from loading in reset, and counts `REQUESTS` at their transfer on
+`rdreq_`. The bench runs `setup_slots_reset`, `live_batches_reset`,
+`control_reset`, `configuration_reset`, `short_register_reset` and
+`requests_taken` fail on the RTL before d9f3cfb and pass on it. That rule was worked through by cases, independently of its author,
 before its RTL (DR-22 to DR-28), and the reference model and the Murphi
 models follow it. The outline is fixed:
 
@@ -145,6 +161,15 @@ Closed:
 
 Open (rows in `signoff/pending`, details in `runs/`):
 
+- The top's layout of the repaired RTL (run r22). Its new tree is about
+  50 ps later than r13's, and many leaf buffers drive 20 to 24 clock gate
+  copies: after the first ECO round 862 clock pins read over 58.2 ps at TT.
+  The second round now splits such leaves and sizes clock drivers
+  (`flow/scripts/eco_clock.tcl`); 15 pins were still over after the third
+  round's sizing, two nets over the 320 ps slew limit, and the third round's
+  incremental global route ended with congestion. `make signoff` at this
+  commit stops there. The tree stage's clustering of the clock gate copies is
+  the likely cause and was not changed.
 - Top IR drop: sign-off's analysis draws each pipe's whole 62 mA at one node
   tied to the middle of each of its supply stripes and reads VDD 1.72%
   against 1.5% there. This is listed as a fault of the tool; our own check
@@ -234,13 +259,14 @@ Targets and measured results
 | top setup / hold WNS at 1.064 ns | met | sign-off +6.2 / +5.2 ps (extraction +6.18 / +5.18 ps) | r15 940 MHz round |
 | block instances touched by the 940 MHz rounds | at most 5% | 0.16% (pipe 80 a copy, top 43); 0.21% counting the third 900 MHz round from the databases of the netlist freeze | `runs/eco940_ironwork_pa_r1.txt`, r15 |
 | sign-off, 940 MHz | SIGNOFF PASS at both levels | pipe: SIGNOFF PASS (29 checks); top: SIGNOFF OPEN (29 checks pass; ir open, a tool row) | r14, r15 |
-| `make signoff` from a clean checkout, both revisions with hand-off | within 6 hours on this machine | 5 h 0 min as one command from an empty build folder, peak memory 43.5 GB of 48.3 GB (r17: 4 h 44 min for its parts in the same order; r18 stopped) | r21, commit 4db61f6 |
+| `make signoff` from a clean checkout, both revisions with hand-off | within 6 hours on this machine | 5 h 0 min as one command from an empty build folder, peak memory 43.5 GB of 48.3 GB (r17: 4 h 44 min for its parts in the same order; r18 stopped); on the repaired RTL it stops at the top's third ECO round (r22) | r21, commit 4db61f6 |
 
 Release 1.0
 -----------
 
 Release 1.0 is commit 38482e1, which records the sign-off figures of run
-r15, with this README, which gives them, in the commit that follows. It is not
+r15, with this README, which gives them, in the commit that follows. Its RTL
+precedes the repairs of commit d9f3cfb. It is not
 signed off: the top's sign-off runs end SIGNOFF OPEN at both clocks, with
 one open item, ir, which is listed as a fault of the tool.
 
@@ -323,8 +349,12 @@ rumur (`apt-get install rumur`).
   (`build/iw_pipe/route.odb`), into its final database; `make eco-top` runs
   the top's four rounds on its routed database (`build/ironwork_pa/route.odb`;
   the second to fourth by `flow/scripts/eco_top.tcl`, `eco_top3.tcl` and
-  `eco_top4.tcl`, the fourth a Vt swap list from flat timing applied without
+  `eco_top4.tcl`, the second and third judging clock pins at TT with
+  `eco_clock.tcl`, the fourth a Vt swap list from flat timing applied without
   a route), and both ECOs are part of `route-pipe` and `route-top`.
+  `eco/retired/eco_top_r14.tcl`, outside the build and CI, is the second
+  round for the layout of runs r14 to r21, which names the two clock drivers
+  that it sizes; it runs at commit 4d5347e.
 - `make ir-spread-top` repeats sign-off's IR analysis of the final top with
   each pipe's current spread along its supply stripes (see Status).
 - `signoff run signoff/LEVEL.toml --only slack -D period=1064 --out DIR`
