@@ -226,7 +226,11 @@ TOP_ENV      = $(PNR_ENV) LEVEL=ironwork_pa SDC=$(TOP_SDC) SCAN_CHAINS="$(TOP_CH
                BLOCK_LIBS=$(PIPE_EARLY)/iw_pipe_CORNER.lib
 
 TOP_PLACE    = TOP_LAYER=M7 PLACE_DENSITY=0.60 SETUP_MARGIN=10 FANOUT_GROUP=24 FANOUT_SPAN=40 GATE_GROUP=24 GATE_SPAN=24 GATE_MASTER=ICGx3_ASAP7_75t_L
-TOP_CTS      = TOP_LAYER=M7 SCAN_FREE=1 SETUP_MARGIN=10 HOLD_MARGIN=10 GATE_GROUP=24 GATE_SPAN=24 \
+# The tree's leaf clusters hold at most 12 sinks: with 24, leaf buffers that
+# drove 20 to 24 ICGx3 clock gate copies left 827 clock pins over 58.2 ps at
+# TT on the placement estimate (r22, up to 94.5 ps), and with 12 none (56.9
+# ps), with the registers 43 ps earlier and 1,446 hold cells against 2,606.
+TOP_CTS      = TOP_LAYER=M7 SCAN_FREE=1 SETUP_MARGIN=10 HOLD_MARGIN=10 GATE_GROUP=12 GATE_SPAN=24 \
                CTS_SRAM_SCRIPT=$(PNR_SCRIPTS)/cts_sram_top.tcl CTS_TREE_SCRIPT=$(PNR_SCRIPTS)/cts_tree_top.tcl
 TOP_CTS_SCRIPTS = $(PNR_SCRIPTS)/cts_sram_top.tcl $(PNR_SCRIPTS)/cts_tree_top.tcl $(PNR_SCRIPTS)/clock_branches.tcl
 TOP_GRT      = TOP_LAYER=M7 SCAN_FREE=1 SETUP_MARGIN=10 HOLD_MARGIN=-100 PRE_HOLD_MARGIN=10 LAYER_ADJUSTMENT=0.25 \
