@@ -126,10 +126,55 @@ Not run: the top's third and fourth rounds, its final database, GDS and
 sign-off runs at both clocks, the 940 MHz top round, flat timing, the IR
 spread check, the targets check, the top's scan shift and the hand-off.
 
-Next steps, in order: read the third round's congestion map; split the
-remaining overloaded clock leaves in the third round as in the second, or
-cluster the clock gate copies into smaller leaves at the tree stage, which
-is the cause; then the rest of ``make signoff``.
+Tree with leaf clusters of 12
+-----------------------------
+
+The tree stage clusters the sinks of each clock net into leaves of at most
+``GATE_GROUP`` sinks within ``GATE_SPAN`` um (``flow/scripts/cts.tcl``).
+With 24, most leaves of the new placement hold 20 to 24 clock gate copies.
+The tree stage was run again on r22's placed top with 12 (20:46, eight
+threads, in a scratch folder), and the clock pins' slew at TT was read on
+both trees with placement parasitics (the procedures of
+``flow/scripts/eco_clock.tcl``), which read 827 pins over on the tree with
+24 against 862 extracted after its first ECO round:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree stage (``reports/tree.txt``)
+     - leaves of 24 (r22)
+     - leaves of 12
+   * - leaf buffers (clk, clk_regs)
+     - 58, 25
+     - 90, 40
+   * - clk registers, min to max (ps)
+     - 481.2 - 599.6
+     - 456.3 - 547.5
+   * - clk registers, mean (ps); gated and free means apart
+     - 529.7; 23.9
+     - 486.8; 15.2
+   * - SRAM clock pins (ps)
+     - 290.9 - 563.7
+     - 239.7 - 528.7
+   * - hold cells of the tree stage
+     - 2,606
+     - 1,446
+   * - clock pins over 58.2 ps at TT, placement estimate; worst
+     - 827; 94.5 ps
+     - 0; 56.9 ps
+
+Commit b94de3c sets the top's leaves to 12 sinks. The stages from the tree
+to the extracted route were run on it at once in the same build folder
+(``make build/ironwork_pa/route.spef``, 20:55 to 21:57, status 0): tree
+21:00 with the figures above, global route 21:06 without overflow (M2
+42.9%, M3 38.8%) and setup +9.84 ps, hold -22.45 ps on route parasitics
+after repair (-32.36 / -43.84 ps on the tree with 24), detailed route in
+eight passes (23,456 -> 4,048 -> 2,984 -> 169 -> 4 -> 2 -> 2 -> 0) and
+extraction at 21:55: setup -18.99 ps, hold -2.79 ps before any ECO round
+(-24.15 / -28.66 ps on the tree with 24).
+
+Next steps: the top's four ECO rounds on that route (the second round's
+leaf splits should find little to do), then the rest of ``make signoff``.
 
 Function
 --------

@@ -37,7 +37,9 @@ built both levels from synthesis on it in an empty build folder
 (`runs/r22_rtl_repairs_layout.rst`): the pipe, whose RTL is unchanged, is
 SIGNOFF PASS at both clocks with its recorded figures; the top went through
 its second ECO round and stopped at its third, whose global route ended with
-congestion, with clock leaves over the 60 ps limit at TT still to repair. So
+congestion, with clock leaves over the 60 ps limit at TT still to repair.
+The tree with smaller leaves that followed (commit b94de3c) is routed but has
+not been through the ECO rounds (see Open). So
 neither revision of the top is signed off on the repaired RTL, and every
 figure of the top below comes from the layout of commit 4d5347e, whose RTL
 precedes the repairs.
@@ -161,15 +163,20 @@ Closed:
 
 Open (rows in `signoff/pending`, details in `runs/`):
 
-- The top's layout of the repaired RTL (run r22). Its new tree is about
-  50 ps later than r13's, and many leaf buffers drive 20 to 24 clock gate
-  copies: after the first ECO round 862 clock pins read over 58.2 ps at TT.
-  The second round now splits such leaves and sizes clock drivers
-  (`flow/scripts/eco_clock.tcl`); 15 pins were still over after the third
-  round's sizing, two nets over the 320 ps slew limit, and the third round's
-  incremental global route ended with congestion. `make signoff` at this
-  commit stops there. The tree stage's clustering of the clock gate copies is
-  the likely cause and was not changed.
+- The top's layout of the repaired RTL (run r22). On its first tree, with
+  leaves of up to 24 sinks, many leaf buffers drove 20 to 24 clock gate
+  copies: after the first ECO round 862 clock pins read over 58.2 ps at TT,
+  and the chain stopped at the third ECO round (15 clock pins and two nets
+  still over their slew limits, congestion in the round's global route).
+  Commit b94de3c builds the top's tree with leaves of up to 12 sinks: on the
+  same placement no clock pin reads over 58.2 ps at TT by the placement
+  estimate, the registers arrive 43 ps earlier and the tree stage places
+  1,446 hold cells against 2,606; its global route has no overflow, with
+  setup +9.8 ps and hold -22.5 ps on route parasitics, and its detailed route
+  ends with no violation, extracted setup -19.0 ps and hold -2.8 ps before
+  any ECO round (-24.2 / -28.7 ps on the first tree). The
+  top's four ECO rounds, its sign-off runs at both clocks, the 940 MHz top
+  round and the hand-off have not been run on this tree.
 - Top IR drop: sign-off's analysis draws each pipe's whole 62 mA at one node
   tied to the middle of each of its supply stripes and reads VDD 1.72%
   against 1.5% there. This is listed as a fault of the tool; our own check
@@ -259,7 +266,7 @@ Targets and measured results
 | top setup / hold WNS at 1.064 ns | met | sign-off +6.2 / +5.2 ps (extraction +6.18 / +5.18 ps) | r15 940 MHz round |
 | block instances touched by the 940 MHz rounds | at most 5% | 0.16% (pipe 80 a copy, top 43); 0.21% counting the third 900 MHz round from the databases of the netlist freeze | `runs/eco940_ironwork_pa_r1.txt`, r15 |
 | sign-off, 940 MHz | SIGNOFF PASS at both levels | pipe: SIGNOFF PASS (29 checks); top: SIGNOFF OPEN (29 checks pass; ir open, a tool row) | r14, r15 |
-| `make signoff` from a clean checkout, both revisions with hand-off | within 6 hours on this machine | 5 h 0 min as one command from an empty build folder, peak memory 43.5 GB of 48.3 GB (r17: 4 h 44 min for its parts in the same order; r18 stopped); on the repaired RTL it stops at the top's third ECO round (r22) | r21, commit 4db61f6 |
+| `make signoff` from a clean checkout, both revisions with hand-off | within 6 hours on this machine | 5 h 0 min as one command from an empty build folder, peak memory 43.5 GB of 48.3 GB (r17: 4 h 44 min for its parts in the same order; r18 stopped); not run to its end on the repaired RTL (r22) | r21, commit 4db61f6 |
 
 Release 1.0
 -----------
