@@ -59,10 +59,16 @@ global_route -start_incremental
 repair_extracted_slew $::env(SLEW_LIMIT)
 
 # SETUP
-# Sizing, Vt swaps and buffering only: no pin swaps, no gate clones and no
-# buffer removal, so that every change is an instance added or resized.
+# Sizing and Vt swaps only: no buffering, no pin swaps, no gate clones and no
+# buffer removal, so that every change is an instance resized. Buffering
+# stopped this round on the layout of the tree with leaves of 12 (run r23):
+# its rebuffer move builds a net's tree from the global routes, and on the
+# routed database after three ECO rounds it found a route to 1 of the 4 pins
+# of u_merge/_2015_ (RSZ-0074, an error that ends the run). Tried without
+# buffering on the same database: setup -30.64 -> +10.14 ps with 49 cells
+# resized (41 Vt swaps), as estimated before the route.
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_buffer_percent $::env(BUFFER_PERCENT) \
-  -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+  -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_buffering
 
 # HOLD
 # A small margin, so that delay cells go only where the setup repair broke
