@@ -63,29 +63,51 @@ signoff940-pipe: eco940-pipe
 	signoff run signoff/iw_pipe_940.toml -j $(SIGNOFF_CORES) --out build/signoff/iw_pipe_940
 
 # TOP
-# The round starts from the top after its third 900 MHz ECO round and times
-# the pipes by their 940 MHz views. The fourth 900 MHz round (Vt swaps for
-# flat timing, flow/pnr.mk) came later and is not under it.
+# The first round starts from the top after its third 900 MHz ECO round and
+# times the pipes by their 940 MHz views. The fourth 900 MHz round (Vt swaps
+# for flat timing, flow/pnr.mk) came later and is not under it. The second
+# round runs the same script on the first round's routed and extracted
+# database (r1/): on the layout of run r23 the first round's route left
+# setup at -10.4 ps and 18 pins 3.5 ps over the slew limit at FF, which its
+# estimate before the route had not shown.
 TOP940_BUILD  = build/ironwork_pa_940
+TOP940_R1     = $(TOP940_BUILD)/r1
 TOP940_ROUND  = $(ECO_DIR)/ironwork_pa_r1.tcl
 TOP940_ECO    = TOP_LAYER=M7 SCAN_FREE=1 SETUP_MARGIN=10 HOLD_MARGIN=2 BUFFER_PERCENT=1 \
                 EXTRACTED_SLEW_MARGIN=3 SLEW_LIMIT=320 FANOUT_GROUP=24 FANOUT_SPAN=40 \
                 PIPE_EARLY_DERATE=0.89 ECO_STEM=eco940_slew
 TOP940_ENV    = $(TOP_ENV) $(ECO940_ENV) $(TOP940_ECO) BLOCK_LIBS=$(PIPE940_VIEWS)/iw_pipe_CORNER.lib
+TOP940_ENV2   = $(TOP940_ENV) ECO_STEM=eco940_slew2
 
 $(TOP940_BUILD)/round.stamp: FORCE
 	@scripts/stamp.sh $@ $(TOP940_ROUND) $(ECO_DIR)/round.tcl $(PNR_SCRIPTS)/eco_margins.tcl $(PNR_SCRIPTS)/hold.tcl $(PNR_SCRIPTS)/eco_route.tcl $(PNR_SCRIPTS)/fence.tcl $(PNR_COMMON) $(TOP_SDC) -- $(TOP940_ENV)
+
+$(TOP940_BUILD)/round2.stamp: FORCE
+	@scripts/stamp.sh $@ $(TOP940_ROUND) $(ECO_DIR)/round.tcl $(PNR_SCRIPTS)/eco_margins.tcl $(PNR_SCRIPTS)/hold.tcl $(PNR_SCRIPTS)/eco_route.tcl $(PNR_SCRIPTS)/fence.tcl $(PNR_COMMON) $(TOP_SDC) -- $(TOP940_ENV2)
 
 $(TOP940_BUILD)/eco/eco.odb: $(TOP_ECO3_BUILD)/final.odb $(TOP_ECO3_BUILD)/final.spef $(TOP940_BUILD)/round.stamp $(PIPE940_VIEW_FILES)
 	mkdir -p $(TOP940_BUILD)/eco $(TOP940_BUILD)/logs $(TOP940_BUILD)/reports
 	$(TOP940_ENV) IN_DB=$< SPEF=$(TOP_ECO3_BUILD)/final.spef OUT_DB=$@ \
 	  $(PNR_OPENROAD) -log $(TOP940_BUILD)/logs/round.log $(TOP940_ROUND)
 
-$(TOP940_BUILD)/final.odb: $(TOP940_BUILD)/eco/eco.odb $(TOP_BUILD)/eco_route.stamp
-	$(call eco_route,$(TOP940_ENV),$(TOP940_BUILD)/eco,$(TOP940_BUILD)/logs,$(TOP940_BUILD),$(TOP_ECO3_BUILD)/final.odb)
+$(TOP940_R1)/final.odb: $(TOP940_BUILD)/eco/eco.odb $(TOP_BUILD)/eco_route.stamp
+	mkdir -p $(TOP940_R1)
+	$(call eco_route,$(TOP940_ENV),$(TOP940_BUILD)/eco,$(TOP940_BUILD)/logs,$(TOP940_R1),$(TOP_ECO3_BUILD)/final.odb)
 
 $(TOP940_BUILD)/extract.stamp: FORCE
 	@scripts/stamp.sh $@ $(PNR_SCRIPTS)/extract.tcl $(PNR_COMMON) $(TOP_SDC) -- $(TOP_ENV) $(ECO940_ENV) BLOCK_LIBS=$(PIPE940_VIEWS)/iw_pipe_CORNER.lib
+
+$(TOP940_R1)/final.spef: $(TOP940_R1)/final.odb $(TOP940_BUILD)/extract.stamp $(PIPE940_VIEW_FILES)
+	$(TOP_ENV) $(ECO940_ENV) BLOCK_LIBS=$(PIPE940_VIEWS)/iw_pipe_CORNER.lib IN_DB=$< OUT_SPEF=$@ \
+	  $(PNR_OPENROAD) -log $(TOP940_BUILD)/reports/r1.rpt $(PNR_SCRIPTS)/extract.tcl
+
+$(TOP940_BUILD)/eco2/eco.odb: $(TOP940_R1)/final.odb $(TOP940_R1)/final.spef $(TOP940_BUILD)/round2.stamp $(PIPE940_VIEW_FILES)
+	mkdir -p $(TOP940_BUILD)/eco2 $(TOP940_BUILD)/logs2
+	$(TOP940_ENV2) IN_DB=$< SPEF=$(TOP940_R1)/final.spef OUT_DB=$@ \
+	  $(PNR_OPENROAD) -log $(TOP940_BUILD)/logs2/round.log $(TOP940_ROUND)
+
+$(TOP940_BUILD)/final.odb: $(TOP940_BUILD)/eco2/eco.odb $(TOP_BUILD)/eco_route.stamp
+	$(call eco_route,$(TOP940_ENV2),$(TOP940_BUILD)/eco2,$(TOP940_BUILD)/logs2,$(TOP940_BUILD),$(TOP940_R1)/final.odb)
 
 $(TOP940_BUILD)/final.spef: $(TOP940_BUILD)/final.odb $(TOP940_BUILD)/extract.stamp $(PIPE940_VIEW_FILES)
 	$(TOP_ENV) $(ECO940_ENV) BLOCK_LIBS=$(PIPE940_VIEWS)/iw_pipe_CORNER.lib IN_DB=$< OUT_SPEF=$@ \
