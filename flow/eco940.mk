@@ -69,9 +69,16 @@ signoff940-pipe: eco940-pipe
 # round runs the same script on the first round's routed and extracted
 # database (r1/): on the layout of run r23 the first round's route left
 # setup at -10.4 ps and 18 pins 3.5 ps over the slew limit at FF, which its
-# estimate before the route had not shown.
+# estimate before the route had not shown. The third step is the fourth
+# 900 MHz round's script at 1064 ps on the second round's database (r2/):
+# Vt swaps on the worst flat path, applied without a route. On r23's layout
+# flat timing read setup -11.3 ps at SS after the second round, on the
+# draw_valid input path, where the top's own timing passes.
 TOP940_BUILD  = build/ironwork_pa_940
 TOP940_R1     = $(TOP940_BUILD)/r1
+TOP940_R2     = $(TOP940_BUILD)/r2
+TOP940_SWAP   = MODE=func CORNER=slow CLK_PERIOD=1064 THREADS=4 SETUP_MARGIN=3 HOLD_GUARD=20 MAX_SWAPS=20
+TOP940_SWAPS  = runs/eco940_top_swaps.txt
 TOP940_ROUND  = $(ECO_DIR)/ironwork_pa_r1.tcl
 TOP940_ECO    = TOP_LAYER=M7 SCAN_FREE=1 SETUP_MARGIN=10 HOLD_MARGIN=2 BUFFER_PERCENT=1 \
                 EXTRACTED_SLEW_MARGIN=3 SLEW_LIMIT=320 FANOUT_GROUP=24 FANOUT_SPAN=40 \
@@ -106,8 +113,32 @@ $(TOP940_BUILD)/eco2/eco.odb: $(TOP940_R1)/final.odb $(TOP940_R1)/final.spef $(T
 	$(TOP940_ENV2) IN_DB=$< SPEF=$(TOP940_R1)/final.spef OUT_DB=$@ \
 	  $(PNR_OPENROAD) -log $(TOP940_BUILD)/logs2/round.log $(TOP940_ROUND)
 
-$(TOP940_BUILD)/final.odb: $(TOP940_BUILD)/eco2/eco.odb $(TOP_BUILD)/eco_route.stamp
-	$(call eco_route,$(TOP940_ENV2),$(TOP940_BUILD)/eco2,$(TOP940_BUILD)/logs2,$(TOP940_BUILD),$(TOP940_R1)/final.odb)
+$(TOP940_R2)/final.odb: $(TOP940_BUILD)/eco2/eco.odb $(TOP_BUILD)/eco_route.stamp
+	mkdir -p $(TOP940_R2)
+	$(call eco_route,$(TOP940_ENV2),$(TOP940_BUILD)/eco2,$(TOP940_BUILD)/logs2,$(TOP940_R2),$(TOP940_R1)/final.odb)
+
+$(TOP940_R2)/final.spef: $(TOP940_R2)/final.odb $(TOP940_BUILD)/extract.stamp $(PIPE940_VIEW_FILES)
+	$(TOP_ENV) $(ECO940_ENV) BLOCK_LIBS=$(PIPE940_VIEWS)/iw_pipe_CORNER.lib IN_DB=$< OUT_SPEF=$@ \
+	  $(PNR_OPENROAD) -log $(TOP940_BUILD)/reports/r2.rpt $(PNR_SCRIPTS)/extract.tcl
+
+$(TOP940_BUILD)/swap.stamp: FORCE
+	@scripts/stamp.sh $@ $(PNR_SCRIPTS)/eco_top4.tcl $(PNR_SCRIPTS)/eco_swap.tcl scripts/flat_load.tcl $(TOP_SDC) -- $(TOP940_SWAP)
+
+$(TOP940_BUILD)/swap/swaps.txt: $(TOP940_R2)/final.odb $(TOP940_R2)/final.spef $(PIPE940_BUILD)/final.odb $(PIPE940_BUILD)/final.spef $(TOP940_BUILD)/swap.stamp
+	mkdir -p $(TOP940_BUILD)/swap
+	rm -f $@
+	$(TOP940_SWAP) TOP_NETLIST=$(TOP940_R2)/final.v TOP_SPEF=$(TOP940_R2)/final.spef \
+	  PIPE_NETLIST=$(PIPE940_BUILD)/final.v PIPE_SPEF=$(PIPE940_BUILD)/final.spef SWAPS=$(TOP940_BUILD)/swap/swaps.tmp \
+	  sta -no_init -no_splash -exit $(PNR_SCRIPTS)/eco_top4.tcl > $(TOP940_BUILD)/swap/eco.log 2>&1 \
+	  || { grep -E '^(ERROR|fourth round)' $(TOP940_BUILD)/swap/eco.log; exit 1; }
+	grep '^fourth round' $(TOP940_BUILD)/swap/eco.log
+	mv $(TOP940_BUILD)/swap/swaps.tmp $@
+	cp $@ $(TOP940_SWAPS)
+
+$(TOP940_BUILD)/final.odb: $(TOP940_BUILD)/swap/swaps.txt $(TOP940_R2)/final.odb
+	$(TOP940_ENV) IN_DB=$(TOP940_R2)/final.odb SWAPS=$< OUT_DB=$@ \
+	  OUT_DEF=$(TOP940_BUILD)/final.def OUT_VERILOG=$(TOP940_BUILD)/final.v \
+	  $(PNR_OPENROAD) -log $(TOP940_BUILD)/swap/swap.log $(PNR_SCRIPTS)/eco_swap.tcl
 
 $(TOP940_BUILD)/final.spef: $(TOP940_BUILD)/final.odb $(TOP940_BUILD)/extract.stamp $(PIPE940_VIEW_FILES)
 	$(TOP_ENV) $(ECO940_ENV) BLOCK_LIBS=$(PIPE940_VIEWS)/iw_pipe_CORNER.lib IN_DB=$< OUT_SPEF=$@ \
