@@ -386,9 +386,8 @@ on VDD. The check fails when a net's drop exceeds the top's 1.5%, when an
 input is missing or cannot be parsed, or when the solver reports fewer load
 nodes than were made.
 
-.. list-table:: Static IR drop of the routed top of run r13 before its ECO
-   (route.odb, with the instance powers of signoff run --only ir on it), by
-   the pipes' current model
+.. list-table:: Static IR drop of the final top of run r23 (final.odb, with
+   the instance powers of its sign-off run), by the pipes' current model
    :header-rows: 1
 
    * - pipe current
@@ -397,21 +396,21 @@ nodes than were made.
      - worst place
    * - at the stripe middles (sign-off)
      - 12.0 mV, 1.72%
-     - 10.0 mV, 1.43%
+     - 10.0 mV, 1.435%
      - ``u_pipe0`` (88.1, 118.8 um) on VDD, draw queue SRAM
        ``u_intake/u_queue_high/u_sram`` on VSS
    * - along the stripes (``make ir-spread-top``)
-     - 3.72 mV, 0.53%
-     - 10.06 mV, 1.44%
-     - draw queue SRAMs ``u_intake/u_queue_low/u_sram`` on VDD and
+     - 5.07 mV, 0.72%
+     - 10.07 mV, 1.44%
+     - the top's clock buffer ``clkbuf_3_6_0_clk`` (184.0, 94.2 um) on VDD,
        ``u_intake/u_queue_high/u_sram`` on VSS; the pipes' stripes read
        2.84 mV and 2.56 mV at the ends of ``u_pipe1``'s stripes
 
-With the pipes left whole, the same session reads sign-off's 12.02 mV and
-10.04 mV, so the two rows differ only in the pipes' current. Segments of
-0.67 um changed the pipes' worst VDD drop by 0.01 mV. The top's worst VDD
-drop is now its own draw queue SRAM's 3.7 mV. The check takes about two
-minutes and 1.4 GB per net. The final top (final.odb) has not been analysed.
+On the routed top of run r13 before its ECO, the same analysis with the
+pipes left whole read sign-off's 12.02 mV and 10.04 mV, so the two rows
+differ only in the pipes' current; segments of 0.67 um changed the pipes'
+worst VDD drop by 0.01 mV there. The check takes about two minutes and
+1.4 GB per net.
 
 Placement and scan
 ------------------
@@ -535,13 +534,14 @@ levels of runs r05 and r06 pass it.
 Fourth 900 MHz round at the top
 -------------------------------
 
-The top's own timing reads the pipes by their views, and after the third
-round it passes (setup +0.71 ps extracted, +2.4 ps in sign-off). Flat
-timing across both final netlists (``make flat-timing``) budgets the ports
-from the mean clock arrival of all registers, the pipes' included, which
-sits later than the top's own, and read setup -10.4 ps at SS on the
+The top's own timing reads the pipes by their views. Flat timing across
+both final netlists (``make flat-timing``) budgets the ports from the mean
+clock arrival of all registers, the pipes' included, which sits later than
+the top's own, so it can miss where the top's own timing passes: on the
+layout of runs r13 to r21, after the third round, the top's own extracted
+setup was +0.71 ps and flat timing read -10.4 ps at SS on the
 ``rdrsp_valid`` paths into the clock gate copies of
-``u_fetch/u_steer/u_input_gate`` (runs r15, r17).
+``u_fetch/u_steer/u_input_gate``.
 
 The fourth round (``flow/scripts/eco_top4.tcl``) opens the flat session of
 that check (``scripts/flat_load.tcl``, func mode, SS) on the third round's
@@ -555,10 +555,11 @@ the pipes. A Vt twin has the same footprint and pins, so
 without a route; extraction and the GDS follow. The list is written to
 ``runs/eco_top4_swaps.txt``.
 
-On the third round's database it makes one swap, the slew buffer
-``load_slew9257`` (BUFx12f, RVT to SLVT) that drives the enables of the
-gate copies: flat setup -10.4 -> +4.2 ps at SS, flat hold unchanged (+9.5 ps
-at SS, +3.7 ps at FF), and the top's own extracted setup +0.71 -> +15.04 ps.
+On the layout of run r23 (the tree with leaves of 12) flat timing reads
+setup +12.2 ps and hold +4.8 ps at SS on the third round's database, and
+the round makes no swap. On the earlier layout it made one, the slew buffer
+``load_slew9257`` (BUFx12f, RVT to SLVT) that drove the enables of the gate
+copies: flat setup -10.4 -> +4.2 ps at SS (run r19).
 
 940 MHz ECO rounds
 ------------------
@@ -566,12 +567,24 @@ at SS, +3.7 ps at FF), and the top's own extracted setup +0.71 -> +15.04 ps.
 The 940 MHz revision is reached by ECO rounds on the frozen databases: the
 pipe's ``build/iw_pipe/final.odb`` and the top's database after its own three
 ECO rounds, ``build/ironwork_pa/eco3/final.odb``. The fourth 900 MHz round
-came later and is not under the top's round, which makes the same swap
-itself; ``scripts/eco_count.py --holds`` fails if the round's database
-lacks any swap of ``runs/eco_top4_swaps.txt``. Each round is a script in ``eco/``
+came later and is not under the top's rounds, which must make any swap
+that it makes themselves (it makes none on the layout of run r23);
+``scripts/eco_count.py --holds`` fails if the final 940 MHz database lacks
+any swap of ``runs/eco_top4_swaps.txt``. Each round is a script in ``eco/``
 (``iw_pipe_r1.tcl``, ``ironwork_pa_r1.tcl``), run by ``flow/eco940.mk`` into
 ``build/iw_pipe_940/`` and ``build/ironwork_pa_940/``. The 900 MHz stages and
 their outputs are not touched, so make still rebuilds the frozen databases.
+
+At the top the round script runs twice: the second time on the first
+round's routed and extracted database (``build/ironwork_pa_940/r1/``),
+since on the layout of run r23 the first round's route left setup at
+-10.4 ps and 18 pins at FF 3.5 ps over the slew limit, on the loads of one
+net of 123 loads, where its estimate before the route read +10.1 ps. Then
+the fourth 900 MHz round's script (above) runs at 1064 ps on the second
+round's database (``build/ironwork_pa_940/r2/``) and swaps cells on the
+worst flat path to SLVT without a route (``runs/eco940_top_swaps.txt``):
+in r23 three swaps took flat setup from -11.3 ps to +5.6 ps on the
+``draw_valid`` input path.
 
 A round reads the frozen database with its SPEF at every corner and times the
 func SDC at 1064 ps. The SDC is read after the SPEF, because it budgets the
@@ -579,7 +592,9 @@ ports from the registers' mean clock arrival as it is read: read before the
 wires, it put the top's register clock 40 ps early (run r14). It may:
 
 * resize cells and swap their threshold voltage, SLVT included;
-* insert buffers for setup, and delay cells where the setup repair broke hold;
+* insert buffers for setup in the pipe (the top's round repairs setup
+  without buffering: its rebuffer move stopped on the routed top of run r23,
+  RSZ-0074), and delay cells where the setup repair broke hold;
 * at the top, size up the driver of a net whose extracted slew is within 3%
   of the limit, or give its loads a buffer tree, as the third 900 MHz round
   does (``flow/scripts/eco_margins.tcl``);

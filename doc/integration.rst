@@ -193,11 +193,11 @@ Revisions
 Two revisions are delivered:
 
 * 900 MHz (1.111 ns), the frozen design, which ships with the first
-  stepping; its top has four ECO rounds, the last a single Vt swap
+  stepping; its top has four ECO rounds, the last of which (Vt swaps for
+  flat timing) finds nothing to change on the present layout
 * 940 MHz (1.064 ns), reached by timing ECO on the frozen routed databases
-  (the top after its third round; its round makes the fourth round's swap
-  too) for the faster product bin, pending shader dispatch's own closure
-  there
+  (the pipe in one round; the top after its third round, in two rounds)
+  for the faster product bin, pending shader dispatch's own closure there
 
 Both have the same outline, pins, macro placement, power grid and clock tree,
 and the same function. They differ only in cell sizes, threshold voltages and
@@ -286,29 +286,26 @@ Not signed off
 --------------
 
 The open items of each level stand in ``signoff/pending``, each with its
-figure and cause. At run r19 they are:
+figure and cause. At run r23 they are:
 
 * 900 MHz: the pipe is signed off (SIGNOFF PASS). The top's sign-off run
   ends SIGNOFF OPEN with one open item, ir: the analysis draws each pipe's
   whole current at one node tied to the middles of its M6 supply stripes and
   reads VDD 1.72% against 1.5% there. It is listed as a fault of the tool,
   and the project's own analysis with that current spread along the stripes
-  reads VDD 0.53% and VSS 1.44%. Every other check passes, slack, electrical,
+  reads VDD 0.72% and VSS 1.44%. Every other check passes, slack, electrical,
   clocks, DRC and LVS among them.
 * 940 MHz: the pipe is signed off (SIGNOFF PASS). The top's sign-off run
-  ends SIGNOFF OPEN with ir alone (VDD 1.77% at the same node; 0.55% and
-  1.48% with the current spread), its slack and frozen items passing at
-  1.064 ns.
+  ends SIGNOFF OPEN with ir alone (VDD 1.77% at the same node), its slack,
+  electrical and frozen items passing at 1.064 ns.
 * Both: flat timing across both netlists, which takes the ports' budgets
   from the mean clock arrival of all registers, the pipes' included, is met
-  in both modes at SS and FF: 900 MHz setup +4.2 ps at SS and hold +3.7 ps
-  at FF after the top's fourth round (``make flat-timing``; -10.4 ps at SS
-  on the ``rdrsp_valid`` paths before it), 940 MHz setup +2.0 ps and hold
-  +4.2 ps (``make flat-timing-940``). It is the project's own check, not a
+  in both modes at SS and FF: 900 MHz setup +12.2 ps at SS and hold +3.7 ps
+  at FF (``make flat-timing``), 940 MHz setup +5.6 ps at SS and hold +4.0 ps
+  at FF after three Vt swaps for flat timing (``make flat-timing-940``). It is the project's own check, not a
   sign-off item.
-* Both: the top's share of hold cells (4.5% against 3%) and the pipe port
-  registers' clock arrival (71.9 ps from their mean against 55.6 ps) miss
-  their targets; the 940 MHz round keeps the clock tree.
+* Both: the top's share of hold cells (3.1% against 3%) misses its target;
+  the 940 MHz rounds keep the clock tree.
 
 Every SRAM is an abstract view with a typical timing model and no layout, so
 its cells in the GDS are empty, and every timing figure at an SRAM pin is an

@@ -317,3 +317,12 @@ the clock tree. Hold, overflow and DRC are blank until a level is routed.
      - 0 (global route); GRT-0116 in the third round
      - 0 router violations through the second round
      - not read
+   * - r23
+     - ironwork_pa
+     - on r22's route (tree with leaves of 12): four ECO rounds (the fourth changing nothing), sign-off at both clocks (SIGNOFF OPEN with ir alone, a tool row, at both; recorded with ``--record``), own checks (targets 16 met, 1 missed: hold cells 3.1%), 940 MHz rounds (two at the top after RSZ-0074 and a setup miss after the first route), hand-off of both revisions
+     - +16.36 extracted (940 MHz: +10.14 at 1.064 ns)
+     - 0
+     - +4.14 ps (940 MHz: +4.01 ps)
+     - 0
+     - 0 router violations (three 900 MHz and two 940 MHz ECO routes); DRC and LVS pass in sign-off
+     - 8,917 cells, 43,367 SRAMs

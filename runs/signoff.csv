@@ -14,19 +14,19 @@ ironwork_pa,bench_strip_refs_per_cycle,8.007
 ironwork_pa,bench_workload_begin_ns,315
 ironwork_pa,bench_workload_end_ns,1793
 ironwork_pa,bench_workload_refs_per_cycle,7.831
-ironwork_pa,cell_area_um2,9025.43
+ironwork_pa,cell_area_um2,8916.75
 ironwork_pa,core_area_um2,63874.5
 ironwork_pa,die_area_um2,65039.5
 ironwork_pa,excepted_endpoints,232
 ironwork_pa,exceptions,15
-ironwork_pa,hold_slack_ns,0.005128
+ironwork_pa,hold_slack_ns,0.004141
 ironwork_pa,max_delays_ns,1
 ironwork_pa,period_ns,1.111
-ironwork_pa,power_mw,116.747
-ironwork_pa,setup_slack_ns,0.015036
-ironwork_pa,synth_cells,54429
-ironwork_pa,timed_endpoints,52694
-ironwork_pa,wire_length_um,560258
+ironwork_pa,power_mw,116.163
+ironwork_pa,setup_slack_ns,0.016359
+ironwork_pa,synth_cells,54328
+ironwork_pa,timed_endpoints,52756
+ironwork_pa,wire_length_um,558366
 ironwork_pa_940,bench_cycles,2261
 ironwork_pa_940,bench_fan_instances_whole_refs_per_cycle,7.998
 ironwork_pa_940,bench_fan_instances_window_refs_per_cycle,8.001
