@@ -205,7 +205,8 @@ block's.
      - 03:23
      - 73 passed, 0 failed
    * - ``signoff run signoff/ironwork_pa_940.toml --record`` (step 4)
-     - RECORD940
+     - 03:49
+     - SIGNOFF OPEN, 28 passed, record not applicable (figures written to ``runs/signoff.csv``); open: ir, as above; every figure as in the run before
    * - ``signoff run signoff/ironwork_pa.toml --record`` (900 MHz, step 4)
      - 03:14
      - SIGNOFF OPEN, 27 passed, record not applicable (28 figures written to ``runs/signoff.csv``); open: ir as above; every other figure as in step 1
@@ -214,6 +215,11 @@ block's.
 Memory and time
 ---------------
 
-The stages above ran from 22:20 to RUN_END (UTC), with the pipe's sign-off
-runs repeated at the start. The top's three ECO routes took 31, 49 (two
-tries) and 24 min.
+The stages above ran from 22:20 to 03:49 (UTC), 5 h 29 min, with the
+pipe's sign-off runs repeated at the start, the 940 MHz top's chain run
+three times and the 900 MHz top's run with ``--record`` twice. The top's
+three 900 MHz ECO routes took 31, 49 (two tries) and 24 min, and the 940
+MHz rounds' routes 47 (two tries, beside other runs) and 22 min.
+
+``.ci/run`` in a fresh clone with an empty HOME passed at 6cc6ce2 in 939 s;
+the commits after it change only records, documents and the README.

@@ -42,19 +42,19 @@ ironwork_pa_940,bench_strip_refs_per_cycle,8.007
 ironwork_pa_940,bench_workload_begin_ns,315
 ironwork_pa_940,bench_workload_end_ns,1793
 ironwork_pa_940,bench_workload_refs_per_cycle,7.831
-ironwork_pa_940,cell_area_um2,9025.72
+ironwork_pa_940,cell_area_um2,8918.13
 ironwork_pa_940,core_area_um2,63874.5
 ironwork_pa_940,die_area_um2,65039.5
 ironwork_pa_940,excepted_endpoints,232
 ironwork_pa_940,exceptions,15
-ironwork_pa_940,hold_slack_ns,0.005182
+ironwork_pa_940,hold_slack_ns,0.004008
 ironwork_pa_940,max_delays_ns,1
 ironwork_pa_940,period_ns,1.064
-ironwork_pa_940,power_mw,120.493
-ironwork_pa_940,setup_slack_ns,0.006176
-ironwork_pa_940,synth_cells,54429
-ironwork_pa_940,timed_endpoints,52694
-ironwork_pa_940,wire_length_um,560205
+ironwork_pa_940,power_mw,119.882
+ironwork_pa_940,setup_slack_ns,0.010139
+ironwork_pa_940,synth_cells,54328
+ironwork_pa_940,timed_endpoints,52756
+ironwork_pa_940,wire_length_um,558280
 iw_pipe,bench_cycles,2261
 iw_pipe,bench_fan_refs_per_cycle,8.009
 iw_pipe,bench_first_triangle_latency_cycles,14
